@@ -386,16 +386,16 @@ with their pins facing the lanes in the middle. Data flows from the band
 edge through the lanes to the outer edge. Partitions use M1 to M6 and the
 top M1 to M7, with M8 and M9 for power only.
 
-The first cut of the plan was a partition of 159 x 88 um. From the first
-synthesis (2,498 um2 of standard cells) the partition is 156.49 x
-88.56 um. Its core holds five 16.72 x 84 um SRAMs (7,022 um2) with 2 um
-keep-outs, and the cells fill 53% of the rest once a 10% allowance for
-the tree and repair is added. The core is 312 rows high, so the SRAMs sit
-flush with its bottom edge. The band is 50 um (42 um SRAMs with 2 um
-keep-outs on both sides and 2 um to each partition), and the die about
-351 x 248 um. Partition utilization is
-the standard-cell area, taps, tree and repair buffers included, over the
-core area outside the macros.
+The first cut of the plan was a partition of 159 x 88 um. At RTL freeze
+the partition is 153.684 x 88.56 um (13,610 um2, 1.74:1), sized on the
+routed layout so that the cells fill 53% of its core outside the SRAMs.
+Its core holds five 16.72 x 84 um SRAMs (7,022 um2) with 2 um keep-outs
+and is 312 rows high, so the SRAMs sit flush with its bottom edge and set
+its height. The band is 50 um (42 um SRAMs with 2 um keep-outs on both
+sides and 2 um to each partition), and the die is 340.384 x 249 um
+(84,756 um2, 1.37:1). Partition utilization is the standard-cell area,
+taps, tree and repair buffers included, over the core area outside the
+macros.
 
 Power
 -----

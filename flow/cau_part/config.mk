@@ -26,11 +26,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The core is 312 rows (84.24 um) high, so the 84 um SRAMs stand flush with
-# its bottom edge and no row fits above them. Its width of 2818 sites puts the
-# placed cells (2794 um2 with scan flops, taps and port buffers), grown by 10%
-# for the tree and repair, at 53% of the core outside the SRAMs.
-export DIE_AREA = 0 0 156.492 88.56
-export CORE_AREA = 2.16 2.16 154.332 86.4
+# its bottom edge and no row fits above them. Its width of 2766 sites puts the
+# routed cells and taps of the 2818-site core (2,948 um2, 50.8% there) at 53%
+# of the core outside the SRAMs (5,560 um2).
+export DIE_AREA = 0 0 153.684 88.56
+export CORE_AREA = 2.16 2.16 151.524 86.4
 export MACRO_PLACEMENT_TCL = $(CAU_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -70,6 +70,11 @@ export CAU_MACRO_CLOCK_PIN = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CAU_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW_DIR)/post_global_route.tcl
 
 include $(CAU_COMMON_DIR)/checks.mk

@@ -30,11 +30,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
   $(CAU_PART_VIEWS)/cau_part_fast.lib
 
 # floorplan
-# Partitions of 156.492 x 88.56 um stand 2 by 2 around a 50 um band. Three
+# Partitions of 153.684 x 88.56 um stand 2 by 2 around a 50 um band. Three
 # channels of 11.0 um across and two of 10.94 um up and down give a die of
-# 346 x 249 um (1.39:1), which leaves 1 um under the 12 um limit for snapping.
-export DIE_AREA = 0 0 346.0 249.0
-export CORE_AREA = 1.08 1.08 344.92 247.92
+# 340.384 x 249 um (1.37:1), which leaves 1 um under the 12 um limit for
+# snapping.
+export DIE_AREA = 0 0 340.384 249.0
+export CORE_AREA = 1.08 1.08 339.304 247.92
 export MACRO_PLACEMENT_TCL = $(CAU_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
