@@ -42,9 +42,16 @@ set_input_delay {*}$top_outside -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$top_outside -min 0 [get_ports scan_in*]
 # The chains end in u_part3's lockup latches, and no top register is on
 # scan_clk_p3 to take a mean arrival from. Count the output budget from the
-# clock's arrival at u_part3's clock pin, so that the top's tree to that pin is
-# not charged to it. The partition's own tree still is.
-set last_outside [list -clock scan_clk_p3 -reference_pin [get_pins u_part3/clk]]
+# top's driver of u_part3's clock pin, so that the top's tree to that pin is
+# not charged to it. The partition's own tree still is. The driver is a leaf
+# pin in the hierarchical and in the flat netlist alike, where u_part3/clk is a
+# module pin that cannot serve as a reference.
+set part3_clock_net [get_nets -of_objects [get_pins u_part3/clk]]
+set part3_clock_driver [get_pins -of_objects $part3_clock_net -filter "direction == output"]
+if {[llength $part3_clock_driver] != 1} {
+    error "test.sdc: u_part3/clk has [llength $part3_clock_driver] drivers"
+}
+set last_outside [list -clock scan_clk_p3 -reference_pin $part3_clock_driver]
 set_output_delay {*}$last_outside -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$last_outside -min 0 [get_ports scan_out*]
 
