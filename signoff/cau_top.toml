@@ -6,16 +6,28 @@ design = "design.json"
 # so every pair has a fixed phase.
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
-# The top is judged after its hold ECO (make eco-top). A copy of a routed
-# top can be judged while the flow runs on, with -D synth_dir=... -D layout_dir=...
+# The top is judged after its hold ECO (make eco-top), against the routed
+# database before it. A copy of a routed top can be judged while the flow runs
+# on, with -D synth_dir=... -D layout_dir=... -D start_dir=...
 [vars]
 synth_dir = "build/synth/cau_top"
 layout_dir = "build/cau_top/eco"
+start_dir = "build/cau_top/results/asap7/cau_top/base"
 
 [files]
 synth = "$synth_dir/cau_top.v"
 def = "$layout_dir/6_final.def"
 gds = "$layout_dir/6_final.gds"
+
+# The hold ECO may add delay buffers on failing inputs and route them, and
+# nothing else: ports, pins, outline, every placed cell and the clock tree stay
+# as the router left them. The ECO takes the fill cells out and puts them back
+# around the new buffers.
+[frozen]
+start = "$start_dir/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*"]
+reason = "fill and decap cells are taken out and placed again around the ECO's buffers"
 
 # Port budgets beyond the specification's. rst_fabric_n is a fabric input. The
 # chains carry nothing in the mission modes, so their ports get a tenth of the

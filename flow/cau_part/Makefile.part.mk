@@ -125,3 +125,8 @@ route-part: $(PART_RESULTS)/6_final.gds
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) $(PART_SEEDED) $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v
+
+# run a script of your own in the partition's flow settings (make part-run RUN_SCRIPT=...)
+.PHONY: part-run
+part-run:
+	$(PART_FLOW) $(PART_SEEDED) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))

@@ -105,17 +105,22 @@ check-bumps-selftest: $(TOP_RESULTS)/3_5_place_dp.def
 
 ci-top: check-top-placed check-top-floorplan check-top-floorplan-selftest top-bumps check-bumps-selftest
 
-# Hold ECO on the routed top. It reads the final database and writes its own
-# copy of every final view into build/cau_top/eco, so that the flow's files
-# stay as they are.
+# Hold ECO on the routed top. The sign-off's timing of the routed database
+# names the inputs that fail hold, and the ECO script repairs those alone on
+# its own copy of every final view in build/cau_top/eco, so that the flow's
+# files stay as they are and the sign-off can compare the two.
 ECO_DIR = $(TOP_WORK)/eco
+
+# the top as signed off, after its hold ECO
+TOP_FINAL = $(ECO_DIR)
+
 ECO_DB_IN = $(TOP_RESULTS)/6_final.odb
-ECO_SPEF ?=
+ECO_TIMING = $(abspath build/signoff-runs/top-pre-eco)
+ECO_SPEF = $(ECO_TIMING)/parasitics/FF.spef
 ECO_THREADS ?= 6
-ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_L
-ECO_DELAY_STAGES ?= 2
-ECO_HOLD_ENDS ?= u_aff_fifo.u_read_sync.sync_stage1* u_status_link.u_request_sync.sync_stage1* \
-  u_ahb_regs.underrun_count*
+ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+ECO_MAX_STAGES ?= 8
+ECO_HOLD_TARGET ?= 0
 ECO_FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
@@ -130,18 +135,27 @@ ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DEC
 
 eco-top: $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/6_final.odb: $(ECO_DB_IN) flow/cau_top/eco_hold.tcl
+# time the routed top as the sign-off does, and list the failing inputs
+# The timing run fails whenever hold does, so its verdict is not taken here;
+# the list is made only if every mode and corner was timed.
+$(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) flow/cau_top/hold_ends.py
 	@mkdir -p $(ECO_DIR)
+	-$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only slack -D layout_dir=$(TOP_RESULTS) \
+	  --out $(ECO_TIMING) > $(ECO_DIR)/timing.log 2>&1
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_DIR)/timing.log
+	python3 flow/cau_top/hold_ends.py $(ECO_TIMING) --scenes 12 --margin $(ECO_HOLD_TARGET) --out $@
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/hold_ends.tsv flow/cau_top/eco_hold.tcl
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc
 	ECO_DIR=$(ECO_DIR) ECO_DB_IN=$(ECO_DB_IN) ECO_SPEF=$(ECO_SPEF) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_LIBS="$(strip $(ECO_FAST_LIBS))" ECO_SDC=$(abspath $(dir $(TOP_SDC))shift.sdc) \
-	  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_STAGES=$(ECO_DELAY_STAGES) \
-	  ECO_HOLD_ENDS="$(ECO_HOLD_ENDS)" \
+	  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_MAX_STAGES=$(ECO_MAX_STAGES) \
+	  ECO_HOLD_LIST=$(ECO_DIR)/hold_ends.tsv ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(ECO_DIR) \
 	  $(PNR_EXE) -exit flow/cau_top/eco_hold.tcl > $(ECO_DIR)/eco_hold.log 2>&1 \
 	  || (tail -30 $(ECO_DIR)/eco_hold.log; exit 1)
-	@grep '^eco_hold:' $(ECO_DIR)/eco_hold.log
+	@grep -E '^(eco_hold|FIGURE)' $(ECO_DIR)/eco_hold.log
 
 # Stream the GDS as the final stage does, with the partition merged in.
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
@@ -149,3 +163,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_DIR)/objects $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(TOP_FLOW) RESULTS_DIR=$(ECO_DIR) OBJECTS_DIR=$(ECO_DIR)/objects LOG_DIR=$(ECO_DIR)/logs \
 	  REPORTS_DIR=$(ECO_DIR)/reports do-gds
+
+# run a script of your own in the top's flow settings (make top-run RUN_SCRIPT=...)
+.PHONY: top-run
+top-run:
+	$(TOP_FLOW) $(TOP_SEEDED) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))

@@ -26,119 +26,140 @@ if {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
   eco_say "no parasitics given, timing on estimated wires"
 }
 
-# find the crossing inputs
-# The failing ends are held crossings that the scan modes time on one clock:
-# the affinity FIFO's pointer synchronizers and the status link to the AHB
-# registers. They are chosen by name, not by this timer's slack, because it
-# reads the port delays differently from sign-off and puts port paths ahead of
-# the crossings at some of these ends.
+# read the failing inputs
+# The list comes from the sign-off's timing of the routed top before the ECO,
+# with each input's worst hold slack over every mode and corner, so only the
+# inputs that fail there are repaired.
+set target $::env(ECO_HOLD_TARGET)
 set endpoints {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(ECO_HOLD_ENDS) {
-    if {[string match $pattern [$inst getName]]} {
-      set iterm [$inst findITerm D]
-      if {$iterm ne "NULL" && $iterm ne ""} {
-        lappend endpoints $iterm
-      }
-      break
+set handle [open $::env(ECO_HOLD_LIST)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq ""} continue
+  lassign [split $line "\t"] pin_name slack scene
+  set slash [string last / $pin_name]
+  set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name in the routed top"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name in the routed top"
+  }
+  lappend endpoints [list $iterm $slack $scene]
+}
+close $handle
+eco_say "[llength $endpoints] inputs fail hold below $target ps in the sign-off's timing"
+
+proc min_arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  set times {}
+  foreach property {arrival_min_rise arrival_min_fall} {
+    set time [get_property $pin $property]
+    if {$time ne "" && abs($time) < 1e6} {
+      lappend times $time
     }
   }
+  if {[llength $times] == 0} {
+    error "no hold arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$times]
 }
-eco_say "[llength $endpoints] crossing inputs match the ECO list"
+
+# With nothing to repair the routed database is written again unchanged.
 if {[llength $endpoints] == 0} {
-  error "no crossing input matches $::env(ECO_HOLD_ENDS)"
-}
+  eco_say "no input to repair, the routed top stands as it is"
+  puts "FIGURE eco_cells_added 0"
+  puts "FIGURE eco_inputs_repaired 0"
+} else {
+  # clear the rows and open incremental routing
+  remove_fillers
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
 
-proc endpoint_pins {endpoints} {
-  set pins {}
-  foreach iterm $endpoints {
-    lappend pins [sta::db_to_sta_pin $iterm]
+  # lock every placed cell
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  return $pins
-}
+  eco_say "locked [llength $locked] placed cells"
 
-proc report_endpoints {endpoints title} {
-  eco_say "hold at the repaired inputs, $title"
-  foreach pin [endpoint_pins $endpoints] {
-    set slack [get_property $pin slack_min]
-    puts [format "  %-60s %10s" [get_full_name $pin] $slack]
+  # insert the delay chains
+  # Each input gets plain buffers, one at a time, until its earliest arrival
+  # has moved by what the sign-off found missing plus the target. The HB delay
+  # cells are barred for the whole design. insert_buffer needs both names, or
+  # it crashes.
+  set delay_cell $::env(ECO_DELAY_CELL)
+  set max_stages $::env(ECO_MAX_STAGES)
+  set touched_nets {}
+  set added {}
+  set index 0
+  foreach entry $endpoints {
+    lassign $entry iterm slack scene
+    set needed [expr {$target - $slack}]
+    set before [min_arrival $iterm]
+    lappend touched_nets [$iterm getNet]
+    set load_pin [sta::db_to_sta_pin $iterm]
+    set gained 0.0
+    set stages 0
+    while {$gained < $needed && $stages < $max_stages} {
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $load_pin] \
+        -buffer_name eco_hold_buf_$index -net_name eco_hold_net_$index]
+      set buffer_inst [sta::sta_to_db_inst $buffer]
+      lappend added $buffer_inst
+      set load_pin [sta::db_to_sta_pin [$buffer_inst findITerm A]]
+      incr index
+      incr stages
+      set gained [expr {[min_arrival $iterm] - $before}]
+    }
+    eco_say [format "%-60s %6.1f ps in %-14s %d stages, %5.1f ps later" \
+      [get_full_name [sta::db_to_sta_pin $iterm]] $slack $scene $stages $gained]
+    if {$gained < $needed} {
+      error "[get_full_name [sta::db_to_sta_pin $iterm]] gained $gained ps of the $needed ps needed"
+    }
   }
-}
+  eco_say "inserted [llength $added] $delay_cell cells on [llength $endpoints] inputs"
+  puts "FIGURE eco_cells_added [llength $added]"
+  puts "FIGURE eco_inputs_repaired [llength $endpoints]"
 
-report_endpoints $endpoints "before"
-
-# clear the rows and open incremental routing
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-
-# lock every placed cell
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # legalize the new cells only
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-eco_say "locked [llength $locked] placed cells"
+  check_placement -verbose
 
-# insert the delay chains
-# Each D pin gets a chain of plain buffers, because the HB delay cells are
-# barred for the whole design. insert_buffer needs both names, or it crashes.
-set delay_cell $::env(ECO_DELAY_CELL)
-set stages $::env(ECO_DELAY_STAGES)
-set touched_nets {}
-set added {}
-set index 0
-foreach iterm $endpoints {
-  set net [$iterm getNet]
-  lappend touched_nets $net
-  set load_pin [sta::db_to_sta_pin $iterm]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $load_pin] \
-      -buffer_name eco_hold_buf_$index -net_name eco_hold_net_$index]
-    set buffer_inst [sta::sta_to_db_inst $buffer]
-    lappend added $buffer_inst
-    set load_pin [sta::db_to_sta_pin [$buffer_inst findITerm A]]
-    incr index
+  # rip up the changed nets
+  # insert_buffer already drops the detailed wires of the nets that it splits,
+  # so this normally finds nothing left to remove.
+  set ripped 0
+  foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
   }
-}
-eco_say "inserted [llength $added] $delay_cell cells on [llength $endpoints] crossing inputs"
+  eco_say "removed the wiring of $ripped nets"
 
-# legalize the new cells only
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# rip up the changed nets
-# insert_buffer already drops the detailed wires of the nets that it splits,
-# so this normally finds nothing left to remove.
-set ripped 0
-foreach net $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-    incr ripped
+  # route again
+  global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $eco_dir/eco_route_drc.rpt -verbose 1
+  source $::env(ECO_SCRIPTS_DIR)/util.tcl
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
   }
-}
-eco_say "removed the wiring of $ripped nets"
+  set antenna_count [check_antennas -report_file $eco_dir/eco_antennas.log]
+  eco_say "antenna violations after routing: $antenna_count"
 
-# route again
-global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $eco_dir/eco_route_drc.rpt -verbose 1
-source $::env(ECO_SCRIPTS_DIR)/util.tcl
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
+  # fill and connect supplies
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
 }
-set antenna_count [check_antennas -report_file $eco_dir/eco_antennas.log]
-eco_say "antenna violations after routing: $antenna_count"
-
-# fill and connect supplies
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
 
 # write the database
 write_db $eco_dir/6_final.odb
@@ -159,7 +180,6 @@ extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 write_spef $eco_dir/6_final.spef
 file delete [$block getName].totCap
 read_spef $eco_dir/6_final.spef
-report_endpoints $endpoints "after, on extracted wires"
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min

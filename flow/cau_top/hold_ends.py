@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# Hold endpoints for the top's ECO
+
+import argparse
+import glob
+import os
+import sys
+
+
+def say(text):
+    print(f"hold_ends: {text}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the hold endpoints that a timing run of the routed top "
+                                                 "found below a margin, with their worst slack over modes and corners.")
+    parser.add_argument("run", help="folder of a timing run, holding timing/MODE/CORNER/sta.tsv")
+    parser.add_argument("--margin", type=float, default=0.0, help="slack to reach, in ps")
+    parser.add_argument("--scenes", type=int, required=True, help="modes times corners that the run must hold")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # read every mode and corner
+    tables = sorted(glob.glob(os.path.join(args.run, "timing", "*", "*", "sta.tsv")))
+    if len(tables) != args.scenes:
+        say(f"FAIL: {len(tables)} timing/*/*/sta.tsv under {args.run}, wanted {args.scenes}")
+        return 1
+    worst = {}
+    ports = {}
+    for table in tables:
+        scene = "/".join(table.split(os.sep)[-3:-1])
+        rows = 0
+        with open(table) as handle:
+            for line in handle:
+                words = line.rstrip("\n").split("\t")
+                if words[0] != "slack" or words[1] != "min":
+                    continue
+                if len(words) < 6:
+                    say(f"FAIL: cannot read the slack row '{line.strip()}' of {table}")
+                    return 1
+                rows += 1
+                slack = 1000.0 * float(words[4])
+                pin = words[5]
+                if slack >= args.margin:
+                    continue
+                if words[3] == "1":
+                    ports[pin] = min(ports.get(pin, slack), slack)
+                    continue
+                if pin not in worst or slack < worst[pin][0]:
+                    worst[pin] = (slack, scene)
+        if rows == 0:
+            say(f"FAIL: no hold slack rows in {table}")
+            return 1
+        say(f"{scene}: {rows} hold endpoints read")
+
+    # Ports can't take a delay chain at their pin, so they are left to the
+    # flow and only reported.
+    for pin, slack in sorted(ports.items()):
+        say(f"port {pin} at {slack:.1f} ps is not repaired here")
+
+    with open(args.out, "w") as handle:
+        for pin, (slack, scene) in sorted(worst.items(), key=lambda item: item[1][0]):
+            handle.write(f"{pin}\t{slack:.2f}\t{scene}\n")
+    say(f"{len(worst)} register inputs below {args.margin:.1f} ps written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
