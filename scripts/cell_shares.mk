@@ -19,7 +19,7 @@ cell_shares_final:
 	scripts/run_check cell_shares_part scripts/cell_shares --level cau_part $(PART_RESULTS)/6_final.def \
 	  $(if $(CELL_SHARES_SIGNOFF_REPORT),--signoff-report $(CELL_SHARES_SIGNOFF_REPORT))
 	scripts/run_check cell_shares_top scripts/cell_shares --level cau_top \
-	  --lef $(PART_RESULTS)/cau_part.lef $(TOP_RESULTS)/6_final.def
+	  --lef $(PART_RESULTS)/cau_part.lef $(TOP_FINAL)/6_final.def
 
 # a block that is mostly hold buffers must fail on them
 cell_shares_cases:

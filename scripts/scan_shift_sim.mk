@@ -14,7 +14,7 @@ scan_shift_sim:
 # every chain of the routed top and its four partitions, held to both chain files
 scan_shift_final:
 	scripts/run_check scan_shift_final scripts/scan_shift_sim \
-	  $(TOP_RESULTS)/6_final.v $(PART_RESULTS)/6_final.v \
+	  $(TOP_FINAL)/6_final.v $(PART_RESULTS)/6_final.v \
 	  --chains cau_top=$(TOP_RESULTS)/scan_chains.tsv --chains cau_part=$(PART_RESULTS)/scan_chains.tsv \
 	  --work $(CHECKS_DIR)/scan_shift_final/work
 
