@@ -1,6 +1,7 @@
 # Synthesis of both levels, and the partition layout through global placement
 
 include tools/tools.mk
+include scripts/content_stamp.mk
 
 RTL_FILE_LIST ?= rtl/files.f
 RTL_FILES = $(wildcard rtl/*.sv)
@@ -38,7 +39,7 @@ PART_SEEDED = -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
 # synthesize the partition alone
 synth-part: $(SYNTH_HOME)/cau_part/cau_part.v
 
-$(SYNTH_HOME)/cau_part/cau_part.v: $(RTL_FILES) $(RTL_FILE_LIST) $(PART_SDC_FILES) tools/synth.tcl
+$(SYNTH_HOME)/cau_part/cau_part.v: $(call stamp,synth-part,$(RTL_FILES) $(RTL_FILE_LIST) $(PART_SDC_FILES) tools/synth.tcl)
 	@mkdir -p $(SYNTH_HOME)/cau_part
 	$(call synthesize,cau_part,$(PART_SDC),,$(PART_MACRO_LIBS),$(SYNTH_HOME)/cau_part)
 	@grep -E 'FLOW-040|Elapsed|Maximum resident' $(SYNTH_HOME)/cau_part/synth.log
@@ -46,14 +47,14 @@ $(SYNTH_HOME)/cau_part/cau_part.v: $(RTL_FILES) $(RTL_FILE_LIST) $(PART_SDC_FILE
 # synthesize the top with the partition as a black box
 synth-top: $(SYNTH_HOME)/cau_top/cau_top.v
 
-$(SYNTH_HOME)/cau_top/cau_top.v: $(RTL_FILES) $(RTL_FILE_LIST) $(TOP_SDC_FILES) tools/synth.tcl
+$(SYNTH_HOME)/cau_top/cau_top.v: $(call stamp,synth-top,$(RTL_FILES) $(RTL_FILE_LIST) $(TOP_SDC_FILES) tools/synth.tcl)
 	@mkdir -p $(SYNTH_HOME)/cau_top
 	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top)
 	@grep -E 'FLOW-040|Elapsed|Maximum resident' $(SYNTH_HOME)/cau_top/synth.log
 
 # Seed the layout flow with the synthesized netlist. The constraints are
 # sourced from where they stand, because they source their neighbours.
-$(PART_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_part/cau_part.v $(PART_SDC_FILES)
+$(PART_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_part/cau_part.v $(call stamp,seed-part,$(PART_SDC_FILES))
 	@mkdir -p $(PART_RESULTS)
 	cp $(SYNTH_HOME)/cau_part/cau_part.v $(PART_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(PART_SDC))" > $(PART_RESULTS)/1_2_yosys.sdc
@@ -63,8 +64,8 @@ place-part: $(PART_RESULTS)/3_3_place_gp.odb
 
 # The flow does not follow the hooks, so a change of netlist or scripts
 # starts it again from the floorplan.
-$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/1_2_yosys.v flow/cau_part/*.tcl flow/cau_part/config.mk \
-  flow/common/*.tcl $(PART_SDC_FILES)
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/1_2_yosys.v $(call stamp,place-part,$(wildcard flow/cau_part/*.tcl) \
+  flow/cau_part/config.mk $(wildcard flow/common/*.tcl) $(PART_SDC_FILES))
 	rm -f $(PART_RESULTS)/1_synth.* $(PART_RESULTS)/2_*.odb $(PART_RESULTS)/3_*.odb
 	$(PART_FLOW) $(PART_SEEDED) $(PART_RESULTS)/3_3_place_gp.odb
 	@sed -n '1,12p' $(PART_REPORTS)/3_3_place_gp_timing.rpt

@@ -20,7 +20,7 @@ TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan_top.py --config flow/cau_t
   top-bumps check-bumps-selftest ci-top
 
 # seed the layout flow with the synthesized top
-$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_top/cau_top.v $(TOP_SDC_FILES)
+$(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_top/cau_top.v $(call stamp,seed-top,$(TOP_SDC_FILES))
 	@mkdir -p $(TOP_RESULTS)
 	cp $(SYNTH_HOME)/cau_top/cau_top.v $(TOP_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(TOP_SDC))" > $(TOP_RESULTS)/1_2_yosys.sdc
@@ -34,13 +34,13 @@ TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.
   post_pdn.tcl clock_roots.tcl scan_stitch.tcl post_global_place.tcl post_detail_place.tcl timing_summary.tcl) \
   flow/common/scan_swap.tcl flow/common/placed_report.tcl
 
-$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
-  $(TOP_SDC_FILES) $(PART_VIEWS)/cau_part.lef
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,place-top,$(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
+  $(TOP_SDC_FILES)) $(PART_VIEWS)/cau_part.lef
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb $(TOP_RESULTS)/3_*.def
 	$(TOP_FLOW) $(TOP_SEEDED) $(TOP_RESULTS)/3_5_place_dp.odb
 	@sed -n '1,12p' $(TOP_REPORTS)/3_3_place_gp_timing.rpt
 
-$(TOP_RESULTS)/3_5_place_dp.def: $(TOP_RESULTS)/3_5_place_dp.odb flow/cau_top/export_legal.tcl
+$(TOP_RESULTS)/3_5_place_dp.def: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,export-top,flow/cau_top/export_legal.tcl)
 	RESULTS_DIR=$(TOP_RESULTS) $(PNR_EXE) -exit flow/cau_top/export_legal.tcl > $(TOP_WORK)/export_legal.log 2>&1 \
 	  || (tail -20 $(TOP_WORK)/export_legal.log; exit 1)
 
@@ -48,9 +48,9 @@ $(TOP_RESULTS)/3_5_place_dp.def: $(TOP_RESULTS)/3_5_place_dp.odb flow/cau_top/ex
 # tree is balanced to the partition's views, so new views build it again.
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cau_top/pre_cts.tcl flow/cau_top/post_cts.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,cts-top,flow/cau_top/pre_cts.tcl flow/cau_top/post_cts.tcl \
   flow/cau_top/clock_roots.tcl flow/cau_top/scan_reorder.tcl flow/cau_top/shift_hold.tcl \
-  flow/cau_top/timing_summary.tcl flow/common/post_cts.tcl \
+  flow/cau_top/timing_summary.tcl flow/common/post_cts.tcl) \
   $(PART_VIEWS)/cau_part_slow.lib $(PART_VIEWS)/cau_part_fast.lib
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_SEEDED) do-3_place do-3_place.sdc do-cts
@@ -58,7 +58,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cau_top/pre_cts.t
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cau_top/post_global_route.tcl flow/cau_top/shift_hold.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/cau_top/post_global_route.tcl flow/cau_top/shift_hold.tcl)
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_SEEDED) do-5_1_grt
 	@cat $(TOP_REPORTS)/5_1_grt_paths.rpt
@@ -75,8 +75,8 @@ final-top: $(TOP_RESULTS)/6_final.gds
 
 # The partition's layout is checked for, not named as a prerequisite, so that
 # this rule never starts the partition's own flow.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/cau_top/pre_final_report.tcl \
-  flow/cau_top/post_final_report.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,final-top,flow/cau_top/pre_final_report.tcl \
+  flow/cau_top/post_final_report.tcl)
 	@test -f $(PART_VIEWS)/6_final.gds || { echo "final-top: $(PART_VIEWS)/6_final.gds is missing"; exit 1; }
 	$(TOP_FLOW) $(TOP_SEEDED) do-finish do-gds
 	@cat $(TOP_REPORTS)/6_final_paths.rpt
@@ -97,7 +97,7 @@ check-top-floorplan-selftest: $(TOP_RESULTS)/3_5_place_dp.def
 # bump feed points for the top's power.sources
 top-bumps: $(TOP_WORK)/bump_sources.toml
 
-$(TOP_WORK)/bump_sources.toml: $(TOP_RESULTS)/3_5_place_dp.def scripts/bumps.py
+$(TOP_WORK)/bump_sources.toml: $(TOP_RESULTS)/3_5_place_dp.def $(call stamp,bumps-top,scripts/bumps.py)
 	python3 scripts/bumps.py $(TOP_RESULTS)/3_5_place_dp.def $@
 
 check-bumps-selftest: $(TOP_RESULTS)/3_5_place_dp.def
@@ -130,7 +130,7 @@ ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DEC
 
 eco-top: $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/6_final.odb: $(ECO_DB_IN) flow/cau_top/eco_hold.tcl
+$(ECO_DIR)/6_final.odb: $(ECO_DB_IN) $(call stamp,eco-top,flow/cau_top/eco_hold.tcl)
 	@mkdir -p $(ECO_DIR)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc
 	ECO_DIR=$(ECO_DIR) ECO_DB_IN=$(ECO_DB_IN) ECO_SPEF=$(ECO_SPEF) ECO_THREADS=$(ECO_THREADS) \
