@@ -13,3 +13,4 @@ part-signoff-2,cau_part,40b60fd,whole sign-off: SIGNOFF PASS,0.043,0.000,0.0095,
 top-grid-1,cau_top,40b60fd,whole sign-off,0.0535,0.000,-0.0107,0,0,5032,top-grid-1.rst
 top-eco-1,cau_top,1ed7f05,ECO and whole sign-off: SIGNOFF PASS,0.0535,0.000,0.0029,0,0,5035,top-eco-1.rst
 checks-final-2,both,1ed7f05,project checks on the routed layouts,0.0375,0.000,0.0024,-,-,-,checks-final-2.rst
+part-signoff-3,cau_part,0d1e6c7,whole sign-off: SIGNOFF PASS,0.0296,0.000,0.0053,0,0,2913,part-signoff-3.rst

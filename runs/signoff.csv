@@ -2,18 +2,18 @@ name,figure,value
 cau_part,bench_cycles,40973
 cau_part,bench_latency_cycles,14
 cau_part,bench_mpixels_per_s,450
-cau_part,cell_area_um2,2919.43
-cau_part,core_area_um2,4921.97
-cau_part,die_area_um2,13858.9
+cau_part,cell_area_um2,2913.24
+cau_part,core_area_um2,4689.98
+cau_part,die_area_um2,13610.3
 cau_part,excepted_endpoints,0
 cau_part,exceptions,3
-cau_part,hold_slack_ns,0.009512
+cau_part,hold_slack_ns,0.005312
 cau_part,period_ns,1.1111
-cau_part,power_mw,39.9798
-cau_part,setup_slack_ns,0.043359
+cau_part,power_mw,39.99
+cau_part,setup_slack_ns,0.029631
 cau_part,synth_cells,16941
 cau_part,timed_endpoints,22395
-cau_part,wire_length_um,144426
+cau_part,wire_length_um,144635
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
 cau_top,bench_mpixels_per_s,450
