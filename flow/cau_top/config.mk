@@ -71,6 +71,10 @@ export CAU_MACRO_CLOCK_PIN = clk
 export HOLD_SLACK_MARGIN = -1
 
 # routing
+# The slew repair after global routing takes a margin of its own. The same
+# 20% for every repair of the flow rebuffered the long scan hops between the
+# partitions and cost them 126 ps of setup in func.
+export CAU_REPAIR_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW_DIR)/post_global_route.tcl
 
 # final report
