@@ -162,6 +162,17 @@ proc pad_tree {mux cell} {
 
 set muxes [find_clock_muxes]
 
+# Drive each partition's clock from a strong buffer at its multiplexer. The
+# tree builder may put the root of a one-sink tree beside the partition, and
+# a BUFx2 pad at the multiplexer then drove the 29 fF wire to it at 146 ps of
+# slew, which made u_part2 149 ps later than u_part3 once routed. The pads
+# below go in ahead of this buffer.
+set root_cell BUFx12_ASAP7_75t_L
+foreach part {0 1 2 3} {
+  pad_tree [dict get $muxes part$part] $root_cell
+}
+cts_say "partition trees driven by $root_cell at their multiplexers"
+
 # link the chains leaf by leaf before hold is repaired
 source [file join $::env(CAU_FLOW_DIR) scan_reorder.tcl]
 

@@ -39,7 +39,8 @@ puts $handle [format "%-28s %-6s %-6s %10s %10s %8s %8s" kind check scene "worst
 foreach {kind from to} [list \
   "own paths of the top" $own_starts $own_ends \
   "into the partitions" $own_starts $partition_inputs \
-  "out of the partitions" $partition_outputs $own_ends] {
+  "out of the partitions" $partition_outputs $own_ends \
+  "between the partitions" $partition_outputs $partition_inputs] {
   foreach {check scene} {max slow min fast} {
     lassign [path_figures $from $to $check $scene] worst total failing count
     set line [format "%-28s %-6s %-6s %10s %10s %8d %8d" $kind [expr {$check eq "max" ? "setup" : "hold"}] \
