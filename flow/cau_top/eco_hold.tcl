@@ -3,6 +3,8 @@
 set eco_dir $::env(ECO_DIR)
 set_thread_count $::env(ECO_THREADS)
 
+source $::env(ECO_SCRIPTS_DIR)/util.tcl
+
 proc eco_say {text} {
   puts "eco_hold: $text"
 }
@@ -149,7 +151,6 @@ if {[llength $endpoints] == 0} {
   global_route -end_incremental -congestion_report_file $eco_dir/eco_congestion.rpt
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $eco_dir/eco_route_drc.rpt -verbose 1
-  source $::env(ECO_SCRIPTS_DIR)/util.tcl
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
   }
