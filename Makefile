@@ -8,6 +8,7 @@ include flow/cau_top/Makefile.top.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/clock_report.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs
@@ -63,17 +64,20 @@ ci: model-test cases-check bench coverage mutants ci-part early own-checks
 signoff-part:
 	$(MAKE) route-part
 	$(MAKE) abstract-part
+	$(MAKE) handoff-part
 	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/part
 
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
+	$(MAKE) handoff-top
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts
 final-checks:
 	$(MAKE) -k scan_shift_final mbist_final reset_check_final cell_shares_final \
-	  check_floorplan_final flat_timing ir_cases clock_report_final
+	  check_floorplan_final flat_timing ir_cases clock_report_final \
+	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 
 # clock skew and insertion of the routed partition, and of the signed-off top
 # in func and shift
@@ -90,7 +94,7 @@ signoff: signoff-top
 	$(MAKE) final-checks
 
 clean:
-	rm -rf build/synth build/cau_part build/cau_top $(SIGNOFF_OUT)
+	rm -rf build/synth build/cau_part build/cau_top build/handoff $(SIGNOFF_OUT)
 
 # refresh the committed bump feed points from the placed top
 bumps: $(TOP_WORK)/bump_sources.toml

@@ -1,86 +1,422 @@
 Integration notes
 =================
 
-This note is for the team that places the cost-aggregation unit in the
-SoC. The unit is delivered as one hardened block, cau_top, with the four
-partitions inside it. The interface specification gives every port and
-register, and the specification gives the function and the clocks.
+The cost-aggregation unit is delivered as one hardened ASAP7 block,
+``cau_top``, for a core clock of 900 MHz. It contains four instances
+(u_part0 to u_part3) of the hardened partition ``cau_part`` and the top's
+own logic in a band between them. This note is for the team that places
+the block in the SoC. The ports and registers are given in the
+"Cost-aggregation unit interface", and the function, clocks and resets in
+the "Cost-aggregation unit specification".
 
-Views
------
+Outline and pins
+----------------
 
-=================== ===========================================================
-view                use
-=================== ===========================================================
-GDS                 the merged layout, partitions included
-LEF                 the block's abstract, pins on M4 to M7, supply on M9
-Liberty             a timing model for the slow, typical and fast corners
-netlist             the final Verilog netlist, with the partitions as modules
-SPEF                parasitics of the top and of one partition, per corner
-SDC                 the block's constraints by mode (func, mbist, shift,
-                    capture)
-=================== ===========================================================
+The block is a rectangle of 340.384 x 249 um. The partitions (153.684 x
+88.56 um each) stand 2 by 2, with u_part0 north-west, u_part1 north-east,
+u_part2 south-west and u_part3 south-east, around a 50 um band of top
+logic across the middle.
 
-Each Liberty view is written in a session with only its own corner
-loaded, so the fast view has the fast corner's clock-to-output times.
-The SRAM macros have only a typical timing view, which the constraints
-derate by 10% at every corner, so timing through them is an estimate.
+====== ====================================================== =========
+edge   ports                                                  layers
+====== ====================================================== =========
+west   clk_core, rst_core_n and cost_valid at the band's       M4, M6
+       middle, cost_data[255:0] above it and [511:256] below
+east   agg_valid at the band's middle, agg_data[255:0] in     M4, M6
+       the north half and [511:256] in the south half
+north  clk_fabric, rst_fabric_n, the affinity stream and      M7
+       AHB-Lite, centred over the north row
+south  tck, tms, tdi, tdo, tdo_en, trst_n, test_mode,         M5
+       scan_en, the scan clocks, scan_in and scan_out, in
+       the middle channel
+====== ====================================================== =========
 
-Placement in the SoC
---------------------
+The block routes signals on M1 to M7 and uses M8 and M9 for its supply
+alone. The abstract obstructs every layer from M1 to M9 over the whole
+outline, so you cannot route over the block. The supply pins VDD and VSS
+are on M9.
 
-Costs come from the cost-volume builder on the west edge and the
-aggregated stream leaves on the east edge, bits 255:0 in the north half.
-The affinity stream, the AHB-Lite slave, clk_fabric and rst_fabric_n are
-on the north edge on M7. The JTAG and scan ports are on the south edge.
-The block uses M1 to M7 for signals and M8 and M9 for power. Its supply
-is fed from a 50 um bump array over the whole outline, with VDD and VSS
-in a checkerboard on M9.
-
-Timing at the boundary
-----------------------
-
-Port delays are counted from the mean clock arrival at the block's port
-registers, so the SoC can budget against the clock at those registers
-and need not know the block's insertion delay.
-
-=================== =================== ===================================
-ports               clock               budget outside the block
-=================== =================== ===================================
-cost_*              clk_core            400 ps input delay
-agg_*               clk_core            550 ps output delay
-aff_*, h*           clk_fabric          900 ps in and out
-tms, tdi, tdo*      tck                 40% of the tck period in and out
-=================== =================== ===================================
-
-rst_fabric_n is timed as a fabric input and must be released
-synchronously to clk_fabric. rst_core_n and trst_n are asynchronous.
-
-Bringing it up
+Hand-off views
 --------------
 
-1. Hold rst_core_n low for 16 clk_core cycles and rst_fabric_n low for 8
-   clk_fabric cycles, with both clocks running. Pulse trst_n low for
-   10 ns.
-2. Wait for STATUS.CORE_READY.
-3. Write WIDTH, HEIGHT and DIRECTION, then CTRL.START = 1.
-4. Send the pass's affinity beats. aff_ready takes only this pass's
+``make handoff`` builds every view from the signed-off layouts, the top
+after its hold ECO and the partition as the top uses it. It writes them
+to ``build/handoff/cau_top`` and ``build/handoff/cau_part``. The
+abstracts and timing models are also committed, in ``views/cau_top`` and
+``views/cau_part``, and ``make views`` refreshes those copies from the
+build. In the file names, CORNER is slow, typical or fast, and MODE is
+func, mbist, shift or capture.
+
+=================== ================================ ==================================================
+view                files                            how it is made
+=================== ================================ ==================================================
+layout              cau_top.gds, cau_part.gds        The top's final GDS, with the partition's layout
+                                                     merged in. The partition's GDS is given beside it.
+abstract            cau_top.lef, cau_part.lef        Written from the routed database with every used
+                                                     layer obstructed. It holds the signal pins, the
+                                                     obstructions and the supply pins, which the
+                                                     script checks to be on M9 alone.
+timing model        cau_top_CORNER.lib,              Written on the extracted layout, one session a
+                    cau_part_CORNER.lib              corner with only that corner's libraries loaded,
+                                                     from the functional constraints with propagated
+                                                     clocks and without driving cells.
+netlist             cau_top.v, cau_part.v            The final Verilog netlists. cau_top.v instantiates
+                                                     u_part0 to u_part3 of cau_part, whose netlist is
+                                                     in cau_part.v.
+parasitics          cau_top_CORNER.spef,             Extracted from the routed top and partition, one
+                    cau_part_CORNER.spef             session a corner.
+constraints         cau_top_MODE_CORNER.sdc          Each mode's constraints as the timer read them on
+                                                     the routed top at one corner, with every figure
+                                                     and reference pin written out (see below).
+=================== ================================ ==================================================
+
+A timing model counts its arcs from the block's clock ports, so the
+block's clock insertion delay is inside them. Its delay arcs leave out the
+5% OCV, which you apply at the SoC as for any cell. Its setup and hold
+arcs already include it. The top's model is written from the functional
+constraints, which the memory test shares, so the scan modes have no
+model. ``make check_timing_model`` compares each corner's model with the
+routed top on a sample of every port class. Hold must agree within 5 ps,
+and setup within 5 ps plus 1% of the figure.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints count every port budget from the mean clock
+arrival at the block's port registers. The mean is found on the built
+clock tree by a procedure of the sign-off tool, which names the clock pin
+of the register nearest the mean as the ``-reference_pin`` of each input
+and output delay. You do not have that procedure, so the hand-off gives
+the constraints as the timer read them on the routed block. They need no
+other file.
+
+========================== ==========================================
+file                       mode
+========================== ==========================================
+cau_top_func_CORNER.sdc    functional
+cau_top_mbist_CORNER.sdc   memory test, with the functional clocks
+cau_top_shift_CORNER.sdc   scan shift, with the five staggered clocks
+cau_top_capture_CORNER.sdc scan capture
+========================== ==========================================
+
+Compared with the committed constraints, note that the clocks are
+propagated by the file itself, that every port delay names a register
+clock pin of this layout as ``-reference_pin``, and that the inputs'
+driving cell is named without its library, so that it is found at any
+corner. Each file is written in a session with its corner alone loaded.
+The register nearest the mean differs between corners, so a single file
+for all corners would move the slack of port-to-port paths.
+
+Read a file on ``cau_top.v``, with the Liberty of the library cells and
+of ``cau_part`` at the same corner and ``cau_top_CORNER.spef``. Read it
+after the parasitics, because the reference pins are timed on them. For
+flat timing, also read ``cau_part.v`` and ``cau_part_CORNER.spef``, once
+for each of u_part0 to u_part3.
+
+``make check_handoff_sdc`` reads every file in a fresh session on the
+netlist and its parasitics. It fails on any warning while a file is read,
+an object that matches nothing included. It also fails unless each file
+gives the worst setup and hold slack of the committed constraints, read
+the same way, within 1 ps at its corner. The sign-off extracts its own
+parasitics, so its slacks can differ slightly from those of a hand-off
+session.
+
+Clocks and modes
+----------------
+
+================ ============ =========== ============= =====================================
+clock            period       frequency   setup / hold  domain
+                                          uncertainty
+================ ============ =========== ============= =====================================
+clk_core         1.1111 ns    900 MHz     33.3 / 10 ps  datapath, partitions, SRAMs, BIST
+clk_fabric       2.0 ns       500 MHz     60 / 10 ps    AHB-Lite, affinity stream
+tck              20 ns        50 MHz      600 / 10 ps   TAP
+five scan clocks 10 ns        100 MHz     300 / 10 ps   scan shift and capture, one clock a
+                                                        shift group
+================ ============ =========== ============= =====================================
+
+clk_core, clk_fabric and tck are asynchronous to each other, and tck is
+also asynchronous to the scan clocks. Every crossing between them ends in
+a synchronizer or a held word and is bounded inside the block by one core
+period. The five scan clocks share one period and have a fixed phase.
+
+=========== =========== ========= ================================================
+mode        test_mode   scan_en   clocks
+=========== =========== ========= ================================================
+func        0           0         clk_core, clk_fabric, tck
+mbist       0           0         clk_core, clk_fabric, tck, with the BIST running
+shift       1           1         the five scan clocks, tck
+capture     1           0         the five scan clocks, tck
+=========== =========== ========= ================================================
+
+The constraints hold the idle clock ports at 0 (the scan clocks in func
+and mbist, clk_core and clk_fabric in shift and capture). test_mode
+selects the clock of each group in a multiplexer without glitch
+protection, so change test_mode only while the clocks are stopped.
+
+In shift and capture the tester must drive the five scan clocks with
+staggered waveforms, 50% duty and a 10 ns period. The package's
+peak-current budget relies on this stagger, which keeps the shift edges
+of the groups at least 1.5 ns apart at the flops. Capture uses the same
+waveforms, so a tester channel skew of up to about 1 ns cannot turn a
+path between groups into a hold race.
+
+============== ============== ======= ==========
+clock          shift group    rise    fall
+============== ============== ======= ==========
+scan_clk_top   top            0 ns    5 ns
+scan_clk_p0    u_part0        2 ns    7 ns
+scan_clk_p1    u_part1        4 ns    9 ns
+scan_clk_p2    u_part2        6 ns    1 ns next
+scan_clk_p3    u_part3        8 ns    3 ns next
+============== ============== ======= ==========
+
+.. code-block:: text
+
+   ns             0   2   4   6   8   10  12  14  16  18  20
+                  |   |   |   |   |   |   |   |   |   |   |
+   scan_clk_top   ----------__________----------__________
+   scan_clk_p0    ____----------__________----------______
+   scan_clk_p1    ________----------__________----------__
+   scan_clk_p2    --__________----------__________--------
+   scan_clk_p3    ------__________----------__________----
+
+Boundary budgets
+----------------
+
+Each budget below is the time that the SoC may take outside the block.
+It counts from the mean clock arrival at the block's port registers, not
+from the clock port, so the block's insertion delay is not charged to it.
+In the hand-off constraints that arrival is the clock pin named as
+``-reference_pin``. Hold is checked with a minimum delay of 0 outside the
+block on every port. The constraints drive every input from a
+BUFx4_ASAP7_75t_R and load every output with 5 fF.
+
+In func and mbist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - ports
+     - clock
+     - budget outside
+   * - cost_valid, cost_data
+     - clk_core
+     - 400 ps in
+   * - agg_valid, agg_data
+     - clk_core
+     - 550 ps out
+   * - rst_fabric_n, aff_valid, aff_data, hsel, haddr, htrans, hwrite,
+       hsize, hburst, hprot, hmastlock, hwdata, hready
+     - clk_fabric
+     - 900 ps in
+   * - aff_ready, hreadyout, hrdata, hresp
+     - clk_fabric
+     - 900 ps out
+   * - tms, tdi
+     - tck
+     - 8 ns in (40%)
+   * - tdo, tdo_en
+     - tck
+     - 8 ns out (40%)
+   * - scan_in, scan_out
+     - clk_core
+     - 111.1 ps in and out
+   * - rst_core_n, trst_n
+     - none
+     - asynchronous
+
+TDO and TDO_EN change on the falling edge of tck and are sampled on the
+rising edge. The scan ports carry nothing in these modes and get a tenth
+of the core period.
+
+In shift and capture, the tester drives and strobes every port on the
+top's scan clock with the TAP's 40% share of the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - ports
+     - clock
+     - budget outside
+   * - cost_valid, cost_data, rst_fabric_n, aff_valid, aff_data, the
+       AHB-Lite inputs, scan_in
+     - scan_clk_top
+     - 4 ns in
+   * - agg_valid, agg_data, aff_ready, hreadyout, hrdata, hresp
+     - scan_clk_top
+     - 4 ns out
+   * - scan_out
+     - scan_clk_p3
+     - 4 ns out
+   * - tms, tdi, tdo, tdo_en
+     - tck
+     - 8 ns in and out
+   * - rst_core_n
+     - scan_clk_top
+     - 0 ns in
+   * - trst_n
+     - none
+     - asynchronous
+
+The chains end in u_part3, which has no port register at the top, so the
+scan_out budget counts from the top's driver of u_part3's clock pin. The
+tester changes rst_core_n only with the edge of scan_clk_top, because
+test_mode bypasses the reset synchronizer.
+
+Resets and bring-up
+-------------------
+
+================ ======================== ===================== ====================================
+reset            domain                   minimum length        release
+================ ======================== ===================== ====================================
+rst_core_n       clk_core                 16 clk_core cycles    asynchronous, through a two-stage
+                                                                synchronizer in the block
+rst_fabric_n     clk_fabric               8 clk_fabric cycles   synchronous to clk_fabric, timed as
+                                                                a fabric input
+trst_n           TAP, MBIST_CTRL          10 ns                 asynchronous, works with tck stopped
+================ ======================== ===================== ====================================
+
+The two functional resets may be released in either order. Every
+structure between the core and fabric domains stays in reset until both
+are released, and STATUS.CORE_READY rises about 3 core and 3 fabric
+cycles after the later one. A reset of either domain alone ends a running
+pass, as the specification describes under Resets.
+
+To bring the block up and run a pass:
+
+1. Hold test_mode, scan_en and the scan clocks low, and start clk_core and
+   clk_fabric.
+2. Hold rst_core_n low for at least 16 clk_core cycles and rst_fabric_n
+   low for at least 8 clk_fabric cycles. Assert trst_n for at least 10
+   ns, with or without tck.
+3. Wait for STATUS.CORE_READY.
+4. Write WIDTH, HEIGHT and DIRECTION, then write 1 to CTRL.START. An OKAY
+   response means the pass has started. The line length and line count
+   must lie between 16 and 1280.
+5. Send the pass's affinity beats. aff_ready takes only this pass's
    beats.
-5. Wait for STATUS.LINE0_READY, then send the cost beats, at most one
-   every two clk_core cycles, and keep the affinity stream a line ahead.
-6. The pass ends when STATUS.BUSY clears. UNDERRUN_COUNT then holds the
-   number of pixels that used the default weights.
+6. Wait for STATUS.LINE0_READY, then send the cost beats, at most one
+   every two clk_core cycles, and keep the affinity stream at least a line
+   ahead. Each beat leaves on agg_data 14 clk_core cycles later.
+7. The pass ends when STATUS.BUSY clears. UNDERRUN_COUNT then holds the
+   number of pixels that used the default weights, and STATUS.DROPPED
+   shows whether a cost beat was dropped.
 
-Test
-----
+Memory test
+-----------
 
-Scan has eight chains from scan_in[7:0] through the top and then
-u_part0 to u_part3 to scan_out[7:0]. Hold test_mode at 1 in shift and
-capture, and scan_en at 1 in shift. Drive the five scan clocks with the
-staggered waveforms of the specification (rising at 0, 2, 4, 6 and 8 ns
-of a 10 ns period for the top and u_part0 to u_part3), in shift and in
-capture. The package's peak-current budget relies on that stagger.
+The BIST controller tests all 25 SRAMs with March C- on clk_core at
+900 MHz. You start it and read its results through the TAP, whose IR is
+4 bits.
 
-The memory BIST runs from the TAP. Select MBIST_CTRL (IR 1000), shift in
-the groups to test with start = 1, and poll MBIST_STATUS (IR 1001) until
-done. The run takes about 12,900 clk_core cycles for all five groups.
+======= ============== ====== ==============================================================
+IR      register       bits   contents
+======= ============== ====== ==============================================================
+0001    IDCODE         32     0x0CA00001, selected after Test-Logic-Reset
+1000    MBIST_CTRL     8      bit 0 start, bits 5:1 group enable (bit 1 the top, bits 2 to 5
+                              u_part0 to u_part3), bit 6 clear results
+1001    MBIST_STATUS   32     bits 24:0 fail bits, bit 25 done, bit 26 running
+======= ============== ====== ==============================================================
+
+Fail bits 0 to 4 belong to the top's five SRAMs and bits 5+5k to 9+5k to
+those of u_partk. To run the test:
+
+1. Run the block in mbist mode (test_mode and scan_en low) with clk_core
+   at 900 MHz, rst_core_n released and no pass running. The BIST takes
+   the SRAM ports from the datapath and overwrites their contents.
+2. Load IR 1000 and shift 0x3F into MBIST_CTRL (start with all five
+   groups). The run starts on Update-DR.
+3. Load IR 1001 and read MBIST_STATUS until done is 1. A run of all five
+   groups takes about 12,900 clk_core cycles (14.3 us).
+4. Read bits 24:0. A 1 marks a failing SRAM.
+
+The fail bits stay until the next start, or until an Update-DR of
+MBIST_CTRL with clear results set. An Update-DR with start or clear
+results while the BIST runs is ignored. trst_n stops a running test
+within 6 clk_core cycles, with clk_core running.
+
+Scan test
+---------
+
+The block has five shift groups, the top and each partition instance.
+Eight chains run from scan_in[7:0] through the top's segment and then
+through u_part0, u_part1, u_part2 and u_part3 to scan_out[7:0]. Each
+group's segment ends in a negative-level lockup latch on that group's
+clock, and the segments are balanced within each group. The TAP,
+MBIST_CTRL and the first stages of the synchronizers are the only
+registers off the chains. Hold test_mode at 1 in shift and capture, and
+scan_en at 1 in shift and 0 in capture. The SRAMs' chip enables are held
+low in shift.
+
+Power
+-----
+
+The block has one supply, VDD with its ground VSS, and no power domains.
+Drop figures are given as a share of the 0.7 V typical supply.
+
+The grid was designed for bumps on a 50 um grid over the whole outline,
+with VDD and VSS alternating in a checkerboard on M9, so each rail's
+nearest bumps are 71 um apart. The array is centred on the outline, 7
+columns by 5 rows (18 VDD and 17 VSS bumps). The bump nearest the
+lower-left corner is VDD, centred at (20.192, 24.5) um. Each bump is
+modelled by feed points 5 um apart on the four M9 straps of its net under
+a 20 um pad. The M8 and M9 straps are 1.4 um wide at 5 um for each net.
+The feed points are listed in ``signoff/cau_top.bumps.toml``. If your bumps
+differ in pitch, pattern or position, the drop results do not hold for
+your package.
+
+The static drop limit is 3% per rail. It is shared as 2.5% for the top,
+from the bumps to the partition pins, and 0.5% inside a partition,
+because their drops add at a partition's cells. It is judged in the
+functional case (1.25 times the peak of the sustained workload) and in
+five shift cases, each with one group's shift edge alone. The power
+guide "Power integrity" gives the method, and the targets table of the
+README gives the results.
+
+The SRAM powers are estimates, since the kit's models carry no power:
+
+=================== ======= ============ ===========
+macro               count   active       idle
+=================== ======= ============ ===========
+fakeram_256x128     20      4 mW each    0.2 mW each
+fakeram_256x64      5       2.5 mW each  0.2 mW each
+=================== ======= ============ ===========
+
+The functional case takes every SRAM as active (92.5 mW in all, before
+the factor of 1.25), and the shift cases take them as idle.
+
+Known limits
+------------
+
+* The SRAMs have a typical timing view only. The constraints derate their
+  delays by 10% instead of 5% at every corner, so timing through them is
+  an estimate.
+* The SRAM powers above are estimates, and so is every drop figure that
+  rests on them.
+* The kit's SRAMs have no layout, so the GDS refers to fakeram_256x64 and
+  fakeram_256x128 without defining them.
+* The kit's extraction rules hold one model, so the parasitics of the
+  three corners are the same. Only the cells change with the corner.
+* The sign-off's DRC checks a sample of the windows of each die, not the
+  whole layout.
+* The scan modes have no timing model. Time them with the hand-off
+  constraints on the netlist and parasitics.
+* The reference pins of the hand-off constraints belong to this layout.
+  After any change to the block, an ECO included, they must be written
+  again.
+* scan_en is a constant in each mode of the constraints, so its change
+  between shift and capture is not timed.
+* The stagger leaves 500 ps of each 2 ns step for insertion differences,
+  skew and OCV.
+* When a pixel's weights are used cannot be fixed to the cycle, because
+  the affinities cross from clk_fabric. Weights accepted at least 71 ns
+  (64 core cycles) before the pixel's cost beat are always used.
+* A START or affinity beat accepted in the few cycles while a reset
+  crosses to the other domain is lost with the pass.
+* agg_data is not specified before the first beat after reset.
+* The README lists the sign-off's open items, and its targets table gives
+  every figure that depends on the final layout, such as slacks, skew and
+  drop.
