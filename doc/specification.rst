@@ -325,6 +325,15 @@ that group's clock, which holds the old bit across the later edge.
 Segments are balanced within each group. The TAP, MBIST_CTRL and the
 synchronizers' first stages are the only registers off the chains.
 
+In the mission modes the chains carry nothing, yet the timer still sees
+the hop into each partition as a path from a lockup latch that opens on
+the falling edge of clk_core, with half a period to cross the band. The
+hops get a multicycle of two core cycles for setup in func and mbist,
+with their hold check left in place. The path is false in those modes:
+scan_en is held at 0, every scan flop then takes its D input, and the
+sign-off's equivalence check of each level's netlist with the RTL, which
+has no scan path, is proved with scan_en at 0.
+
 In shift the top's fabric tree is balanced to its core tree, so the top
 group meets the 100 ps skew limit as one group. The separation between
 the groups' shift edges is at least 1.5 ns at the flops, measured with
