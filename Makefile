@@ -84,11 +84,18 @@ final-checks:
 .PHONY: clock_report_final
 clock_report_final:
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_part CLOCK_REPORT_MODE=func CLOCK_REPORT_REQUIRE_TREE=1 \
+	  CLOCK_REPORT_SDC=constraints/cau_part/func.sdc \
 	  CLOCK_REPORT_DEF=$(PART_RESULTS)/6_final.def CLOCK_REPORT_SPEF="ss $(PART_RESULTS)/6_final.spef ff $(PART_RESULTS)/6_final.spef"
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_top CLOCK_REPORT_MODE=func CLOCK_REPORT_REQUIRE_TREE=1 \
-	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef"
+	  CLOCK_REPORT_SDC=constraints/cau_top/func.sdc \
+	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef" \
+	  CLOCK_REPORT_EXTRA_LEFS=$(PART_RESULTS)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_RESULTS)/cau_part_slow.lib \
+	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_RESULTS)/cau_part_fast.lib
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_top CLOCK_REPORT_MODE=shift CLOCK_REPORT_REQUIRE_TREE=1 \
-	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef"
+	  CLOCK_REPORT_SDC=constraints/cau_top/shift.sdc \
+	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef" \
+	  CLOCK_REPORT_EXTRA_LEFS=$(PART_RESULTS)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_RESULTS)/cau_part_slow.lib \
+	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_RESULTS)/cau_part_fast.lib
 
 signoff: signoff-top
 	$(MAKE) final-checks
