@@ -93,3 +93,12 @@ reason = "the clock and reset multiplexers that test_mode selects stand at the t
 [power]
 mode = "func"
 macro_mw = { fakeram_256x128 = 4.0 }
+
+# Committed hand-off views, written by make handoff and copied by make views
+[[rebuilt]]
+committed = "views/cau_part/cau_part.lef"
+built = "build/handoff/cau_part/cau_part.lef"
+
+[[rebuilt]]
+committed = "views/cau_part/cau_part_*.lib"
+built = "build/handoff/cau_part/cau_part_*.lib"

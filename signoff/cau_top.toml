@@ -21,13 +21,10 @@ gds = "$layout_dir/6_final.gds"
 
 # The hold ECO may add delay buffers on failing inputs and route them, and
 # nothing else: ports, pins, outline, every placed cell and the clock tree stay
-# as the router left them. The ECO takes the fill cells out and puts them back
-# around the new buffers.
+# as the router left them.
 [frozen]
 start = "$start_dir/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "fill and decap cells are taken out and placed again around the ECO's buffers"
 
 # Port budgets beyond the specification's. rst_fabric_n is a fabric input. The
 # chains carry nothing in the mission modes, so their ports get a tenth of the
@@ -209,3 +206,12 @@ reason = "bits above the 21-bit UNDERRUN_COUNT come from the ID register alone, 
 [power]
 mode = "func"
 macro_mw = { fakeram_256x64 = 2.5 }
+
+# Committed hand-off views, written by make handoff and copied by make views
+[[rebuilt]]
+committed = "views/cau_top/cau_top.lef"
+built = "build/handoff/cau_top/cau_top.lef"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_*.lib"
+built = "build/handoff/cau_top/cau_top_*.lib"
