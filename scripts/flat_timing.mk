@@ -1,8 +1,13 @@
 # Flat timing of the routed top
 
 CHECKS_DIR ?= build/checks
+FLAT_TIMING_TOP ?= $(TOP_FINAL)
+FLAT_TIMING_PART ?= $(PART_RESULTS)
+FLAT_TIMING_TOP_SPEF_DIR ?= $(SIGNOFF_OUT)/top/parasitics
+FLAT_TIMING_PART_SPEF_DIR ?= $(SIGNOFF_OUT)/part/parasitics
 FLAT_TIMING_THREADS ?= 2
-FLAT_TIMING_TOOL ?= sta -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit
+FLAT_TIMING_JOBS ?= 4
+FLAT_TIMING_TIMEOUT ?= 1800
 FLAT_TIMING_MODES = func mbist shift capture
 FLAT_TIMING_CORNERS = ss ff
 FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
@@ -11,25 +16,78 @@ FLAT_TIMING_RUNS = $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_T
 .PHONY: flat_timing flat_timing_cases $(FLAT_TIMING_RUNS)
 
 # One session a corner and mode. Each run keeps its log and exit status, and
-# the summary judges them all, so that make -j runs them side by side.
+# the summary judges them all. The old log and status go first, so that a run
+# that is stopped leaves nothing that could pass for its result. The
+# parasitics are the sign-off's own extraction of each level, SS.spef or
+# FF.spef by corner.
 $(FLAT_TIMING_RUNS): flat_timing_%:
 	@mkdir -p $(FLAT_TIMING_DIR)
-	@echo "flat_timing: $* started"
-	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	FLAT_TIMING_TOP_RESULTS=$(TOP_RESULTS) FLAT_TIMING_PART_RESULTS=$(PART_RESULTS) \
+	@rm -f $(FLAT_TIMING_DIR)/$*.log $(FLAT_TIMING_DIR)/$*.status
+	@echo "flat_timing: $* started on $(FLAT_TIMING_TOP) and $(FLAT_TIMING_PART)"
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); spef=$$(echo $$corner | tr a-z A-Z).spef; \
+	FLAT_TIMING_TOP_RESULTS=$(FLAT_TIMING_TOP) FLAT_TIMING_PART_RESULTS=$(FLAT_TIMING_PART) \
+	FLAT_TIMING_TOP_SPEF=$(FLAT_TIMING_TOP_SPEF_DIR)/$$spef FLAT_TIMING_PART_SPEF=$(FLAT_TIMING_PART_SPEF_DIR)/$$spef \
 	FLAT_TIMING_MODE=$$mode FLAT_TIMING_CORNER=$$corner \
-	  $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$*.log 2>&1; \
+	  timeout -k 30 $(FLAT_TIMING_TIMEOUT) $(FLAT_TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$*.log 2>&1; \
 	echo $$? > $(FLAT_TIMING_DIR)/$*.status; \
-	grep -E '^(flat_timing|FIGURE|clk_core arrival|$(subst _,|,$*) )' $(FLAT_TIMING_DIR)/$*.log | grep -v '^FIGURE' | tail -6
+	grep -E '^flat_timing: (problem|PASS|FAIL)' $(FLAT_TIMING_DIR)/$*.log | sed 's/^flat_timing:/flat_timing: $*:/'; \
+	echo "flat_timing: $* ended with exit $$(cat $(FLAT_TIMING_DIR)/$*.status)"
 
-flat_timing: $(FLAT_TIMING_RUNS)
+# Run the sessions four at a time in a make of their own, so that the check
+# holds to eight threads whatever -j the caller gave.
+flat_timing:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_TIMING_JOBS) $(FLAT_TIMING_RUNS)
 	scripts/run_check flat_timing scripts/flat_timing_summary $(FLAT_TIMING_DIR) $(FLAT_TIMING_RUNS:flat_timing_%=%)
 
-# four one-flop partitions on a 20 ps clock must fail setup and hold
+# $(call flat_timing_case,NAME,DESIGN,MODE,STATUS,PATTERNS,SAYING[,SETTINGS])
+# times the small design tests/cases/DESIGN with tests/cases/NAME.sdc at SS,
+# and wants the exit status and a line for each pattern of the list, which
+# semicolons part. SETTINGS are variables of the environment that override
+# the case's own. The small designs carry the parasitics of one net, so they
+# are timed without the demand for parasitics on every loaded driver.
+flat_timing_case = mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/$(1).log; \
+  FLAT_TIMING_TOP_RESULTS=tests/cases/$(2)/top FLAT_TIMING_PART_RESULTS=tests/cases/$(2)/part \
+  FLAT_TIMING_TOP_SPEF=tests/cases/$(2)/top/6_final.spef FLAT_TIMING_PART_SPEF=tests/cases/$(2)/part/6_final.spef \
+  FLAT_TIMING_REQUIRE_PARASITICS=0 $(7) \
+  FLAT_TIMING_MODE=$(3) FLAT_TIMING_CORNER=ss FLAT_TIMING_SDC=tests/cases/$(1).sdc \
+    timeout -k 30 $(FLAT_TIMING_TIMEOUT) $(FLAT_TIMING_EXE) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
+  grep -E '^flat_timing: (problem|PASS|FAIL)' $$log | sed 's/^flat_timing:/flat_timing: $(1):/'; \
+  found=yes; patterns='$(5)'; IFS=';'; for pattern in $$patterns; do grep -qE "$$pattern" $$log || found=no; done; unset IFS; \
+  if [ $$status -eq $(4) ] && [ $$found = yes ]; then echo "flat_timing_cases: $(1): $(6)"; \
+  else echo "flat_timing_cases: FAIL: $(1) ended with exit $$status, wanted $(4) and lines '$(5)'"; exit 1; fi
+
+# $(call flat_timing_summary_case,CHANGE,STATUS,PATTERN,SAYING) judges the
+# passing scan run's log after a shell command changed it or its status.
+flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -rf $$folder; mkdir -p $$folder; \
+  cp $(CHECKS_DIR)/flat_timing_scan.log $$folder/shift_ss.log; echo 0 > $$folder/shift_ss.status; $(1); \
+  scripts/flat_timing_summary $$folder shift_ss > $$folder/report.txt 2>&1; status=$$?; \
+  if [ $$status -eq $(2) ] && grep -qE '$(3)' $$folder/report.txt; then echo "flat_timing_cases: summary: $(4)"; \
+  else echo "flat_timing_cases: FAIL: the summary ended with exit $$status, wanted $(2) and a line '$(3)'"; exit 1; fi
+
+# The one-flop partitions on a 20 ps clock must fail setup and hold. The
+# port design passes with only its port-to-port path failing, which is shown
+# and not judged, and fails once its register path into the same output, or
+# its input path into u_part0, misses too. It also fails when every loaded
+# driver must carry parasitics, and when a SPEF is missing. The scan design
+# passes with the 2 ns stagger, and each of its faulty constraints must fail
+# on the figure that it spoils. The summary passes the good run, and fails
+# it once it has crashed, timed out, lost a figure or its log, or left a line
+# that does not parse.
 flat_timing_cases:
-	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/flat_timing_small.log; \
-	FLAT_TIMING_TOP_RESULTS=tests/cases/flat_timing_small/top FLAT_TIMING_PART_RESULTS=tests/cases/flat_timing_small/part \
-	FLAT_TIMING_MODE=func FLAT_TIMING_CORNER=ss FLAT_TIMING_SDC=tests/cases/flat_timing_small.sdc \
-	  $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; grep -E '^(flat_timing|func )' $$log; \
-	test $$status -ne 0 && grep -q "FAIL: func at ss: 2 problem" $$log
-	@echo "flat_timing_cases: the 20 ps clock failed as it must"
+	@$(call flat_timing_case,flat_timing_small,flat_timing_small,func,1,FAIL: func at ss: 2 problem,the 20 ps clock failed as it must)
+	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,0,PASS: func at ss;setup +-[0-9.]+ ps  port to port from in_direct to out_direct;hold +-[0-9.]+ ps  port to port from in_direct to out_direct,the failing port-to-port path was shown and not judged)
+	@$(call flat_timing_case,flat_timing_ports_output,flat_timing_ports,func,1,problem: setup slack -[0-9.]+ ps from u_part3/stage/QN to out_direct,the register path into the port path's output failed as it must)
+	@$(call flat_timing_case,flat_timing_ports_input,flat_timing_ports,func,1,problem: setup slack -[0-9.]+ ps from in_bit to u_part0/stage/D,the input path into u_part0 failed as it must)
+	@$(call flat_timing_case,flat_timing_parasitics,flat_timing_ports,func,1,problem: [0-9]+ loaded drivers have no parasitics,the nets without parasitics failed as they must,FLAT_TIMING_REQUIRE_PARASITICS=1)
+	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,1,FAIL: cannot read tests/cases/flat_timing_ports/part/SS.spef,the missing SPEF failed as it must,FLAT_TIMING_PART_SPEF=tests/cases/flat_timing_ports/part/SS.spef)
+	@$(call flat_timing_case,flat_timing_scan,flat_timing_scan,shift,0,PASS: shift at ss,the 2 ns stagger passed)
+	@$(call flat_timing_case,flat_timing_scan_close,flat_timing_scan,shift,1,problem: scan_clk_p0 to scan_clk_p1 separated by 999,the edges 1 ns apart failed as they must)
+	@$(call flat_timing_case,flat_timing_scan_skew,flat_timing_scan,shift,1,problem: scan_clk_top skew,the slow top branch failed on skew as it must)
+	@$(call flat_timing_case,flat_timing_scan_race,flat_timing_scan,shift,1,problem: cross-group hold -[0-9.]+ ps from scan_clk_p0 to scan_clk_p1,the race into u_part1 failed on cross-group hold as it must)
+	@$(call flat_timing_case,flat_timing_scan_slow_tree,flat_timing_scan,func,1,problem: u_part0 insertion;problem: clk_core skew,the slow partition trees failed on insertion and core skew as they must)
+	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing run passed)
+	@$(call flat_timing_summary_case,echo 139 > $$folder/shift_ss.status,1,crashed with signal 11,the crash failed as it must)
+	@$(call flat_timing_summary_case,echo 124 > $$folder/shift_ss.status,1,timed out,the time-out failed as it must)
+	@$(call flat_timing_summary_case,sed -i '/^FIGURE shift_ss_skew_scan_clk_p1_ps/d' $$folder/shift_ss.log,1,1 of 13 figures missing,the lost figure failed as it must)
+	@$(call flat_timing_summary_case,sed -i 's/^FIGURE shift_ss_separation_scan_clk_p2_ps .*/& ps/' $$folder/shift_ss.log,1,unparsed line,the unparsed line failed as it must)
+	@$(call flat_timing_summary_case,rm $$folder/shift_ss.log,1,no log,the missing log failed as it must)

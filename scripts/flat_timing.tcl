@@ -20,6 +20,11 @@ proc setting {name {default ""}} {
   return $default
 }
 
+# Take a time as known when it is a finite number.
+proc known {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 proc readable {path} {
   if {![file readable $path]} {
     fail "cannot read $path"
@@ -30,6 +35,8 @@ proc readable {path} {
 set platform_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set top_results [setting FLAT_TIMING_TOP_RESULTS required]
 set part_results [setting FLAT_TIMING_PART_RESULTS required]
+set top_spef [setting FLAT_TIMING_TOP_SPEF required]
+set part_spef [setting FLAT_TIMING_PART_SPEF required]
 set corner [string tolower [setting FLAT_TIMING_CORNER required]]
 set mode [setting FLAT_TIMING_MODE required]
 set parts {u_part0 u_part1 u_part2 u_part3}
@@ -42,8 +49,17 @@ if {$mode ni {func mbist shift capture}} {
 set sdc_file [readable [setting FLAT_TIMING_SDC [file join constraints cau_top $mode.sdc]]]
 
 # limits, in ps
-set skew_limit 100.0
 set slack_limit 0.0
+set skew_limit 100.0
+set insertion_limit 250.0
+set separation_limit 1500.0
+
+# name the inputs, so that the log says which layout it timed
+foreach {level path} [list top [file join $top_results 6_final.v] top $top_spef \
+  partition [file join $part_results 6_final.v] partition $part_spef] {
+  readable $path
+  say "$level $path, [file size $path] bytes, written [clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
+}
 
 # read the libraries of the corner
 set tag [string toupper $corner]
@@ -64,8 +80,8 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 say "corner $corner, mode $mode: $libraries libraries read"
 
 # link both netlists flat
-read_verilog [readable [file join $top_results 6_final.v]]
-read_verilog [readable [file join $part_results 6_final.v]]
+read_verilog [file join $top_results 6_final.v]
+read_verilog [file join $part_results 6_final.v]
 if {[catch {link_design cau_top} message]} {
   fail "cannot link cau_top: $message"
 }
@@ -76,16 +92,77 @@ if {[llength $part_cells] != [llength $parts]} {
 say "linked cau_top with [llength [get_cells -hierarchical *]] instances"
 
 # parasitics, the partition's once for each instance
+set problems {}
 set start [clock seconds]
-if {[catch {read_spef [readable [file join $top_results 6_final.spef]]} message]} {
+if {[catch {read_spef $top_spef} message]} {
   fail "cannot read the top's SPEF: $message"
 }
 foreach part $parts {
-  if {[catch {read_spef -path $part [readable [file join $part_results 6_final.spef]]} message]} {
+  if {[catch {read_spef -path $part $part_spef} message]} {
     fail "cannot read the partition's SPEF for $part: $message"
   }
 }
 say "parasitics of the top and four partitions read in [expr {[clock seconds] - $start}] s"
+
+# Tell whether a driver named in the annotation report reaches nothing, as
+# an input port that no cell uses or a top cell's output that no cell reads.
+# A net inside a partition lists no pins outside it, so a driver there counts
+# as loaded.
+proc unloaded {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set net [get_nets -quiet -of_objects $port]
+    set own_pins 0
+    set own_ports 1
+  } else {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "the parasitic annotation names $name, which is no pin or port"
+    }
+    if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set own_pins 1
+    set own_ports 0
+  }
+  return [expr {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] == $own_pins
+    && [llength [get_ports -quiet -of_objects $net]] == $own_ports)}]
+}
+
+# A net that the extraction spelled otherwise would be timed as an ideal
+# wire, so every driver that reaches a load must carry parasitics. Unused
+# port bits and open cell outputs have none in the extraction.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set kind ""
+set listed 0
+set counted 0
+set bare {}
+foreach line [split $annotation \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    incr counted $count
+    continue
+  }
+  if {$kind eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+    fail "unparsed line of the parasitic annotation: $line"
+  }
+  incr listed
+  if {$kind ne "unannotated" || ![unloaded $name]} {
+    lappend bare $name
+  }
+}
+if {$kind ne "partially unannotated" || $listed != $counted} {
+  fail "the parasitic annotation lists $listed of $counted drivers"
+}
+say "$listed drivers without parasitics, [llength $bare] of them with loads"
+if {[llength $bare] > 0 && [setting FLAT_TIMING_REQUIRE_PARASITICS 1]} {
+  lappend problems "[llength $bare] loaded drivers have no parasitics, first [lindex $bare 0]"
+}
 
 # Constraints measure their port budgets against the built tree, so they are
 # read after the parasitics and with the tree marked as built.
@@ -100,79 +177,321 @@ foreach clock [all_clocks] {
 }
 say "constraints $sdc_file, clocks [lsort $clock_names]"
 
-# worst slack and failing endpoints each way
-proc worst {side} {
-  set value [sta::worst_slack_cmd $side]
-  if {$value > 1e29 || $value < -1e29} {
-    return ""
-  }
-  return [sta::time_sta_ui $value]
+# Paths from an input port straight to an output port lie wholly in the top
+# and are judged by the sign-off. The router's timer gives no clock
+# reconvergence credit to port delays that count from a clock pin
+# (-reference_pin), so here their slack is shown and not judged. Their own
+# path group keeps the worst register path into an output port in its clock's
+# group, where it is judged.
+foreach port [all_inputs] {
+  set input_port([get_full_name $port]) 1
+}
+foreach port [all_outputs] {
+  set output_port([get_full_name $port]) 1
+}
+group_path -name port_to_port -from [all_inputs] -to [all_outputs]
+
+proc port_to_port {path_end} {
+  return [expr {[info exists ::input_port([get_full_name [get_property $path_end startpoint]])]
+    && [info exists ::output_port([get_full_name [get_property $path_end endpoint]])]}]
 }
 
-set problems {}
+# Give the worst of a set of path ends as slack, start and end, of the judged
+# paths or of the port-to-port ones.
+proc worst_path {path_ends {kind judged}} {
+  set worst {}
+  foreach path_end $path_ends {
+    if {[port_to_port $path_end] != ($kind eq "ports")} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {![known $slack]} {
+      continue
+    }
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# Count the judged endpoints with negative slack.
+proc failing_endpoints {path_delay} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if {![port_to_port $path_end] && [get_property $path_end slack] < 0} {
+      dict set failing [get_full_name [get_property $path_end endpoint]] 1
+    }
+  }
+  return [dict size $failing]
+}
+
 set start [clock seconds]
-set setup [worst max]
-set hold [worst min]
+foreach side {setup hold} path_delay {max min} {
+  set path_ends [find_timing_paths -path_delay $path_delay -group_path_count 1]
+  set worst($side) [worst_path $path_ends]
+  set ports($side) [worst_path $path_ends ports]
+  set failing($side) [failing_endpoints $path_delay]
+}
 say "timing updated in [expr {[clock seconds] - $start}] s"
-foreach {side value} [list setup $setup hold $hold] {
-  if {$value eq ""} {
+foreach side {setup hold} {
+  if {$worst($side) eq {}} {
     lappend problems "no constrained $side path"
     continue
   }
-  set result [expr {$value >= $slack_limit ? "pass" : "FAIL"}]
-  set failing [sta::endpoint_violation_count [expr {$side eq "setup" ? "max" : "min"}]]
-  puts [format "%-8s %-6s %-6s %10.1f ps  %5d failing endpoints  %s" $mode $corner $side $value $failing $result]
-  puts [format "FIGURE %s_%s_%s_worst_slack_ps %.1f" $mode $corner $side $value]
+  lassign $worst($side) slack from to
+  set result [expr {$slack >= $slack_limit ? "pass" : "FAIL"}]
+  puts [format "%-8s %-6s %-6s %10.1f ps  %5d failing endpoints  %s" $mode $corner $side $slack $failing($side) $result]
+  puts [format "%-8s %-6s %-6s from %s to %s" $mode $corner $side $from $to]
+  puts [format "FIGURE %s_%s_%s_worst_slack_ps %.1f" $mode $corner $side $slack]
+  puts [format "ENDS %s_%s_%s %s %s" $mode $corner $side $from $to]
   if {$result eq "FAIL"} {
-    lappend problems [format "%s slack %.1f ps" $side $value]
+    lappend problems [format "%s slack %.1f ps from %s to %s" $side $slack $from $to]
   }
 }
 
-# the worst path each way, for the record
+# port-to-port paths, shown apart
+foreach side {setup hold} {
+  if {$ports($side) eq {}} {
+    puts [format "%-8s %-6s %-6s port to port: no path" $mode $corner $side]
+    continue
+  }
+  lassign $ports($side) slack from to
+  puts [format "%-8s %-6s %-6s %10.1f ps  port to port from %s to %s, not judged here" $mode $corner $side $slack $from $to]
+  puts [format "FIGURE %s_%s_port_%s_slack_ps %.1f" $mode $corner $side $slack]
+  puts [format "ENDS %s_%s_port_%s %s %s" $mode $corner $side $from $to]
+}
+
+# the worst path of each group, for the record
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 
-# Spread of clk_core arrival over every core flop, partitions included. The
-# SRAMs and clock gates are no flops of the tree and stay out.
+# Collect the clock pins of a clock's flops with their late and early
+# arrivals. The SRAMs and clock gates are no flops of the tree and stay out.
+# A flop that the clock reaches with no arrival is a problem.
+proc flop_arrivals {clock} {
+  set arrivals {}
+  set missing {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![known $late] || ![known $early]} {
+      lappend missing [get_full_name $pin]
+      continue
+    }
+    lappend arrivals [get_full_name $pin] $late $early
+  }
+  if {[llength $missing] > 0} {
+    lappend ::problems "[llength $missing] flops of [get_name $clock] have no arrival, first [lindex $missing 0]"
+  }
+  return $arrivals
+}
+
+# Name the clock pins of the earliest and the latest late arrival.
+proc extreme_flops {arrivals} {
+  set first ""
+  set last ""
+  foreach {pin late early} $arrivals {
+    if {$first eq "" || $late < $low} {
+      set first $pin
+      set low $late
+    }
+    if {$last eq "" || $late > $high} {
+      set last $pin
+      set high $late
+    }
+  }
+  return [list $first $last]
+}
+
+# Spread of clk_core arrival over every core flop, partitions included, and
+# each partition's insertion from its clock pin to its flops.
 if {$mode eq "func"} {
   set core [get_clocks -quiet clk_core]
   if {$core eq ""} {
     fail "no clock clk_core in $mode"
   }
-  set arrivals {}
-  set in_parts 0
-  foreach pin [all_registers -clock $core -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_property $cell liberty_cell] is_memory] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq "" || $time > 1e6} {
-      continue
-    }
-    lappend arrivals $time
-    if {[string match u_part* [get_full_name $pin]]} {
-      incr in_parts
+  set late_times {}
+  foreach part $parts {
+    set part_late($part) {}
+    set part_early($part) {}
+  }
+  set arrivals [flop_arrivals $core]
+  foreach {pin late early} $arrivals {
+    lappend late_times $late
+    set part [lindex [split $pin /] 0]
+    if {$part in $parts} {
+      lappend part_late($part) $late
+      lappend part_early($part) $early
     }
   }
-  if {[llength $arrivals] == 0} {
+  if {[llength $late_times] == 0} {
     fail "no arrival at any clk_core flop"
   }
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
+  set in_parts 0
+  foreach part $parts {
+    incr in_parts [llength $part_late($part)]
+  }
+  set low [tcl::mathfunc::min {*}$late_times]
+  set high [tcl::mathfunc::max {*}$late_times]
   set skew [expr {$high - $low}]
   set result [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
   puts [format "clk_core arrival over %d flops (%d in the partitions) %.1f to %.1f ps, skew %.1f ps  %s" \
-    [llength $arrivals] $in_parts $low $high $skew $result]
+    [llength $late_times] $in_parts $low $high $skew $result]
+  puts "clk_core earliest and latest flops [join [extreme_flops $arrivals] { and }]"
   puts [format "FIGURE func_%s_core_skew_ps %.1f" $corner $skew]
   if {$result eq "FAIL"} {
     lappend problems [format "clk_core skew %.1f ps" $skew]
   }
+
+  # The earliest flop counts against the clock pin's early arrival and the
+  # latest against its late one, so that the range carries the OCV of the
+  # partition's own tree alone.
+  puts [format "%-8s %-6s %-8s %6s %14s %14s %14s  %s" $mode $corner instance flops pin_ps min_ps max_ps result]
+  set worst_insertion ""
+  foreach part $parts {
+    if {[llength $part_late($part)] == 0} {
+      fail "no clk_core flop inside $part, so the partition is not linked"
+    }
+    # A module pin that a port drives has no arrival of its own, so the
+    # port's stands in.
+    set clock_pin [get_pins $part/clk]
+    set pin_late [get_property $clock_pin arrival_max_rise]
+    set pin_early [get_property $clock_pin arrival_min_rise]
+    if {![known $pin_late]} {
+      set clock_port [get_ports -quiet -of_objects [get_nets -of_objects $clock_pin]]
+      if {[llength $clock_port] == 1} {
+        set pin_late [get_property $clock_port arrival_max_rise]
+        set pin_early [get_property $clock_port arrival_min_rise]
+      }
+    }
+    if {![known $pin_late] || ![known $pin_early]} {
+      fail "no clock arrival at $part/clk"
+    }
+    set insertion_min [expr {[tcl::mathfunc::min {*}$part_early($part)] - $pin_early}]
+    set insertion_max [expr {[tcl::mathfunc::max {*}$part_late($part)] - $pin_late}]
+    set result [expr {$insertion_max <= $insertion_limit ? "pass" : "FAIL"}]
+    puts [format "%-8s %-6s %-8s %6d %14.1f %14.1f %14.1f  %s" $mode $corner $part \
+      [llength $part_late($part)] $pin_late $insertion_min $insertion_max $result]
+    puts [format "FIGURE func_%s_%s_insertion_min_ps %.1f" $corner $part $insertion_min]
+    puts [format "FIGURE func_%s_%s_insertion_max_ps %.1f" $corner $part $insertion_max]
+    if {$result eq "FAIL"} {
+      lappend problems [format "%s insertion %.1f ps" $part $insertion_max]
+    }
+    if {$worst_insertion eq "" || $insertion_max > $worst_insertion} {
+      set worst_insertion $insertion_max
+    }
+  }
+  puts [format "FIGURE func_%s_insertion_max_ps %.1f" $corner $worst_insertion]
+}
+
+# Shift groups in the order of their edges. Each group's flops take their
+# clock's edge time plus its latency, so the separation is the next group's
+# earliest flop edge, early derate included, less this group's latest, late
+# derate included. The last group runs into the top's edge of the next period.
+if {$mode in {shift capture}} {
+  set groups {scan_clk_top scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3}
+  set scan_period ""
+  foreach group $groups {
+    set clock [get_clocks -quiet $group]
+    if {$clock eq ""} {
+      fail "no clock $group in $mode"
+    }
+    set period [get_property $clock period]
+    if {$scan_period eq ""} {
+      set scan_period $period
+    } elseif {$period != $scan_period} {
+      fail "$group has a period of $period ps, scan_clk_top $scan_period ps"
+    }
+    set late_times {}
+    set early_times {}
+    set arrivals [flop_arrivals $clock]
+    set extremes($group) [extreme_flops $arrivals]
+    foreach {pin late early} $arrivals {
+      if {[info exists owner($pin)]} {
+        fail "$pin is clocked by $owner($pin) and $group"
+      }
+      set owner($pin) $group
+      lappend late_times $late
+      lappend early_times $early
+    }
+    if {[llength $late_times] == 0} {
+      fail "no arrival at any $group flop"
+    }
+    set flops($group) [llength $late_times]
+    set latest($group) [tcl::mathfunc::max {*}$late_times]
+    set earliest($group) [tcl::mathfunc::min {*}$early_times]
+    set skew($group) [expr {$latest($group) - [tcl::mathfunc::min {*}$late_times]}]
+  }
+
+  puts [format "%-8s %-6s %-12s %6s %10s %10s %8s %-12s %11s  %s" $mode $corner group flops early_ps late_ps skew_ps next separation_ps result]
+  foreach group $groups next [concat [lrange $groups 1 end] [lindex $groups 0]] {
+    set next_edge $earliest($next)
+    if {$next eq [lindex $groups 0]} {
+      set next_edge [expr {$next_edge + $scan_period}]
+    }
+    set separation [expr {$next_edge - $latest($group)}]
+    set result pass
+    if {$skew($group) > $skew_limit} {
+      set result FAIL
+      lappend problems [format "%s skew %.1f ps" $group $skew($group)]
+    }
+    if {$separation < $separation_limit} {
+      set result FAIL
+      lappend problems [format "%s to %s separated by %.1f ps" $group $next $separation]
+    }
+    puts [format "%-8s %-6s %-12s %6d %10.1f %10.1f %8.1f %-12s %11.1f  %s" $mode $corner $group $flops($group) \
+      $earliest($group) $latest($group) $skew($group) $next $separation $result]
+    puts [format "FIGURE %s_%s_skew_%s_ps %.1f" $mode $corner $group $skew($group)]
+    puts [format "FIGURE %s_%s_separation_%s_ps %.1f" $mode $corner $group $separation]
+  }
+  foreach group $groups {
+    puts [format "%-8s %-6s %-12s earliest and latest flops %s" $mode $corner $group [join $extremes($group) { and }]]
+  }
+
+  # hold between each ordered pair of groups
+  puts [format "%-8s %-6s %-12s %-12s %10s  %s" $mode $corner from to hold_ps path]
+  set worst_cross {}
+  foreach from $groups {
+    foreach to $groups {
+      if {$from eq $to} {
+        continue
+      }
+      set pair [worst_path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1]]
+      if {$pair eq {}} {
+        puts [format "%-8s %-6s %-12s %-12s %10s  %s" $mode $corner $from $to - "no path"]
+        continue
+      }
+      lassign $pair slack start end
+      puts [format "%-8s %-6s %-12s %-12s %10.1f  %s to %s" $mode $corner $from $to $slack $start $end]
+      if {$worst_cross eq {} || $slack < [lindex $worst_cross 0]} {
+        set worst_cross [list $slack $start $end $from $to]
+      }
+    }
+  }
+  if {$worst_cross eq {}} {
+    fail "no hold path between two scan groups"
+  }
+  lassign $worst_cross slack start end from to
+  set result [expr {$slack >= $slack_limit ? "pass" : "FAIL"}]
+  puts [format "%-8s %-6s cross-group hold %.1f ps from %s (%s) to %s (%s)  %s" $mode $corner $slack $start $from $end $to $result]
+  puts [format "FIGURE %s_%s_cross_hold_worst_slack_ps %.1f" $mode $corner $slack]
+  puts [format "ENDS %s_%s_cross_hold %s %s" $mode $corner $start $end]
+  if {$result eq "FAIL"} {
+    lappend problems [format "cross-group hold %.1f ps from %s to %s" $slack $from $to]
+  }
+  report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1 \
+    -format full_clock_expanded -digits 1
 }
 
 if {[llength $problems] > 0} {
   foreach problem $problems {
-    say $problem
+    say "problem: $problem"
   }
   fail "$mode at $corner: [llength $problems] problem(s)"
 }

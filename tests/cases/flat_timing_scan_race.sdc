@@ -1,0 +1,15 @@
+# Scan clocks with u_part1 on u_part0's edge and a slow tree in u_part1
+
+set scan_period 10000
+create_clock -name scan_clk_top -period $scan_period -waveform {0 5000} [get_ports scan_clk_top]
+foreach part {0 1 2 3} rise {2000 2000 6000 8000} {
+  create_clock -name scan_clk_p$part -period $scan_period -waveform [list $rise [expr {$rise + 5000}]] [get_ports scan_clk_p$part]
+}
+set_clock_uncertainty -setup 300 [get_clocks scan_clk_*]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_*]
+
+set_input_delay -clock scan_clk_top 100 [get_ports in_bit]
+set_output_delay -clock scan_clk_top 0 [get_ports out_bit]
+
+# The late edge at u_part1 takes the bit that u_part0 launched on the same edge.
+set_timing_derate -late 20 -cell_delay [get_cells u_part1/clkbuf]
