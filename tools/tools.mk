@@ -41,6 +41,10 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX="$(3)" \
 PNR_SDC_UNMATCHED = not found|does nothing|matches nothing
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CAU_SDC_UNMATCHED="$(PNR_SDC_UNMATCHED)"
 
+# Flat timing across the hierarchy runs in the router's timer, one script a
+# session, with the thread count that the check pins.
+FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit
+
 # $(call equiv_reference,TOP,OUT_FILE,REMOVED_PORTS,MACRO_LIBS)
 equiv_reference = $(SYNTH_EXE) ref --top $(1) \
   $(foreach lib,$(SYNTH_CELL_LIBS) $(4),--lib $(lib)) \
