@@ -14,3 +14,5 @@ top-grid-1,cau_top,40b60fd,whole sign-off,0.0535,0.000,-0.0107,0,0,5032,top-grid
 top-eco-1,cau_top,1ed7f05,ECO and whole sign-off: SIGNOFF PASS,0.0535,0.000,0.0029,0,0,5035,top-eco-1.rst
 checks-final-2,both,1ed7f05,project checks on the routed layouts,0.0375,0.000,0.0024,-,-,-,checks-final-2.rst
 part-signoff-3,cau_part,0d1e6c7,whole sign-off: SIGNOFF PASS,0.0296,0.000,0.0053,0,0,2913,part-signoff-3.rst
+top-signoff-3,cau_top,68c5529,ECO stage and whole sign-off: SIGNOFF PASS,0.0694,0.000,0.0075,0,0,5108,top-signoff-3.rst
+flat-timing-2,both,1f3178c,flat timing of the signed-off layouts,0.0269,0.000,0.0000,-,-,-,flat-timing-2.rst

@@ -17,16 +17,17 @@ cau_part,wire_length_um,144635
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
 cau_top,bench_mpixels_per_s,450
-cau_top,cell_area_um2,5034.75
-cau_top,core_area_um2,84847.4
-cau_top,die_area_um2,86154
-cau_top,excepted_endpoints,1212
-cau_top,exceptions,25
-cau_top,hold_slack_ns,0.002853
+cau_top,cell_area_um2,5108.31
+cau_top,core_area_um2,83461.5
+cau_top,die_area_um2,84755.6
+cau_top,excepted_endpoints,1340
+cau_top,exceptions,27
+cau_top,hold_slack_ns,0.007542
 cau_top,max_delays_ns,3.1111
+cau_top,multicycles,3
 cau_top,period_ns,1.1111
-cau_top,power_mw,198.998
-cau_top,setup_slack_ns,0.053495
+cau_top,power_mw,199.226
+cau_top,setup_slack_ns,0.069433
 cau_top,synth_cells,15998
 cau_top,timed_endpoints,59441
-cau_top,wire_length_um,405342
+cau_top,wire_length_um,413994
