@@ -1,4 +1,4 @@
-# Layout picture of the routed top
+# Layout picture of a routed level
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -9,13 +9,20 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_lef $::env(PICTURE_PART_LEF)
+if {[info exists ::env(PICTURE_PART_LEF)] && $::env(PICTURE_PART_LEF) ne ""} {
+  read_lef $::env(PICTURE_PART_LEF)
+}
 read_def $::env(PICTURE_DEF)
 
-# Hide M4 and above, so the grid does not cover the floorplan.
+# Hide the layers above PICTURE_TOP_LAYER, so the grid does not cover the floorplan.
+set hidden {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_TOP_LAYER)]} {
+  set hidden [lrange $hidden [lsearch $hidden $::env(PICTURE_TOP_LAYER)]+1 end]
+}
 set options {}
-foreach layer {M4 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.4 {*}$options $::env(PICTURE_OUT)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_OUT)
 puts "layout_picture: wrote $::env(PICTURE_OUT)"
