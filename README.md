@@ -12,39 +12,51 @@ affinity buffer (five 256x64 SRAMs) and normalizer, the output gather,
 the AHB-Lite registers, the memory BIST controller and an IEEE 1149.1
 TAP. Scan shift and capture use five staggered clocks.
 
-![Routed top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
+![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: signed off at both levels, with one open item of the project's
-own checks.** Both levels are routed to GDS at full size, and the RTL is
-frozen (runs/rtl-freeze.rst). The whole sign-off gave SIGNOFF PASS for
-the partition `cau_part` (27 checks, part-signoff-2) and for the top
-`cau_top` after its hold ECO (29 checks, top-eco-1); the figures are
-recorded in runs/signoff.csv. Open: flat timing of the scan modes on the
-final constraints (see Open items).
+**Status: both levels signed off on their final outlines.** The whole
+sign-off gave SIGNOFF PASS for the partition (28 checks, part-signoff-3)
+and for the top after its ECO stage (31 checks, top-signoff-3), and the
+project's own checks ran on those layouts (checks-final-3). The RTL is
+frozen (runs/rtl-freeze.rst). What is still open is listed below. The
+figures here come from the runs named in each row, at the commits that
+runs/runs.csv gives for them; the README itself was last brought up to
+date at the commit that changed it.
 
 ## Targets and results
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +43.4 ps | +53.5 ps | part-signoff-2, top-eco-1 |
-| hold at FF and SS, every mode | >= 0 | +9.5 ps | +2.9 ps (shift, FF) | part-signoff-2, top-eco-1 |
-| flat timing, func SS / FF | >= 0 | setup +37.5 ps, hold +9.8 ps | | flat-timing-1 |
+| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +69.4 ps | part-signoff-3, top-signoff-3 |
+| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-3, top-signoff-3 |
+| flat timing, four modes at SS and FF | >= 0 | setup +26.9 ps, hold +0.0 ps (func, FF) | | flat-timing-2 |
 | throughput | >= 409.6 Mpixel/s | 450.0 Mpixel/s | | bench workload |
 | latency | <= 16 cycles | 14 cycles | | bench workload |
-| core-domain skew, func | <= 100 ps | 55.2 ps (SS) | 84.9 ps (SS), 73.0 ps flat | part-route-1, top-hold-1, flat-timing-1 |
-| shift-edge separation | >= 1.5 ns | | 1.86 ns | top-hold-1 |
-| partition insertion at SS | <= 250 ps | 150 to 206 ps | | part-route-1 |
-| hold buffers | < 10% of cell area | 3.8% | 7.68% | part-route-1, top-grid-1 |
-| SLVT share | <= 35% of cells | 8.1% | 4.2% | checks-final-1, top-grid-1 |
-| partition utilization | 53% | 50.8% | | part-route-1 |
-| top channels | <= 12 um | | 10.9 to 11.0 um | top-route-1 |
-| outline | about 1.4:1 | 156.49 x 88.56 um | 346 x 249 um (1.39:1) | rtl-freeze |
-| static drop, functional (sign-off) | 0.5% / 2.5% | 0.235% | 1.69% | part-signoff-2, top-grid-1 |
-| static drop, five shift cases (estimate) | 0.5% / 2.5% | at most 0.17% | at most 0.56% | checks-final-1 |
-| cells | limit 50,000 / 34,000 | 16,941 | 15,998 of its own | sign-off size |
-| DRC, LVS | no marker | pass | pass | part-signoff-2, top-eco-1 |
+| core-domain skew, func, flat | <= 100 ps | 57.8 ps (SS), 41.9 ps (FF) | | flat-timing-2 |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | flat-timing-2 |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | flat-timing-2 |
+| partition insertion at SS | <= 250 ps | 152 to 206 ps | | flat-timing-2 |
+| hold buffers | < 10% of cell area | 4.03% | 6.94% | checks-final-3 |
+| SLVT share | <= 35% of cells | 8.69% | 5.01% | checks-final-3 |
+| partition utilization | 53% +- 0.5 | 52.9% | | checks-final-3 |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3, top-signoff-3 |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-3, top-signoff-3 |
+| static drop, functional case (1.25x peak) | 3% per rail | see below | | ir-handoff-1 |
+| static drop, five shift cases | 3% per rail | see below | | ir-handoff-1 |
+| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-3, top-signoff-3 |
+| cells | 50,000 / 34,000 | 16,941 | 15,998 of its own | sign-off size |
+| DRC, LVS | no marker | pass | pass | part-signoff-3, top-signoff-3 |
 
-Figures come from the records in runs/, each of which names its commit.
+The whole unit holds 120,772 placed instances after routing, fill and
+decap left out: four partitions of 20,592 (19,649 cells with 938 taps,
+and 5 SRAMs) and the top's own 38,404 (35,841 cells with 2,558 taps, and
+5 SRAMs), against the requirements' "about 117,000". The plan's
+25,000 cells a partition was corrected after the first synthesis at
+LANES = 8, the largest legal value, to the 16,941 that synthesis gives
+(runs/synth-1.rst). The tree, scan, taps and repair bring the routed
+partition to 20,592.
+
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
 rest on them are estimates. The sign-off's DRC samples a share of the
@@ -60,13 +72,17 @@ PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
-| `make route-part`, `make final-top` | each level to GDS |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off at each, and the project's own checks on the routed layouts |
+| `make route-part`, `make final-top`, `make eco-top` | each level to GDS, and the top's hold ECO stage |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, the whole sign-off at each, and the project's own checks on the signed-off layouts |
+| `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
+| `make final-checks` | the project's own checks on the signed-off layouts |
 | `make bench` | the testbench on the RTL at both levels |
-| `make picture` | the layout picture above |
+| `make picture` | the layout pictures |
 
-`build/` holds every result and is not committed. The tool-specific
-parts of the flow (synthesis script, make rules, hooks) are in tools/.
+`build/` holds every result and is not committed. Each stage is keyed to
+the content of its inputs (runs/stamps-1.rst), so a new checkout over a
+kept build folder reruns only what changed. The tool-specific parts of
+the flow (synthesis script, make rules, hooks) are in tools/.
 
 ## Layout of the repository
 
@@ -79,25 +95,30 @@ parts of the flow (synthesis script, make rules, hooks) are in tools/.
 | constraints/ | SDC by level and mode |
 | flow/ | layout settings and scripts by level |
 | tools/ | the tool-specific scripts and make rules, and the tools' versions |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and the hand-off views |
 | signoff/ | the sign-off configurations, the locked limits and the pending list |
-| doc/ | the specification, the interface, the integration notes and the design review |
+| views/ | the hand-off LEF and Liberty of both levels, written by make views |
+| doc/ | the specification, the interface, the integration notes, power integrity and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
-## Open items
+## Open items and weaknesses
 
-* Flat timing of shift and capture on the final constraints: the flat
-  session stops (exit 139) on the scan outputs' reference pin
-  `u_part3/clk`, which is a module pin once the partitions are
-  flattened. Shift and capture passed flat on the earlier constraints,
-  and the sign-off times them at the top with the partitions as macros.
-  The row stands in signoff/pending.
-* The project's own checks (shift simulation, MBIST on the final
-  netlist, flat timing, drop cases) ran on the top before its hold ECO,
-  which added 52 buffers on 26 data pins and was judged by the sign-off
-  alone (checks-final-2).
-* Margins are thin: hold +2.9 ps in shift at FF at the top and +2.4 ps
-  in func at FF flat.
-* The sign-off's DRC samples a share of each die's windows; the SRAM pin
-  edges of the partition were checked in full only by the platform's
-  deck on strips (part-signoff-2).
+* The timing model check (`make check_timing_model`) misses at the slow
+  corner on two read-data outputs: the model's earliest clock-to-output of
+  hrdata[0] and hrdata[16] is 6.4 ps before the block's, against its 5 ps
+  tolerance (checks-final-3). The model errs early, which is the safe side
+  for hold at the SoC. Typical and fast pass.
+* Hold margins are the 10 ps hold uncertainty plus +5.3 ps in the
+  partition and +7.5 ps at the top. In the partition they are set by
+  scan-data hops from the free to the gated branch of its tree, and at
+  the top by scan-data hops in the normalizer and the gather (func) and
+  AHB-Lite write data into the registers (shift and capture). Flat, the
+  worst hold at FF rounds to 0.0 ps on agg_data[78], a port whose budget
+  counts from a clock pin, where the router's timer gives no
+  reconvergence credit.
+* The only port-to-port path, rst_fabric_n to aff_ready, is not judged by
+  the flat timing for that reason; the sign-off times it (+69.4 ps).
+* The sign-off's DRC samples a share of each die's windows.
+* The chain hops into the partitions have a multicycle of two core cycles
+  in func and mbist, proved false there by the equivalence with scan_en
+  at 0 (specification, Test).
