@@ -34,6 +34,7 @@ set cases [setting IR_CASES required]
 set sources_file [setting IR_SOURCES]
 set volts [setting IR_VOLTS 0.7]
 set feed_size [setting IR_FEED_SIZE 1.0]
+set voltage_dir [setting IR_VOLTAGE_DIR]
 
 # No Liberty is read, so the solver takes the powers given below and computes
 # none of its own, which would add to them.
@@ -166,7 +167,11 @@ foreach {case power_file} $cases {
   say [format "case %s: %.3f mW on %d instances from %s" $case [expr {$total * 1e3}] [array size watts] $power_file]
   foreach net_name {VDD VSS} {
     say "case $case net $net_name"
-    analyze_power_grid -net $net_name
+    if {$voltage_dir eq ""} {
+      analyze_power_grid -net $net_name
+    } else {
+      analyze_power_grid -net $net_name -voltage_file [file join $voltage_dir ${level}_${case}_${net_name}.csv]
+    }
   }
 }
 say "PASS: [expr {[llength $cases] / 2}] cases solved"

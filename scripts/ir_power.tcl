@@ -32,10 +32,9 @@ set level [setting IR_LEVEL required]
 set def_file [readable [setting IR_DEF required]]
 set spef_file [readable [setting IR_SPEF required]]
 set out_dir [setting IR_OUT required]
-set cost_activity [setting IR_COST_ACTIVITY 0.24]
 file mkdir $out_dir
 
-# Power is taken at the typical corner, where the workload was measured.
+# Power is taken at the typical corner, as for the workload.
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set found [glob -nocomplain [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]]
@@ -88,6 +87,44 @@ proc write_power {path instances scale} {
   return $total
 }
 
+# Set each net's transitions in one interval of the workload on every pin of
+# the net. The density is per ps, the Liberty time unit, and the duty is
+# taken as one half.
+proc apply_activity {path length_ps} {
+  global block
+  set handle [open [readable $path]]
+  gets $handle
+  set named {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] name toggles
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      continue
+    }
+    dict set named $name 1
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] > 0} {
+      set_power_activity -pins $pins -density [expr {$toggles / double($length_ps)}] -duty 0.5
+    }
+  }
+  close $handle
+  set nets 0
+  set unset {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    incr nets
+    if {![dict exists $named [$net getName]]} {
+      lappend unset [$net getName]
+    }
+  }
+  if {[llength $unset] > $nets / 200} {
+    fail "[llength $unset] of $nets nets have no activity in $path, such as [lindex $unset 0]"
+  }
+  return [expr {$nets - [llength $unset]}]
+}
+
 # standard cells, without fill, decap, taps and blocks
 set cells {}
 foreach inst [$block getInsts] {
@@ -97,23 +134,6 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
 }
-
-# Functional estimate: the mission clocks, with the cost inputs toggling as
-# in the workload and other nets at the usual default.
-if {$level eq "cau_top"} {
-  create_clock -name clk_core -period 1111.1 [get_ports clk_core]
-  create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
-  create_clock -name tck -period 20000 [get_ports tck]
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  create_clock -name clk -period 1111.1 [get_ports clk]
-}
-set_case_analysis 0 [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_power_activity -global -activity 0.1 -duty 0.5
-set_power_activity -input -activity $cost_activity -duty 0.5
-set total [write_power [file join $out_dir ${level}_func_sta.tsv] $cells 1.0]
-say [format "functional estimate of the standard cells: %.3f mW" [expr {$total * 1e3}]]
 
 # The shift group: every scan flop and lockup latch, the buffers and
 # inverters between them on the chains, and the group's clock tree.
@@ -165,14 +185,11 @@ foreach inst $cells {
 say "shift group: $flop_count flops and lockup latches, $buffers chain buffers, $tree clock tree cells"
 
 # One shift edge at half toggle, its charge drawn within 1.5 ns of the
-# 10 ns period, so the dynamic power is scaled by 10 / 1.5.
-foreach clock [all_clocks] {
-  delete_clock $clock
-}
-unset_case_analysis [get_ports scan_en]
+# 10 ns period, so the dynamic power is scaled by 10 / 1.5. This comes
+# before any other power is found, because the timer keeps the activity
+# of a deleted clock's pins.
 set_case_analysis 1 [get_ports scan_en]
 if {$level eq "cau_top"} {
-  unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_ports {clk_core clk_fabric}]
   create_clock -name scan_clk_top -period 10000 [get_ports scan_clk_top]
@@ -184,5 +201,34 @@ set_power_activity -global -activity 0.5 -duty 0.5
 set_power_activity -input -activity 0.5 -duty 0.5
 set total [write_power [file join $out_dir ${level}_shift.tsv] $group [expr {10.0 / 1.5}]]
 say [format "shift edge of the group within 1.5 ns: %.3f mW" [expr {$total * 1e3}]]
+
+# Leakage alone, for the cells that stand idle in a shift case.
+set total [write_power [file join $out_dir ${level}_leakage.tsv] $cells 0.0]
+say [format "leakage of the standard cells: %.3f mW" [expr {$total * 1e3}]]
+
+# Workload power: each interval's activity from the netlist simulation, in
+# the mission mode.
+foreach clock [all_clocks] {
+  delete_clock $clock
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+if {$level eq "cau_top"} {
+  unset_case_analysis [get_ports {test_mode clk_core clk_fabric}]
+  set_case_analysis 0 [get_ports test_mode]
+  create_clock -name clk_core -period 1111.1 [get_ports clk_core]
+  create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
+  create_clock -name tck -period 20000 [get_ports tck]
+} else {
+  create_clock -name clk -period 1111.1 [get_ports clk]
+}
+set_propagated_clock [all_clocks]
+unset_power_activity -global
+unset_power_activity -input
+foreach {name path length_ps} [setting IR_ACTIVITY required] {
+  set nets [apply_activity $path $length_ps]
+  set total [write_power [file join $out_dir ${level}_${name}.tsv] $cells 1.0]
+  say [format "workload %s: %.3f mW, %d nets annotated" $name [expr {$total * 1e3}] $nets]
+}
 say "PASS: power written to $out_dir"
 exit 0
