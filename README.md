@@ -42,8 +42,8 @@ date at the commit that changed it.
 | outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3, top-signoff-3 |
 | top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 |
 | static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-3, top-signoff-3 |
-| static drop, functional case (1.25x peak) | 3% per rail | see below | | ir-handoff-1 |
-| static drop, five shift cases | 3% per rail | see below | | ir-handoff-1 |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | ir-handoff-1 |
+| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir-handoff-1 |
 | power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-3, top-signoff-3 |
 | cells | 50,000 / 34,000 | 16,941 | 15,998 of its own | sign-off size |
 | DRC, LVS | no marker | pass | pass | part-signoff-3, top-signoff-3 |
@@ -59,7 +59,9 @@ partition to 20,592.
 
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
-rest on them are estimates. The sign-off's DRC samples a share of the
+rest on them are estimates. The drop of every case and rail, with the
+drop maps, is in "Power integrity" (doc/power_integrity.rst); the
+layout of the partition is drawn in doc/images/cau_part_layout.png. The sign-off's DRC samples a share of the
 windows of each die.
 
 ## Using it
