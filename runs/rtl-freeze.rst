@@ -29,3 +29,8 @@ cau_top     346.0 x 249.0       86,154.0   343.84 x 246.84        84,873.5
 The partition's core area outside the macros and their keep-outs is the
 base of its utilization (50.8% as routed). The sign-off reports a core
 area of 4,922 um2 for the partition, which leaves out the macros.
+
+After the freeze the outlines were narrowed to the specification's 53%
+utilization: cau_part to 153.684 x 88.56 um (13,610 um2, core 149.364 x
+84.24 um) and cau_top to 340.384 x 249 um (84,756 um2, 1.37:1), as
+measured by the sign-off in part-signoff-3 and top-signoff-3.
