@@ -64,3 +64,8 @@ runs again. The first make over a folder built before f24e5df has no
 stamps yet and reruns every stage once. The edits in the table ran only
 with the content-keyed rules, and the layouts that they rebuilt were not
 compared with the first build.
+
+When the stamps were merged (2b973cc) the seeded constraint file was
+changed to source the file that the flow is given (CAU_SDC), so it no
+longer names a checkout, and the partition's views became a file target
+keyed like the other stages.

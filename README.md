@@ -25,28 +25,28 @@ date at the commit that changed it.
 
 ## Targets and results
 
-| target | limit | partition | top | run |
+| target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +69.4 ps | part-signoff-3, top-signoff-3 |
-| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-3, top-signoff-3 |
-| flat timing, four modes at SS and FF | >= 0 | setup +26.9 ps, hold +0.0 ps (func, FF) | | flat-timing-2 |
-| throughput | >= 409.6 Mpixel/s | 450.0 Mpixel/s | | bench workload |
-| latency | <= 16 cycles | 14 cycles | | bench workload |
-| core-domain skew, func, flat | <= 100 ps | 57.8 ps (SS), 41.9 ps (FF) | | flat-timing-2 |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | flat-timing-2 |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | flat-timing-2 |
-| partition insertion at SS | <= 250 ps | 152 to 206 ps | | flat-timing-2 |
-| hold buffers | < 10% of cell area | 4.03% | 6.94% | checks-final-3 |
-| SLVT share | <= 35% of cells | 8.69% | 5.01% | checks-final-3 |
-| partition utilization | 53% +- 0.5 | 52.9% | | checks-final-3 |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3, top-signoff-3 |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-3, top-signoff-3 |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | ir-handoff-1 |
-| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir-handoff-1 |
-| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-3, top-signoff-3 |
-| cells | 50,000 / 34,000 | 16,941 | 15,998 of its own | sign-off size |
-| DRC, LVS | no marker | pass | pass | part-signoff-3, top-signoff-3 |
+| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +69.4 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| flat timing, four modes at SS and FF | >= 0 | | whole unit: setup +26.9 ps, hold +0.0 ps (func, FF) | flat-timing-2 @ 1f3178c |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-3 bench @ 68c5529 |
+| latency | <= 16 cycles | | 14 cycles | top-signoff-3 bench @ 68c5529 |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | flat-timing-2 @ 1f3178c |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | flat-timing-2 @ 1f3178c |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | flat-timing-2 @ 1f3178c |
+| partition insertion at SS | <= 250 ps | 152 to 206 ps | | flat-timing-2 @ 1f3178c |
+| hold buffers | < 10% of cell area | 4.03% | 6.94% | checks-final-3 @ 1b3f8ea |
+| SLVT share | <= 35% of cells | 8.69% | 5.01% | checks-final-3 @ 1b3f8ea |
+| partition utilization | 53% +- 0.5 | 52.9% | | checks-final-3 @ 1b3f8ea |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | ir-handoff-1 @ 30b9644 |
+| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir-handoff-1 @ 30b9644 |
+| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| cells | 50,000 / 34,000 | 16,941 | 15,998 of its own | part-signoff-3, top-signoff-3 size |
+| DRC, LVS | no marker | pass | pass | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
 
 The whole unit holds 120,772 placed instances after routing, fill and
 decap left out: four partitions of 20,592 (19,649 cells with 938 taps,
