@@ -28,7 +28,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' \
+	  -x 'scan_shift_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'timing_model_small' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -54,7 +54,8 @@ early: early-part early-top
 
 # the project's own checks, each also shown failing on its bad case
 own-checks: reset_check reset_check_cases cell_shares_cases clock_report_cases scan_shift_sim_cases \
-  mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases
+  mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
+  check_timing_model_small_cases check_handoff_sdc_small_cases
 
 # the checks that run on every landing
 ci: model-test cases-check bench coverage mutants ci-part early own-checks
