@@ -23,6 +23,25 @@ figures here come from the runs named in each row, at the commits that
 runs/runs.csv gives for them; the README itself was last brought up to
 date at the commit that changed it.
 
+## Release 1.0
+
+Release 1.0 is the design, flow and sign-off configuration of commit
+726835d, which a clean clone rebuilt byte for byte with `make signoff` and
+signed off at both levels, with `signoff run --release` passing at each
+(runs/release-1.rst). Later commits add records, documents and the
+project's own test cases only. The hand-off contains:
+
+* views/: the LEF abstracts (the top's supply pins on M9) and the Liberty
+  models at slow, typical and fast of cau_top and cau_part;
+* `make handoff` (build/handoff): the merged GDS with the partitions, the
+  final netlists, SPEF per corner of both levels, and the constraints of
+  func, mbist, shift and capture at each corner with every figure
+  resolved, which need no file of the project;
+* the documents: the specification, the interface, "Integration notes"
+  (doc/integration.rst) and "Power integrity" (doc/power_integrity.rst);
+* the sign-off records part-signoff-3, top-signoff-3 and release-1, and
+  the worst paths of every mode and corner in runs/signoff-paths.rst.
+
 ## Targets and results
 
 | target | limit | partition | top | run @ commit |
@@ -120,6 +139,12 @@ the flow (synthesis script, make rules, hooks) are in tools/.
   reconvergence credit.
 * The only port-to-port path, rst_fabric_n to aff_ready, is not judged by
   the flat timing for that reason; the sign-off times it (+69.4 ps).
+* The timing model check's probe gets the hold of an input into a
+  falling-edge register wrong by one period. The top has no such input
+  (TMS and TDI go to rising-edge registers), so its figures are not
+  affected; the small test block samples TDI on the rising edge.
+* `make signoff` exits with status 2 after both SIGNOFF PASS verdicts,
+  because the timing model check above fails in its last step.
 * The sign-off's DRC samples a share of each die's windows.
 * The chain hops into the partitions have a multicycle of two core cycles
   in func and mbist, proved false there by the equivalence with scan_en
