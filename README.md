@@ -18,10 +18,8 @@ TAP. Scan shift and capture use five staggered clocks.
 sign-off gave SIGNOFF PASS for the partition (28 checks, part-signoff-3)
 and for the top after its ECO stage (31 checks, top-signoff-3), and the
 project's own checks ran on those layouts (checks-final-3). The RTL is
-frozen (runs/rtl-freeze.rst). What is still open is listed below. The
-figures here come from the runs named in each row, at the commits that
-runs/runs.csv gives for them; the README itself was last brought up to
-date at the commit that changed it.
+frozen (runs/rtl-freeze.rst). What is still open is listed at the end.
+Each figure below names the run that made it and that run's commit.
 
 ## Release 1.0
 
