@@ -45,6 +45,9 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CAU_SDC_UNMATCHED="$(PNR_SDC_UNMATCHED)"
 # session, with the thread count that the check pins.
 FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit
 
+# The clock report runs in the router's timer as well.
+CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
+
 # $(call equiv_reference,TOP,OUT_FILE,REMOVED_PORTS,MACRO_LIBS)
 equiv_reference = $(SYNTH_EXE) ref --top $(1) \
   $(foreach lib,$(SYNTH_CELL_LIBS) $(4),--lib $(lib)) \
