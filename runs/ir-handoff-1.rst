@@ -37,3 +37,10 @@ sign-off's 199.2 mW for the whole unit at 1.0x. The sign-off counts 32.9 mW
 for each partition's five SRAMs (part-signoff-3), the specification's
 4 mW each plus the power that their Liberty views give their pins, where
 the drop cases take the specification's macro powers alone.
+
+The same cases were solved once more with the router's own grid solver in
+place of OpenROAD's, on the same layouts, bumps and powers: it read 0.995%
+at the top and 0.365% in the partition on VDD in the functional case, and
+at most 0.425% at the top in the shift cases. The top's figures lie 29%
+below OpenROAD's and further from the sign-off's 1.73% at 1.0x, so the
+drop cases keep OpenROAD's solver (tools/README.rst).

@@ -2,7 +2,7 @@
 
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 2
-CLOCK_REPORT_TOOL ?= openroad -no_init -threads $(CHECK_THREADS) -exit
+CLOCK_REPORT_TOOL ?= $(CLOCK_REPORT_EXE)
 
 # DEF with the tree, its SDC, level and mode; set CLOCK_REPORT_REQUIRE_TREE=1
 # for the real check after clock tree synthesis
