@@ -55,3 +55,9 @@ stays listed. Widening the tolerance to 1% of the figure for delays was
 tried and still left hrdata[16] out (1.08%), so the check keeps its
 stated tolerance. The cause, which lies between the model's table point
 and the block's own slews at those two outputs, was not found.
+
+The clock report moved to the router's timer afterwards (b2a47ec) and,
+run again on the same layouts, gave the same verdicts: top func skew
+92.5 ps (SS) and 55.1 ps (FF), shift group skew at most 77.0 ps,
+separation at least 1.81 ns (SS) and 1.91 ns (FF); the partition's
+figures were unchanged (42.0 ps, 215.2 ps).
