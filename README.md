@@ -77,9 +77,9 @@ partition to 20,592.
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
 rest on them are estimates. The drop of every case and rail, with the
-drop maps, is in "Power integrity" (doc/power_integrity.rst); the
-layout of the partition is drawn in doc/images/cau_part_layout.png. The sign-off's DRC samples a share of the
-windows of each die.
+drop maps, is in "Power integrity" (doc/power_integrity.rst), and the
+partition's layout is drawn in doc/images/cau_part_layout.png. The
+sign-off's DRC samples a share of the windows of each die.
 
 ## Using it
 
