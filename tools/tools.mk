@@ -27,10 +27,10 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* \
   *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL \
   *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL
 
-# $(call synthesize,TOP,SDC,BLACKBOXES,MACRO_LIBS,OUT_DIR)
+# $(call synthesize,TOP,SDC,BLACKBOXES,MACRO_LIBS,OUT_DIR[,FILE_LIST])
 synthesize = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX="$(3)" \
   SYNTH_LIBS="$(strip $(SYNTH_CELL_LIBS) $(4))" SYNTH_OUT_DIR=$(5) \
-  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILE_LIST=$(RTL_FILE_LIST) \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILE_LIST=$(or $(6),$(RTL_FILE_LIST)) \
   SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=/opt/signoff \
   /usr/bin/time -v $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1 \
   || (tail -20 $(5)/synth.log; exit 1)
