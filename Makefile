@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/cau_part/Makefile.part.mk
 include flow/cau_top/Makefile.top.mk
+include eco/eco.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/clock_report.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk

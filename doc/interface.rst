@@ -77,13 +77,22 @@ aff_ready is high only while all of these hold:
 * a pass is running on the fabric side (STATUS.BUSY = 1);
 * fewer than N*ceil(L/2) beats of this pass have been taken;
 * the affinity FIFO has room;
-* neither reset is asserted.
+* no clk_fabric edge since the START has sampled rst_fabric_n low, and
+  the core side is out of reset.
 
-aff_ready does not wait for aff_valid. It rises at the earliest in the
-cycle after the data phase of the accepted START write. It is low in every
-cycle in which rst_fabric_n is low. After rst_core_n falls it stays high
-for at most 6 more fabric cycles, while the reset crosses, and a beat
-taken then is lost with the pass.
+aff_ready is the output of a clk_fabric register and does not wait for
+aff_valid. It rises at the earliest in the cycle after the data phase of
+the accepted START write. It falls at the first clk_fabric edge that
+samples rst_fabric_n low, and stays low while rst_fabric_n is low and
+after it rises, until the data phase of the next accepted START. A beat
+offered in the cycle in which rst_fabric_n falls, while aff_ready is still
+high, is taken at that edge and lost with the pass. After rst_core_n falls
+aff_ready stays high for at most 6 more fabric cycles, while the reset
+crosses, and a beat taken then is lost with the pass too.
+
+In release 1.0, aff_ready was also gated by rst_fabric_n itself, so it
+fell in the same cycle as the reset pin and the unit had one path from an
+input port to an output port. Release 1.1 has none.
 
 Registers
 ---------
@@ -170,6 +179,8 @@ the core side, or after the pass's last beat
 cost beat while the core side is in reset      ignored, no flag
 affinity beat offered before START or after    not taken (aff_ready low)
 the pass's last affinity beat
+affinity beat offered in the cycle in which    taken at the edge that samples the reset, then
+rst_fabric_n falls, with aff_ready high        lost with the pass; aff_ready low from that edge
 affinity beat of a pixel whose cost beat has   taken and discarded
 already used the defaults
 rst_core_n alone during a pass                 the pass ends: BUSY clears, the FIFO empties, no

@@ -207,11 +207,5 @@ reason = "bits above the 21-bit UNDERRUN_COUNT come from the ID register alone, 
 mode = "func"
 macro_mw = { fakeram_256x64 = 2.5 }
 
-# Committed hand-off views, written by make handoff and copied by make views
-[[rebuilt]]
-committed = "views/cau_top/cau_top.lef"
-built = "build/handoff/cau_top/cau_top.lef"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_*.lib"
-built = "build/handoff/cau_top/cau_top_*.lib"
+# The hand-off views of release 1.1 come from the ECO'd top and are judged
+# by its configuration, signoff/cau_top_eco.toml.
