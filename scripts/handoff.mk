@@ -61,7 +61,7 @@ $(HANDOFF_TOP)/cau_top.v: $(HANDOFF_TOP_LAYOUT)/6_final.v
 # Extract the top at one corner and write its timing model from the
 # functional constraints, one session a corner.
 $(HANDOFF_TOP)/cau_top_%.lib $(HANDOFF_TOP)/cau_top_%.spef: $(HANDOFF_TOP_LAYOUT)/6_final.odb \
-  $(HANDOFF_PART_LAYOUT)/cau_part_%.lib $(call stamp,handoff-models,scripts/handoff_views.tcl $(TOP_SDC_FILES))
+  $(HANDOFF_PART_LAYOUT)/cau_part_%.lib $(call stamp,handoff-models,scripts/handoff_views.tcl $(TOP_MODE_SDC_FILES))
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_DESIGN=cau_top HANDOFF_CORNER=$* HANDOFF_WRITE="spef lib" HANDOFF_OUT=$(@D) \
 	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DB=$< HANDOFF_SDC=$(abspath $(TOP_SDC)) \
@@ -87,7 +87,7 @@ handoff_sdc_mode = $(subst _$(lastword $(subst _, ,$(1))),,$(1))
 handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_TOP)/cau_top_%.sdc: $(HANDOFF_TOP_LAYOUT)/6_final.odb $(HANDOFF_TOP_FILES_SPEF) \
-  $(call stamp,handoff-sdc,scripts/handoff_sdc.tcl $(TOP_SDC_FILES))
+  $(call stamp,handoff-sdc,scripts/handoff_sdc.tcl $(TOP_MODE_SDC_FILES))
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_MODE=$(call handoff_sdc_mode,$*) HANDOFF_CORNER=$(call handoff_sdc_corner,$*) \
 	  HANDOFF_SDC=$(abspath $(dir $(TOP_SDC))$(call handoff_sdc_mode,$*).sdc) HANDOFF_OUT=$@ HANDOFF_DB=$< \

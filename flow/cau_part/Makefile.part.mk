@@ -10,8 +10,12 @@ TOP_SDC ?= constraints/cau_top/func.sdc
 SYNTH_THREADS ?= 8
 FLOW_CORES ?= 8
 
-PART_SDC_FILES = $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.sdc)
-TOP_SDC_FILES = $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc)
+# The layout reads every mode but capture, which only the sign-off and the
+# hand-off views time, so a change there rebuilds no layout.
+PART_MODE_SDC_FILES = $(PART_SDC) $(wildcard $(dir $(PART_SDC))*.sdc)
+TOP_MODE_SDC_FILES = $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc)
+PART_SDC_FILES = $(filter-out %/capture.sdc,$(PART_MODE_SDC_FILES))
+TOP_SDC_FILES = $(filter-out %/capture.sdc,$(TOP_MODE_SDC_FILES))
 
 SYNTH_HOME = build/synth
 PART_WORK = $(abspath build/cau_part)
