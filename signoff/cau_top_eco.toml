@@ -25,8 +25,8 @@ gds = "$layout_dir/6_final.gds"
 [frozen]
 start = "$start_dir/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["ECO_REMOVED_GATE"]
-reason = "the gate that drove aff_ready from rst_fabric_n is removed by the ECO"
+except = ["_25605_", "_17289_"]
+reason = "the ECO removes the gate that drove aff_ready from rst_fabric_n (_17289_) and the ready register's old input gate (_25605_), whose copy with rst_fabric_n as a fifth input takes its place"
 
 # The ECO's size
 [[goal]]
