@@ -34,8 +34,9 @@ cases-check:
 	  test $${PIPESTATUS[0]} -eq 0
 
 # run the testbench on the RTL at both levels
-bench:
+bench: eco-src
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/top-eco-bench
 	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/part-bench
 
 mutants:
@@ -69,11 +70,15 @@ signoff-part:
 	$(MAKE) handoff-part
 	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/part
 
+# The top of release 1.0 is rebuilt from rtl/, and the ECO of release 1.1
+# runs on it; the sign-off judges the ECO'd top against the 1.0 database.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
+	$(MAKE) synth-eco
+	$(MAKE) eco-ready-top
 	$(MAKE) handoff-top
-	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts
 final-checks:

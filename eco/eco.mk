@@ -35,6 +35,9 @@ $(SYNTH_HOME)/cau_top_eco/cau_top.v: $(ECO_SRC)/rtl/files.f $(call stamp,synth-e
 # down to nets that the routed top already has, and the layout stage sweeps
 # the gates left without loads, places the new ones and routes incrementally.
 ECO_READY_DIR = $(TOP_WORK)/eco_ready
+
+# the top of release 1.1, which the hand-off and the project's checks read
+TOP_FINAL = $(ECO_READY_DIR)
 ECO_ENDPOINT_FILES = $(sort $(wildcard eco/*.endpoints))
 ECO_READY_THREADS ?= 8
 ECO_FILL_WINDOW_UM ?= 3

@@ -65,9 +65,8 @@ flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -r
   else echo "flat_timing_cases: FAIL: the summary ended with exit $$status, wanted $(2) and a line '$(3)'"; exit 1; fi
 
 # The one-flop partitions on a 20 ps clock must fail setup and hold. The
-# port design passes with only its port-to-port path failing, which is shown
-# and not judged, and fails once its register path into the same output, or
-# its input path into u_part0, misses too. It also fails when every loaded
+# port design fails on its path from an input port to an output port, and
+# on its input path into u_part0 once that misses too. It also fails when every loaded
 # driver must carry parasitics, and when a SPEF is missing. The scan design
 # passes with the 2 ns stagger, and each of its faulty constraints must fail
 # on the figure that it spoils. The summary passes the good run, and fails
@@ -75,9 +74,8 @@ flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -r
 # that does not parse.
 flat_timing_cases:
 	@$(call flat_timing_case,flat_timing_small,flat_timing_small,func,1,FAIL: func at ss: 2 problem,the 20 ps clock failed as it must)
-	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,0,PASS: func at ss;setup +-[0-9.]+ ps  port to port from in_direct to out_direct;hold +-[0-9.]+ ps  port to port from in_direct to out_direct,the failing port-to-port path was shown and not judged)
-	@$(call flat_timing_case,flat_timing_ports_output,flat_timing_ports,func,1,problem: setup slack -[0-9.]+ ps from u_part3/stage/QN to out_direct,the register path into the port path's output failed as it must)
-	@$(call flat_timing_case,flat_timing_ports_input,flat_timing_ports,func,1,problem: setup slack -[0-9.]+ ps from in_bit to u_part0/stage/D,the input path into u_part0 failed as it must)
+	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,1,problem: port-to-port setup path from in_direct to out_direct;problem: port-to-port hold path from in_direct to out_direct,the path from an input port to an output port failed as it must)
+	@$(call flat_timing_case,flat_timing_ports_input,flat_timing_ports,func,1,setup +-[0-9.]+ ps +2 failing endpoints,the input path into u_part0 failed beside the port path as it must)
 	@$(call flat_timing_case,flat_timing_parasitics,flat_timing_ports,func,1,problem: [0-9]+ loaded drivers have no parasitics,the nets without parasitics failed as they must,FLAT_TIMING_REQUIRE_PARASITICS=1)
 	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,1,FAIL: cannot read tests/cases/flat_timing_ports/part/SS.spef,the missing SPEF failed as it must,FLAT_TIMING_PART_SPEF=tests/cases/flat_timing_ports/part/SS.spef)
 	@$(call flat_timing_case,flat_timing_scan,flat_timing_scan,shift,0,PASS: shift at ss,the 2 ns stagger passed)

@@ -177,12 +177,9 @@ foreach clock [all_clocks] {
 }
 say "constraints $sdc_file, clocks [lsort $clock_names]"
 
-# Paths from an input port straight to an output port lie wholly in the top
-# and are judged by the sign-off. The router's timer gives no clock
-# reconvergence credit to port delays that count from a clock pin
-# (-reference_pin), so here their slack is shown and not judged. Their own
-# path group keeps the worst register path into an output port in its clock's
-# group, where it is judged.
+# The unit has no path from an input port straight to an output port, so any
+# such path fails. Its own path group keeps the worst register path into an
+# output port in its clock's group.
 foreach port [all_inputs] {
   set input_port([get_full_name $port]) 1
 }
@@ -196,12 +193,12 @@ proc port_to_port {path_end} {
     && [info exists ::output_port([get_full_name [get_property $path_end endpoint]])]}]
 }
 
-# Give the worst of a set of path ends as slack, start and end, of the judged
-# paths or of the port-to-port ones.
-proc worst_path {path_ends {kind judged}} {
+# Give the worst of a set of path ends as slack, start and end, of every
+# path or of the port-to-port ones alone.
+proc worst_path {path_ends {kind all}} {
   set worst {}
   foreach path_end $path_ends {
-    if {[port_to_port $path_end] != ($kind eq "ports")} {
+    if {$kind eq "ports" && ![port_to_port $path_end]} {
       continue
     }
     set slack [get_property $path_end slack]
@@ -216,11 +213,11 @@ proc worst_path {path_ends {kind judged}} {
   return $worst
 }
 
-# Count the judged endpoints with negative slack.
+# Count the endpoints with negative slack.
 proc failing_endpoints {path_delay} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    if {![port_to_port $path_end] && [get_property $path_end slack] < 0} {
+    if {[get_property $path_end slack] < 0} {
       dict set failing [get_full_name [get_property $path_end endpoint]] 1
     }
   }
@@ -251,16 +248,17 @@ foreach side {setup hold} {
   }
 }
 
-# port-to-port paths, shown apart
+# port-to-port paths, each a failure
 foreach side {setup hold} {
   if {$ports($side) eq {}} {
     puts [format "%-8s %-6s %-6s port to port: no path" $mode $corner $side]
     continue
   }
   lassign $ports($side) slack from to
-  puts [format "%-8s %-6s %-6s %10.1f ps  port to port from %s to %s, not judged here" $mode $corner $side $slack $from $to]
+  puts [format "%-8s %-6s %-6s %10.1f ps  port to port from %s to %s, FAIL" $mode $corner $side $slack $from $to]
   puts [format "FIGURE %s_%s_port_%s_slack_ps %.1f" $mode $corner $side $slack]
   puts [format "ENDS %s_%s_port_%s %s %s" $mode $corner $side $from $to]
+  lappend problems [format "port-to-port %s path from %s to %s" $side $from $to]
 }
 
 # the worst path of each group, for the record

@@ -1,9 +1,9 @@
 # Hand-off views, their checks and the committed copies
 # Include after flow/cau_top/Makefile.top.mk, which names the final layouts.
 
-# the databases as signed off: the top after its hold ECO, the partition as
-# the top uses it
-HANDOFF_TOP_LAYOUT ?= $(ECO_DIR)
+# the databases as signed off: the top of release 1.1 after its ECO stages,
+# the partition as the top uses it
+HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
 HANDOFF_PART_LAYOUT ?= $(PART_VIEWS)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP = $(HANDOFF_DIR)/cau_top

@@ -6,7 +6,7 @@ export IR_TOOL
 
 # the routed partition, and the top after its hold ECO
 IR_PART_RESULTS ?= $(PART_RESULTS)
-IR_TOP_RESULTS ?= $(ECO_DIR)
+IR_TOP_RESULTS ?= $(TOP_FINAL)
 IR_RUN ?= ir_cases
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

@@ -28,14 +28,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_25605_", "_17289_"]
 reason = "the ECO removes the gate that drove aff_ready from rst_fabric_n (_17289_) and the ready register's old input gate (_25605_), whose copy with rst_fabric_n as a fifth input takes its place"
 
-# The ECO's size
+# The ECO's size: one gate copied from the new netlist and its hold delay
+# chain added, the two gates that it replaces removed, and its nets and their
+# neighbours routed again.
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 8
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 # Port budgets beyond the specification's. rst_fabric_n is a fabric input. The
 # chains carry nothing in the mission modes, so their ports get a tenth of the
