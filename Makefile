@@ -7,7 +7,8 @@ include flow/cau_part/Makefile.part.mk
 include flow/cau_top/Makefile.top.mk
 include eco/eco.mk
 include tools/sim_hooks.mk
-include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/clock_report.mk
+include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
+  scripts/clock_report.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk
 include scripts/handoff.mk
 
@@ -28,7 +29,7 @@ model-test:
 cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'clock_report_*' -x 'reset_check_*' \
+	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
 	  -x 'scan_shift_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'timing_model_small' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -54,7 +55,7 @@ early-top: $(SYNTH_HOME)/cau_top/cau_top.v
 early: early-part early-top
 
 # the project's own checks, each also shown failing on its bad case
-own-checks: reset_check reset_check_cases cell_shares_cases clock_report_cases scan_shift_sim_cases \
+own-checks: reset_check reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
   check_timing_model_small_cases check_handoff_sdc_small_cases
 
@@ -77,7 +78,7 @@ signoff-top: signoff-part
 
 # the project's own checks on the routed layouts
 final-checks:
-	$(MAKE) -k scan_shift_final mbist_final reset_check_final cell_shares_final \
+	$(MAKE) -k scan_shift_final mbist_final reset_check_final cell_shares_final cell_census_final \
 	  check_floorplan_final flat_timing ir_cases clock_report_final \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 

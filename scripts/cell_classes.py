@@ -1,0 +1,334 @@
+# Cell classes of a placed or routed layout
+
+import glob
+import gzip
+import os
+import re
+
+PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+CLASSES = [
+    ("logic", "synthesized logic"),
+    ("scan", "scan additions"),
+    ("clock", "clock tree buffers and gates"),
+    ("hold", "hold cells"),
+    ("repair", "timing and electrical repair"),
+    ("tap", "taps and row ends"),
+    ("fill", "fill and decap"),
+    ("macro", "macros"),
+]
+
+# Instance names that the flow gives to the cells it inserts, by class. Each
+# pattern belongs to exactly one class.
+NAME_RULES = [
+    ("hold", "hold repair", r"hold\d+"),
+    ("hold", "hold ECO", r"eco_hold_buf_\d+"),
+    ("hold", "fixed delay on the fabric to core chain link", r"scan_crossing_delay\d*"),
+    ("clock", "tree builder", r"clkbuf_(?!macro_)\w+"),
+    ("clock", "tree builder clone", r"clone_\d+_\w+"),
+    ("clock", "SRAM clock buffer", r"sram_clock_buffer_\d+"),
+    ("clock", "macro clock buffer", r"clkbuf_macro_\d+"),
+    ("clock", "shift branch delay", r"scan_clock_branch\d*"),
+    ("scan", "lockup latch", r"scan_lockup_\d+"),
+    ("scan", "scan_out buffer", r"scan_out_buffer_\d+"),
+    ("scan", "scan_en tree", r"scan_en_buffer_\d+_\d+"),
+    ("scan", "scan input tie", r"scan_tie_\d+"),
+    ("repair", "setup repair", r"rebuffer\d+"),
+    ("repair", "slew and load repair", r"load_slew\d+"),
+    ("repair", "wire length repair", r"max_length\d+"),
+    ("repair", "long wire repair", r"wire\d+"),
+    ("repair", "input port buffer", r"input\d+"),
+    ("repair", "output port buffer", r"output\d+"),
+    ("logic", "gate re-mapped by the setup repair", r"remap\d+"),
+]
+
+SPACER_PATTERN = r"(FILLER|DECAP)"
+TAP_PATTERN = r"TAPCELL"
+BUFFER_PATTERN = r"(BUF|INV|HB)"
+TIE_PATTERN = r"TIE(LO|HI)"
+CLOCK_GATE_PATTERN = r"ICG"
+
+
+class LayoutError(Exception):
+    pass
+
+
+def platform_lefs():
+    return sorted(glob.glob(os.path.join(PLATFORM_DIR, "lef", "*.lef")))
+
+
+def open_text(path):
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def read_lef_masters(paths):
+    """Size, class and pins of every macro and site in the LEF files."""
+    masters = {}
+    for path in paths:
+        with open_text(path) as handle:
+            name = None
+            pin = None
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" or (words[0] == "SITE" and name is None and words[-1] != ";"):
+                    name = words[1]
+                    masters[name] = {"class": "SITE" if words[0] == "SITE" else "",
+                                     "width": None, "height": None, "pins": {}}
+                    pin = None
+                elif name and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": "", "use": ""}
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin]["direction"] = words[1]
+                elif name and pin and words[0] == "USE":
+                    masters[name]["pins"][pin]["use"] = words[1]
+                elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif name and pin is None and words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(w for w in words[1:] if w != ";")
+                elif name and pin is None and words[0] == "SIZE":
+                    masters[name]["width"] = float(words[1])
+                    masters[name]["height"] = float(words[3])
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, with_nets=False):
+    """Units, die, rows, components, ports and, if asked, nets of a DEF."""
+    with open_text(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        raise LayoutError("no UNITS DISTANCE line")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        raise LayoutError("no DIEAREA")
+    rows = []
+    for match in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                             r"(?:\s+STEP\s+(\d+)\s+(\d+))?", text, re.M):
+        site, x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, int(x) / scale, int(y) / scale, int(count_x), int(count_y),
+                     int(step_x or 0) / scale, int(step_y or 0) / scale))
+
+    # components
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise LayoutError("no COMPONENTS section")
+    components = []
+    for entry in section.group(2).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if len(words) < 3 or words[0] != "-":
+            raise LayoutError(f"unread COMPONENTS entry: {' '.join(words)[:80]}")
+        placed = None
+        orientation = "N"
+        halo = None
+        source = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and index + 4 < len(words):
+                placed = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+                orientation = words[index + 5] if index + 5 < len(words) else "N"
+            if word == "HALO":
+                values = [w for w in words[index + 1:index + 6] if re.match(r"-?\d+$", w)][:4]
+                halo = [int(v) / scale for v in values]
+            if word == "SOURCE" and index + 1 < len(words):
+                source = words[index + 1]
+        components.append({"name": plain(words[1]), "master": words[2], "placed": placed,
+                           "orientation": orientation, "halo": halo, "source": source})
+    if len(components) != int(section.group(1)):
+        raise LayoutError(f"COMPONENTS says {section.group(1)}, {len(components)} read")
+
+    # ports
+    ports = {}
+    section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
+    if section:
+        for entry in re.split(r"^\s*-\s+", section.group(2), flags=re.M)[1:]:
+            words = entry.split()
+            direction = re.search(r"\+\s*DIRECTION\s+(\w+)", entry)
+            net = re.search(r"\+\s*NET\s+(\S+)", entry)
+            ports[plain(words[0])] = {"direction": direction.group(1) if direction else "",
+                                      "net": plain(net.group(1)) if net else None}
+
+    # connections of the signal nets
+    nets = {}
+    if with_nets:
+        section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+        if not section:
+            raise LayoutError("no NETS section")
+        for entry in re.split(r"^\s*-\s+", section.group(2), flags=re.M)[1:]:
+            head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            words = head.split(None, 1)
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", words[1] if len(words) > 1 else "")
+            nets[plain(words[0])] = [(plain(inst), plain(pin)) for inst, pin in pins]
+        if len(nets) != int(section.group(1)):
+            raise LayoutError(f"NETS says {section.group(1)}, {len(nets)} read")
+    return {"scale": scale, "rows": rows, "components": components, "ports": ports, "nets": nets}
+
+
+def read_netlist_instances(path):
+    """Instance names of a flat Verilog netlist."""
+    names = set()
+    with open_text(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
+            if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                names.add(match.group(2).lstrip("\\"))
+    if not names:
+        raise LayoutError(f"no instances in {path}")
+    return names
+
+
+def clock_ports_from_sdc(paths):
+    """Port patterns of every create_clock in the constraints."""
+    patterns = set()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                if not re.match(r"\s*create_clock\b", line):
+                    continue
+                for port in re.findall(r"get_ports\s+\{?([^\]\}]+)", line):
+                    for word in port.split():
+                        patterns.add(re.sub(r"\$\{?\w+\}?", "*", word))
+    return sorted(patterns)
+
+
+def glob_regex(pattern):
+    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+
+
+class Layout:
+    """A layout's instances with their masters and connections."""
+
+    def __init__(self, def_path, lef_paths, netlist_paths=(), clock_ports=None):
+        self.masters = read_lef_masters(lef_paths)
+        self.design = read_def(def_path, with_nets=clock_ports is not None)
+        self.components = self.design["components"]
+        missing = sorted({c["master"] for c in self.components if c["master"] not in self.masters})
+        if missing:
+            raise LayoutError(f"{len(missing)} masters are not in the LEF files: {' '.join(missing[:5])}")
+        self.synthesized = set()
+        for path in netlist_paths:
+            self.synthesized |= read_netlist_instances(path)
+        self.by_name = {c["name"]: c for c in self.components}
+        self.clock_nets = set()
+        self.outputs = {}
+        self.loads = {}
+        if clock_ports is not None:
+            self._index_nets()
+            self._trace_clocks(clock_ports)
+
+    def area(self, component):
+        master = self.masters[component["master"]]
+        return master["width"] * master["height"]
+
+    def pin(self, component, pin_name):
+        return self.masters[component["master"]]["pins"].get(pin_name, {"direction": "", "use": ""})
+
+    def _index_nets(self):
+        for net, pins in self.design["nets"].items():
+            for inst, pin_name in pins:
+                if inst == "PIN":
+                    continue
+                component = self.by_name.get(inst)
+                if component is None:
+                    raise LayoutError(f"net {net} names an unknown instance {inst}")
+                direction = self.pin(component, pin_name)["direction"]
+                if direction == "OUTPUT":
+                    self.outputs.setdefault(inst, []).append(net)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin_name))
+
+    def _trace_clocks(self, patterns):
+        """Mark the nets from the clock ports to the clock pins of the registers."""
+        regexes = [glob_regex(p) for p in patterns]
+        pending = []
+        for port, entry in self.design["ports"].items():
+            if entry["direction"] == "INPUT" and entry["net"] and any(r.match(port) for r in regexes):
+                pending.append(entry["net"])
+        if not pending:
+            raise LayoutError(f"no input port matches the clock ports {' '.join(patterns)}")
+        while pending:
+            net = pending.pop()
+            if net in self.clock_nets:
+                continue
+            self.clock_nets.add(net)
+            for inst, pin_name in self.loads.get(net, []):
+                component = self.by_name[inst]
+                master = self.masters[component["master"]]
+                if master["class"].startswith(("BLOCK", "PAD", "RING")):
+                    continue
+                # Registers and latches end the tree, a clock gate passes it on.
+                sequential = any(p["use"] == "CLOCK" for p in master["pins"].values())
+                if sequential and not re.match(CLOCK_GATE_PATTERN, component["master"]):
+                    continue
+                if sequential and self.pin(component, pin_name)["use"] != "CLOCK":
+                    continue
+                pending.extend(self.outputs.get(inst, []))
+
+    def drives_clock(self, component):
+        return any(net in self.clock_nets for net in self.outputs.get(component["name"], []))
+
+    def load_pins(self, component):
+        pins = []
+        for net in self.outputs.get(component["name"], []):
+            pins.extend(pin for _, pin in self.loads.get(net, []))
+        return pins
+
+
+def name_classes(name):
+    """Classes whose insertion patterns match an instance name."""
+    return [(key, kind) for key, kind, pattern in NAME_RULES if re.fullmatch(pattern, name)]
+
+
+def classify(layout, component):
+    """Class and kind of one instance, or None with the reason."""
+    name = component["name"]
+    master_name = component["master"]
+    master = layout.masters[master_name]
+
+    # physical cells and macros
+    if master["class"].startswith(("BLOCK", "PAD", "RING")):
+        return "macro", master_name, None
+    if master["class"] == "CORE SPACER" or re.match(SPACER_PATTERN, master_name):
+        return "fill", "fill" if "FILLER" in master_name else "decap", None
+    if "WELLTAP" in master["class"] or re.match(TAP_PATTERN, master_name):
+        return "tap", "tap" if name.startswith("TAP_") else "row end", None
+
+    # Synthesized cells keep their names through the layout. A name that is
+    # also an insertion pattern can't be told apart, so it is refused.
+    matches = name_classes(name)
+    synthesized = name in layout.synthesized
+    if synthesized and matches:
+        return None, None, f"{name} is in the synthesized netlist and matches the {matches[0][1]} pattern"
+    if len(matches) > 1:
+        return None, None, f"{name} matches {len(matches)} insertion patterns"
+    if synthesized:
+        if re.match(CLOCK_GATE_PATTERN, master_name) or layout.drives_clock(component):
+            return "clock", "clock gate or multiplexer from synthesis", None
+        return "logic", "synthesized", None
+    if matches:
+        key, kind = matches[0]
+        return key, kind, None
+
+    # cells that carry no pattern of their own
+    if layout.drives_clock(component) and re.match(BUFFER_PATTERN, master_name):
+        return "clock", "buffer or inverter on a clock net", None
+    if re.match(TIE_PATTERN, master_name) and layout.outputs.get(name):
+        pins = layout.load_pins(component)
+        if pins and all(pin == "SI" for pin in pins):
+            return "scan", "scan input tie", None
+        return "repair", "tie copy", None
+    if re.fullmatch(r"buf\d+", name) and re.match(BUFFER_PATTERN, master_name) and layout.outputs:
+        return "repair", "port or net buffer", None
+    return None, None, f"{name} ({master_name}) fits no class"
