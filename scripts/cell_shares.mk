@@ -9,21 +9,31 @@ CELL_SHARES_LEVEL ?= cau_part
 # the sign-off's report of the routed partition, where one was run
 CELL_SHARES_SIGNOFF_REPORT ?= $(wildcard $(SIGNOFF_OUT)/part/report.json)
 
+# The hold share counts the census's hold cells, which takes the level's
+# synthesized netlist and clock ports.
+CELL_SHARES_PART = --level cau_part --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
+  $(foreach sdc,$(wildcard constraints/cau_part/*.sdc),--sdc $(sdc))
+CELL_SHARES_TOP = --level cau_top --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
+  $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
+
 .PHONY: cell_shares cell_shares_final cell_shares_cases
 cell_shares:
 	@test -n "$(CELL_SHARES_DEF)" || { echo "cell_shares: FAIL: CELL_SHARES_DEF is not set"; exit 1; }
-	scripts/cell_shares --level $(CELL_SHARES_LEVEL) $(CELL_SHARES_DEF)
+	scripts/cell_shares $(if $(filter cau_top,$(CELL_SHARES_LEVEL)),$(CELL_SHARES_TOP) \
+	  --lef $(PART_RESULTS)/cau_part.lef,$(CELL_SHARES_PART)) $(CELL_SHARES_DEF)
 
 # both routed levels, the top's own cells only
 cell_shares_final:
-	scripts/run_check cell_shares_part scripts/cell_shares --level cau_part $(PART_RESULTS)/6_final.def \
+	scripts/run_check cell_shares_part scripts/cell_shares $(CELL_SHARES_PART) $(PART_RESULTS)/6_final.def \
 	  $(if $(CELL_SHARES_SIGNOFF_REPORT),--signoff-report $(CELL_SHARES_SIGNOFF_REPORT))
-	scripts/run_check cell_shares_top scripts/cell_shares --level cau_top \
+	scripts/run_check cell_shares_top scripts/cell_shares $(CELL_SHARES_TOP) \
 	  --lef $(PART_RESULTS)/cau_part.lef $(TOP_FINAL)/6_final.def
 
-# a block that is mostly hold buffers must fail on them
+# A block whose hold cells mostly carry other names than hold<N> must fail
+# on them.
 cell_shares_cases:
 	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/cell_shares_hold_heavy.log; \
-	scripts/cell_shares tests/cases/cell_shares_hold_heavy.def > $$log 2>&1; status=$$?; cat $$log; \
-	test $$status -ne 0 && grep -q "FAIL: hold buffers take" $$log
+	scripts/cell_shares --level cau_top --netlist tests/cases/cell_shares_hold_heavy.v --clock-port clk \
+	  tests/cases/cell_shares_hold_heavy.def > $$log 2>&1; status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "FAIL: hold buffers take 25.58% of cell area" $$log
 	@echo "cell_shares_cases: the hold-heavy block failed as it must"

@@ -65,13 +65,17 @@ TRACKS Y 225 DO 37 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 37 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 278 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 278 STEP 36 LAYER M1 ;
-COMPONENTS 6 ;
+COMPONENTS 10 ;
     - f0 DFFHQNx1_ASAP7_75t_R + PLACED ( 1026 4860 ) N ;
     - f1 DFFHQNx1_ASAP7_75t_R + PLACED ( 1026 5130 ) FS ;
+    - u_and_0 AND2x2_ASAP7_75t_R + PLACED ( 2106 4860 ) N ;
+    - u_and_1 AND2x2_ASAP7_75t_R + PLACED ( 2430 4860 ) N ;
+    - u_and_2 AND2x2_ASAP7_75t_R + PLACED ( 2106 5130 ) FS ;
+    - u_and_3 AND2x2_ASAP7_75t_R + PLACED ( 2430 5130 ) FS ;
     - hold1 HB4xp67_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1080 5400 ) N ;
-    - hold2 HB3xp67_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1134 4590 ) FS ;
-    - hold3 HB3xp67_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1458 4590 ) FS ;
-    - hold4 HB3xp67_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1134 4320 ) N ;
+    - eco_hold_buf_0 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1134 4590 ) FS ;
+    - eco_hold_buf_1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1458 4590 ) FS ;
+    - scan_crossing_delay5 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 1134 4320 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -87,14 +91,18 @@ PINS 3 ;
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 5100 ) N ;
 END PINS
-NETS 8 ;
+NETS 12 ;
     - clk ( PIN clk ) ( f1 CLK ) ( f0 CLK ) + USE SIGNAL ;
-    - d ( PIN d ) ( hold2 A ) + USE SIGNAL ;
+    - d ( PIN d ) ( eco_hold_buf_0 A ) + USE SIGNAL ;
     - n1 ( f0 QN ) ( hold1 A ) + USE SIGNAL ;
-    - net1 ( hold1 Y ) ( f1 D ) + USE SIGNAL ;
-    - net2 ( hold2 Y ) ( hold3 A ) + USE SIGNAL ;
-    - net3 ( hold3 Y ) ( hold4 A ) + USE SIGNAL ;
-    - net4 ( hold4 Y ) ( f0 D ) + USE SIGNAL ;
+    - net1 ( hold1 Y ) ( u_and_0 A ) ( u_and_0 B ) + USE SIGNAL ;
+    - n2 ( u_and_0 Y ) ( u_and_1 A ) ( u_and_1 B ) + USE SIGNAL ;
+    - n3 ( u_and_1 Y ) ( u_and_2 A ) ( u_and_2 B ) + USE SIGNAL ;
+    - n4 ( u_and_2 Y ) ( u_and_3 A ) ( u_and_3 B ) + USE SIGNAL ;
+    - n5 ( u_and_3 Y ) ( f1 D ) + USE SIGNAL ;
+    - net2 ( eco_hold_buf_0 Y ) ( eco_hold_buf_1 A ) + USE SIGNAL ;
+    - net3 ( eco_hold_buf_1 Y ) ( scan_crossing_delay5 A ) + USE SIGNAL ;
+    - net4 ( scan_crossing_delay5 Y ) ( f0 D ) + USE SIGNAL ;
     - q ( PIN q ) ( f1 QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
