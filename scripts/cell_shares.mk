@@ -30,10 +30,16 @@ cell_shares_final:
 	  --lef $(PART_RESULTS)/cau_part.lef $(TOP_FINAL)/6_final.def
 
 # A block whose hold cells mostly carry other names than hold<N> must fail
-# on them.
+# on them, and a partition 1 point under its utilization target on that.
 cell_shares_cases:
 	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/cell_shares_hold_heavy.log; \
 	scripts/cell_shares --level cau_top --netlist tests/cases/cell_shares_hold_heavy.v --clock-port clk \
 	  tests/cases/cell_shares_hold_heavy.def > $$log 2>&1; status=$$?; cat $$log; \
 	test $$status -ne 0 && grep -q "FAIL: hold buffers take 25.58% of cell area" $$log
 	@echo "cell_shares_cases: the hold-heavy block failed as it must"
+	@log=$(CHECKS_DIR)/cell_shares_low_utilization.log; \
+	scripts/cell_shares --level cau_part --netlist tests/cases/cell_shares_low_utilization.v --clock-port clk \
+	  tests/cases/cell_shares_low_utilization.def > $$log 2>&1; status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "FAIL: utilization 52.00% is off the 53 +- 0.5% target" $$log \
+	  && ! grep -q "hold buffers take" $$log
+	@echo "cell_shares_cases: the sparse partition failed on its utilization as it must"
