@@ -53,7 +53,7 @@ project's own test cases only. The hand-off contains:
 | skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | flat-timing-2 @ 1f3178c |
 | shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | flat-timing-2 @ 1f3178c |
 | partition insertion at SS | <= 250 ps | 152 to 206 ps | | flat-timing-2 @ 1f3178c |
-| hold buffers | < 10% of cell area | 4.03% | 6.94% | checks-final-3 @ 1b3f8ea |
+| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.95% | census-1 @ 34bc1d4 |
 | SLVT share | <= 35% of cells | 8.69% | 5.01% | checks-final-3 @ 1b3f8ea |
 | partition utilization | 53% +- 0.5 | 52.9% | | checks-final-3 @ 1b3f8ea |
 | outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
