@@ -40,11 +40,13 @@ bench: eco-src
 	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/top-eco-bench
 	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/part-bench
 
-mutants:
+mutants: eco-src
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/top-mutants
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/top-eco-mutants
 
-coverage:
+coverage: eco-src
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/top-coverage
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/top-eco-coverage
 
 # constraints and taps before routing
 early-part: $(PART_RESULTS)/3_3_place_gp.def
