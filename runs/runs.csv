@@ -19,3 +19,4 @@ flat-timing-2,both,1f3178c,flat timing of the signed-off layouts,0.0269,0.000,0.
 ir-handoff-1,both,30b9644,static drop of the functional and five shift cases,-,-,-,-,-,-,ir-handoff-1.rst
 release-1,both,726835d,make signoff from a clean clone and signoff --release: SIGNOFF PASS at both levels,0.0296/0.0694,0.000,0.0053/0.0075,0,0,-,release-1.rst
 census-1,both,34bc1d4,cell census of the routed layouts and the shares with the census's hold cells,-,-,-,-,-,-,census-1.rst
+eco-ready-1,cau_top,2def7b6,aff_ready ECO on the routed 1.0 top: logic and timing groups of the sign-off,0.0926,0.000,0.0075,0,0,5108,eco-ready-1.rst
