@@ -105,7 +105,7 @@ clock pin of this layout as ``-reference_pin``, and that the inputs'
 driving cell is named without its library, so that it is found at any
 corner. Each file is written in a session with its corner alone loaded.
 The register nearest the mean differs between corners, so a single file
-for all corners would move the slack of port-to-port paths.
+for all corners would move the slack of every port path.
 
 Read a file on ``cau_top.v``, with the Liberty of the library cells and
 of ``cau_part`` at the same corner and ``cau_top_CORNER.spef``. Read it
