@@ -81,7 +81,8 @@ aff_ready is high only while all of these hold:
   the core side is out of reset.
 
 aff_ready is the output of a clk_fabric register and does not wait for
-aff_valid. It rises at the earliest in the cycle after the data phase of
+aff_valid. After power-up it is unknown until the first clk_fabric edge
+with rst_fabric_n low. It rises at the earliest in the cycle after the data phase of
 the accepted START write. It falls at the first clk_fabric edge that
 samples rst_fabric_n low, and stays low while rst_fabric_n is low and
 after it rises, until the data phase of the next accepted START. A beat

@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 IR_TOOL ?= openroad -no_init -no_splash -threads 1 -exit
 export IR_TOOL
 
-# the routed partition, and the top after its hold ECO
+# the routed partition, and the top of the release
 IR_PART_RESULTS ?= $(PART_RESULTS)
 IR_TOP_RESULTS ?= $(TOP_FINAL)
 IR_RUN ?= ir_cases
@@ -19,10 +19,13 @@ IR_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/plat
 
 .PHONY: ir_peak ir_cases ir_maps ir_cases_cases
 
-# the workload on the final netlists, and the activity of its busiest windows
-ir_peak:
+# the workload on the final netlists, with the testbench of their release,
+# and the activity of its busiest windows
+IR_BENCH_DIR ?= $(ECO_SRC)/tb
+
+ir_peak: eco-src
 	scripts/run_check ir_peak scripts/ir_peak $(IR_TOP_RESULTS)/6_final.v $(IR_PART_RESULTS)/6_final.v \
-	  --work $(CHECKS_DIR)/ir_peak/work
+	  --bench-dir $(IR_BENCH_DIR) --work $(CHECKS_DIR)/ir_peak/work
 
 ir_cases: ir_peak
 	scripts/run_check ir_cases scripts/ir_cases --part-results $(IR_PART_RESULTS) --top-results $(IR_TOP_RESULTS) \
