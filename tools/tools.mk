@@ -48,6 +48,10 @@ FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS)
 # The clock report runs in the router's timer as well.
 CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
 
+# The hand-off views and their check set the router's own timer options
+# through these procedures.
+TIMER_HOOKS = $(TOOLS_DIR)/timer_hooks.tcl
+
 # $(call equiv_reference,TOP,OUT_FILE,REMOVED_PORTS,MACRO_LIBS)
 equiv_reference = $(SYNTH_EXE) ref --top $(1) \
   $(foreach lib,$(SYNTH_CELL_LIBS) $(4),--lib $(lib)) \
