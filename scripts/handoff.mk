@@ -260,17 +260,20 @@ small_model_check = scripts/check_timing_model --tool "$(HANDOFF_TOOL)" --corner
   --netlist $(SMALL_NETLIST) --top timing_model_small --derate $(HANDOFF_OCV) \
   --tolerance $(HANDOFF_MODEL_TOLERANCE) --late-share $(HANDOFF_MODEL_LATE_SHARE) --threads $(SMALL_THREADS)
 
-# The block's own model must pass. Copies with the setup of cost_data[0] or
-# the late clock to output of agg_data[0] moved by 50 ps must fail on that
-# arc alone, once for each data edge.
+# The block's own model must pass. Copies with the setup of cost_data[0], the
+# hold of tdi into its falling-edge register or the late clock to output of
+# agg_data[0] moved by 50 ps must fail on that arc alone, once for each data
+# edge.
 check_timing_model_small_cases: timing_model_small
 	@scripts/run_check timing_model_small $(call small_model_check,$(SMALL_MODEL)) --work $(SMALL_DIR)/model
 	@mkdir -p $(SMALL_DIR)/model_bad
 	@scripts/timing_model_shift --pin 'cost_data[0]' --type setup_rising --shift 50 \
 	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/setup.lib
+	@scripts/timing_model_shift --pin 'tdi' --type hold_falling --shift 50 \
+	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/hold.lib
 	@scripts/timing_model_shift --pin 'agg_data[0]' --type rising_edge --late --shift 50 \
 	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/delay.lib
-	@for case in setup delay; do \
+	@for case in setup hold delay; do \
 	  log=$(SMALL_DIR)/model_bad/$$case.log; \
 	  echo "check_timing_model_small_cases: checking the model with the moved $$case arc"; \
 	  $(call small_model_check,$(SMALL_DIR)/model_bad/$$case.lib) --work $(SMALL_DIR)/model_bad/$$case > $$log 2>&1; \
@@ -280,11 +283,14 @@ check_timing_model_small_cases: timing_model_small
 	@grep -Eq 'MISS: cost_data\[0\] setup from clk_core rise, data rise: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/setup.log \
 	  && grep -Eq 'MISS: cost_data\[0\] setup from clk_core rise, data fall: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/setup.log \
 	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/setup.log \
+	  && grep -Eq 'MISS: tdi hold from clk_core fall, data rise: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/hold.log \
+	  && grep -Eq 'MISS: tdi hold from clk_core fall, data fall: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/hold.log \
+	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/hold.log \
 	  && grep -Eq 'MISS: agg_data\[0\] delay_max from clk_core rise, data rise: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/delay.log \
 	  && grep -Eq 'MISS: agg_data\[0\] delay_max from clk_core rise, data fall: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/delay.log \
 	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/delay.log \
 	  || { echo "check_timing_model_small_cases: FAIL: a moved arc did not fail as it must"; exit 1; }
-	@echo "check_timing_model_small_cases: the model passed, and both moved arcs failed as they must"
+	@echo "check_timing_model_small_cases: the model passed, and the three moved arcs failed as they must"
 
 small_sdc_check = scripts/check_handoff_sdc --tool "$(HANDOFF_TOOL)" --netlist $(SMALL_NETLIST) --top timing_model_small \
   --unmatched "$(PNR_SDC_UNMATCHED)" --threads $(SMALL_THREADS) --spef slow=$(SMALL_SPEF) --libs slow="$(SMALL_LIBS)" \

@@ -120,8 +120,11 @@ foreach clock [all_clocks] {
             say "result\t$check\t$port\t$clock_port\t$capture\t$data\tnone"
             continue
           }
-          set start [lindex [get_property $end points] 0]
-          set data_path [expr {[get_property $end arrival] - [get_property $start arrival]}]
+          # Take the data path from the path's own points. Into a falling
+          # edge the timer launches the hold path one period later, which
+          # the end's arrival counts and the points do not.
+          set points [get_property $end points]
+          set data_path [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
           set latency [ps [expr {[$end target_clk_arrival] - [$end target_clk_time]}]]
           set margin [ps [$end margin]]
           set pessimism [ps [$end check_crpr]]

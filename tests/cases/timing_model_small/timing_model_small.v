@@ -56,11 +56,12 @@ module timing_model_small (clk_core, cost_valid, cost_data, agg_valid, agg_data,
   BUFx2_ASAP7_75t_L out_hrdata0 (.A(q[6]), .Y(hrdata[0]));
   BUFx2_ASAP7_75t_L out_hrdata1 (.A(q[7]), .Y(hrdata[1]));
 
-  // TAP, sampled on the rising edge, with tdo from the falling edge
+  // TAP, tms sampled on the rising edge and tdi on the falling edge, so that
+  // the hold of an input into a falling-edge register is compared too
   BUFx2_ASAP7_75t_L in_tms (.A(tms), .Y(d[8]));
   BUFx2_ASAP7_75t_L in_tdi (.A(tdi), .Y(d[9]));
   DFFHQNx1_ASAP7_75t_L tdo_en_reg (.CLK(clk_core), .D(d[8]), .QN(q[8]));
-  DFFHQNx1_ASAP7_75t_L tdi_reg (.CLK(clk_core), .D(d[9]), .QN(tdi_sampled));
+  DFFLQNx1_ASAP7_75t_L tdi_reg (.CLK(clk_core), .D(d[9]), .QN(tdi_sampled));
   DFFLQNx1_ASAP7_75t_L tdo_reg (.CLK(clk_core), .D(tdi_sampled), .QN(q[9]));
   BUFx2_ASAP7_75t_L out_tdo_en (.A(q[8]), .Y(tdo_en));
   BUFx2_ASAP7_75t_L out_tdo (.A(q[9]), .Y(tdo));
