@@ -162,9 +162,10 @@ check_handoff_sdc_cases: $(HANDOFF_TOP_FILES)
 	  && grep -q "FAIL: func at slow: the written constraints match nothing" $(HANDOFF_SDC_BAD)/pin.log
 	@echo "check_handoff_sdc_cases: the cut period and the missing pin failed as they must"
 
-# Compare each corner's top model with the routed top at the same corner, for
-# a sample of ports of every class. The delay arcs are compared after the
-# specification's 5% OCV, which the level above puts on the model's arcs.
+# Compare each corner's top model with the routed top at the same corner, on
+# every port and clock pin. The delay arcs are compared after the
+# specification's 5% OCV, which the level above puts on the model's arcs, and
+# the clock tree arcs without it.
 # Hold figures must agree within 5 ps, half of the 10 ps hold uncertainty.
 # Setup figures may also differ by 1% of themselves, a third of the 3% setup
 # uncertainty, because the model puts the long AHB-Lite read arcs (0.8 to

@@ -60,6 +60,15 @@ if {$failed} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Set how the timer takes the inputs of a gate that carry one net, where
+# asked. Otherwise the block is timed in the timer's own setting.
+set joint [setting PROBE_JOINT_INPUTS]
+if {$joint ne ""} {
+  source [readable [setting PROBE_HOOKS required]]
+  timer_joint_inputs $joint
+  say "inputs of a gate that carry one net: $joint"
+}
+
 # table points of the model
 set inputs {}
 set outputs {}
@@ -141,6 +150,13 @@ foreach clock [all_clocks] {
   unset_input_delay -clock $clock [get_ports $inputs]
 }
 
+# Delay arcs leave out the derates, and where asked they are timed without
+# them. Setup and hold above keep them.
+if {[setting PROBE_DELAY_DERATES 1] == 0} {
+  unset_timing_derate
+  say "outputs timed without derates"
+}
+
 # Time each output with no output delay, from the launching edge of the
 # clock waveform to the port.
 foreach clock [all_clocks] {
@@ -163,5 +179,36 @@ foreach clock [all_clocks] {
     }
   }
   unset_output_delay -clock $clock [get_ports $outputs]
+}
+
+# Take the earliest and latest clock arrival at the register clock pins of
+# each clock, macros' internal latency included, for each edge. They are
+# timed without derates, which the timer does not put on a macro's internal
+# latency and the model's clock tree arcs leave out.
+unset_timing_derate
+proc latency_range {text edge} {
+  set blocks [split [string map {"rise -> rise" "\x01" "fall -> fall" "\x02"} $text] "\x01\x02"]
+  set block [lindex $blocks [expr {$edge eq "rise" ? 1 : 2}]]
+  if {![regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*\n} $block -> low high]} {
+    return {}
+  }
+  return [list $low $high]
+}
+foreach clock [all_clocks] {
+  set clock_port [get_full_name [get_property $clock sources]]
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -include_internal_latency -digits 4
+  set text [sta::redirect_string_end]
+  foreach edge {rise fall} {
+    set range [latency_range $text $edge]
+    if {$range eq ""} {
+      say "result\tclock_tree_min\t$clock_port\t$clock_port\trise\t$edge\tnone"
+      say "result\tclock_tree_max\t$clock_port\t$clock_port\trise\t$edge\tnone"
+      continue
+    }
+    lassign $range low high
+    say [format "result\tclock_tree_min\t%s\t%s\trise\t%s\t%.4f" $clock_port $clock_port $edge $low]
+    say [format "result\tclock_tree_max\t%s\t%s\trise\t%s\t%.4f" $clock_port $clock_port $edge $high]
+  }
 }
 say "done"
