@@ -11,6 +11,11 @@ HANDOFF_PART = $(HANDOFF_DIR)/cau_part
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func mbist shift capture
+# The memory test shares the functional constraints and so the functional
+# models. The scan modes get models of their own.
+HANDOFF_SCAN_MODES = shift capture
+HANDOFF_MODEL_MODES = func $(HANDOFF_SCAN_MODES)
+HANDOFF_RAW = $(HANDOFF_DIR)/raw
 HANDOFF_THREADS ?= 4
 HANDOFF_TOOL = $(PNR_EXE) -exit
 CHECKS_DIR ?= build/checks
@@ -26,17 +31,40 @@ handoff_cell_libs = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 handoff_libs = $(strip $(call handoff_cell_libs,$(call handoff_corner_tag,$(1))) \
   $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(HANDOFF_PART_LAYOUT)/cau_part_$(1).lib)
+handoff_part_libs = $(strip $(call handoff_cell_libs,$(call handoff_corner_tag,$(1))) $(ASAP7_LIB_DIR)/fakeram_256x128.lib)
+# $(call handoff_top_libs,CORNER,MODE): in a scan mode the top reads the
+# partition's model of that mode, which has the partition's own scan_en arcs
+handoff_top_libs = $(if $(filter func,$(2)),$(call handoff_libs,$(1)),$(strip \
+  $(call handoff_cell_libs,$(call handoff_corner_tag,$(1))) $(ASAP7_LIB_DIR)/fakeram_256x64.lib \
+  $(HANDOFF_PART)/cau_part_$(2)_$(1).lib))
 
 # $(call handoff_stamp,FILE,HEADER): put the project's header in place of
 # the writer's own first line
 handoff_stamp = sed -i -e '1i $(2)' -e '1{/generated-by/d}' $(1)
 
+# $(call handoff_model_file,LEVEL,MODE,CORNER): the functional models keep the
+# names of release 1.0
+handoff_model_file = $(HANDOFF_DIR)/$(1)/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+handoff_model_files = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_model_file,$(1),$(mode),$(corner))))
+
 HANDOFF_TOP_FILES = $(HANDOFF_TOP)/cau_top.gds $(HANDOFF_TOP)/cau_top.v $(HANDOFF_TOP)/cau_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cau_top_$(corner).lib $(HANDOFF_TOP)/cau_top_$(corner).spef) \
+  $(call handoff_model_files,cau_top) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cau_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cau_top_$(mode)_$(corner).sdc))
 HANDOFF_TOP_FILES_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/cau_top_$(corner).spef)
 HANDOFF_PART_FILES = $(HANDOFF_PART)/cau_part.gds $(HANDOFF_PART)/cau_part.v $(HANDOFF_PART)/cau_part.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/cau_part_$(corner).lib $(HANDOFF_PART)/cau_part_$(corner).spef)
+  $(call handoff_model_files,cau_part) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/cau_part_$(corner).spef)
+
+# scripts that every written model depends on
+HANDOFF_MODEL_SCRIPTS = scripts/handoff_views.tcl scripts/timing_model_joint scripts/timing_model_lib.py \
+  scripts/timing_model_probe.tcl $(TIMER_HOOKS)
+
+# $(call handoff_joint,CORNER,RAW,OUT,DB,SPEF,SDC,LIBS,LOG): add the effect of
+# tied gate inputs to a model written with them one at a time
+handoff_joint = scripts/timing_model_joint --tool "$(HANDOFF_TOOL)" --hooks $(TIMER_HOOKS) --corner $(1) \
+  --model $(2) --out $(3) --db $(4) --spef $(5) --sdc $(6) --libs "$(7)" --threads $(HANDOFF_THREADS) \
+  --work $(basename $(2))_joint > $(8) 2>&1 || (tail -20 $(8); exit 1); \
+  grep -E '^timing_model_joint: [a-z]+: [0-9]+ tables' $(8)
 
 .PHONY: handoff handoff-top handoff-part check_handoff_sdc check_handoff_sdc_cases check_timing_model \
   check_timing_model_cases views
@@ -59,17 +87,44 @@ $(HANDOFF_TOP)/cau_top.v: $(HANDOFF_TOP_LAYOUT)/6_final.v
 	cp $< $@
 
 # Extract the top at one corner and write its timing model from the
-# functional constraints, one session a corner.
+# functional constraints, one session a corner. The model is written with the
+# tied inputs of each gate one at a time, and their effect is then added arc
+# by arc.
 $(HANDOFF_TOP)/cau_top_%.lib $(HANDOFF_TOP)/cau_top_%.spef: $(HANDOFF_TOP_LAYOUT)/6_final.odb \
-  $(HANDOFF_PART_LAYOUT)/cau_part_%.lib $(call stamp,handoff-models,scripts/handoff_views.tcl $(TOP_MODE_SDC_FILES))
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
+  $(HANDOFF_PART_LAYOUT)/cau_part_%.lib $(call stamp,handoff-models,$(HANDOFF_MODEL_SCRIPTS) $(TOP_MODE_SDC_FILES))
+	@mkdir -p $(@D) $(HANDOFF_LOGS) $(HANDOFF_RAW)
 	HANDOFF_DESIGN=cau_top HANDOFF_CORNER=$* HANDOFF_WRITE="spef lib" HANDOFF_OUT=$(@D) \
+	  HANDOFF_LIB=$(HANDOFF_RAW)/cau_top_$*.lib HANDOFF_LIBRARY=cau_top_$* \
+	  HANDOFF_JOINT_INPUTS=one_by_one HANDOFF_HOOKS=$(TIMER_HOOKS) \
 	  HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DB=$< HANDOFF_SDC=$(abspath $(TOP_SDC)) \
 	  HANDOFF_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(HANDOFF_TOOL) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/cau_top_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/cau_top_$*.log; exit 1)
 	@grep '^handoff_views:' $(HANDOFF_LOGS)/cau_top_$*.log
-	$(call handoff_stamp,$(@D)/cau_top_$*.lib,/* Generated by make handoff (scripts/handoff_views.tcl) from the routed cau_top at the $* corner. Do not edit. */)
+	@$(call handoff_joint,$*,$(HANDOFF_RAW)/cau_top_$*.lib,$(@D)/cau_top_$*.lib,$<,$(@D)/cau_top_$*.spef,$(abspath $(TOP_SDC)),$(call handoff_libs,$*),$(HANDOFF_LOGS)/cau_top_$*_joint.log)
+	$(call handoff_stamp,$(@D)/cau_top_$*.lib,/* Generated by make handoff (scripts/handoff_views.tcl and scripts/timing_model_joint) from the routed cau_top at the $* corner. Do not edit. */)
+
+# Write the scan-mode models of each level from that mode's constraints, as
+# they stand, on the extraction of the functional views.
+# $(call handoff_scan_rule,LEVEL,MODE,DB,SDC_DIR,LIBS_FUNCTION,MORE_PREREQUISITES)
+define handoff_scan_rule
+$$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.lib: $(3) $$(HANDOFF_DIR)/$(1)/$(1)_%.spef $(6) \
+  $$(call stamp,handoff-$(1)-$(2),$$(HANDOFF_MODEL_SCRIPTS) $(4)$(2).sdc $$(wildcard $(4)*.sdc))
+	@mkdir -p $$(@D) $$(HANDOFF_LOGS) $$(HANDOFF_RAW)
+	HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$$* HANDOFF_WRITE=lib HANDOFF_OUT=$$(@D) \
+	  HANDOFF_SPEF=$$(HANDOFF_DIR)/$(1)/$(1)_$$*.spef HANDOFF_LIB=$$(HANDOFF_RAW)/$(1)_$(2)_$$*.lib \
+	  HANDOFF_LIBRARY=$(1)_$(2)_$$* HANDOFF_JOINT_INPUTS=one_by_one HANDOFF_HOOKS=$$(TIMER_HOOKS) \
+	  HANDOFF_LIBS="$$(call $(5),$$*,$(2))" HANDOFF_DB=$(3) HANDOFF_SDC=$$(abspath $(4)$(2).sdc) \
+	  HANDOFF_THREADS=$$(HANDOFF_THREADS) \
+	  $$(HANDOFF_TOOL) scripts/handoff_views.tcl > $$(HANDOFF_LOGS)/$(1)_$(2)_$$*.log 2>&1 \
+	  || (tail -20 $$(HANDOFF_LOGS)/$(1)_$(2)_$$*.log; exit 1)
+	@grep '^handoff_views:' $$(HANDOFF_LOGS)/$(1)_$(2)_$$*.log
+	@$$(call handoff_joint,$$*,$$(HANDOFF_RAW)/$(1)_$(2)_$$*.lib,$$@,$(3),$$(HANDOFF_DIR)/$(1)/$(1)_$$*.spef,$$(abspath $(4)$(2).sdc),$$(call $(5),$$*,$(2)),$$(HANDOFF_LOGS)/$(1)_$(2)_$$*_joint.log)
+	$$(call handoff_stamp,$$@,/* Generated by make handoff (scripts/handoff_views.tcl and scripts/timing_model_joint) from the routed $(1) in $(2) mode at the $$* corner. Do not edit. */)
+endef
+
+$(foreach mode,$(HANDOFF_SCAN_MODES),$(eval $(call handoff_scan_rule,cau_top,$(mode),$(HANDOFF_TOP_LAYOUT)/6_final.odb,$(dir $(TOP_SDC)),handoff_top_libs,$(HANDOFF_PART)/cau_part_$(mode)_%.lib)))
+$(foreach mode,$(HANDOFF_SCAN_MODES),$(eval $(call handoff_scan_rule,cau_part,$(mode),$(HANDOFF_PART_LAYOUT)/6_final.odb,$(dir $(PART_SDC)),handoff_part_libs)))
 
 # the abstract, with the supply pins checked on M9
 $(HANDOFF_TOP)/cau_top.lef: $(HANDOFF_TOP_LAYOUT)/6_final.odb $(call stamp,handoff-views,scripts/handoff_views.tcl)
@@ -173,23 +228,36 @@ check_handoff_sdc_cases: $(HANDOFF_TOP_FILES)
 HANDOFF_MODEL_TOLERANCE ?= 5
 HANDOFF_MODEL_LATE_SHARE ?= 1
 HANDOFF_OCV = 0.05
-handoff_model_check = scripts/check_timing_model --tool "$(HANDOFF_TOOL)" --corner $(2) --model $(1) \
-  --db $(HANDOFF_TOP_LAYOUT)/6_final.odb --spef $(HANDOFF_TOP)/cau_top_$(2).spef --sdc $(abspath $(TOP_SDC)) \
-  --libs "$(call handoff_libs,$(2))" --netlist $(HANDOFF_TOP)/cau_top.v --derate $(HANDOFF_OCV) \
+# $(call handoff_model_check,LEVEL,MODE,CORNER,MODEL): the model against its
+# level's routed block, read with that mode's constraints
+handoff_level_db = $(if $(filter cau_top,$(1)),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_PART_LAYOUT))/6_final.odb
+handoff_level_libs = $(if $(filter cau_top,$(1)),$(call handoff_top_libs,$(2),$(3)),$(call handoff_part_libs,$(2)))
+handoff_level_sdc = $(abspath $(dir $(if $(filter cau_top,$(1)),$(TOP_SDC),$(PART_SDC)))$(2).sdc)
+handoff_model_check = scripts/check_timing_model --tool "$(HANDOFF_TOOL)" --corner $(3) --model $(4) \
+  --db $(call handoff_level_db,$(1)) --spef $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef --sdc $(call handoff_level_sdc,$(1),$(2)) \
+  --libs "$(call handoff_level_libs,$(1),$(3),$(2))" --netlist $(HANDOFF_DIR)/$(1)/$(1).v --top $(1) \
+  --classes $(if $(filter cau_top,$(1)),top,part) --derate $(HANDOFF_OCV) \
   --tolerance $(HANDOFF_MODEL_TOLERANCE) --late-share $(HANDOFF_MODEL_LATE_SHARE) --threads $(HANDOFF_THREADS)
 
-HANDOFF_MODEL_CHECKS = $(foreach corner,$(HANDOFF_CORNERS),check_timing_model_$(corner))
+# one check for each level, mode and corner, named LEVEL_MODE_CORNER
+HANDOFF_MODEL_RUNS = $(foreach level,cau_top cau_part,$(foreach mode,$(HANDOFF_MODEL_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+handoff_run_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+handoff_run_mode = $(word 3,$(subst _, ,$(1)))
+handoff_run_corner = $(word 4,$(subst _, ,$(1)))
+handoff_run_model = $(call handoff_model_file,$(call handoff_run_level,$(1)),$(call handoff_run_mode,$(1)),$(call handoff_run_corner,$(1)))
+handoff_run_check = scripts/run_check timing_model_$(1) \
+  $(call handoff_model_check,$(call handoff_run_level,$(1)),$(call handoff_run_mode,$(1)),$(call handoff_run_corner,$(1)),$(call handoff_run_model,$(1))) \
+  --work $(HANDOFF_CHECKS)/model/$(1)
 
-.PHONY: $(HANDOFF_MODEL_CHECKS)
-$(HANDOFF_MODEL_CHECKS): check_timing_model_%: $(HANDOFF_TOP_FILES)
-	scripts/run_check timing_model_$* $(call handoff_model_check,$(HANDOFF_TOP)/cau_top_$*.lib,$*) \
-	  --work $(HANDOFF_CHECKS)/model
+.PHONY: $(addprefix check_timing_model_,$(HANDOFF_MODEL_RUNS))
+$(addprefix check_timing_model_,$(HANDOFF_MODEL_RUNS)): check_timing_model_%: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
+	$(call handoff_run_check,$*)
 
-# every corner is judged, and the target fails if any one does
-check_timing_model: $(HANDOFF_TOP_FILES)
-	@status=0; $(foreach corner,$(HANDOFF_CORNERS), \
-	  scripts/run_check timing_model_$(corner) $(call handoff_model_check,$(HANDOFF_TOP)/cau_top_$(corner).lib,$(corner)) \
-	    --work $(HANDOFF_CHECKS)/model || status=1;) \
+# every level, mode and corner is judged, and the target fails if any one does
+check_timing_model: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
+	@status=0; $(foreach run,$(HANDOFF_MODEL_RUNS), $(call handoff_run_check,$(run)) || status=1;) \
+	echo "check_timing_model: verdicts"; cat $(foreach run,$(HANDOFF_MODEL_RUNS),$(CHECKS_DIR)/timing_model_$(run)/verdict.txt); \
 	exit $$status
 
 # Copies of the slow model with one arc moved by 50 ps must fail on that arc:
@@ -204,7 +272,7 @@ check_timing_model_cases: $(HANDOFF_TOP_FILES)
 	  $(HANDOFF_TOP)/cau_top_slow.lib $(HANDOFF_MODEL_BAD)/delay.lib
 	@for case in setup delay; do \
 	  log=$(HANDOFF_MODEL_BAD)/$$case.log; \
-	  $(call handoff_model_check,$(HANDOFF_MODEL_BAD)/$$case.lib,slow) --work $(HANDOFF_MODEL_BAD)/$$case > $$log 2>&1; \
+	  $(call handoff_model_check,cau_top,func,slow,$(HANDOFF_MODEL_BAD)/$$case.lib) --work $(HANDOFF_MODEL_BAD)/$$case > $$log 2>&1; \
 	  status=$$?; grep 'MISS\|FAIL' $$log; test $$status -ne 0 || exit 1; \
 	done
 	@grep -Eq 'MISS: cost_data\[0\] setup from clk_core rise, data rise: .* off by \+(49|50)\.' $(HANDOFF_MODEL_BAD)/setup.log \
@@ -213,16 +281,20 @@ check_timing_model_cases: $(HANDOFF_TOP_FILES)
 
 # Small test block
 # The bad cases above need the routed top, which CI does not build. This block
-# of a few cells has ports of every class that the model check samples, and
-# goes through the hand-off's own scripts in a few seconds, so CI sees both
-# checks pass on its views and fail on spoiled copies.
+# of a few cells has ports of every class that the model check compares, a
+# read data output behind a gate with tied inputs, and a scan mode with
+# scan_en free. It goes through the hand-off's own scripts in a few seconds,
+# so CI sees both checks pass on its views and fail on spoiled copies.
 SMALL_CASE = tests/cases/timing_model_small
 SMALL_DIR = $(CHECKS_DIR)/handoff_small
 SMALL_NETLIST = $(SMALL_CASE)/timing_model_small.v
 SMALL_SDC = $(abspath $(SMALL_CASE)/timing_model_small.sdc)
+SMALL_SCAN_SDC = $(abspath $(SMALL_CASE)/timing_model_small_scan.sdc)
 SMALL_LIBS = $(strip $(call handoff_cell_libs,SS))
 SMALL_DB = $(SMALL_DIR)/timing_model_small.odb
 SMALL_MODEL = $(SMALL_DIR)/views/timing_model_small_slow.lib
+SMALL_SCAN_MODEL = $(SMALL_DIR)/views/timing_model_small_scan_slow.lib
+SMALL_TOGETHER_MODEL = $(SMALL_DIR)/model_bad/together.lib
 SMALL_SPEF = $(SMALL_DIR)/views/timing_model_small_slow.spef
 SMALL_WRITTEN_SDC = $(SMALL_DIR)/views/timing_model_small_func_slow.sdc
 # Two threads a session keep the two checks within four when make runs them
@@ -231,24 +303,36 @@ SMALL_THREADS ?= 2
 
 .PHONY: timing_model_small check_timing_model_small_cases check_handoff_sdc_small_cases
 
-# Route the block and write its views at the slow corner. The folder is
-# emptied first, so that no file of an earlier run can pass for this one.
+# $(call small_model,SDC,MODEL,JOINT,WRITE,LOG): write a model of the block
+small_model = HANDOFF_DESIGN=timing_model_small HANDOFF_CORNER=slow HANDOFF_WRITE="$(4)" \
+  HANDOFF_OUT=$(SMALL_DIR)/views HANDOFF_SPEF=$(SMALL_SPEF) HANDOFF_LIB=$(2) HANDOFF_LIBRARY=$(basename $(notdir $(2))) \
+  HANDOFF_JOINT_INPUTS=$(3) HANDOFF_HOOKS=$(TIMER_HOOKS) HANDOFF_LIBS="$(SMALL_LIBS)" HANDOFF_DB=$(SMALL_DB) \
+  HANDOFF_SDC=$(1) HANDOFF_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules HANDOFF_THREADS=$(SMALL_THREADS) \
+  $(HANDOFF_TOOL) scripts/handoff_views.tcl > $(5) 2>&1 || (tail -20 $(5); exit 1); grep '^handoff_views:' $(5)
+
+# Route the block and write its views at the slow corner: the functional and
+# the scan-mode model as make handoff writes them, and a functional model
+# written with the tied inputs switching together, which the check must
+# refuse. The folder is emptied first, so that no file of an earlier run can
+# pass for this one.
 timing_model_small:
 	@rm -rf $(SMALL_DIR)
-	@mkdir -p $(SMALL_DIR)/views
+	@mkdir -p $(SMALL_DIR)/views $(SMALL_DIR)/raw $(SMALL_DIR)/model_bad
 	@echo "timing_model_small: placing and routing $(SMALL_NETLIST)"
 	@SMALL_DB=$(SMALL_DB) SMALL_PLATFORM_DIR=$(ASAP7_DIR) SMALL_THREADS=$(SMALL_THREADS) \
 	  $(HANDOFF_TOOL) $(SMALL_CASE)/build_db.tcl > $(SMALL_DIR)/build_db.log 2>&1 \
 	  || (tail -20 $(SMALL_DIR)/build_db.log; exit 1)
 	@grep '^timing_model_small:' $(SMALL_DIR)/build_db.log
-	@echo "timing_model_small: extracting and writing the timing model, log $(SMALL_DIR)/views.log"
-	@HANDOFF_DESIGN=timing_model_small HANDOFF_CORNER=slow HANDOFF_WRITE="spef lib" HANDOFF_OUT=$(SMALL_DIR)/views \
-	  HANDOFF_LIBS="$(SMALL_LIBS)" HANDOFF_DB=$(SMALL_DB) HANDOFF_SDC=$(SMALL_SDC) \
-	  HANDOFF_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules HANDOFF_THREADS=$(SMALL_THREADS) \
-	  $(HANDOFF_TOOL) scripts/handoff_views.tcl > $(SMALL_DIR)/views.log 2>&1 \
-	  || (tail -20 $(SMALL_DIR)/views.log; exit 1)
-	@grep '^handoff_views:' $(SMALL_DIR)/views.log
-	@$(call handoff_stamp,$(SMALL_MODEL),/* Generated by make timing_model_small (scripts/handoff_views.tcl) from the routed test block at the slow corner. Do not edit. */)
+	@echo "timing_model_small: extracting and writing the functional model, log $(SMALL_DIR)/views.log"
+	@$(call small_model,$(SMALL_SDC),$(SMALL_DIR)/raw/timing_model_small_slow.lib,one_by_one,spef lib,$(SMALL_DIR)/views.log)
+	@$(call handoff_joint,slow,$(SMALL_DIR)/raw/timing_model_small_slow.lib,$(SMALL_MODEL),$(SMALL_DB),$(SMALL_SPEF),$(SMALL_SDC),$(SMALL_LIBS),$(SMALL_DIR)/joint.log)
+	@$(call handoff_stamp,$(SMALL_MODEL),/* Generated by make timing_model_small (scripts/handoff_views.tcl and scripts/timing_model_joint) from the routed test block at the slow corner. Do not edit. */)
+	@echo "timing_model_small: writing the scan-mode model, log $(SMALL_DIR)/views_scan.log"
+	@$(call small_model,$(SMALL_SCAN_SDC),$(SMALL_DIR)/raw/timing_model_small_scan_slow.lib,one_by_one,lib,$(SMALL_DIR)/views_scan.log)
+	@$(call handoff_joint,slow,$(SMALL_DIR)/raw/timing_model_small_scan_slow.lib,$(SMALL_SCAN_MODEL),$(SMALL_DB),$(SMALL_SPEF),$(SMALL_SCAN_SDC),$(SMALL_LIBS),$(SMALL_DIR)/joint_scan.log)
+	@$(call handoff_stamp,$(SMALL_SCAN_MODEL),/* Generated by make timing_model_small (scripts/handoff_views.tcl and scripts/timing_model_joint) from the routed test block in scan mode at the slow corner. Do not edit. */)
+	@echo "timing_model_small: writing a model with tied inputs switching together, log $(SMALL_DIR)/views_together.log"
+	@$(call small_model,$(SMALL_SDC),$(SMALL_TOGETHER_MODEL),together,lib,$(SMALL_DIR)/views_together.log)
 	@echo "timing_model_small: writing the constraints, log $(SMALL_DIR)/sdc.log"
 	@HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SDC=$(SMALL_SDC) HANDOFF_OUT=$(SMALL_WRITTEN_SDC) HANDOFF_DB=$(SMALL_DB) \
 	  HANDOFF_LIBS="$(SMALL_LIBS)" HANDOFF_SPEF=$(SMALL_SPEF) HANDOFF_THREADS=$(SMALL_THREADS) \
@@ -256,30 +340,45 @@ timing_model_small:
 	  || (tail -20 $(SMALL_DIR)/sdc.log; exit 1)
 	@grep '^handoff_sdc:' $(SMALL_DIR)/sdc.log
 
+# $(call small_model_check,MODEL,SDC)
 small_model_check = scripts/check_timing_model --tool "$(HANDOFF_TOOL)" --corner slow --model $(1) \
-  --db $(SMALL_DB) --spef $(SMALL_SPEF) --sdc $(SMALL_SDC) --libs "$(SMALL_LIBS)" \
+  --db $(SMALL_DB) --spef $(SMALL_SPEF) --sdc $(2) --libs "$(SMALL_LIBS)" \
   --netlist $(SMALL_NETLIST) --top timing_model_small --derate $(HANDOFF_OCV) \
   --tolerance $(HANDOFF_MODEL_TOLERANCE) --late-share $(HANDOFF_MODEL_LATE_SHARE) --threads $(SMALL_THREADS)
 
-# The block's own model must pass. Copies with the setup of cost_data[0], the
-# hold of tdi into its falling-edge register or the late clock to output of
-# agg_data[0] moved by 50 ps must fail on that arc alone, once for each data
-# edge.
+# $(call small_bad_case,NAME,MODEL,SDC): the check on a spoiled model must fail
+small_bad_case = log=$(SMALL_DIR)/model_bad/$(1).log; \
+  echo "check_timing_model_small_cases: checking the model with the $(1) case"; \
+  $(call small_model_check,$(2),$(3)) --work $(SMALL_DIR)/model_bad/$(1) > $$log 2>&1; \
+  status=$$?; grep 'MISS\|FAIL' $$log; \
+  test $$status -ne 0 || { echo "check_timing_model_small_cases: FAIL: the model with the $(1) case passed"; exit 1; }
+
+# Both models of the block must pass. Copies of the functional model with the
+# setup of cost_data[0], the hold of tdi into its falling-edge register or the
+# late clock to output of agg_data[0] moved by 50 ps must fail on that arc
+# alone, once for each data edge, and so must copies of the scan-mode model
+# with the setup of scan_en or the late clock to output of scan_out[0] moved.
+# The model written with tied inputs switching together must fail on the
+# early clock to output of hrdata[1].
 check_timing_model_small_cases: timing_model_small
-	@scripts/run_check timing_model_small $(call small_model_check,$(SMALL_MODEL)) --work $(SMALL_DIR)/model
-	@mkdir -p $(SMALL_DIR)/model_bad
+	@scripts/run_check timing_model_small $(call small_model_check,$(SMALL_MODEL),$(SMALL_SDC)) --work $(SMALL_DIR)/model
+	@scripts/run_check timing_model_small_scan $(call small_model_check,$(SMALL_SCAN_MODEL),$(SMALL_SCAN_SDC)) \
+	  --work $(SMALL_DIR)/model_scan
 	@scripts/timing_model_shift --pin 'cost_data[0]' --type setup_rising --shift 50 \
 	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/setup.lib
 	@scripts/timing_model_shift --pin 'tdi' --type hold_falling --shift 50 \
 	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/hold.lib
 	@scripts/timing_model_shift --pin 'agg_data[0]' --type rising_edge --late --shift 50 \
 	  $(SMALL_MODEL) $(SMALL_DIR)/model_bad/delay.lib
-	@for case in setup hold delay; do \
-	  log=$(SMALL_DIR)/model_bad/$$case.log; \
-	  echo "check_timing_model_small_cases: checking the model with the moved $$case arc"; \
-	  $(call small_model_check,$(SMALL_DIR)/model_bad/$$case.lib) --work $(SMALL_DIR)/model_bad/$$case > $$log 2>&1; \
-	  status=$$?; grep 'MISS\|FAIL' $$log; \
-	  test $$status -ne 0 || { echo "check_timing_model_small_cases: FAIL: the model with the moved $$case arc passed"; exit 1; }; \
+	@scripts/timing_model_shift --pin 'scan_en' --type setup_rising --shift 50 \
+	  $(SMALL_SCAN_MODEL) $(SMALL_DIR)/model_bad/scan_enable.lib
+	@scripts/timing_model_shift --pin 'scan_out[0]' --type rising_edge --late --shift 50 \
+	  $(SMALL_SCAN_MODEL) $(SMALL_DIR)/model_bad/scan_out.lib
+	@for case in setup hold delay together; do \
+	  model=$(SMALL_DIR)/model_bad/$$case.lib; $(call small_bad_case,$$case,$$model,$(SMALL_SDC)); \
+	done
+	@for case in scan_enable scan_out; do \
+	  model=$(SMALL_DIR)/model_bad/$$case.lib; $(call small_bad_case,$$case,$$model,$(SMALL_SCAN_SDC)); \
 	done
 	@grep -Eq 'MISS: cost_data\[0\] setup from clk_core rise, data rise: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/setup.log \
 	  && grep -Eq 'MISS: cost_data\[0\] setup from clk_core rise, data fall: .* off by \+(49|50)\.' $(SMALL_DIR)/model_bad/setup.log \
@@ -290,8 +389,15 @@ check_timing_model_small_cases: timing_model_small
 	  && grep -Eq 'MISS: agg_data\[0\] delay_max from clk_core rise, data rise: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/delay.log \
 	  && grep -Eq 'MISS: agg_data\[0\] delay_max from clk_core rise, data fall: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/delay.log \
 	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/delay.log \
-	  || { echo "check_timing_model_small_cases: FAIL: a moved arc did not fail as it must"; exit 1; }
-	@echo "check_timing_model_small_cases: the model passed, and the three moved arcs failed as they must"
+	  && grep -Eq 'MISS: hrdata\[1\] delay_min from clk_core rise, data (rise|fall): .* off by -' $(SMALL_DIR)/model_bad/together.log \
+	  && grep -Eq 'MISS: scan_en setup from clk_core rise, data rise: .* off by \+(4[89]|5[01])\.' $(SMALL_DIR)/model_bad/scan_enable.log \
+	  && grep -Eq 'MISS: scan_en setup from clk_core rise, data fall: .* off by \+(4[89]|5[01])\.' $(SMALL_DIR)/model_bad/scan_enable.log \
+	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/scan_enable.log \
+	  && grep -Eq 'MISS: scan_out\[0\] delay_max from clk_core rise, data rise: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/scan_out.log \
+	  && grep -Eq 'MISS: scan_out\[0\] delay_max from clk_core rise, data fall: .* off by \+5[0-9]\.' $(SMALL_DIR)/model_bad/scan_out.log \
+	  && grep -q 'FAIL: 2 miss(es) at slow' $(SMALL_DIR)/model_bad/scan_out.log \
+	  || { echo "check_timing_model_small_cases: FAIL: a spoiled model did not fail as it must"; exit 1; }
+	@echo "check_timing_model_small_cases: both models passed, and the six spoiled ones failed as they must"
 
 small_sdc_check = scripts/check_handoff_sdc --tool "$(HANDOFF_TOOL)" --netlist $(SMALL_NETLIST) --top timing_model_small \
   --unmatched "$(PNR_SDC_UNMATCHED)" --threads $(SMALL_THREADS) --spef slow=$(SMALL_SPEF) --libs slow="$(SMALL_LIBS)" \
@@ -326,8 +432,8 @@ check_handoff_sdc_small_cases: timing_model_small
 # Committed copies of the abstracts and timing models, which sign-off holds
 # to the views just built. The constraints stay in the build, because their
 # reference registers can change with every layout.
-VIEWS_NAMES = cau_top/cau_top.lef $(foreach corner,$(HANDOFF_CORNERS),cau_top/cau_top_$(corner).lib) \
-  cau_part/cau_part.lef $(foreach corner,$(HANDOFF_CORNERS),cau_part/cau_part_$(corner).lib)
+VIEWS_NAMES = cau_top/cau_top.lef $(patsubst $(HANDOFF_DIR)/%,%,$(call handoff_model_files,cau_top)) \
+  cau_part/cau_part.lef $(patsubst $(HANDOFF_DIR)/%,%,$(call handoff_model_files,cau_part))
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS_NAMES))
 	@$(foreach name,$(VIEWS_NAMES), \

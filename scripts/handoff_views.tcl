@@ -54,9 +54,10 @@ if {"spef" in $views} {
 }
 
 # write the timing model
+# A model of another mode reads the extraction of the first.
 if {"lib" in $views} {
   if {"spef" ni $views} {
-    error "handoff_views: a timing model needs this corner's extraction"
+    set spef [readable [setting HANDOFF_SPEF required]]
   }
   read_spef $spef
 
@@ -69,8 +70,20 @@ if {"lib" in $views} {
 
   # write_timing_model adds source latency to every arc
   set_clock_latency -source 0 [all_clocks]
-  set lib [file join $out_dir ${design}_$corner.lib]
-  write_timing_model -scene $corner -library_name ${design}_$corner $lib
+
+  # Where asked, time the inputs of a gate that carry one net one at a time.
+  # The router widens every arc behind such a gate when it writes a model
+  # with them switching together.
+  set joint [setting HANDOFF_JOINT_INPUTS]
+  if {$joint ne ""} {
+    source [readable [setting HANDOFF_HOOKS required]]
+    timer_joint_inputs $joint
+    say "inputs of a gate that carry one net: $joint"
+  }
+
+  set lib [setting HANDOFF_LIB [file join $out_dir ${design}_$corner.lib]]
+  file mkdir [file dirname $lib]
+  write_timing_model -scene $corner -library_name [setting HANDOFF_LIBRARY ${design}_$corner] $lib
   say "wrote $lib"
 }
 

@@ -1,5 +1,8 @@
 # Small block timing, every port class on the core clock
 
+# Hold scan_en low, as the functional mode does.
+set_case_analysis 0 [get_ports scan_en]
+
 set core_period 1111.1
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]

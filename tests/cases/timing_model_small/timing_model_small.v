@@ -1,7 +1,7 @@
 // Small block with ports of every class
 
 module timing_model_small (clk_core, cost_valid, cost_data, agg_valid, agg_data, aff_valid, aff_data, aff_ready,
-  hsel, hready, hwrite, haddr, hreadyout, hresp, hrdata, tms, tdi, tdo, tdo_en, scan_in, scan_out);
+  hsel, hready, hwrite, haddr, hreadyout, hresp, hrdata, tms, tdi, tdo, tdo_en, scan_in, scan_en, scan_out);
   input clk_core;
   input cost_valid;
   input [1:0] cost_data;
@@ -22,6 +22,7 @@ module timing_model_small (clk_core, cost_valid, cost_data, agg_valid, agg_data,
   output tdo;
   output tdo_en;
   input [1:0] scan_in;
+  input scan_en;
   output [1:0] scan_out;
 
   wire [11:0] d;
@@ -54,7 +55,11 @@ module timing_model_small (clk_core, cost_valid, cost_data, agg_valid, agg_data,
   BUFx2_ASAP7_75t_L out_hreadyout (.A(q[4]), .Y(hreadyout));
   BUFx2_ASAP7_75t_L out_hresp (.A(q[5]), .Y(hresp));
   BUFx2_ASAP7_75t_L out_hrdata0 (.A(q[6]), .Y(hrdata[0]));
-  BUFx2_ASAP7_75t_L out_hrdata1 (.A(q[7]), .Y(hrdata[1]));
+  // Read data through a gate whose A and B inputs are tied in threes, as
+  // synthesis left them in the top's read multiplexer. The path from
+  // hrdata1_reg enters on C1, away from the tied inputs.
+  AO332x1_ASAP7_75t_L out_hrdata1 (.A1(q[4]), .A2(q[4]), .A3(q[4]), .B1(q[6]), .B2(q[6]), .B3(q[6]), .C1(q[7]),
+    .C2(q[3]), .Y(hrdata[1]));
 
   // TAP, tms sampled on the rising edge and tdi on the falling edge, so that
   // the hold of an input into a falling-edge register is compared too
@@ -66,8 +71,8 @@ module timing_model_small (clk_core, cost_valid, cost_data, agg_valid, agg_data,
   BUFx2_ASAP7_75t_L out_tdo_en (.A(q[8]), .Y(tdo_en));
   BUFx2_ASAP7_75t_L out_tdo (.A(q[9]), .Y(tdo));
 
-  // scan
-  BUFx2_ASAP7_75t_L in_scan_in0 (.A(scan_in[0]), .Y(d[10]));
+  // scan, with scan_en gating the first chain's input
+  AND2x2_ASAP7_75t_L in_scan_in0 (.A(scan_in[0]), .B(scan_en), .Y(d[10]));
   BUFx2_ASAP7_75t_L in_scan_in1 (.A(scan_in[1]), .Y(d[11]));
   DFFHQNx1_ASAP7_75t_L scan_out0_reg (.CLK(clk_core), .D(d[10]), .QN(q[10]));
   DFFHQNx1_ASAP7_75t_L scan_out1_reg (.CLK(clk_core), .D(d[11]), .QN(q[11]));
