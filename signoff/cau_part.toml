@@ -2,6 +2,10 @@
 include = "signoff/cau_part.limits.toml"
 design = "designs/cau_part.json"
 
+# make handoff's folder (HANDOFF_DIR)
+[vars]
+handoff_dir = "build/handoff"
+
 [files]
 synth = "build/synth/cau_part/cau_part.v"
 def = "build/cau_part/results/asap7/cau_part/base/6_final.def"
@@ -94,11 +98,28 @@ reason = "the clock and reset multiplexers that test_mode selects stand at the t
 mode = "func"
 macro_mw = { fakeram_256x128 = 4.0 }
 
-# Committed hand-off views, written by make handoff and copied by make views
+# Committed hand-off views, written by make handoff and copied by make views:
+# the functional model of each corner, and those of shift and capture
 [[rebuilt]]
 committed = "views/cau_part/cau_part.lef"
-built = "build/handoff/cau_part/cau_part.lef"
+built = "$handoff_dir/cau_part/cau_part.lef"
 
 [[rebuilt]]
-committed = "views/cau_part/cau_part_*.lib"
-built = "build/handoff/cau_part/cau_part_*.lib"
+committed = "views/cau_part/cau_part_slow.lib"
+built = "$handoff_dir/cau_part/cau_part_slow.lib"
+
+[[rebuilt]]
+committed = "views/cau_part/cau_part_typical.lib"
+built = "$handoff_dir/cau_part/cau_part_typical.lib"
+
+[[rebuilt]]
+committed = "views/cau_part/cau_part_fast.lib"
+built = "$handoff_dir/cau_part/cau_part_fast.lib"
+
+[[rebuilt]]
+committed = "views/cau_part/cau_part_shift_*.lib"
+built = "$handoff_dir/cau_part/cau_part_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/cau_part/cau_part_capture_*.lib"
+built = "$handoff_dir/cau_part/cau_part_capture_*.lib"

@@ -13,6 +13,8 @@ related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", 
 synth_dir = "build/synth/cau_top_eco"
 layout_dir = "build/cau_top/eco_ready"
 start_dir = "build/cau_top/eco"
+# make handoff's folder (HANDOFF_DIR)
+handoff_dir = "build/handoff"
 
 [files]
 synth = "$synth_dir/cau_top.v"
@@ -218,11 +220,28 @@ reason = "bits above the 21-bit UNDERRUN_COUNT come from the ID register alone, 
 mode = "func"
 macro_mw = { fakeram_256x64 = 2.5 }
 
-# Committed hand-off views, written by make handoff and copied by make views
+# Committed hand-off views, written by make handoff and copied by make views:
+# the functional model of each corner, and those of shift and capture
 [[rebuilt]]
 committed = "views/cau_top/cau_top.lef"
-built = "build/handoff/cau_top/cau_top.lef"
+built = "$handoff_dir/cau_top/cau_top.lef"
 
 [[rebuilt]]
-committed = "views/cau_top/cau_top_*.lib"
-built = "build/handoff/cau_top/cau_top_*.lib"
+committed = "views/cau_top/cau_top_slow.lib"
+built = "$handoff_dir/cau_top/cau_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_typical.lib"
+built = "$handoff_dir/cau_top/cau_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_fast.lib"
+built = "$handoff_dir/cau_top/cau_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_shift_*.lib"
+built = "$handoff_dir/cau_top/cau_top_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_capture_*.lib"
+built = "$handoff_dir/cau_top/cau_top_capture_*.lib"
