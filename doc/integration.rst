@@ -45,7 +45,9 @@ to ``build/handoff/cau_top`` and ``build/handoff/cau_part``. The
 abstracts and timing models are also committed, in ``views/cau_top`` and
 ``views/cau_part``, and ``make views`` refreshes those copies from the
 build. In the file names, CORNER is slow, typical or fast, and MODE is
-func, mbist, shift or capture.
+func, mbist, shift or capture. The layout that ``make handoff`` reads is
+set by ``HANDOFF_TOP_LAYOUT`` and ``HANDOFF_PART_LAYOUT``, so the views of
+a later release are made by the same rules from its own layout.
 
 =================== ================================ ==================================================
 view                files                            how it is made
@@ -57,9 +59,10 @@ abstract            cau_top.lef, cau_part.lef        Written from the routed dat
                                                      obstructions and the supply pins, which the
                                                      script checks to be on M9 alone.
 timing model        cau_top_CORNER.lib,              Written on the extracted layout, one session a
-                    cau_part_CORNER.lib              corner with only that corner's libraries loaded,
-                                                     from the functional constraints with propagated
-                                                     clocks and without driving cells.
+                    cau_top_shift_CORNER.lib,        mode and corner with only that corner's libraries
+                    cau_top_capture_CORNER.lib,      loaded, from that mode's constraints with
+                    and the same of cau_part         propagated clocks and without driving cells (see
+                                                     Timing models below).
 netlist             cau_top.v, cau_part.v            The final Verilog netlists. cau_top.v instantiates
                                                      u_part0 to u_part3 of cau_part, whose netlist is
                                                      in cau_part.v.
@@ -70,14 +73,65 @@ constraints         cau_top_MODE_CORNER.sdc          Each mode's constraints as 
                                                      and reference pin written out (see below).
 =================== ================================ ==================================================
 
-A timing model counts its arcs from the block's clock ports, so the
-block's clock insertion delay is inside them. Its delay arcs leave out the
-5% OCV, which you apply at the SoC as for any cell. Its setup and hold
-arcs already include it. The top's model is written from the functional
-constraints, which the memory test shares, so the scan modes have no
-model. ``make check_timing_model`` compares each corner's model with the
-routed top on a sample of every port class. Hold must agree within 5 ps,
-and setup within 5 ps plus 1% of the figure.
+Timing models
+~~~~~~~~~~~~~
+
+Each level has one Liberty model for each mode and corner. Load the model
+of the mode that the SoC is timing. The memory test uses the functional
+constraints, so it shares the functional model.
+
+============== =========================== =========================== ====================================
+mode           top                         partition                   clock pins with arcs
+============== =========================== =========================== ====================================
+func, mbist    cau_top_CORNER.lib          cau_part_CORNER.lib         top: clk_core, clk_fabric, tck;
+                                                                       partition: clk
+shift          cau_top_shift_CORNER.lib    cau_part_shift_CORNER.lib   top: scan_clk_top, scan_clk_p0 to
+                                                                       scan_clk_p3, tck; partition: clk
+capture        cau_top_capture_CORNER.lib  cau_part_capture_CORNER.lib as in shift
+============== =========================== =========================== ====================================
+
+A model counts its arcs from the block's clock pins, so the block's clock
+insertion delay is inside them. In the scan models the scan clocks are
+declared as clocks, scan_in and the functional ports have setup and hold
+arcs against scan_clk_top, and scan_out has its clock-to-output arcs from
+scan_clk_p3, whose group ends the chains. The partition's scan models
+time every port against clk, which carries the partition's own scan
+clock.
+
+Each model follows its mode's constraints as they stand, so a port that
+the mode holds by case analysis has no arc in it. test_mode has none in
+any mode, the scan clocks none in func, and clk_core and clk_fabric none
+in shift and capture. scan_en is held at 1 in shift and has no arc there.
+In capture it has setup and hold arcs against the scan clocks if the
+capture constraints leave it free with its input delays, and none if they
+hold it. The ports that carry nothing (hburst, hprot, hmastlock,
+haddr[1:0], htrans[0] and hwdata[31:11]) and the hrdata bits that are
+constant have no arc in any model.
+
+The delay arcs leave out the 5% OCV, which you apply at the SoC as for
+any cell. The setup and hold arcs already include it. Each clock pin also
+has the earliest and latest clock arrival at any register clock pin of the
+block, the SRAMs' included, as its min and max clock tree path, without
+OCV. The top's scan models time each partition with the partition's model
+of the same mode, and its functional model with the partition's
+functional model, which the top's layout and sign-off used.
+
+The router times two inputs of a gate that carry one net as switching
+together. Written that way, a model widens every delay arc of an output
+behind such a gate, also where the worst path does not pass the tied
+inputs. At the top this moved the early clock-to-output of hrdata[10:5]
+up to 16 ps before the block's at slow. ``make handoff`` therefore writes
+each model with every input of a gate timed alone, which matches the
+block timed the same way within 2 ps. It then times the block at one
+table point with the tied inputs switching together and alone, and adds
+the difference to each arc's table. The difference is the same across the
+table, to 0.01 ps, because the tied inputs lie inside the block.
+
+``make check_timing_model`` compares each model with its level's routed
+block in the same mode and corner, on every port and clock pin, at a
+table point other than the one used for the tied inputs. Hold and the
+clock tree's earliest arrival must agree within 5 ps, and setup, the late
+clock-to-output and the latest arrival within 5 ps plus 1% of the figure.
 
 Constraints
 ~~~~~~~~~~~
@@ -402,8 +456,6 @@ Known limits
   three corners are the same. Only the cells change with the corner.
 * The sign-off's DRC checks a sample of the windows of each die, not the
   whole layout.
-* The scan modes have no timing model. Time them with the hand-off
-  constraints on the netlist and parasitics.
 * The reference pins of the hand-off constraints belong to this layout.
   After any change to the block, an ECO included, they must be written
   again.

@@ -26,11 +26,16 @@ Each figure below names the run that made it and that run's commit.
 Release 1.0 is the design, flow and sign-off configuration of commit
 726835d, which a clean clone rebuilt byte for byte with `make signoff` and
 signed off at both levels, with `signoff run --release` passing at each
-(runs/release-1.rst). Later commits add records, documents and the
-project's own test cases only. The hand-off contains:
+(runs/release-1.rst). Later commits add records, documents, the project's
+own test cases and the release 1.1 ECO patch, and they change the hand-off
+models: the scan modes got models of their own, and every model is now
+written with tied gate inputs timed one at a time and their effect added
+back arc by arc (runs/models-1.rst). The layouts are those of 1.0. The
+hand-off contains:
 
 * views/: the LEF abstracts (the top's supply pins on M9) and the Liberty
-  models at slow, typical and fast of cau_top and cau_part;
+  models of cau_top and cau_part at slow, typical and fast, one for the
+  functional and memory test modes and one each for shift and capture;
 * `make handoff` (build/handoff): the merged GDS with the partitions, the
   final netlists, SPEF per corner of both levels, and the constraints of
   func, mbist, shift and capture at each corner with every figure
@@ -122,11 +127,13 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 
 ## Open items and weaknesses
 
-* The timing model check (`make check_timing_model`) misses at the slow
-  corner on two read-data outputs: the model's earliest clock-to-output of
-  hrdata[0] and hrdata[16] is 6.4 ps before the block's, against its 5 ps
-  tolerance (checks-final-3). The model errs early, which is the safe side
-  for hold at the SoC. Typical and fast pass.
+* The capture models follow the capture constraints as they stand, which
+  hold scan_en at 0, so scan_en has no arc in them. When the constraints
+  leave it free, `make handoff` and `make views` write them again with its
+  arcs.
+* The timing models are written on the layouts of release 1.0. Release
+  1.1's top gets its models from the same rules, with
+  `HANDOFF_TOP_LAYOUT` set to its layout.
 * Hold margins are the 10 ps hold uncertainty plus +5.3 ps in the
   partition and +7.5 ps at the top. In the partition they are set by
   scan-data hops from the free to the gated branch of its tree, and at
@@ -137,12 +144,12 @@ the flow (synthesis script, make rules, hooks) are in tools/.
   reconvergence credit.
 * The only port-to-port path, rst_fabric_n to aff_ready, is not judged by
   the flat timing for that reason; the sign-off times it (+69.4 ps).
-* The timing model check's probe gets the hold of an input into a
-  falling-edge register wrong by one period. The top has no such input
-  (TMS and TDI go to rising-edge registers), so its figures are not
-  affected; the small test block samples TDI on the rising edge.
-* `make signoff` exits with status 2 after both SIGNOFF PASS verdicts,
-  because the timing model check above fails in its last step.
+* The clock report of the top (`make clock_report_final`) gives 92.5 ps
+  of core skew at SS where the flat timing gives 57.8 ps. It takes the
+  latest late arrival less the earliest early one, over the lockup
+  latches and SRAMs as well, and the partitions' models reproduce the
+  flat figure of that measure to 0.4 ps; the skew target is judged by the
+  flat timing (runs/models-1.rst).
 * The sign-off's DRC samples a share of each die's windows.
 * The chain hops into the partitions have a multicycle of two core cycles
   in func and mbist, proved false there by the equivalence with scan_en
