@@ -20,3 +20,4 @@ ir-handoff-1,both,30b9644,static drop of the functional and five shift cases,-,-
 release-1,both,726835d,make signoff from a clean clone and signoff --release: SIGNOFF PASS at both levels,0.0296/0.0694,0.000,0.0053/0.0075,0,0,-,release-1.rst
 census-1,both,34bc1d4,cell census of the routed layouts and the shares with the census's hold cells,-,-,-,-,-,-,census-1.rst
 eco-ready-1,cau_top,2def7b6,aff_ready ECO on the routed 1.0 top: logic and timing groups of the sign-off,0.0926,0.000,0.0075,0,0,5108,eco-ready-1.rst
+models-1,both,047c6f3,hand-off timing models of func/mbist shift and capture and their check: every model passes,-,-,-,-,-,-,models-1.rst
