@@ -56,11 +56,12 @@ flat_timing_case = mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/$(1).log; \
   if [ $$status -eq $(4) ] && [ $$found = yes ]; then echo "flat_timing_cases: $(1): $(6)"; \
   else echo "flat_timing_cases: FAIL: $(1) ended with exit $$status, wanted $(4) and lines '$(5)'"; exit 1; fi
 
-# $(call flat_timing_summary_case,CHANGE,STATUS,PATTERN,SAYING) judges the
-# passing scan run's log after a shell command changed it or its status.
+# $(call flat_timing_summary_case,CHANGE,STATUS,PATTERN,SAYING[,CASE,RUN])
+# judges the log of a passing case (flat_timing_scan, as run shift_ss, unless
+# named) after a shell command changed it or its status.
 flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -rf $$folder; mkdir -p $$folder; \
-  cp $(CHECKS_DIR)/flat_timing_scan.log $$folder/shift_ss.log; echo 0 > $$folder/shift_ss.status; $(1); \
-  scripts/flat_timing_summary $$folder shift_ss > $$folder/report.txt 2>&1; status=$$?; \
+  run=$(or $(6),shift_ss); cp $(CHECKS_DIR)/$(or $(5),flat_timing_scan).log $$folder/$$run.log; echo 0 > $$folder/$$run.status; $(1); \
+  scripts/flat_timing_summary $$folder $$run > $$folder/report.txt 2>&1; status=$$?; \
   if [ $$status -eq $(2) ] && grep -qE '$(3)' $$folder/report.txt; then echo "flat_timing_cases: summary: $(4)"; \
   else echo "flat_timing_cases: FAIL: the summary ended with exit $$status, wanted $(2) and a line '$(3)'"; exit 1; fi
 
@@ -70,9 +71,12 @@ flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -r
 # its input path into u_part0, misses too. It also fails when every loaded
 # driver must carry parasitics, and when a SPEF is missing. The scan design
 # passes with the 2 ns stagger, and each of its faulty constraints must fail
-# on the figure that it spoils. The summary passes the good run, and fails
-# it once it has crashed, timed out, lost a figure or its log, or left a line
-# that does not parse.
+# on the figure that it spoils. In capture, scan_en must reach the SE pins of
+# every group in time with its dead cycles, and it fails when it is held
+# constant, when it changes without a dead cycle before the top's capture
+# edge, and when it may change before the last edge of scan_clk_p3. The
+# summary passes the good runs, and fails them once they have crashed, timed
+# out, lost a figure or their log, or left a line that does not parse.
 flat_timing_cases:
 	@$(call flat_timing_case,flat_timing_small,flat_timing_small,func,1,FAIL: func at ss: 2 problem,the 20 ps clock failed as it must)
 	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,0,PASS: func at ss;setup +-[0-9.]+ ps  port to port from in_direct to out_direct;hold +-[0-9.]+ ps  port to port from in_direct to out_direct,the failing port-to-port path was shown and not judged)
@@ -85,7 +89,13 @@ flat_timing_cases:
 	@$(call flat_timing_case,flat_timing_scan_skew,flat_timing_scan,shift,1,problem: scan_clk_top skew,the slow top branch failed on skew as it must)
 	@$(call flat_timing_case,flat_timing_scan_race,flat_timing_scan,shift,1,problem: cross-group hold -[0-9.]+ ps from scan_clk_p0 to scan_clk_p1,the race into u_part1 failed on cross-group hold as it must)
 	@$(call flat_timing_case,flat_timing_scan_slow_tree,flat_timing_scan,func,1,problem: u_part0 insertion;problem: clk_core skew,the slow partition trees failed on insertion and core skew as they must)
+	@$(call flat_timing_case,flat_timing_scan_enable,flat_timing_scan_enable,capture,0,PASS: capture at ss;^FIGURE capture_ss_scan_en_hold_scan_clk_p3_ps,scan_en with its dead cycles passed in every group)
+	@$(call flat_timing_case,flat_timing_scan_enable_held,flat_timing_scan_enable,capture,1,problem: no scan_en path into scan_clk_top;problem: no scan_en path into scan_clk_p3,the held scan_en failed as it must)
+	@$(call flat_timing_case,flat_timing_scan_enable_late,flat_timing_scan_enable,capture,1,problem: scan_en setup slack -[0-9.]+ ps into scan_clk_top,the change without a dead cycle failed setup as it must)
+	@$(call flat_timing_case,flat_timing_scan_enable_early,flat_timing_scan_enable,capture,1,problem: scan_en hold slack -[0-9.]+ ps into scan_clk_p3,the change before the last edge failed hold as it must)
 	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing run passed)
+	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing capture run passed,flat_timing_scan_enable,capture_ss)
+	@$(call flat_timing_summary_case,sed -i '/^FIGURE capture_ss_scan_en_setup_scan_clk_p0_ps/d' $$folder/capture_ss.log,1,1 of 33 figures missing,the lost scan_en figure failed as it must,flat_timing_scan_enable,capture_ss)
 	@$(call flat_timing_summary_case,echo 139 > $$folder/shift_ss.status,1,crashed with signal 11,the crash failed as it must)
 	@$(call flat_timing_summary_case,echo 124 > $$folder/shift_ss.status,1,timed out,the time-out failed as it must)
 	@$(call flat_timing_summary_case,sed -i '/^FIGURE shift_ss_skew_scan_clk_p1_ps/d' $$folder/shift_ss.log,1,1 of 13 figures missing,the lost figure failed as it must)

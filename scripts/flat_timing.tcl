@@ -489,6 +489,103 @@ if {$mode in {shift capture}} {
     -format full_clock_expanded -digits 1
 }
 
+# scan_en into the SE pins of the scan flops and clock gates of each group.
+# scan_en is free only in capture, where its changes fall in the dead cycles
+# around the capture edges. Arrivals count from the rising edge of the clock
+# that launches it.
+if {$mode eq "capture"} {
+  set enable [get_ports -quiet scan_en]
+  if {$enable eq ""} {
+    fail "no port scan_en in $mode"
+  }
+  foreach group $groups {
+    set enable_pins($group) {}
+  }
+  foreach pin [get_pins -hierarchical */SE] {
+    set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match SDFH* $cell_type] && ![string match ICG* $cell_type]} {
+      continue
+    }
+    set group scan_clk_top
+    set part [lindex [split [get_full_name $pin] /] 0]
+    if {$part in $parts} {
+      set group scan_clk_p[string index $part end]
+    }
+    lappend enable_pins($group) $pin
+  }
+
+  puts [format "%-8s %-6s %-12s %6s %11s %11s %10s %10s  %s" $mode $corner group pins earliest_ps latest_ps setup_ps hold_ps result]
+  foreach group $groups {
+    set pins $enable_pins($group)
+    if {[llength $pins] == 0} {
+      lappend problems "no scan flop or clock gate in $group"
+      continue
+    }
+
+    # Find the latest and the earliest arrival over the group's SE pins.
+    set last_arrival ""
+    set first_arrival ""
+    set unreached {}
+    foreach pin $pins {
+      set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+      set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {![known $late] || ![known $early]} {
+        lappend unreached [get_full_name $pin]
+        continue
+      }
+      if {$last_arrival eq "" || $late > $last_arrival} {
+        set last_arrival $late
+      }
+      if {$first_arrival eq "" || $early < $first_arrival} {
+        set first_arrival $early
+      }
+    }
+    if {[llength $unreached] > 0} {
+      lappend problems "scan_en reaches [expr {[llength $pins] - [llength $unreached]}] of [llength $pins] SE pins in $group, first missed [lindex $unreached 0]"
+    }
+
+    # Take the worst setup and hold path from the port.
+    set enable_slack(max) ""
+    set enable_slack(min) ""
+    set launch ""
+    foreach path_delay {max min} {
+      foreach path_end [find_timing_paths -from $enable -to $pins -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path_end slack]
+        if {[known $value] && ($enable_slack($path_delay) eq "" || $value < $enable_slack($path_delay))} {
+          set enable_slack($path_delay) $value
+          set worst_end($path_delay) [get_full_name [get_property $path_end endpoint]]
+          set launch [get_property $path_end startpoint_clock]
+        }
+      }
+    }
+    if {$enable_slack(max) eq "" || $enable_slack(min) eq "" || $last_arrival eq ""} {
+      lappend problems "no scan_en path into $group"
+      puts [format "%-8s %-6s %-12s %6d %11s %11s %10s %10s  %s" $mode $corner $group [llength $pins] - - - - FAIL]
+      continue
+    }
+    set edge [expr {[lindex [$launch waveform] 0] * 1e12}]
+    set last_arrival [expr {$last_arrival - $edge}]
+    set first_arrival [expr {$first_arrival - $edge}]
+    set result pass
+    if {$enable_slack(max) < $slack_limit} {
+      set result FAIL
+      lappend problems [format "scan_en setup slack %.1f ps into %s at %s" $enable_slack(max) $group $worst_end(max)]
+    }
+    if {$enable_slack(min) < $slack_limit} {
+      set result FAIL
+      lappend problems [format "scan_en hold slack %.1f ps into %s at %s" $enable_slack(min) $group $worst_end(min)]
+    }
+    puts [format "%-8s %-6s %-12s %6d %11.1f %11.1f %10.1f %10.1f  %s" $mode $corner $group [llength $pins] \
+      $first_arrival $last_arrival $enable_slack(max) $enable_slack(min) $result]
+    puts [format "%-8s %-6s %-12s launched by %s, worst setup at %s, worst hold at %s" $mode $corner $group \
+      [get_name $launch] $worst_end(max) $worst_end(min)]
+    puts [format "FIGURE %s_%s_scan_en_latest_%s_ps %.1f" $mode $corner $group $last_arrival]
+    puts [format "FIGURE %s_%s_scan_en_earliest_%s_ps %.1f" $mode $corner $group $first_arrival]
+    puts [format "FIGURE %s_%s_scan_en_setup_%s_ps %.1f" $mode $corner $group $enable_slack(max)]
+    puts [format "FIGURE %s_%s_scan_en_hold_%s_ps %.1f" $mode $corner $group $enable_slack(min)]
+  }
+}
+
 if {[llength $problems] > 0} {
   foreach problem $problems {
     say "problem: $problem"
