@@ -501,18 +501,36 @@ if {$mode eq "capture"} {
   foreach group $groups {
     set enable_pins($group) {}
   }
+  set other_pins {}
   foreach pin [get_pins -hierarchical */SE] {
-    set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_cells -of_objects $pin]
+    set cell_type [get_property $cell ref_name]
     if {![string match SDFH* $cell_type] && ![string match ICG* $cell_type]} {
       continue
     }
-    set group scan_clk_top
-    set part [lindex [split [get_full_name $pin] /] 0]
-    if {$part in $parts} {
-      set group scan_clk_p[string index $part end]
+    set group ""
+    foreach clock [get_property [get_pins [get_full_name $cell]/CLK] clocks] {
+      if {[get_name $clock] in $groups} {
+        set group [get_name $clock]
+      }
+    }
+    if {$group eq ""} {
+      lappend other_pins $pin
+      continue
     }
     lappend enable_pins($group) $pin
   }
+
+  # SE pins on no scan clock (the TAP's, on tck) are bounded by the
+  # constraints and shown here, not judged.
+  set other_reached 0
+  foreach pin $other_pins {
+    if {[known [get_property $pin arrival_max_rise]] || [known [get_property $pin arrival_max_fall]]} {
+      incr other_reached
+    }
+  }
+  puts [format "%-8s %-6s %d SE pins on no scan clock, %d of them reached by scan_en, not judged here" \
+    $mode $corner [llength $other_pins] $other_reached]
 
   puts [format "%-8s %-6s %-12s %6s %11s %11s %10s %10s  %s" $mode $corner group pins earliest_ps latest_ps setup_ps hold_ps result]
   foreach group $groups {
