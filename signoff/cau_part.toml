@@ -48,6 +48,16 @@ name = ["scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 3.0]
 
+# scan_en changes in a dead cycle, 1 to 5 ns after the tester raises
+# scan_clk_p3. Counted from this partition's edge and carried through the
+# top's tree, it arrives no earlier than 1.0 ns (u_part3, FF) and no later
+# than 11.5 ns (u_part0, SS), and is taken by the capture edge one period
+# later.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [1.0, 11.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cau_part/func.sdc"]

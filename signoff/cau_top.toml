@@ -52,6 +52,15 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The tester changes scan_en in a dead cycle, 1 to 5 ns after it raises
+# scan_clk_p3 at the port. Counted from the mean clock arrival at the
+# registers that scan_en meets, 0.31 ns (FF) to 0.54 ns (SS) after the port,
+# that window covers 1.0 to 4.4 ns at every corner.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [1.0, 4.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cau_top/func.sdc"]
