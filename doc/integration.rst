@@ -146,8 +146,12 @@ mode        test_mode   scan_en   clocks
 func        0           0         clk_core, clk_fabric, tck
 mbist       0           0         clk_core, clk_fabric, tck, with the BIST running
 shift       1           1         the five scan clocks, tck
-capture     1           0         the five scan clocks, tck
+capture     1           0 (1)     the five scan clocks, tck
 =========== =========== ========= ================================================
+
+(1) scan_en is 0 at the capture edges. It falls and rises in the dead
+cycles around them, as the scan protocol below describes, and is timed
+there.
 
 The constraints hold the idle clock ports at 0 (the scan clocks in func
 and mbist, clk_core and clk_fabric in shift and capture). test_mode
@@ -251,6 +255,9 @@ top's scan clock with the TAP's 40% share of the period:
    * - scan_out
      - scan_clk_p3
      - 4 ns out
+   * - scan_en, capture only
+     - scan_clk_p3 at its port
+     - changes 1 ns to 5 ns after the edge, in a dead cycle
    * - tms, tdi, tdo, tdo_en
      - tck
      - 8 ns in and out
@@ -264,7 +271,9 @@ top's scan clock with the TAP's 40% share of the period:
 The chains end in u_part3, which has no port register at the top, so the
 scan_out budget counts from the top's driver of u_part3's clock pin. The
 tester changes rst_core_n only with the edge of scan_clk_top, because
-test_mode bypasses the reset synchronizer.
+test_mode bypasses the reset synchronizer. The scan_en window counts from
+the tester's own scan_clk_p3 edge at the port, as the scan protocol below
+explains.
 
 Resets and bring-up
 -------------------
@@ -347,9 +356,87 @@ through u_part0, u_part1, u_part2 and u_part3 to scan_out[7:0]. Each
 group's segment ends in a negative-level lockup latch on that group's
 clock, and the segments are balanced within each group. The TAP,
 MBIST_CTRL and the first stages of the synchronizers are the only
-registers off the chains. Hold test_mode at 1 in shift and capture, and
-scan_en at 1 in shift and 0 in capture. The SRAMs' chip enables are held
-low in shift.
+registers off the chains. Hold test_mode at 1 in shift and capture. The
+SRAMs' chip enables are held low in shift.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+Every cycle of shift and capture has the five staggered edges of the
+clock table above. scan_en is 1 for every shift edge and 0 for every
+capture edge, and it changes only in a dead cycle, a whole 10 ns period
+in which the tester raises none of the five scan clocks. A pattern runs as
+follows:
+
+1. Shift the pattern in with scan_en at 1. The last shift cycle ends with
+   the edge of scan_clk_p3.
+2. Give one dead cycle, and lower scan_en in it.
+3. Give one capture cycle with all five edges.
+4. Give one dead cycle, and raise scan_en in it.
+5. Shift the response out, and the next pattern in, with scan_en at 1.
+
+The tester must change scan_en between 1 ns and 5 ns after it raises
+scan_clk_p3 at the port for the last shift edge (step 2) or the capture
+edge (step 4). The change then reaches every SE pin after the last edge of
+each group and well before the group's next edge, which comes one dead
+cycle later.
+
+================================ ====================== ========
+event                            time after the last    scan_en
+                                 shift edge of
+                                 scan_clk_p3, at the
+                                 ports
+================================ ====================== ========
+last shift edge, scan_clk_p3     0 ns                   1
+scan_en falls                    1 ns to 5 ns           1 to 0
+dead cycle, no scan clock edge   2 ns to 12 ns          0
+capture edges, top to u_part3    12, 14, 16, 18, 20 ns  0
+scan_en rises                    21 ns to 25 ns         0 to 1
+dead cycle, no scan clock edge   22 ns to 32 ns         1
+first shift edge, scan_clk_top   32 ns                  1
+================================ ====================== ========
+
+The dead cycles are needed because the scan_en tree is slow. It spans the
+whole die, and each partition's own tree follows the top's, so at SS the
+last SE pin (in u_part1) switches 1.59 ns after the port. Without a dead
+cycle, scan_en would have to change between the edge of scan_clk_p3 and
+the top's next edge 2 ns later. After that tree and the 300 ps setup
+uncertainty, and with hold kept at the earliest SE pin of u_part3 at FF,
+the tester would have to place the change from 0.04 ns before to 0.96 ns
+after the edge, with no margin at either end. A channel skew of about
+1 ns, which the stagger is meant to tolerate, would use all of it. With a
+dead cycle the change has a whole period, and the window of 1 ns to 5 ns
+leaves at least 1.04 ns of hold margin (u_part3, FF) and 5.96 ns of setup
+margin (the top, SS) at every SE pin, in the flat timing of run
+scan-en-1. The two dead cycles add two cycles to a pattern that shifts
+hundreds.
+
+The capture constraints time this protocol. scan_en is launched by
+scan_clk_p3_tester, a virtual clock with the waveform of scan_clk_p3 that
+stands for the tester's edge at the port, with input delays of 1 ns and
+5 ns. A multicycle of two periods moves each group's setup check to the
+edge after the dead cycle and keeps its hold check on the last edge before
+the change. The top's sign-off times the top's SE pins this way, each
+partition's sign-off times its own from a budget at its scan_en pin, and
+the flat timing times all five groups in one session. The partition's
+budget is counted from its own edge and carries the top's tree:
+
+============ ================= ===================================================
+corner       partition budget  derivation
+============ ================= ===================================================
+SS, latest   11.5 ns           u_part0: 6 ns from its edge to the edge of
+                               scan_clk_p3, 5 ns of the window, 1.02 ns of
+                               the top's tree, less 0.54 ns of clock latency
+                               to u_part0's registers (11.48 ns), rounded up
+FF, earliest 1.0 ns            u_part3: 1 ns of the window, 0.35 ns of the
+                               top's tree, less 0.29 ns of clock latency to
+                               u_part3's registers (1.06 ns), rounded down
+============ ================= ===================================================
+
+The TAP's shift registers and status synchronizer are off the chains and
+on tck, which has no fixed phase to the scan clocks. Their SE pins take
+scan_en as well, and the constraints bound that path by one scan period
+from the tester's edge and check no hold on it.
 
 Power
 -----
@@ -407,8 +494,13 @@ Known limits
 * The reference pins of the hand-off constraints belong to this layout.
   After any change to the block, an ECO included, they must be written
   again.
-* scan_en is a constant in each mode of the constraints, so its change
-  between shift and capture is not timed.
+* The multicycle on scan_en holds only for a test program with the dead
+  cycles of the scan protocol. No testbench of the block plays a capture
+  cycle, so nothing in the project checks a test program against it.
+* scan_en is timed in capture, and the partition's scan_en pin drives four
+  scan flops and an inverter without a buffer, which the sign-off's
+  electrical check fails. A buffer at that pin needs a layout change of
+  the partition.
 * The stagger leaves 500 ps of each 2 ns step for insertion differences,
   skew and OCV.
 * When a pixel's weights are used cannot be fixed to the cycle, because

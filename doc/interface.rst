@@ -33,7 +33,9 @@ tdo            out    1      tck falling    JTAG data out
 tdo_en         out    1      tck falling    high while tdo drives (Shift-IR, Shift-DR)
 trst_n         in     1      asynchronous   TAP reset, active low
 test_mode      in     1      static         1 in scan shift and capture
-scan_en        in     1      scan clocks    1 in scan shift
+scan_en        in     1      scan clocks    1 in scan shift, 0 at the capture edges;
+                                            changes only in a dead cycle ("Integration
+                                            notes", Scan protocol)
 scan_clk_top   in     1      (clock)        shift and capture clock of the top group
 scan_clk_p0..3 in     1      (clock)        shift and capture clock of u_part0..u_part3
 scan_in        in     8      scan_clk_top   chain inputs

@@ -237,7 +237,7 @@ mode      clocks                                       case analysis
 func      clk_core, clk_fabric, tck                    test_mode 0, scan_en 0
 mbist     clk_core, clk_fabric, tck                    test_mode 0, scan_en 0, BIST running
 shift     scan_clk_top, scan_clk_p0..p3 staggered, tck test_mode 1, scan_en 1
-capture   scan_clk_top, scan_clk_p0..p3 staggered, tck test_mode 1, scan_en 0
+capture   scan_clk_top, scan_clk_p0..p3 staggered, tck test_mode 1, scan_en timed, 0 at capture
 ========= ============================================ =========================================
 
 Each shift group has its own clock multiplexer (cau_clock_mux) at the
