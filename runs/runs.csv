@@ -18,3 +18,4 @@ top-signoff-3,cau_top,68c5529,ECO stage and whole sign-off: SIGNOFF PASS,0.0694,
 flat-timing-2,both,1f3178c,flat timing of the signed-off layouts,0.0269,0.000,0.0000,-,-,-,flat-timing-2.rst
 ir-handoff-1,both,30b9644,static drop of the functional and five shift cases,-,-,-,-,-,-,ir-handoff-1.rst
 release-1,both,726835d,make signoff from a clean clone and signoff --release: SIGNOFF PASS at both levels,0.0296/0.0694,0.000,0.0053/0.0075,0,0,-,release-1.rst
+scan-en-1,both,d4252e1,scan_en timed in capture on the signed-off layouts (timing and crossings; flat timing): partition electrical open,0.0296/0.0694,0.000,0.0053/0.0075,-,-,-,scan-en-1.rst

@@ -5,14 +5,15 @@ cau_part,bench_mpixels_per_s,450
 cau_part,cell_area_um2,2913.24
 cau_part,core_area_um2,4689.98
 cau_part,die_area_um2,13610.3
-cau_part,excepted_endpoints,0
-cau_part,exceptions,3
+cau_part,excepted_endpoints,4776
+cau_part,exceptions,4
 cau_part,hold_slack_ns,0.005312
+cau_part,multicycles,3
 cau_part,period_ns,1.1111
 cau_part,power_mw,39.99
 cau_part,setup_slack_ns,0.029631
 cau_part,synth_cells,16941
-cau_part,timed_endpoints,22395
+cau_part,timed_endpoints,24778
 cau_part,wire_length_um,144635
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
@@ -20,14 +21,14 @@ cau_top,bench_mpixels_per_s,450
 cau_top,cell_area_um2,5108.31
 cau_top,core_area_um2,83461.5
 cau_top,die_area_um2,84755.6
-cau_top,excepted_endpoints,1340
-cau_top,exceptions,27
+cau_top,excepted_endpoints,14790
+cau_top,exceptions,30
 cau_top,hold_slack_ns,0.007542
-cau_top,max_delays_ns,3.1111
+cau_top,max_delays_ns,13.1111
 cau_top,multicycles,3
 cau_top,period_ns,1.1111
 cau_top,power_mw,199.226
 cau_top,setup_slack_ns,0.069433
 cau_top,synth_cells,15998
-cau_top,timed_endpoints,59441
+cau_top,timed_endpoints,66071
 cau_top,wire_length_um,413994

@@ -14,12 +14,15 @@ TAP. Scan shift and capture use five staggered clocks.
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: both levels signed off on their final outlines.** The whole
+**Status: both levels signed off on their final outlines in release 1.0.** The whole
 sign-off gave SIGNOFF PASS for the partition (28 checks, part-signoff-3)
 and for the top after its ECO stage (31 checks, top-signoff-3), and the
 project's own checks ran on those layouts (checks-final-3). The RTL is
-frozen (runs/rtl-freeze.rst). What is still open is listed at the end.
-Each figure below names the run that made it and that run's commit.
+frozen (runs/rtl-freeze.rst). Since then scan_en is timed in capture
+(runs/scan-en-1.rst), and the partition's electrical check fails on its
+scan_en pin, so a new whole run of the partition gives SIGNOFF OPEN; see
+the open items. What is still open is listed at the end. Each figure
+below names the run that made it and that run's commit.
 
 ## Release 1.0
 
@@ -27,7 +30,9 @@ Release 1.0 is the design, flow and sign-off configuration of commit
 726835d, which a clean clone rebuilt byte for byte with `make signoff` and
 signed off at both levels, with `signoff run --release` passing at each
 (runs/release-1.rst). Later commits add records, documents and the
-project's own test cases only. The hand-off contains:
+project's own test cases, and from d4252e1 on the capture constraints
+time scan_en against a scan protocol with dead cycles (runs/scan-en-1.rst),
+with the layouts unchanged. The hand-off contains:
 
 * views/: the LEF abstracts (the top's supply pins on M9) and the Liberty
   models at slow, typical and fast of cau_top and cau_part;
@@ -47,6 +52,7 @@ project's own test cases only. The hand-off contains:
 | setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +69.4 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
 | hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
 | flat timing, four modes at SS and FF | >= 0 | | whole unit: setup +26.9 ps, hold +0.0 ps (func, FF) | flat-timing-2 @ 1f3178c |
+| scan_en into every SE pin, capture, at SS and FF | >= 0 | setup +7.54 ns, hold +0.97 ns | top's pins: setup +5.96 ns, hold +8.75 ns; flat: setup +5.96 ns (top, SS), hold +1.04 ns (u_part3, FF) | scan-en-1 @ d4252e1 |
 | throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-3 bench @ 68c5529 |
 | latency | <= 16 cycles | | 14 cycles | top-signoff-3 bench @ 68c5529 |
 | core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | flat-timing-2 @ 1f3178c |
@@ -144,6 +150,16 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 * `make signoff` exits with status 2 after both SIGNOFF PASS verdicts,
   because the timing model check above fails in its last step.
 * The sign-off's DRC samples a share of each die's windows.
+* The partition's scan_en pin drives four scan flops and an inverter with
+  no buffer. Now that scan_en is timed in capture, the sign-off's
+  electrical check fails on it (port_buffers), and the miss is listed in
+  signoff/pending. A buffer there needs a layout change of the partition
+  (runs/scan-en-1.rst).
+* scan_en has a multicycle in capture that stands on the dead cycles of the
+  scan protocol ("Integration notes", Scan protocol). No testbench plays a
+  capture cycle, so nothing checks a test program against it.
+* The hand-off constraints in build/handoff were written before scan_en
+  was timed, and have not been rebuilt since.
 * The chain hops into the partitions have a multicycle of two core cycles
   in func and mbist, proved false there by the equivalence with scan_en
   at 0 (specification, Test).
