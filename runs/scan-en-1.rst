@@ -72,6 +72,7 @@ h4-part-before      cau_part e0c0b4f the constraints before the change
 h4-part-record      cau_part d4252e1 the new constraints, with --record
 h4-top-slack        cau_top  1865179 first attempt, uncommitted, scan_en on scan_clk_p3
 h4-top-record       cau_top  d4252e1 the new constraints, with --record
+h4-top-eco-slack    cau_top  649c0f0 release 1.1 (cau_top_eco), the ECO'd top of build/cau_top/eco_ready
 flat timing         both     d4252e1 make flat_timing, all four modes at SS and FF
 =================== ======== ======= ========================================================
 
@@ -79,7 +80,8 @@ The flat timing read the parasitics of h4-top-record and h4-part-record.
 The partition's first budget (h4-part-slack, 1.2 ns to 12.0 ns, counted
 with scan_en on scan_clk_p3) passed but for the electrical check below.
 h4-part-slack-2 and h4-top-slack-2 ran the committed constraints before
-the record runs and gave the same figures.
+the record runs and gave the same figures. h4-top-eco-slack passed all nine
+checks, with the same scan_en slack at the top's pins as h4-top-record.
 
 Results
 -------
@@ -149,7 +151,6 @@ Open
   No testbench of the block plays a capture cycle, so no assertion checks
   a test program against the protocol. It is written down as a rule for
   the test program in "Integration notes", Scan protocol.
-* The 1.1 configuration (cau_top_eco) was not run. Its scan_en entry is
-  the same as the top's. The hand-off constraints (make handoff) were not
-  rebuilt, so build/handoff still holds the capture constraints with
-  scan_en held at 0, and check_handoff_sdc was not run on new ones.
+* The hand-off constraints (make handoff) were not rebuilt, so
+  build/handoff still holds the capture constraints with scan_en held at
+  0, and check_handoff_sdc was not run on new ones.
