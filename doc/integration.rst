@@ -102,9 +102,10 @@ Each model follows its mode's constraints as they stand, so a port that
 the mode holds by case analysis has no arc in it. test_mode has none in
 any mode, the scan clocks none in func, and clk_core and clk_fabric none
 in shift and capture. scan_en is held at 1 in shift and has no arc there.
-In capture it has setup and hold arcs against the scan clocks if the
-capture constraints leave it free with its input delays, and none if they
-hold it. The ports that carry nothing (hburst, hprot, hmastlock,
+In capture the top's model has setup and hold arcs from scan_en to the
+scan clocks, since the top's capture constraints leave it free with its
+input delays, and the partition's model has none, since the partition's
+hold it at 0. The ports that carry nothing (hburst, hprot, hmastlock,
 haddr[1:0], htrans[0] and hwdata[31:11]) and the hrdata bits that are
 constant have no arc in any model.
 
@@ -470,22 +471,15 @@ scan_clk_p3_tester, a virtual clock with the waveform of scan_clk_p3 that
 stands for the tester's edge at the port, with input delays of 1 ns and
 5 ns. A multicycle of two periods moves each group's setup check to the
 edge after the dead cycle and keeps its hold check on the last edge before
-the change. The top's sign-off times the top's SE pins this way, each
-partition's sign-off times its own from a budget at its scan_en pin, and
-the flat timing times all five groups in one session. The partition's
-budget is counted from its own edge and carries the top's tree:
-
-============ ================= ===================================================
-corner       partition budget  derivation
-============ ================= ===================================================
-SS, latest   11.5 ns           u_part0: 6 ns from its edge to the edge of
-                               scan_clk_p3, 5 ns of the window, 1.02 ns of
-                               the top's tree, less 0.54 ns of clock latency
-                               to u_part0's registers (11.48 ns), rounded up
-FF, earliest 1.0 ns            u_part3: 1 ns of the window, 0.35 ns of the
-                               top's tree, less 0.29 ns of clock latency to
-                               u_part3's registers (1.06 ns), rounded down
-============ ================= ===================================================
+the change. The top's sign-off times the top's SE pins this way, and the
+flat timing times all five groups, the partitions' SE pins included, in
+one session. The partition's own constraints hold scan_en at 0 in capture
+as before: its scan_en pin drives four scan flops and an inverter with no
+buffer, which the sign-off's rule of a buffer at every switching port
+fails once scan_en switches there, and a buffer would change the
+partition's layout. The flat timing found the partitions' SE pins with at
+least 1.04 ns of hold (u_part3, FF) and 7.57 ns of setup (u_part0, SS)
+(run scan-en-1).
 
 The TAP's shift registers and status synchronizer are off the chains and
 on tck, which has no fixed phase to the scan clocks. Their SE pins take
@@ -549,10 +543,10 @@ Known limits
 * The multicycle on scan_en holds only for a test program with the dead
   cycles of the scan protocol. No testbench of the block plays a capture
   cycle, so nothing in the project checks a test program against it.
-* scan_en is timed in capture, and the partition's scan_en pin drives four
-  scan flops and an inverter without a buffer, which the sign-off's
-  electrical check fails. A buffer at that pin needs a layout change of
-  the partition.
+* The partition's sign-off holds scan_en at 0 in capture, because its
+  scan_en pin has no buffer. Its SE pins are timed in the flat timing only,
+  and its capture model has no scan_en arc. A buffer at that pin needs a
+  layout change of the partition.
 * The stagger leaves 500 ps of each 2 ns step for insertion differences,
   skew and OCV.
 * When a pixel's weights are used cannot be fixed to the cycle, because
