@@ -15,6 +15,8 @@ include scripts/handoff.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs
 SIGNOFF_CORES ?= 8
+# extra options of the whole runs, such as --release
+SIGNOFF_ARGS ?=
 
 .PHONY: all model-test cases-check bench mutants coverage early-part early-top \
   early own-checks final-checks ci bumps signoff signoff-part signoff-top clean
@@ -71,7 +73,7 @@ signoff-part:
 	$(MAKE) route-part
 	$(MAKE) abstract-part
 	$(MAKE) handoff-part
-	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/part
+	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
 
 # The top of release 1.0 is rebuilt from rtl/, and the ECO of release 1.1
 # runs on it; the sign-off judges the ECO'd top against the 1.0 database.
@@ -81,7 +83,7 @@ signoff-top: signoff-part
 	$(MAKE) synth-eco
 	$(MAKE) eco-ready-top
 	$(MAKE) handoff-top
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts
 final-checks:
