@@ -118,6 +118,8 @@ proc worst {args} {
 # delay. Setup and hold are then the data path less the capture latency,
 # with the library margin and no uncertainty, as the model writes them.
 foreach clock [all_clocks] {
+  # a virtual clock, such as the tester's, has no pin in the model
+  if {[llength [get_property $clock sources]] == 0} continue
   set clock_port [get_full_name [get_property $clock sources]]
   set_input_delay 0 -clock $clock [get_ports $inputs]
   foreach port $inputs {
@@ -160,6 +162,8 @@ if {[setting PROBE_DELAY_DERATES 1] == 0} {
 # Time each output with no output delay, from the launching edge of the
 # clock waveform to the port.
 foreach clock [all_clocks] {
+  # a virtual clock, such as the tester's, has no pin in the model
+  if {[llength [get_property $clock sources]] == 0} continue
   set clock_port [get_full_name [get_property $clock sources]]
   lassign [$clock waveform] rise_edge fall_edge
   set_output_delay 0 -clock $clock [get_ports $outputs]
@@ -195,6 +199,8 @@ proc latency_range {text edge} {
   return [list $low $high]
 }
 foreach clock [all_clocks] {
+  # a virtual clock, such as the tester's, has no pin in the model
+  if {[llength [get_property $clock sources]] == 0} continue
   set clock_port [get_full_name [get_property $clock sources]]
   sta::redirect_string_begin
   report_clock_latency -clock $clock -include_internal_latency -digits 4
