@@ -14,27 +14,44 @@ TAP. Scan shift and capture use five staggered clocks.
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: both levels signed off on their final outlines in release 1.0.** The whole
-sign-off gave SIGNOFF PASS for the partition (28 checks, part-signoff-3)
-and for the top after its ECO stage (31 checks, top-signoff-3), and the
-project's own checks ran on those layouts (checks-final-3). The RTL is
-frozen (runs/rtl-freeze.rst). Since then scan_en is timed in capture
-(runs/scan-en-1.rst), and the partition's electrical check fails on its
-scan_en pin, so a new whole run of the partition gives SIGNOFF OPEN; see
-the open items. What is still open is listed at the end. Each figure
-below names the run that made it and that run's commit.
+**Status: release 1.1, the aff_ready ECO on the signed-off top of
+release 1.0.** The partition is unchanged from 1.0 and gave SIGNOFF PASS
+in a whole run (29 checks, part-signoff-4); the ECO'd top is judged by
+its own configuration, signoff/cau_top_eco.toml, against the routed
+database of 1.0 (top-signoff-4). The clean-clone release run of
+runs/release-2.rst is the sign-off of record. What is still open is
+listed at the end. Each figure below names the run that made it and that
+run's commit.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design, flow and sign-off configuration of commit
-726835d, which a clean clone rebuilt byte for byte with `make signoff` and
-signed off at both levels, with `signoff run --release` passing at each
-(runs/release-1.rst). Later commits add records, documents, the project's
-own test cases and the release 1.1 ECO patch, and they change the hand-off
-models: the scan modes got models of their own, and every model is now
-written with tied gate inputs timed one at a time and their effect added
-back arc by arc (runs/models-1.rst). The layouts are those of 1.0. The
-hand-off contains:
+Release 1.1 answers the hand-off review of release 1.0:
+
+* aff_ready comes from a clk_fabric register. The change is a functional
+  ECO on the routed top of 1.0 (runs/eco-ready-1.rst): rtl/ keeps the 1.0
+  sources, eco/aff_ready.patch and eco/aff_ready_tb.patch change a copy,
+  and make synthesizes it, copies the changed register's new input gate
+  into the routed 1.0 top, removes the two dead gates and routes the
+  changed nets. The ECO added 4 cells, removed 2 and rerouted 15 nets;
+  the unit has no path from an input port to an output port, and the flat
+  timing fails on any. The interface document gives aff_ready's behaviour
+  around a fabric reset.
+* scan_en is timed in capture against a scan protocol with one dead cycle
+  before and after the capture cycle ("Integration notes", Scan protocol;
+  runs/scan-en-1.rst), at the top and flat.
+* Timing models for shift and capture at both levels, the slow model's
+  read-data miss found and fixed at its cause, and the clock report's
+  skew explained (runs/models-1.rst).
+* A census of every cell of both levels (runs/census-1.rst), a hold share
+  that counts every hold cell, and a partition utilization check that can
+  fail.
+* The mutant survivors of both levels and of the ECO listed with their
+  fate (runs/mutants-1.rst).
+
+Release 1.0 is commit 726835d, which a clean clone rebuilt byte for byte
+and signed off at both levels (runs/release-1.rst); it stays buildable
+from that commit. `make signoff` at release 1.1 rebuilds the 1.0 top from
+rtl/ and runs the ECO stage on it. The hand-off contains:
 
 * views/: the LEF abstracts (the top's supply pins on M9) and the Liberty
   models of cau_top and cau_part at slow, typical and fast, one for the
@@ -45,8 +62,7 @@ hand-off contains:
   resolved, which need no file of the project;
 * the documents: the specification, the interface, "Integration notes"
   (doc/integration.rst) and "Power integrity" (doc/power_integrity.rst);
-* the sign-off records part-signoff-3, top-signoff-3 and release-1, and
-  the worst paths of every mode and corner in runs/signoff-paths.rst.
+* the sign-off records part-signoff-4, top-signoff-4 and release-2.
 
 ## Targets and results
 
