@@ -1,9 +1,9 @@
 part-signoff-4: whole sign-off of the partition for release 1.1
 ================================================================
 
-The partition's layout is that of release 1.0: make rebuilt it from the
-same inputs with the same md5 of 6_final.def as the release run of 1.0
-(5c8be8a7c312f90c9e717142247b6c4d). What changed in its sign-off inputs
+The partition's layout is that of release 1.0: make rebuilt it on this
+machine from the inputs of 1.0, which are unchanged (md5 of 6_final.def
+5c8be8a7c312f90c9e717142247b6c4d). What changed in its sign-off inputs
 since part-signoff-3 are the hand-off views it compares (the scan-mode
 models and [[rebuilt]] entries of models-1). Its constraints are those of
 1.0: the capture mode keeps scan_en at 0, because the partition's scan_en
