@@ -68,36 +68,43 @@ rtl/ and runs the ECO stage on it. The hand-off contains:
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +69.4 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
-| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
-| flat timing, four modes at SS and FF | >= 0 | | whole unit: setup +26.9 ps, hold +0.0 ps (func, FF) | flat-timing-2 @ 1f3178c |
-| scan_en into every SE pin, capture, at SS and FF | >= 0 | setup +7.54 ns, hold +0.97 ns | top's pins: setup +5.96 ns, hold +8.75 ns; flat: setup +5.96 ns (top, SS), hold +1.04 ns (u_part3, FF) | scan-en-1 @ d4252e1 |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-3 bench @ 68c5529 |
-| latency | <= 16 cycles | | 14 cycles | top-signoff-3 bench @ 68c5529 |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | flat-timing-2 @ 1f3178c |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | flat-timing-2 @ 1f3178c |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | flat-timing-2 @ 1f3178c |
-| partition insertion at SS | <= 250 ps | 152 to 206 ps | | flat-timing-2 @ 1f3178c |
-| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.95% | census-1 @ 34bc1d4 |
-| SLVT share | <= 35% of cells | 8.69% | 5.01% | checks-final-3 @ 1b3f8ea |
-| partition utilization | 53% +- 0.5 | 52.9% | | checks-final-3 @ 1b3f8ea |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | ir-handoff-1 @ 30b9644 |
-| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir-handoff-1 @ 30b9644 |
-| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
-| cells | 50,000 / 34,000 | 16,941 | 15,998 of its own | part-signoff-3, top-signoff-3 size |
-| DRC, LVS | no marker | pass | pass | part-signoff-3 @ 0d1e6c7, top-signoff-3 @ 68c5529 |
+| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ RELCOMMIT |
+| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ RELCOMMIT |
+| flat timing, four modes at SS and FF, every path | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.1 ps (shift, FF); no port-to-port path | release-2 @ RELCOMMIT |
+| scan_en into every SE pin, capture, flat | >= 0 | hold +1.04 ns (u_part3, FF), setup +7.57 ns (u_part0, SS) | top's pins: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-2 @ RELCOMMIT; scan-en-1 |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-4 bench @ b92436e |
+| latency | <= 16 cycles | | 14 cycles | top-signoff-4 bench @ b92436e |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-2 @ RELCOMMIT |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-2 @ RELCOMMIT |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-2 @ RELCOMMIT |
+| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-2 @ RELCOMMIT |
+| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-2 @ RELCOMMIT |
+| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-2 @ RELCOMMIT |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-2 @ RELCOMMIT |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 (outline unchanged) |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | FUNCPART (VDD) | FUNCTOP (VDD), sum FUNCSUM | release-2 @ RELCOMMIT |
+| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | release-2 @ RELCOMMIT |
+| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
+| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized from the ECO's RTL | part-signoff-4, top-signoff-4 size |
+| ECO size | at most 8 added, 2 removed, 0 moved, 40 nets | | 4 added, 2 removed, 0 moved, 15 nets rerouted | top-signoff-4 @ b92436e |
+| DRC, LVS | no marker | pass | pass | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
 
 The whole unit holds 120,772 placed instances after routing, fill and
-decap left out: four partitions of 20,592 (19,649 cells with 938 taps,
-and 5 SRAMs) and the top's own 38,404 (35,841 cells with 2,558 taps, and
-5 SRAMs), against the requirements' "about 117,000". The plan's
+decap left out, in release 1.0, and 120,774 in release 1.1, whose ECO adds
+four cells to the top and removes two: four partitions of 20,592 (19,649
+cells with 938 taps, and 5 SRAMs) and the top's own 38,406 (35,843 cells
+with 2,558 taps, and 5 SRAMs), against the requirements' "about 117,000"
+(census-1, and make cell_census_final in release-2). Of the unit's
+114,439 standard cells, 83,350 are synthesized logic, 19,228 timing and
+electrical repair buffers, 10,096 hold cells, 1,216 clock buffers and
+gates and 549 scan additions. The top doubles from its 16,000 synthesized
+cells mainly by the slew and load buffers on the two 512-bit streams
+(10,771 cells), and then by hold cells on cost_data (2,775). The plan's
 25,000 cells a partition was corrected after the first synthesis at
 LANES = 8, the largest legal value, to the 16,941 that synthesis gives
-(runs/synth-1.rst). The tree, scan, taps and repair bring the routed
-partition to 20,592.
+(runs/synth-1.rst).
 
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
@@ -115,9 +122,10 @@ PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
-| `make route-part`, `make final-top`, `make eco-top` | each level to GDS, and the top's hold ECO stage |
-| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, the whole sign-off at each, and the project's own checks on the signed-off layouts |
+| `make ci` | the test command: model tests, the testbench on the RTL of 1.0 at both levels and on the ECO's RTL, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
+| `make route-part`, `make final-top`, `make eco-top` | each level of release 1.0 to GDS, and the top's hold ECO stage |
+| `make synth-eco`, `make eco-ready-top` | the ECO's patched RTL synthesized, and the release 1.1 ECO stage on the routed 1.0 top |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO stages, the hand-off views, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars), and the project's own checks on the signed-off layouts |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
 | `make final-checks` | the project's own checks on the signed-off layouts |
 | `make bench` | the testbench on the RTL at both levels |
@@ -140,47 +148,55 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 | flow/ | layout settings and scripts by level |
 | tools/ | the tool-specific scripts and make rules, and the tools' versions |
 | scripts/ | the project's own checks and the hand-off views |
-| signoff/ | the sign-off configurations, the locked limits and the pending list |
+| eco/ | the release 1.1 ECO: RTL and testbench patches, its endpoints, design description and make rules |
+| signoff/ | the sign-off configurations (cau_top_eco.toml for the release 1.1 top), the locked limits and the pending list |
 | views/ | the hand-off LEF and Liberty of both levels, written by make views |
 | doc/ | the specification, the interface, the integration notes, power integrity and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open items and weaknesses
 
-* The capture models follow the capture constraints as they stand, which
-  hold scan_en at 0, so scan_en has no arc in them. When the constraints
-  leave it free, `make handoff` and `make views` write them again with its
-  arcs.
-* The timing models are written on the layouts of release 1.0. Release
-  1.1's top gets its models from the same rules, with
-  `HANDOFF_TOP_LAYOUT` set to its layout.
+* The partition's sign-off holds scan_en at 0 in capture. Its scan_en pin
+  drives four scan flops and an inverter with no buffer, which the
+  sign-off's rule of a buffer at every switching port fails once scan_en
+  switches there, and a buffer would change the partition's layout, which
+  this release keeps. The partitions' SE pins are timed from the top's
+  port in the flat timing only, and the partition's capture model has no
+  scan_en arc (runs/scan-en-1.rst).
+* The scan_en timing in capture stands on the scan protocol's dead
+  cycles, which the top's constraints express as a multicycle from the
+  tester's virtual clock. No testbench plays a capture cycle, so no test
+  program is checked against the protocol ("Integration notes", Scan
+  protocol).
 * Hold margins are the 10 ps hold uncertainty plus +5.3 ps in the
   partition and +7.5 ps at the top. In the partition they are set by
   scan-data hops from the free to the gated branch of its tree, and at
-  the top by scan-data hops in the normalizer and the gather (func) and
-  AHB-Lite write data into the registers (shift and capture). Flat, the
-  worst hold at FF rounds to 0.0 ps on agg_data[78], a port whose budget
-  counts from a clock pin, where the router's timer gives no
-  reconvergence credit.
-* The only port-to-port path, rst_fabric_n to aff_ready, is not judged by
-  the flat timing for that reason; the sign-off times it (+69.4 ps).
+  the top by AHB-Lite write data into the registers (shift and capture)
+  and scan-data hops in the normalizer and the gather (func). Flat, the
+  worst hold is +5.1 ps (shift, FF).
+* The partition keeps four mutants that its bench does not catch: the
+  clock inverted at two clock gates and write_pending stuck at 1 in the
+  row buffer (two draws). Each differs from the design only while scan_en
+  is high in a mission mode, which the specification excludes; the
+  argument is in runs/mutants-1.rst, and the mutants check passes its
+  bars at 93% and 90%.
+* About 10,800 slew and load buffers on the two 512-bit streams double
+  the top's cells; the census found most of them meeting no limit, and
+  whether the top meets its limits without them was not tried, since that
+  needs a new layout (runs/census-1.rst).
 * The clock report of the top (`make clock_report_final`) gives 92.5 ps
   of core skew at SS where the flat timing gives 57.8 ps. It takes the
   latest late arrival less the earliest early one, over the lockup
   latches and SRAMs as well, and the partitions' models reproduce the
   flat figure of that measure to 0.4 ps; the skew target is judged by the
   flat timing (runs/models-1.rst).
+* The timing model check compares every port and the clock tree arcs,
+  but not tck's negative-unate clock tree arcs nor the pulse-width and
+  period arcs (runs/models-1.rst).
 * The sign-off's DRC samples a share of each die's windows.
-* The partition's scan_en pin drives four scan flops and an inverter with
-  no buffer. Now that scan_en is timed in capture, the sign-off's
-  electrical check fails on it (port_buffers), and the miss is listed in
-  signoff/pending. A buffer there needs a layout change of the partition
-  (runs/scan-en-1.rst).
-* scan_en has a multicycle in capture that stands on the dead cycles of the
-  scan protocol ("Integration notes", Scan protocol). No testbench plays a
-  capture cycle, so nothing checks a test program against it.
-* The hand-off constraints in build/handoff were written before scan_en
-  was timed, and have not been rebuilt since.
 * The chain hops into the partitions have a multicycle of two core cycles
   in func and mbist, proved false there by the equivalence with scan_en
   at 0 (specification, Test).
+* The SRAMs have a typical timing view only, and the drop figures rest on
+  the specification's estimated SRAM powers.
+* No locked limit was found to misstate the requirements.
