@@ -18,8 +18,11 @@ TAP. Scan shift and capture use five staggered clocks.
 release 1.0.** The partition is unchanged from 1.0 and gave SIGNOFF PASS
 in a whole run (29 checks, part-signoff-4); the ECO'd top is judged by
 its own configuration, signoff/cau_top_eco.toml, against the routed
-database of 1.0 (top-signoff-4). The clean-clone release run of
-runs/release-2.rst is the sign-off of record. What is still open is
+database of 1.0, and gave SIGNOFF PASS with the release bars (31
+checks) in the clean clone's build of runs/release-2.rst at fd6c39f. That
+clone's make signoff stopped once, at 72a2280, on the top's committed
+views, which were written after the clone was taken; the top's run and
+the project's checks were then run again in it at fd6c39f. What is still open is
 listed at the end. Each figure below names the run that made it and that
 run's commit.
 
@@ -68,24 +71,24 @@ rtl/ and runs the ECO stage on it. The hand-off contains:
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ RELCOMMIT |
-| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ RELCOMMIT |
-| flat timing, four modes at SS and FF, every path | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.1 ps (shift, FF); no port-to-port path | release-2 @ RELCOMMIT |
-| scan_en into every SE pin, capture, flat | >= 0 | hold +1.04 ns (u_part3, FF), setup +7.57 ns (u_part0, SS) | top's pins: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-2 @ RELCOMMIT; scan-en-1 |
+| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ fd6c39f |
+| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ fd6c39f |
+| flat timing, four modes at SS and FF, every path | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.1 ps (shift, FF); no port-to-port path | release-2 @ fd6c39f |
+| scan_en into every SE pin, capture, flat | >= 0 | hold +1.04 ns (u_part3, FF), setup +7.57 ns (u_part0, SS) | top's pins: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-2 @ fd6c39f; scan-en-1 |
 | throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-4 bench @ b92436e |
 | latency | <= 16 cycles | | 14 cycles | top-signoff-4 bench @ b92436e |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-2 @ RELCOMMIT |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-2 @ RELCOMMIT |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-2 @ RELCOMMIT |
-| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-2 @ RELCOMMIT |
-| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-2 @ RELCOMMIT |
-| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-2 @ RELCOMMIT |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-2 @ RELCOMMIT |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-2 @ fd6c39f |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-2 @ fd6c39f |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-2 @ fd6c39f |
+| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-2 @ fd6c39f |
+| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-2 @ fd6c39f |
+| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-2 @ fd6c39f |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-2 @ fd6c39f |
 | outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
 | top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 (outline unchanged) |
 | static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | FUNCPART (VDD) | FUNCTOP (VDD), sum FUNCSUM | release-2 @ RELCOMMIT |
-| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | release-2 @ RELCOMMIT |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.296% (VDD) | 1.398% (VDD), sum 1.694% | ir_cases on the working build @ 75f93d2 |
+| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir_cases on the working build @ 75f93d2 |
 | power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
 | cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized from the ECO's RTL | part-signoff-4, top-signoff-4 size |
 | ECO size | at most 8 added, 2 removed, 0 moved, 40 nets | | 4 added, 2 removed, 0 moved, 15 nets rerouted | top-signoff-4 @ b92436e |
