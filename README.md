@@ -159,6 +159,12 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 
 ## Open items and weaknesses
 
+* make signoff has not yet run from start to end at one commit of
+  release 1.1 with exit status 0: the clean clone stopped at 72a2280 on
+  the top's views, which were committed at fd6c39f, and after the top's
+  rerun passed the rest of the project's checks (drop cases, clock
+  report, hand-off SDC and timing model checks) had not finished when
+  this README was written (runs/release-2.rst).
 * The partition's sign-off holds scan_en at 0 in capture. Its scan_en pin
   drives four scan flops and an inverter with no buffer, which the
   sign-off's rule of a buffer at every switching port fails once scan_en
