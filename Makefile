@@ -97,17 +97,17 @@ final-checks:
 clock_report_final:
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_part CLOCK_REPORT_MODE=func CLOCK_REPORT_REQUIRE_TREE=1 \
 	  CLOCK_REPORT_SDC=constraints/cau_part/func.sdc \
-	  CLOCK_REPORT_DEF=$(PART_RESULTS)/6_final.def CLOCK_REPORT_SPEF="ss $(PART_RESULTS)/6_final.spef ff $(PART_RESULTS)/6_final.spef"
+	  CLOCK_REPORT_DEF=$(PART_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(PART_FINAL)/6_final.spef ff $(PART_FINAL)/6_final.spef"
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_top CLOCK_REPORT_MODE=func CLOCK_REPORT_REQUIRE_TREE=1 \
 	  CLOCK_REPORT_SDC=constraints/cau_top/func.sdc \
 	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef" \
-	  CLOCK_REPORT_EXTRA_LEFS=$(PART_RESULTS)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_RESULTS)/cau_part_slow.lib \
-	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_RESULTS)/cau_part_fast.lib
+	  CLOCK_REPORT_EXTRA_LEFS=$(PART_FINAL)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_FINAL)/cau_part_slow.lib \
+	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_FINAL)/cau_part_fast.lib
 	$(MAKE) clock_report CLOCK_REPORT_LEVEL=cau_top CLOCK_REPORT_MODE=shift CLOCK_REPORT_REQUIRE_TREE=1 \
 	  CLOCK_REPORT_SDC=constraints/cau_top/shift.sdc \
 	  CLOCK_REPORT_DEF=$(TOP_FINAL)/6_final.def CLOCK_REPORT_SPEF="ss $(TOP_FINAL)/6_final.spef ff $(TOP_FINAL)/6_final.spef" \
-	  CLOCK_REPORT_EXTRA_LEFS=$(PART_RESULTS)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_RESULTS)/cau_part_slow.lib \
-	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_RESULTS)/cau_part_fast.lib
+	  CLOCK_REPORT_EXTRA_LEFS=$(PART_FINAL)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_FINAL)/cau_part_slow.lib \
+	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_FINAL)/cau_part_fast.lib
 
 signoff: signoff-top
 	$(MAKE) final-checks
@@ -121,10 +121,10 @@ bumps: $(TOP_WORK)/bump_sources.toml
 
 # draw the committed layout pictures of the signed-off top and the routed
 # partition, the partition up to M3 so that its SRAM walls, lanes and pins show
-picture: $(TOP_FINAL)/6_final.def $(PART_RESULTS)/6_final.def
-	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_RESULTS)/cau_part.lef \
+picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def
+	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef \
 	  PICTURE_OUT=$(abspath doc/images/cau_top_layout.png) PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
-	PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_OUT=$(abspath doc/images/cau_part_layout.png) \
+	PICTURE_DEF=$(PART_FINAL)/6_final.def PICTURE_OUT=$(abspath doc/images/cau_part_layout.png) \
 	  PICTURE_RESOLUTION=0.15 PICTURE_TOP_LAYER=M3 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl

@@ -36,8 +36,6 @@ $(SYNTH_HOME)/cau_top_eco/cau_top.v: $(ECO_SRC)/rtl/files.f $(call stamp,synth-e
 # the gates left without loads, places the new ones and routes incrementally.
 ECO_READY_DIR = $(TOP_WORK)/eco_ready
 
-# the top of release 1.1, which the hand-off and the project's checks read
-TOP_FINAL = $(ECO_READY_DIR)
 ECO_ENDPOINT_FILES = $(sort $(wildcard eco/*.endpoints))
 ECO_READY_THREADS ?= 8
 ECO_FILL_WINDOW_UM ?= 3
@@ -76,3 +74,65 @@ $(ECO_READY_DIR)/6_final.gds: $(ECO_READY_DIR)/6_final.odb
 	@mkdir -p $(ECO_READY_DIR)/objects $(ECO_READY_DIR)/logs $(ECO_READY_DIR)/reports
 	$(TOP_FLOW) RESULTS_DIR=$(ECO_READY_DIR) OBJECTS_DIR=$(ECO_READY_DIR)/objects LOG_DIR=$(ECO_READY_DIR)/logs \
 	  REPORTS_DIR=$(ECO_READY_DIR)/reports do-gds
+
+# Release 1.2 ECO: a buffer at the partition's scan_en input
+#
+# The stage runs on the routed partition of release 1.0. It places one buffer
+# at the pin, routes the port's net and the buffer's net again and keeps every
+# other cell, wire and the clock tree. Its views and GDS then serve all four
+# instances of the 1.1 top, whose own layout stays as the aff_ready stage left it.
+PART_ECO_DIR = $(PART_WORK)/eco_scan_en
+PART_ECO_THREADS ?= 8
+PART_ECO_LIBS = $(subst $(ASAP7_LIB_DIR)/fakeram_256x64.lib,$(ASAP7_LIB_DIR)/fakeram_256x128.lib, \
+  $(filter-out %/cau_part_fast.lib,$(ECO_FAST_LIBS)))
+PART_ECO_VIEW_FILES = $(PART_ECO_DIR)/cau_part.lef $(foreach corner,slow fast typical,$(PART_ECO_DIR)/cau_part_$(corner).lib)
+TOP_ECO_PART_DIR = $(TOP_WORK)/eco_part
+
+.PHONY: eco-scan-en-part eco-part-top
+
+eco-scan-en-part: $(PART_ECO_DIR)/6_final.gds $(PART_ECO_VIEW_FILES)
+
+$(PART_ECO_DIR)/6_final.odb: $(PART_RESULTS)/6_final.gds $(call stamp,eco-scan-en-part,flow/cau_part/eco_scan_en.tcl $(PART_SDC))
+	@mkdir -p $(PART_ECO_DIR)
+	cp $(PART_RESULTS)/scan_chains.tsv $(PART_ECO_DIR)/scan_chains.tsv
+	ECO_DIR=$(PART_ECO_DIR) ECO_DB_IN=$(PART_RESULTS)/6_final.odb ECO_THREADS=$(PART_ECO_THREADS) \
+	  ECO_LIBS="$(strip $(PART_ECO_LIBS))" ECO_SDC=$(abspath $(PART_SDC)) \
+	  ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFER_NAME=input_scan_en ECO_FILL_WINDOW_UM=$(ECO_FILL_WINDOW_UM) \
+	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  /usr/bin/time -v $(PNR_EXE) -exit flow/cau_part/eco_scan_en.tcl > $(PART_ECO_DIR)/eco_scan_en.log 2>&1 \
+	  || (tail -30 $(PART_ECO_DIR)/eco_scan_en.log; exit 1)
+	@grep -E '^(eco_scan_en|FIGURE)|Elapsed' $(PART_ECO_DIR)/eco_scan_en.log
+
+# stream the GDS as the partition's final stage does
+$(PART_ECO_DIR)/6_final.gds: $(PART_ECO_DIR)/6_final.odb
+	@mkdir -p $(PART_ECO_DIR)/objects $(PART_ECO_DIR)/logs $(PART_ECO_DIR)/reports
+	$(PART_FLOW) $(PART_SEEDED) RESULTS_DIR=$(PART_ECO_DIR) OBJECTS_DIR=$(PART_ECO_DIR)/objects \
+	  LOG_DIR=$(PART_ECO_DIR)/logs REPORTS_DIR=$(PART_ECO_DIR)/reports do-gds
+
+# abstract and timing views, one session a corner
+$(PART_ECO_VIEW_FILES) &: $(PART_ECO_DIR)/6_final.odb $(call stamp,abstract-part-eco,flow/common/abstract.tcl $(PART_SDC_FILES))
+	@mkdir -p $(PART_ECO_DIR)/logs
+	$(PART_FLOW) $(PART_SEEDED) RESULTS_DIR=$(PART_ECO_DIR) LOG_DIR=$(PART_ECO_DIR)/logs \
+	  CORNERS=slow CAU_ABSTRACT_LEF=1 CAU_ABSTRACT_STAGE=6_final do-cau-abstract
+	$(PART_FLOW) $(PART_SEEDED) RESULTS_DIR=$(PART_ECO_DIR) LOG_DIR=$(PART_ECO_DIR)/logs \
+	  CORNERS=fast CAU_ABSTRACT_STAGE=6_final do-cau-abstract
+	$(PART_FLOW) $(PART_SEEDED) RESULTS_DIR=$(PART_ECO_DIR) LOG_DIR=$(PART_ECO_DIR)/logs \
+	  CORNERS=typical CAU_ABSTRACT_STAGE=6_final do-cau-abstract
+
+# The top keeps its 1.1 database, which holds the partition's abstract of
+# release 1.0, so the ECO'd abstract must have the same pins, obstructions and
+# size. The GDS is streamed again with the ECO'd partition merged in.
+eco-part-top: $(TOP_ECO_PART_DIR)/6_final.gds
+
+$(TOP_ECO_PART_DIR)/6_final.gds: $(ECO_READY_DIR)/6_final.gds $(PART_ECO_DIR)/6_final.gds $(PART_ECO_DIR)/cau_part.lef
+	@diff <(grep -v '^#' $(PART_RESULTS)/cau_part.lef) <(grep -v '^#' $(PART_ECO_DIR)/cau_part.lef) > /dev/null \
+	  || { echo "eco-part-top: the ECO changed the partition's abstract, so the top must read it again"; exit 1; }
+	@echo "eco-part-top: the ECO'd partition's abstract equals release 1.0's"
+	@mkdir -p $(TOP_ECO_PART_DIR)/objects $(TOP_ECO_PART_DIR)/logs $(TOP_ECO_PART_DIR)/reports
+	cp $(foreach ext,odb def v sdc spef,$(ECO_READY_DIR)/6_final.$(ext)) $(TOP_ECO_PART_DIR)/
+	$(subst CAU_PART_VIEWS=$(PART_VIEWS),CAU_PART_VIEWS=$(PART_ECO_DIR),$(TOP_FLOW)) RESULTS_DIR=$(TOP_ECO_PART_DIR) \
+	  OBJECTS_DIR=$(TOP_ECO_PART_DIR)/objects LOG_DIR=$(TOP_ECO_PART_DIR)/logs REPORTS_DIR=$(TOP_ECO_PART_DIR)/reports do-gds
+
+# the layouts of release 1.2, which the hand-off and the project's checks read
+PART_FINAL = $(PART_ECO_DIR)
+TOP_FINAL = $(TOP_ECO_PART_DIR)

@@ -1,7 +1,7 @@
 # Cell census of both levels
 
 CHECKS_DIR ?= build/checks
-CELL_CENSUS_PART_DEF ?= $(PART_RESULTS)/6_final.def
+CELL_CENSUS_PART_DEF ?= $(PART_FINAL)/6_final.def
 CELL_CENSUS_TOP_DEF ?= $(TOP_FINAL)/6_final.def
 
 # A functional ECO adds its own synthesized netlist to the top's, so that
@@ -10,7 +10,7 @@ CELL_CENSUS_TOP_NETLISTS ?= $(SYNTH_HOME)/cau_top/cau_top.v
 
 CELL_CENSUS_PART = scripts/cell_census --level cau_part --nets --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
   $(foreach sdc,$(wildcard constraints/cau_part/*.sdc),--sdc $(sdc))
-CELL_CENSUS_TOP = scripts/cell_census --level cau_top --nets --lef $(PART_RESULTS)/cau_part.lef \
+CELL_CENSUS_TOP = scripts/cell_census --level cau_top --nets --lef $(PART_FINAL)/cau_part.lef \
   $(foreach netlist,$(CELL_CENSUS_TOP_NETLISTS),--netlist $(netlist)) \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 

@@ -20,14 +20,14 @@ CELL_SHARES_TOP = --level cau_top --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
 cell_shares:
 	@test -n "$(CELL_SHARES_DEF)" || { echo "cell_shares: FAIL: CELL_SHARES_DEF is not set"; exit 1; }
 	scripts/cell_shares $(if $(filter cau_top,$(CELL_SHARES_LEVEL)),$(CELL_SHARES_TOP) \
-	  --lef $(PART_RESULTS)/cau_part.lef,$(CELL_SHARES_PART)) $(CELL_SHARES_DEF)
+	  --lef $(PART_FINAL)/cau_part.lef,$(CELL_SHARES_PART)) $(CELL_SHARES_DEF)
 
 # both routed levels, the top's own cells only
 cell_shares_final:
-	scripts/run_check cell_shares_part scripts/cell_shares $(CELL_SHARES_PART) $(PART_RESULTS)/6_final.def \
+	scripts/run_check cell_shares_part scripts/cell_shares $(CELL_SHARES_PART) $(PART_FINAL)/6_final.def \
 	  $(if $(CELL_SHARES_SIGNOFF_REPORT),--signoff-report $(CELL_SHARES_SIGNOFF_REPORT))
 	scripts/run_check cell_shares_top scripts/cell_shares $(CELL_SHARES_TOP) \
-	  --lef $(PART_RESULTS)/cau_part.lef $(TOP_FINAL)/6_final.def
+	  --lef $(PART_FINAL)/cau_part.lef $(TOP_FINAL)/6_final.def
 
 # A block whose hold cells mostly carry other names than hold<N> must fail
 # on them, and a partition 1 point under its utilization target on that.

@@ -10,8 +10,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/cau_part/conf
 
 # The tree and repair buffers stand in the routed layout, so no growth is added.
 check_floorplan_final:
-	scripts/run_check check_floorplan_final $(CHECK_FLOORPLAN) --def $(PART_RESULTS)/6_final.def \
-	  --growth 0 --chains 8 --chain-file $(PART_RESULTS)/scan_chains.tsv
+	scripts/run_check check_floorplan_final $(CHECK_FLOORPLAN) --def $(PART_FINAL)/6_final.def \
+	  --growth 0 --chains 8 --chain-file $(PART_FINAL)/scan_chains.tsv
 
 # A chain whose flop output feeds two scan inputs must be reported, while
 # the functional branch of the other chain must not break its trace.

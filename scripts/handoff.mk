@@ -4,7 +4,7 @@
 # the databases as signed off: the top of release 1.1 after its ECO stages,
 # the partition as the top uses it
 HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
-HANDOFF_PART_LAYOUT ?= $(PART_VIEWS)
+HANDOFF_PART_LAYOUT ?= $(PART_FINAL)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP = $(HANDOFF_DIR)/cau_top
 HANDOFF_PART = $(HANDOFF_DIR)/cau_part

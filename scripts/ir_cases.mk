@@ -5,7 +5,7 @@ IR_TOOL ?= openroad -no_init -no_splash -threads 1 -exit
 export IR_TOOL
 
 # the routed partition, and the top of the release
-IR_PART_RESULTS ?= $(PART_RESULTS)
+IR_PART_RESULTS ?= $(PART_FINAL)
 IR_TOP_RESULTS ?= $(TOP_FINAL)
 IR_RUN ?= ir_cases
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)

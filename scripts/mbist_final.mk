@@ -8,7 +8,7 @@ export CHECKS_DIR
 # the routed netlists of both levels
 mbist_final:
 	scripts/run_check mbist_final scripts/mbist_final \
-	  $(TOP_FINAL)/6_final.v $(PART_RESULTS)/6_final.v --work $(CHECKS_DIR)/mbist_final/work
+	  $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v --work $(CHECKS_DIR)/mbist_final/work
 
 # a top whose TAP never drives TDO must fail at the IDCODE read
 mbist_final_cases:

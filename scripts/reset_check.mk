@@ -13,7 +13,7 @@ reset_check:
 # the routed netlists of both levels
 reset_check_final:
 	scripts/run_check reset_check_final scripts/reset_check \
-	  --netlist $(TOP_FINAL)/6_final.v $(PART_RESULTS)/6_final.v --work $(CHECKS_DIR)/reset_check_final/work
+	  --netlist $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v --work $(CHECKS_DIR)/reset_check_final/work
 
 # a top whose agg_valid register has no reset must fail on agg_valid
 reset_check_cases:

@@ -14,8 +14,8 @@ scan_shift_sim:
 # every chain of the routed top and its four partitions, held to both chain files
 scan_shift_final:
 	scripts/run_check scan_shift_final scripts/scan_shift_sim \
-	  $(TOP_FINAL)/6_final.v $(PART_RESULTS)/6_final.v \
-	  --chains cau_top=$(TOP_RESULTS)/scan_chains.tsv --chains cau_part=$(PART_RESULTS)/scan_chains.tsv \
+	  $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v \
+	  --chains cau_top=$(TOP_RESULTS)/scan_chains.tsv --chains cau_part=$(PART_FINAL)/scan_chains.tsv \
 	  --work $(CHECKS_DIR)/scan_shift_final/work
 
 # The small case shifts, also with functional loads on its flops, and fails

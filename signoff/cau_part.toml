@@ -1,4 +1,7 @@
-# Partition cau_part sign-off
+# Partition cau_part sign-off, release 1.0
+# The routed partition as the flow builds it. Release 1.2 buffers its scan_en
+# pin by an ECO stage, judged in signoff/cau_part_eco.toml, which also holds
+# the hand-off views.
 include = "signoff/cau_part.limits.toml"
 design = "designs/cau_part.json"
 
@@ -97,29 +100,3 @@ reason = "the clock and reset multiplexers that test_mode selects stand at the t
 [power]
 mode = "func"
 macro_mw = { fakeram_256x128 = 4.0 }
-
-# Committed hand-off views, written by make handoff and copied by make views:
-# the functional model of each corner, and those of shift and capture
-[[rebuilt]]
-committed = "views/cau_part/cau_part.lef"
-built = "$handoff_dir/cau_part/cau_part.lef"
-
-[[rebuilt]]
-committed = "views/cau_part/cau_part_slow.lib"
-built = "$handoff_dir/cau_part/cau_part_slow.lib"
-
-[[rebuilt]]
-committed = "views/cau_part/cau_part_typical.lib"
-built = "$handoff_dir/cau_part/cau_part_typical.lib"
-
-[[rebuilt]]
-committed = "views/cau_part/cau_part_fast.lib"
-built = "$handoff_dir/cau_part/cau_part_fast.lib"
-
-[[rebuilt]]
-committed = "views/cau_part/cau_part_shift_*.lib"
-built = "$handoff_dir/cau_part/cau_part_shift_*.lib"
-
-[[rebuilt]]
-committed = "views/cau_part/cau_part_capture_*.lib"
-built = "$handoff_dir/cau_part/cau_part_capture_*.lib"
