@@ -92,14 +92,14 @@ TOP_ECO_PART_DIR = $(TOP_WORK)/eco_part
 
 eco-scan-en-part: $(PART_ECO_DIR)/6_final.gds $(PART_ECO_VIEW_FILES)
 
-$(PART_ECO_DIR)/6_final.odb: $(PART_RESULTS)/6_final.gds $(call stamp,eco-scan-en-part,flow/cau_part/eco_scan_en.tcl $(PART_SDC))
+$(PART_ECO_DIR)/6_final.odb: $(PART_RESULTS)/6_final.gds $(call stamp,eco-scan-en-part,flow/cau_part/eco/scan_en.tcl $(PART_SDC))
 	@mkdir -p $(PART_ECO_DIR)
 	cp $(PART_RESULTS)/scan_chains.tsv $(PART_ECO_DIR)/scan_chains.tsv
 	ECO_DIR=$(PART_ECO_DIR) ECO_DB_IN=$(PART_RESULTS)/6_final.odb ECO_THREADS=$(PART_ECO_THREADS) \
 	  ECO_LIBS="$(strip $(PART_ECO_LIBS))" ECO_SDC=$(abspath $(PART_SDC)) \
 	  ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R ECO_BUFFER_NAME=input_scan_en ECO_FILL_WINDOW_UM=$(ECO_FILL_WINDOW_UM) \
-	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  /usr/bin/time -v $(PNR_EXE) -exit flow/cau_part/eco_scan_en.tcl > $(PART_ECO_DIR)/eco_scan_en.log 2>&1 \
+	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(PART_ECO_DIR) \
+	  /usr/bin/time -v $(PNR_EXE) -exit flow/cau_part/eco/scan_en.tcl > $(PART_ECO_DIR)/eco_scan_en.log 2>&1 \
 	  || (tail -30 $(PART_ECO_DIR)/eco_scan_en.log; exit 1)
 	@grep -E '^(eco_scan_en|FIGURE)|Elapsed' $(PART_ECO_DIR)/eco_scan_en.log
 

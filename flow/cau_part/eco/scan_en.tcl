@@ -3,6 +3,8 @@
 set eco_dir $::env(ECO_DIR)
 set_thread_count $::env(ECO_THREADS)
 
+source $::env(ECO_SCRIPTS_DIR)/util.tcl
+
 proc eco_say {text} {
   puts "eco_scan_en: $text"
 }
@@ -52,6 +54,10 @@ set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -load_pins $load_
   -buffer_name $::env(ECO_BUFFER_NAME) -net_name scan_en_buffered]
 set buffer [sta::sta_to_db_inst $buffer]
 set buffered_net [[$buffer findITerm Y] getNet]
+
+# drop the serial numbers that the insertion appends to both names
+$buffer rename $::env(ECO_BUFFER_NAME)
+$buffered_net rename scan_en_buffered
 eco_say "inserted [$buffer getName] ([[$buffer getMaster] getName]) driving [$buffered_net getName]"
 puts "FIGURE eco_cells_added 1"
 puts "FIGURE eco_cells_removed 0"
