@@ -69,19 +69,25 @@ ci: model-test cases-check bench coverage mutants ci-part early own-checks
 
 # rebuild every level to GDS, then run the whole sign-off and the project's
 # checks on the routed layouts
+# The partition of release 1.0 is rebuilt from rtl/, and the scan_en buffer
+# ECO of release 1.2 runs on it; the sign-off judges the ECO'd partition
+# against the 1.0 database.
 signoff-part:
 	$(MAKE) route-part
 	$(MAKE) abstract-part
+	$(MAKE) eco-scan-en-part
 	$(MAKE) handoff-part
-	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
+	$(SIGNOFF) run signoff/cau_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
 
 # The top of release 1.0 is rebuilt from rtl/, and the ECO of release 1.1
-# runs on it; the sign-off judges the ECO'd top against the 1.0 database.
+# runs on it; the sign-off judges the ECO'd top, with the ECO'd partitions of
+# release 1.2 merged in, against the 1.0 database.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
 	$(MAKE) synth-eco
 	$(MAKE) eco-ready-top
+	$(MAKE) eco-part-top
 	$(MAKE) handoff-top
 	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 

@@ -1,7 +1,10 @@
-# Top cau_top sign-off, release 1.1
+# Top cau_top sign-off, release 1.2
 # The aff_ready ECO of eco/ on the routed top of release 1.0, judged against
 # that database. make signoff rebuilds the 1.0 top from rtl/ and runs the ECO
-# stage on it (make eco-ready-top).
+# stage on it (make eco-ready-top). The four partitions are the scan_en buffer
+# ECO of release 1.2 (signoff/cau_part_eco.toml), whose abstract equals 1.0's,
+# so the top's database stays as the aff_ready stage wrote it and only its GDS
+# is merged again (make eco-part-top).
 include = ["signoff/cau_top.limits.toml", "signoff/cau_top.bumps.toml"]
 design = "eco/design.json"
 
@@ -11,7 +14,7 @@ related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", 
 
 [vars]
 synth_dir = "build/synth/cau_top_eco"
-layout_dir = "build/cau_top/eco_ready"
+layout_dir = "build/cau_top/eco_part"
 start_dir = "build/cau_top/eco"
 # make handoff's folder (HANDOFF_DIR)
 handoff_dir = "build/handoff"
@@ -110,9 +113,9 @@ model = ["tb/models/cau_sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "cau_part"
-lef = "build/cau_part/results/asap7/cau_part/base/cau_part.lef"
-gds = "build/cau_part/results/asap7/cau_part/base/6_final.gds"
-lib = { slow = "build/cau_part/results/asap7/cau_part/base/cau_part_slow.lib", typical = "build/cau_part/results/asap7/cau_part/base/cau_part_typical.lib", fast = "build/cau_part/results/asap7/cau_part/base/cau_part_fast.lib" }
+lef = "build/cau_part/eco_scan_en/cau_part.lef"
+gds = "build/cau_part/eco_scan_en/6_final.gds"
+lib = { slow = "build/cau_part/eco_scan_en/cau_part_slow.lib", typical = "build/cau_part/eco_scan_en/cau_part_typical.lib", fast = "build/cau_part/eco_scan_en/cau_part_fast.lib" }
 # the partition's own whole run, as make signoff-part writes it
 report = "build/signoff-runs/part/report.json"
 
