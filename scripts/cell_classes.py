@@ -35,6 +35,7 @@ NAME_RULES = [
     ("scan", "scan_out buffer", r"scan_out_buffer_\d+"),
     ("scan", "scan_en tree", r"scan_en_buffer_\d+_\d+"),
     ("scan", "scan input tie", r"scan_tie_\d+"),
+    ("scan", "scan_en input buffer of the partition ECO", r"input_scan_en"),
     ("repair", "setup repair", r"rebuffer\d+"),
     ("repair", "slew and load repair", r"load_slew\d+"),
     ("repair", "wire length repair", r"max_length\d+"),
