@@ -8,8 +8,11 @@ PART_FINAL ?= $(PART_RESULTS)
 
 CAPTURE_SIM_PATTERNS ?= 4
 CAPTURE_SIM_REFERENCE = $(SYNTH_HOME)/cau_top_eco/cau_top.v $(SYNTH_HOME)/cau_part/cau_part.v
+CAPTURE_SIM_SMALL = tests/cases/capture_sim_small.v --reference tests/cases/capture_sim_small_ref.v \
+  --chains capture_case=tests/cases/capture_sim_chains_top.tsv \
+  --chains capture_case_part=tests/cases/capture_sim_chains_part.tsv
 
-.PHONY: capture_sim_final
+.PHONY: capture_sim_final capture_sim_cases
 
 # the routed top and its four partitions against the synthesized netlists
 capture_sim_final:
@@ -18,3 +21,33 @@ capture_sim_final:
 	  $(foreach file,$(CAPTURE_SIM_REFERENCE),--reference $(file)) \
 	  --chains cau_top=$(TOP_RESULTS)/scan_chains.tsv --chains cau_part=$(PART_RESULTS)/scan_chains.tsv \
 	  --patterns $(CAPTURE_SIM_PATTERNS) --work $(CHECKS_DIR)/capture_sim_final/work
+
+# The small case passes, and fails with scan_en changed too close to the
+# edge, with no dead cycle, with one expected bit inverted and with one gate
+# of the partition changed.
+capture_sim_cases:
+	scripts/capture_sim $(CAPTURE_SIM_SMALL) --work $(CHECKS_DIR)/capture_sim_small
+	@log=$(CHECKS_DIR)/capture_sim_early_scan_en.log; \
+	scripts/capture_sim $(CAPTURE_SIM_SMALL) --program tests/cases/capture_sim_early_scan_en.prog \
+	  --work $(CHECKS_DIR)/capture_sim_early_scan_en > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "protocol: scan_en changes to 0 at .*, 0.50 ns after the scan_clk_p3 edge, outside 1 ns to 5 ns" $$log
+	@log=$(CHECKS_DIR)/capture_sim_no_dead_cycle.log; \
+	scripts/capture_sim $(CAPTURE_SIM_SMALL) --program tests/cases/capture_sim_no_dead_cycle.prog \
+	  --work $(CHECKS_DIR)/capture_sim_no_dead_cycle > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "protocol: scan_clk_p0 rises at .* before the dead cycle ends at 12 ns" $$log
+	@log=$(CHECKS_DIR)/capture_sim_flipped_bit.log; \
+	scripts/capture_sim $(CAPTURE_SIM_SMALL) --flip-expected 1:3:6 \
+	  --work $(CHECKS_DIR)/capture_sim_flipped_bit > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "mismatch: pattern 1, chain 3, position 6, u_part2/f3_0: expected 0, got 1" $$log \
+	  && grep -q "1 captured bit(s) differ" $$log
+	@mkdir -p $(CHECKS_DIR); wrong=$(CHECKS_DIR)/capture_sim_wrong_gate.v; log=$(CHECKS_DIR)/capture_sim_wrong_gate.log; \
+	sed 's/XOR2xp5_ASAP7_75t_R x5 /XNOR2xp5_ASAP7_75t_R x5 /' tests/cases/capture_sim_small.v > $$wrong; \
+	scripts/capture_sim $$wrong $(wordlist 2,$(words $(CAPTURE_SIM_SMALL)),$(CAPTURE_SIM_SMALL)) \
+	  --work $(CHECKS_DIR)/capture_sim_wrong_gate > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "mismatch: pattern 0, chain 5, position 3, u_part0/f5_1" $$log
+	@echo "capture_sim_cases: the early scan_en, the missing dead cycle, the inverted expected bit and the wrong gate" \
+	  "failed as they must"
