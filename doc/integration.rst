@@ -486,6 +486,35 @@ on tck, which has no fixed phase to the scan clocks. Their SE pins take
 scan_en as well, and the constraints bound that path by one scan period
 from the tester's edge and check no hold on it.
 
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+``make capture_sim_final`` plays the protocol on the routed netlists, the
+top with its four partition instances, with test_mode at 1 and trst_n
+held low. It loads four seeded patterns into all eight chains, with one
+dead cycle before and after each capture cycle and scan_en changed 3 ns
+after the edge of scan_clk_p3. Each unload overlaps the next load. You
+can give your own test program with ``--program`` (steps ``shift N``,
+``scan_en VALUE NS``, ``dead`` and ``capture``, one a line).
+
+The expected response comes from the synthesized netlists of both levels.
+Every register is set by name to the value that the pattern shifted into
+it, taking the inverted column of the chain files into account, and one
+capture cycle with the same stagger is run. The off-chain flops without
+reset are set to 0, because their SI is tied low and scan_en selects it
+in shift. Both simulations give every SRAM the same seeded contents and
+read word 1 ns before the capture edges, since the SRAM model leaves its
+read port unknown after a cycle without a read. Every captured bit is
+compared, and an unknown value in the routed netlist counts as a
+difference. A bit whose expected value is unknown is listed as not
+compared.
+
+The harness fails the run when scan_en changes outside 1 ns to 5 ns after
+an edge of scan_clk_p3, when any scan clock rises less than 12 ns after
+that edge, or when scan_en is not 1 at a shift edge and 0 at a capture
+edge. ``make capture_sim_cases`` shows these checks and the comparison
+failing on a small case.
+
 Power
 -----
 
