@@ -9,7 +9,8 @@ include eco/eco.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
   scripts/clock_report.mk
-include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk
+include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk \
+  scripts/capture_sim.mk
 include scripts/handoff.mk
 
 SIGNOFF ?= signoff
@@ -32,7 +33,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'timing_model_small' \
+	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'timing_model_small' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
