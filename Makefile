@@ -62,6 +62,7 @@ early: early-part early-top
 
 # the project's own checks, each also shown failing on its bad case
 own-checks: reset_check reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
+  capture_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
   check_timing_model_small_cases check_handoff_sdc_small_cases
 
@@ -94,7 +95,7 @@ signoff-top: signoff-part
 
 # the project's own checks on the routed layouts
 final-checks:
-	$(MAKE) -k scan_shift_final mbist_final reset_check_final cell_shares_final cell_census_final \
+	$(MAKE) -k scan_shift_final capture_sim_final mbist_final reset_check_final cell_shares_final cell_census_final \
 	  check_floorplan_final flat_timing ir_cases clock_report_final \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 

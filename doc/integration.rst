@@ -570,12 +570,10 @@ Known limits
   After any change to the block, an ECO included, they must be written
   again.
 * The multicycle on scan_en holds only for a test program with the dead
-  cycles of the scan protocol. No testbench of the block plays a capture
-  cycle, so nothing in the project checks a test program against it.
-* The partition's sign-off holds scan_en at 0 in capture, because its
-  scan_en pin has no buffer. Its SE pins are timed in the flat timing only,
-  and its capture model has no scan_en arc. A buffer at that pin needs a
-  layout change of the partition.
+  cycles of the scan protocol. The capture simulation asserts them for its
+  own test program, but your tester's program must keep them too.
+* The capture simulation runs without delays, so it checks the captured
+  values and the stagger order, not timing.
 * The stagger leaves 500 ps of each 2 ns step for insertion differences,
   skew and OCV.
 * When a pixel's weights are used cannot be fixed to the cycle, because
