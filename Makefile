@@ -9,9 +9,9 @@ include eco/eco.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
   scripts/clock_report.mk
+include scripts/handoff.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk \
   scripts/capture_sim.mk
-include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs

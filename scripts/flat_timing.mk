@@ -20,6 +20,17 @@ FLAT_TIMING_RUNS = $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_T
 # that is stopped leaves nothing that could pass for its result. The
 # parasitics are the sign-off's own extraction of each level, SS.spef or
 # FF.spef by corner.
+# The constraints are the hand-off's, written on the routed top at the slow
+# or the fast corner. Their port budgets count from the top registers that the
+# top's sign-off found nearest the mean clock arrival, where the partitions
+# are macros and no sinks of the tree. Read flat, the source constraints would
+# take that mean over the partitions' registers too and pick another
+# reference register each time the partitions' latencies move by a few fs.
+# The written constraints hold no input drivers, which the source
+# constraints' environment adds back.
+FLAT_TIMING_SDC_CORNER = $(if $(filter ss,$(1)),slow,fast)
+FLAT_TIMING_SDC_FILES = $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS), \
+  $(HANDOFF_TOP)/cau_top_$(mode)_$(call FLAT_TIMING_SDC_CORNER,$(corner)).sdc))
 $(FLAT_TIMING_RUNS): flat_timing_%:
 	@mkdir -p $(FLAT_TIMING_DIR)
 	@rm -f $(FLAT_TIMING_DIR)/$*.log $(FLAT_TIMING_DIR)/$*.status
@@ -28,6 +39,8 @@ $(FLAT_TIMING_RUNS): flat_timing_%:
 	FLAT_TIMING_TOP_RESULTS=$(FLAT_TIMING_TOP) FLAT_TIMING_PART_RESULTS=$(FLAT_TIMING_PART) \
 	FLAT_TIMING_TOP_SPEF=$(FLAT_TIMING_TOP_SPEF_DIR)/$$spef FLAT_TIMING_PART_SPEF=$(FLAT_TIMING_PART_SPEF_DIR)/$$spef \
 	FLAT_TIMING_MODE=$$mode FLAT_TIMING_CORNER=$$corner \
+	FLAT_TIMING_SDC=$(HANDOFF_TOP)/cau_top_$${mode}_$$(test $$corner = ss && echo slow || echo fast).sdc \
+	FLAT_TIMING_ENVIRONMENT=$(dir $(TOP_SDC))environment.sdc \
 	  timeout -k 30 $(FLAT_TIMING_TIMEOUT) $(FLAT_TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$*.log 2>&1; \
 	echo $$? > $(FLAT_TIMING_DIR)/$*.status; \
 	grep -E '^flat_timing: (problem|PASS|FAIL)' $(FLAT_TIMING_DIR)/$*.log | sed 's/^flat_timing:/flat_timing: $*:/'; \
@@ -35,7 +48,7 @@ $(FLAT_TIMING_RUNS): flat_timing_%:
 
 # Run the sessions four at a time in a make of their own, so that the check
 # holds to eight threads whatever -j the caller gave.
-flat_timing:
+flat_timing: $(FLAT_TIMING_SDC_FILES)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_TIMING_JOBS) $(FLAT_TIMING_RUNS)
 	scripts/run_check flat_timing scripts/flat_timing_summary $(FLAT_TIMING_DIR) $(FLAT_TIMING_RUNS:flat_timing_%=%)
 

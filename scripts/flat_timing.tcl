@@ -170,6 +170,15 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "cannot read $sdc_file: $message"
 }
+
+# add the drivers and loads that written constraints leave to the integrator
+set environment_file [setting FLAT_TIMING_ENVIRONMENT]
+if {$environment_file ne ""} {
+  if {[catch {read_sdc [readable $environment_file]} message]} {
+    fail "cannot read $environment_file: $message"
+  }
+  say "environment $environment_file"
+}
 set_propagated_clock [all_clocks]
 set clock_names {}
 foreach clock [all_clocks] {
