@@ -373,8 +373,11 @@ def write_requests(path, names, clock_slews, data_slews, loads, model, data_slew
                 handle.write(f"output\t{name}\t" + "\t".join(f"{value:.6f}" for value in outside) + "\n")
 
 
-def run_probe(tool, log_path, settings):
-    """Time the block at the requested points; figures, problems and whether it finished."""
+def run_probe(tool, log_path, settings, untimed=None):
+    """Time the block at the requested points; figures, problems and whether it finished.
+
+    Where untimed is a set, the keys that the block has no path for are
+    added to it."""
     environment = dict(os.environ)
     environment.update(settings)
     with open(log_path, "w") as log:
@@ -389,6 +392,8 @@ def run_probe(tool, log_path, settings):
                 kind, name, clock, edge, data, value = line.rstrip("\n").split("\t")[1:]
                 if value != "none":
                     measured[(kind, name, clock, edge, data)] = float(value)
+                elif untimed is not None:
+                    untimed.add((kind, name, clock, edge, data))
             elif line.startswith("timing_model_probe: ERROR"):
                 problems.append(line.strip())
             elif line.startswith("timing_model_probe: done"):

@@ -21,5 +21,11 @@ set_input_delay -clock scan_clk_top -min 0 $test_inputs
 set_output_delay -clock scan_clk_top -max $test_budget [all_outputs]
 set_output_delay -clock scan_clk_top -min 0 [all_outputs]
 
+# tms stands for scan_en into the top's tck, a crossing bounded for setup with
+# no hold check. The model writer leaves out exceptions with -to, so the
+# hand-off must drop the hold of tms from the model itself.
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports tms] -to [get_clocks scan_clk_top]
+set_false_path -hold -from [get_ports tms] -to [get_clocks scan_clk_top]
+
 # A pin at the die edge sees about 20 um of wire and a few gate inputs.
 set_load 5 [all_outputs]
