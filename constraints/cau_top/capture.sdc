@@ -26,7 +26,10 @@ set_input_delay -clock scan_clk_p3_tester -min $scan_en_early [get_ports scan_en
 set_input_delay -clock scan_clk_p3_tester -max $scan_en_late [get_ports scan_en]
 # The dead cycle stops all five scan clocks for one period after the change, so
 # the first edge of each group that takes the new value is one period later
-# than its next clock edge. Move setup to that edge and keep hold where it was.
+# than its next clock edge. The capture-cycle simulation of the final netlists
+# (make capture_sim_final) asserts that no scan clock edge comes within the
+# protocol's window of a scan_en change ("Integration notes", Scan protocol).
+# Move setup to that edge and keep hold where it was.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
 
