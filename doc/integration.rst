@@ -102,10 +102,11 @@ Each model follows its mode's constraints as they stand, so a port that
 the mode holds by case analysis has no arc in it. test_mode has none in
 any mode, the scan clocks none in func, and clk_core and clk_fabric none
 in shift and capture. scan_en is held at 1 in shift and has no arc there.
-In capture the top's model has setup and hold arcs from scan_en to the
-scan clocks, since the top's capture constraints leave it free with its
-input delays, and the partition's model has none, since the partition's
-hold it at 0. The ports that carry nothing (hburst, hprot, hmastlock,
+In capture both levels leave scan_en free with its input delays, so the
+partition's model has setup and hold arcs from scan_en to clk, and the
+top's model has them to the scan clocks. The top's model has a setup arc
+from scan_en to tck but no hold arc, because the constraints bound that
+crossing and check no hold on it. The ports that carry nothing (hburst, hprot, hmastlock,
 haddr[1:0], htrans[0] and hwdata[31:11]) and the hrdata bits that are
 constant have no arc in any model.
 
@@ -127,6 +128,12 @@ block timed the same way within 2 ps. It then times the block at one
 table point with the tied inputs switching together and alone, and adds
 the difference to each arc's table. The difference is the same across the
 table, to 0.01 ps, because the tied inputs lie inside the block.
+
+The model writer leaves out exceptions with ``-to`` or ``-through``, so it
+would write a setup or hold arc that the constraints remove, such as the
+hold of scan_en into tck. A setup or hold table that the block timed at
+that table point has no path for is left out of the model, and the
+model's header lists it.
 
 ``make check_timing_model`` compares each model with its level's routed
 block in the same mode and corner, on every port and clock pin, at a
@@ -473,13 +480,12 @@ stands for the tester's edge at the port, with input delays of 1 ns and
 edge after the dead cycle and keeps its hold check on the last edge before
 the change. The top's sign-off times the top's SE pins this way, and the
 flat timing times all five groups, the partitions' SE pins included, in
-one session. The partition's own constraints hold scan_en at 0 in capture
-as before: its scan_en pin drives four scan flops and an inverter with no
-buffer, which the sign-off's rule of a buffer at every switching port
-fails once scan_en switches there, and a buffer would change the
-partition's layout. The flat timing found the partitions' SE pins with at
-least 1.04 ns of hold (u_part3, FF) and 7.57 ns of setup (u_part0, SS)
-(run scan-en-1).
+one session. The partition's capture constraints give scan_en a budget of
+1.0 ns to 11.5 ns at its pin, counted from the partition's own edge, with
+the same multicycle. The budget covers the arrivals that the top's tree
+gives, from 1.06 ns (u_part3, FF) to 11.48 ns (u_part0, SS). The flat
+timing found the partitions' SE pins with at least 1.04 ns of hold
+(u_part3, FF) and 7.57 ns of setup (u_part0, SS) (run scan-en-1).
 
 The TAP's shift registers and status synchronizer are off the chains and
 on tck, which has no fixed phase to the scan clocks. Their SE pins take
