@@ -23,3 +23,4 @@ eco-ready-1,cau_top,2def7b6,aff_ready ECO on the routed 1.0 top: logic and timin
 models-1,both,047c6f3,hand-off timing models of func/mbist shift and capture and their check: every model passes,-,-,-,-,-,-,models-1.rst
 scan-en-1,both,d4252e1,scan_en timed in capture on the signed-off layouts (timing and crossings; flat timing): partition electrical open,0.0296/0.0694,0.000,0.0053/0.0075,-,-,-,scan-en-1.rst
 release-2,both,fd6c39f,clean clone: make signoff --release (partition PASS; top rebuilt failed at 72a2280; top PASS and checks rerun at fd6c39f),0.0296/0.0926,0.000,0.0053/0.0075,0,0,-,release-2.rst
+models-2,both,ad1cf6a,capture models with scan_en free at both levels and the untimed hold from tck left out: every model passes,-,-,-,-,-,-,models-2.rst
