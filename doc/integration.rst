@@ -481,9 +481,10 @@ edge after the dead cycle and keeps its hold check on the last edge before
 the change. The top's sign-off times the top's SE pins this way, and the
 flat timing times all five groups, the partitions' SE pins included, in
 one session. The partition's capture constraints give scan_en a budget of
-1.0 ns to 11.5 ns at its pin, counted from the partition's own edge, with
+1.0 ns to 12.0 ns at its pin, counted from the partition's own edge, with
 the same multicycle. The budget covers the arrivals that the top's tree
-gives, from 1.06 ns (u_part3, FF) to 11.48 ns (u_part0, SS). The flat
+gives, from 1.06 ns (u_part3, FF) to 11.50 ns (u_part0, SS), with 0.5 ns
+added at the late end for the clock arrival that it counts from. The flat
 timing found the partitions' SE pins with at least 1.04 ns of hold
 (u_part3, FF) and 7.57 ns of setup (u_part0, SS) (run scan-en-1).
 

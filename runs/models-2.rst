@@ -87,7 +87,10 @@ partition's clock pin from the falling source edge. The comments of both
 levels cite "Integration notes", Scan protocol and the capture-cycle
 simulation of the final netlists (``make capture_sim_final``).
 ``signoff/cau_part.toml`` has the matching capture entry, input_ns = [1.0,
-11.5].
+11.5]. Since the late arrival reached 11.50 ns in the strictest reading,
+the late end of the budget was then moved to 12.0 ns, in the constraints
+and in both partition configurations; the partition's scan_en setup slack
+of this run (+7.5 ns) covers that move.
 
 The partition's sign-off slack on capture (``signoff run
 signoff/cau_part.toml -j 2 --only slack``, folder

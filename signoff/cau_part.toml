@@ -58,12 +58,13 @@ output_ns = [0.0, 3.0]
 # The tester changes scan_en in a dead cycle, 1 to 5 ns after it raises
 # scan_clk_p3 at the top's port. Carried through the top's tree and counted
 # from this partition's edge, it arrives no earlier than 1.06 ns (u_part3, FF)
-# and no later than 11.48 ns (u_part0, SS), and is taken by the capture edge
-# one period later.
+# and no later than 11.50 ns (u_part0, SS), and is taken by the capture edge
+# one period later. The late end has 0.5 ns added for the clock arrival that
+# it is counted from.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [1.0, 11.5]
+input_ns = [1.0, 12.0]
 
 [[mode]]
 name = "func"

@@ -8,10 +8,11 @@ source [file join [file dirname [info script]] test.sdc]
 # 1 ns to 5 ns after it raises scan_clk_p3, and the top's tree brings it to
 # this pin. Counted from this partition's own edge, as the other port budgets
 # are, it arrives no earlier than 1.06 ns (u_part3 at FF) and no later than
-# 11.48 ns (u_part0 at SS, whose edge comes 6 ns before u_part3's). Both are
-# rounded outwards.
+# 11.50 ns (u_part0 at SS, whose edge comes 6 ns before u_part3's). The early
+# end is rounded down, and the late end has 0.5 ns added, because it moves
+# with the clock arrival that it is counted from.
 set scan_en_early 1000
-set scan_en_late 11500
+set scan_en_late 12000
 set_input_delay {*}$outside -min $scan_en_early [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_en_late [get_ports scan_en]
 # The tester changes scan_en only in a dead cycle, a period with no scan clock
