@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that
 covers it. Runs of the testbench are named by their plusargs. Rows R13 to
-R16 come from a second reading of the plan.
+R16 come from a second reading of the plan, and rows R17 to R19 from the
+hand-off of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,38 @@ R16 come from a second reading of the plan.
        synchronizer on clk_core, and the reset's minimum length counts it.
      - bench reset run (reset in mid-traffic); the reset crossing in the
        sign-off's crossing check
+   * - R17
+     - The partition's scan_en pin drives four SE pins and an inverter with
+       no buffer, so its own capture constraints hold scan_en at 0 and its
+       capture model has no scan_en arc. An integrator who times the unit
+       from the views cannot close scan_en at the partition boundary.
+     - medium
+     - A buffer at the pin, added by a layout ECO on the routed partition
+       of release 1.0 (one cell, two nets routed again). The partition's
+       capture constraints let scan_en switch, with a budget of 1.0 ns to
+       12.0 ns at its pin and the dead-cycle multicycle, and its capture
+       models carry scan_en setup and hold arcs at every corner.
+     - the partition's sign-off (frozen, goals, electrical, slack in
+       capture) and the model check of its capture models at three
+       corners
+   * - R18
+     - The top's capture models carry a hold arc of scan_en against tck,
+       which the block does not time, because the model writer leaves out
+       the false hold path of that crossing. A model user would see a hold
+       check that no silicon has.
+     - low
+     - The hand-off drops every setup and hold table for which the routed
+       block times no path, and lists it in the model's header.
+     - the model check on every model of both levels, and its bad case of
+       a model that keeps such an arc
+   * - R19
+     - The scan_en multicycle in capture rests on the dead cycles of the
+       scan protocol, and no bench or script plays a capture cycle.
+     - medium
+     - A capture-cycle simulation of the final netlists, top and four
+       partitions with the five staggered clocks, compared bit by bit with
+       the synthesized netlists loaded by name. Assertions fail the run
+       when scan_en changes outside a dead cycle or a scan clock rises
+       within the protocol's window of a change.
+     - make capture_sim_final in make signoff, and make capture_sim_cases
+       on a program that breaks the protocol and on a wrong expected bit
