@@ -14,6 +14,22 @@ cau_part,setup_slack_ns,0.029631
 cau_part,synth_cells,16941
 cau_part,timed_endpoints,22395
 cau_part,wire_length_um,144635
+cau_part_eco,bench_cycles,40973
+cau_part_eco,bench_latency_cycles,14
+cau_part_eco,bench_mpixels_per_s,450
+cau_part_eco,cell_area_um2,2913.35
+cau_part_eco,core_area_um2,4689.98
+cau_part_eco,die_area_um2,13610.3
+cau_part_eco,excepted_endpoints,4776
+cau_part_eco,exceptions,4
+cau_part_eco,hold_slack_ns,0.005312
+cau_part_eco,multicycles,3
+cau_part_eco,period_ns,1.1111
+cau_part_eco,power_mw,39.99
+cau_part_eco,setup_slack_ns,0.029631
+cau_part_eco,synth_cells,16941
+cau_part_eco,timed_endpoints,24778
+cau_part_eco,wire_length_um,144637
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
 cau_top,bench_mpixels_per_s,450
