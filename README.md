@@ -14,17 +14,56 @@ TAP. Scan shift and capture use five staggered clocks.
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: release 1.1, the aff_ready ECO on the signed-off top of
-release 1.0.** The partition is unchanged from 1.0 and gave SIGNOFF PASS
-in a whole run (29 checks, part-signoff-4); the ECO'd top is judged by
-its own configuration, signoff/cau_top_eco.toml, against the routed
-database of 1.0, and gave SIGNOFF PASS with the release bars (31
-checks) in the clean clone's build of runs/release-2.rst at fd6c39f. That
-clone's make signoff stopped once, at 72a2280, on the top's committed
-views, which were written after the clone was taken; the top's run and
-the project's checks were then run again in it at fd6c39f. What is still open is
-listed at the end. Each figure below names the run that made it and that
-run's commit.
+**Status: release 1.2, the partition's scan_en buffered by a layout ECO,
+with the top of release 1.1.** The ECO'd partition is judged by its own
+configuration, signoff/cau_part_eco.toml, against the routed partition of
+1.0, and the top of 1.1, with the ECO'd partition merged into its four
+instances, by signoff/cau_top_eco.toml against the routed top of 1.0.
+RELEASE_STATUS_PLACEHOLDER
+What is still open is listed at the end. Each figure below names the run
+that made it and that run's commit.
+
+## Release 1.2
+
+Release 1.2 closes three gaps of the hand-off of release 1.1. The RTL and
+the top's layout stay as in 1.1.
+
+* The partition's scan_en input has a buffer at its pin
+  (runs/part-eco-1.rst). A scripted ECO stage on the routed 1.0 partition
+  (flow/cau_part/eco/scan_en.tcl, make eco-scan-en-part) adds one
+  BUFx4_ASAP7_75t_R 2.5 um from the pin and routes the port's net and the
+  buffer's net again, with every other cell, wire and the clock tree left
+  where they were. Its targets (1 cell added, none removed or moved, at
+  most 10 nets rerouted) were set before the run, and it came out at 1
+  added and 2 nets rerouted. The abstract is unchanged, so the top keeps
+  its 1.1 database, and make eco-part-top merges the ECO'd partition's GDS
+  into all four instances. The partition's capture constraints now let
+  scan_en switch, with a budget of 1.0 ns to 12.0 ns at its pin and the
+  dead-cycle multicycle, and its capture models carry scan_en setup and
+  hold arcs at every corner (runs/models-2.rst).
+* The top's capture models carried a hold arc of scan_en against tck
+  that the block does not time, because the model writer leaves out the
+  false hold path of that crossing. The hand-off now drops every setup
+  and hold table that the routed block does not time and lists it in the
+  model's header. Every model of both levels passes the model check, with
+  its tolerances and bad cases kept (runs/models-2.rst).
+* A capture-cycle simulation of the final netlists plays the scan
+  protocol: shift, dead cycle with scan_en falling, one capture cycle with
+  the five staggered edges, dead cycle with scan_en rising, and shift out.
+  Every captured bit is compared with the synthesized netlists loaded by
+  name, and assertions fail the run when the program breaks the protocol
+  (make capture_sim_final, runs/capture-sim-1.rst). It is the assertion
+  behind the scan_en multicycle of both levels' capture constraints.
+* The flat timing reads the hand-off constraints, whose port budgets
+  count from the registers that the top's sign-off takes. Read flat, the
+  source constraints took the mean clock arrival over the partitions'
+  registers too, and the ECO's 0.03 ps change of their latencies moved
+  the output budget of agg_data by 16 ps (runs/part-eco-1.rst).
+
+Release 1.0 is commit 726835d and release 1.1 is commit db56286; each
+stays buildable from its commit. `make signoff` at release 1.2 rebuilds
+the 1.0 partition and the 1.0 top from rtl/, runs the 1.1 ECO on the top
+and the 1.2 ECO on the partition, and merges them.
 
 ## Release 1.1
 
@@ -51,10 +90,11 @@ Release 1.1 answers the hand-off review of release 1.0:
 * The mutant survivors of both levels and of the ECO listed with their
   fate (runs/mutants-1.rst).
 
-Release 1.0 is commit 726835d, which a clean clone rebuilt byte for byte
-and signed off at both levels (runs/release-1.rst); it stays buildable
-from that commit. `make signoff` at release 1.1 rebuilds the 1.0 top from
-rtl/ and runs the ECO stage on it. The hand-off contains:
+Release 1.0 (726835d) was rebuilt byte for byte and signed off at both
+levels in a clean clone (runs/release-1.rst), and release 1.1 (db56286)
+in runs/release-2.rst.
+
+## Hand-off
 
 * views/: the LEF abstracts (the top's supply pins on M9) and the Liberty
   models of cau_top and cau_part at slow, typical and fast, one for the
@@ -65,7 +105,7 @@ rtl/ and runs the ECO stage on it. The hand-off contains:
   resolved, which need no file of the project;
 * the documents: the specification, the interface, "Integration notes"
   (doc/integration.rst) and "Power integrity" (doc/power_integrity.rst);
-* the sign-off records part-signoff-4, top-signoff-4 and release-2.
+* the sign-off records of release 1.2 in runs/ (release-3).
 
 ## Targets and results
 
@@ -128,9 +168,10 @@ PASS counts as signed off.
 | `make ci` | the test command: model tests, the testbench on the RTL of 1.0 at both levels and on the ECO's RTL, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
 | `make route-part`, `make final-top`, `make eco-top` | each level of release 1.0 to GDS, and the top's hold ECO stage |
 | `make synth-eco`, `make eco-ready-top` | the ECO's patched RTL synthesized, and the release 1.1 ECO stage on the routed 1.0 top |
+| `make eco-scan-en-part`, `make eco-part-top` | the release 1.2 ECO stage on the routed 1.0 partition with its views and GDS, and the 1.1 top's GDS with the ECO'd partition merged in |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO stages, the hand-off views, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars), and the project's own checks on the signed-off layouts |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
-| `make final-checks` | the project's own checks on the signed-off layouts |
+| `make final-checks` | the project's own checks on the signed-off layouts, the scan shift and capture simulations among them |
 | `make bench` | the testbench on the RTL at both levels |
 | `make picture` | the layout pictures |
 
@@ -148,35 +189,40 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 | model/ | the Python reference model and the vector generator |
 | tests/cases/ | test inputs that the project writes |
 | constraints/ | SDC by level and mode |
-| flow/ | layout settings and scripts by level |
+| flow/ | layout settings and scripts by level, with the partition's ECO stage in flow/cau_part/eco/ |
 | tools/ | the tool-specific scripts and make rules, and the tools' versions |
 | scripts/ | the project's own checks and the hand-off views |
-| eco/ | the release 1.1 ECO: RTL and testbench patches, its endpoints, design description and make rules |
-| signoff/ | the sign-off configurations (cau_top_eco.toml for the release 1.1 top), the locked limits and the pending list |
+| eco/ | the ECOs: the release 1.1 RTL and testbench patches, its endpoints and design description, and the make rules of both ECO stages |
+| signoff/ | the sign-off configurations (cau_part_eco.toml and cau_top_eco.toml for release 1.2, cau_part.toml and cau_top.toml for the 1.0 layouts, which the bench, mutants and early checks also use), the locked limits and the pending list |
 | views/ | the hand-off LEF and Liberty of both levels, written by make views |
 | doc/ | the specification, the interface, the integration notes, power integrity and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Open items and weaknesses
 
-* make signoff has not yet run from start to end at one commit of
-  release 1.1 with exit status 0: the clean clone stopped at 72a2280 on
-  the top's views, which were committed at fd6c39f, and after the top's
-  rerun passed the rest of the project's checks (drop cases, clock
-  report, hand-off SDC and timing model checks) had not finished when
-  this README was written (runs/release-2.rst).
-* The partition's sign-off holds scan_en at 0 in capture. Its scan_en pin
-  drives four scan flops and an inverter with no buffer, which the
-  sign-off's rule of a buffer at every switching port fails once scan_en
-  switches there, and a buffer would change the partition's layout, which
-  this release keeps. The partitions' SE pins are timed from the top's
-  port in the flat timing only, and the partition's capture model has no
-  scan_en arc (runs/scan-en-1.rst).
-* The scan_en timing in capture stands on the scan protocol's dead
-  cycles, which the top's constraints express as a multicycle from the
-  tester's virtual clock. No testbench plays a capture cycle, so no test
-  program is checked against the protocol ("Integration notes", Scan
-  protocol).
+* RELEASE_OPEN_PLACEHOLDER
+* The scan_en multicycle in capture stands on the scan protocol's dead
+  cycles. The capture simulation asserts them for its own program and
+  checks the captured values, but it runs without delays, so it checks
+  function and the stagger order, not timing; the SRAMs' read words and
+  the off-chain flops are set alike in both of its simulations, and only
+  captures with the TAP in reset were run (runs/capture-sim-1.rst).
+* The partition's scan_en budget (1.0 ns to 12.0 ns) rests on the top's
+  tree as routed in 1.1. The late arrival came to 11.50 ns at u_part0 in
+  the strictest reading, so the budget keeps 0.5 ns of it, and 7.0 ns of
+  setup slack remains inside the partition (runs/models-2.rst).
+* The models' setup arc of scan_en from tck subtracts the block's tck
+  latency while the block's bound ignores it, so it reads about 170 ps
+  looser than the block's bound, against 8.86 ns of slack. The hand-off
+  drops only setup and hold tables that the block does not time, not
+  delay arcs (runs/models-2.rst).
+* The flat timing judges the hand-off constraints, whose port budgets
+  count from the top's registers as in the top's sign-off. Against the
+  mean over every register of the unit, partitions included, the output
+  hold of agg_data[78] at FF has no margin left (-0.0 ps with the
+  reference register that the flat mean picks after the ECO), so the
+  top's agg_data outputs want more hold margin in its next layout
+  (runs/part-eco-1.rst).
 * Hold margins are the 10 ps hold uncertainty plus +5.3 ps in the
   partition and +7.5 ps at the top. In the partition they are set by
   scan-data hops from the free to the gated branch of its tree, and at
