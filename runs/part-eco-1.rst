@@ -88,8 +88,31 @@ power, TT                      40.0 mW        40.0 mW
 static drop                    0.236%         0.236%
 ============================== ============== ==============
 
-The capture constraints with scan_en switching, the partition's scan_en
-arcs and the release run's figures are in models-2 and release-3.
+With the capture constraints of models-2 (scan_en free, budget 1.0 ns to
+12.0 ns, the dead-cycle multicycle) and the ECO'd partition's views
+committed, the second whole run, which wrote the configuration's rows of
+runs/signoff.csv, passed:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed
+           port_buffers: 0 ports meet logic with no buffer or pad between
+   PASS  rebuilt      10 of 10 items passed
+   SIGNOFF PASS cau_part_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+scan_en reaches 2,388 setup and 2,383 hold endpoints in capture:
+
+====== ============== ================================== ===========
+corner setup          worst setup endpoint               hold
+====== ============== ================================== ===========
+SS     +7.005 ns      ``u_gate_partial.u_icg/SE``        +1.003 ns
+TT     +7.226 ns      ``u_gate_partial.u_icg/SE``        +0.997 ns
+FF     +7.350 ns      ``u_gate_partial.u_icg/SE``        +0.997 ns
+====== ============== ================================== ===========
+
+The worst hold endpoint is ``up_weight_q[0]$_DFF_P_/SE`` at every corner.
+The setup figures are 0.5 ns below those of models-2, whose late budget
+was 11.5 ns. The release run's figures are in release-3.
 
 Flat timing
 -----------
