@@ -19,7 +19,11 @@ with the top of release 1.1.** The ECO'd partition is judged by its own
 configuration, signoff/cau_part_eco.toml, against the routed partition of
 1.0, and the top of 1.1, with the ECO'd partition merged into its four
 instances, by signoff/cau_top_eco.toml against the routed top of 1.0.
-RELEASE_STATUS_PLACEHOLDER
+A clean clone of 32354df with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--release` to exit status 0 in 1 h 38 min: SIGNOFF PASS for
+the partition (31 checks) and the top (32 checks), every project check
+passing, and every layout byte for byte equal to the working build's
+(runs/release-3.rst).
 What is still open is listed at the end. Each figure below names the run
 that made it and that run's commit.
 
@@ -60,8 +64,10 @@ the top's layout stay as in 1.1.
   registers too, and the ECO's 0.03 ps change of their latencies moved
   the output budget of agg_data by 16 ps (runs/part-eco-1.rst).
 
-Release 1.0 is commit 726835d and release 1.1 is commit db56286; each
-stays buildable from its commit. `make signoff` at release 1.2 rebuilds
+Release 1.0 is commit 726835d, release 1.1 is commit db56286 and release
+1.2 is commit 32354df, the commit of its clean-clone run; the commits after
+it add records and documents only. Each release stays buildable from its
+commit. `make signoff` at release 1.2 rebuilds
 the 1.0 partition and the 1.0 top from rtl/, runs the 1.1 ECO on the top
 and the 1.2 ECO on the partition, and merges them.
 
@@ -111,43 +117,42 @@ in runs/release-2.rst.
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ fd6c39f |
-| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e, release-2 @ fd6c39f |
-| flat timing, four modes at SS and FF, every path | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.1 ps (shift, FF); no port-to-port path | release-2 @ fd6c39f |
-| scan_en into every SE pin, capture, flat | >= 0 | hold +1.04 ns (u_part3, FF), setup +7.57 ns (u_part0, SS) | top's pins: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-2 @ fd6c39f; scan-en-1 |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | top-signoff-4 bench @ b92436e |
-| latency | <= 16 cycles | | 14 cycles | top-signoff-4 bench @ b92436e |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-2 @ fd6c39f |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-2 @ fd6c39f |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-2 @ fd6c39f |
-| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-2 @ fd6c39f |
-| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-2 @ fd6c39f |
-| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-2 @ fd6c39f |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-2 @ fd6c39f |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
+| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | release-3 @ 32354df |
+| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | release-3 @ 32354df |
+| flat timing, four modes at SS and FF, every path, hand-off constraints | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +4.8 ps (shift, FF); no port-to-port path | release-3 @ 32354df |
+| scan_en into every SE pin, capture | >= 0 | own sign-off: setup +7.00 ns (SS), hold +0.997 ns (FF); flat: hold +1.05 ns (u_part3, FF), setup +7.54 ns (u_part0, SS) | top's pins, flat: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-3 @ 32354df |
+| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-3 @ 32354df |
+| capture cycle, captured bits equal to the reference | every bit | | 63,904 of 63,904, none left out | release-3 @ 32354df |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-3 @ 32354df (bench) |
+| latency | <= 16 cycles | | 14 cycles | release-3 @ 32354df (bench) |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-3 @ 32354df |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-3 @ 32354df |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-3 @ 32354df |
+| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-3 @ 32354df |
+| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-3 @ 32354df |
+| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-3 @ 32354df |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-3 @ 32354df |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | release-3 @ 32354df |
 | top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 (outline unchanged) |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.296% (VDD) | 1.398% (VDD), sum 1.694% | ir_cases on the working build @ 75f93d2 |
-| static drop, five shift cases, worst (shift_part0) | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% | ir_cases on the working build @ 75f93d2 |
-| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
-| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized from the ECO's RTL | part-signoff-4, top-signoff-4 size |
-| ECO size | at most 8 added, 2 removed, 0 moved, 40 nets | | 4 added, 2 removed, 0 moved, 15 nets rerouted | top-signoff-4 @ b92436e |
-| DRC, LVS | no marker | pass | pass | part-signoff-4 @ 308b2be, top-signoff-4 @ b92436e |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | release-3 @ 32354df |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | release-3 @ 32354df |
+| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% (shift_part0) | release-3 @ 32354df |
+| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | release-3 @ 32354df |
+| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized from the ECO's RTL | release-3 @ 32354df (size) |
+| ECO size | partition at most 1 added, 0 removed, 0 moved, 10 nets; top at most 8, 2, 0, 40 | 1 added, 0 removed, 0 moved, 2 nets rerouted | 4 added, 2 removed, 0 moved, 15 nets rerouted | release-3 @ 32354df |
+| DRC, LVS | no marker | pass | pass | release-3 @ 32354df |
 
-The whole unit holds 120,772 placed instances after routing, fill and
-decap left out, in release 1.0, and 120,774 in release 1.1, whose ECO adds
-four cells to the top and removes two: four partitions of 20,592 (19,649
-cells with 938 taps, and 5 SRAMs) and the top's own 38,406 (35,843 cells
-with 2,558 taps, and 5 SRAMs), against the requirements' "about 117,000"
-(census-1, and make cell_census_final in release-2). Of the unit's
-114,439 standard cells, 83,350 are synthesized logic, 19,228 timing and
-electrical repair buffers, 10,096 hold cells, 1,216 clock buffers and
-gates and 549 scan additions. The top doubles from its 16,000 synthesized
-cells mainly by the slew and load buffers on the two 512-bit streams
-(10,771 cells), and then by hold cells on cost_data (2,775). The plan's
-25,000 cells a partition was corrected after the first synthesis at
-LANES = 8, the largest legal value, to the 16,941 that synthesis gives
-(runs/synth-1.rst).
+The whole unit holds 120,778 placed instances after routing, fill and
+decap left out, in release 1.2: four partitions of 20,593 (19,650 cells
+with 938 taps, and 5 SRAMs), one more than in 1.0 and 1.1 for the scan_en
+buffer, and the top's own 38,406 (35,843 cells with 2,558 taps, and 5
+SRAMs), against the requirements' "about 117,000" (make
+cell_census_final in release-3; census-1 for the classes). The top
+doubles from its 16,000 synthesized cells mainly by the slew and load
+buffers on the two 512-bit streams (10,771 cells), and then by hold cells
+on cost_data (2,775). The plan's 25,000 cells a partition was corrected
+after the first synthesis at LANES = 8, the largest legal value, to the
+16,941 that synthesis gives (runs/synth-1.rst).
 
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
@@ -200,7 +205,6 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 
 ## Open items and weaknesses
 
-* RELEASE_OPEN_PLACEHOLDER
 * The scan_en multicycle in capture stands on the scan protocol's dead
   cycles. The capture simulation asserts them for its own program and
   checks the captured values, but it runs without delays, so it checks
@@ -228,7 +232,7 @@ the flow (synthesis script, make rules, hooks) are in tools/.
   scan-data hops from the free to the gated branch of its tree, and at
   the top by AHB-Lite write data into the registers (shift and capture)
   and scan-data hops in the normalizer and the gather (func). Flat, the
-  worst hold is +5.1 ps (shift, FF).
+  worst hold is +4.8 ps (shift, FF).
 * The partition keeps four mutants that its bench does not catch: the
   clock inverted at two clock gates and write_pending stuck at 1 in the
   row buffer (two draws). Each differs from the design only while scan_en
