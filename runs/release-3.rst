@@ -99,3 +99,7 @@ shift at FF, whose input budget now counts from the top register that the
 top's sign-off takes. The buffer delays scan_en into the partitions by
 about 14 ps at FF and 37 ps at SS, which the hold at u_part3 gains and the
 setup at u_part0 loses.
+
+CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of
+108919c with an empty HOME in 690 s. The commits from 108919c to this
+record change records, documents and the partition's picture only.
