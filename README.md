@@ -62,7 +62,7 @@ the top's layout stay as in 1.1.
   count from the registers that the top's sign-off takes. Read flat, the
   source constraints took the mean clock arrival over the partitions'
   registers too, and the ECO's 0.03 ps change of their latencies moved
-  the output budget of agg_data by 16 ps (runs/part-eco-1.rst).
+  the output hold of agg_data[78] by 16 ps (runs/part-eco-1.rst).
 
 Release 1.0 is commit 726835d, release 1.1 is commit db56286 and release
 1.2 is commit 32354df, the commit of its clean-clone run; the commits after
