@@ -39,7 +39,13 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX="$(3)" \
 # The placed check looks for these warnings of the router's timer when it
 # reads the constraints again.
 PNR_SDC_UNMATCHED = not found|does nothing|matches nothing
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CAU_SDC_UNMATCHED="$(PNR_SDC_UNMATCHED)"
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CAU_SDC_UNMATCHED="$(PNR_SDC_UNMATCHED)" \
+  CAU_ROUTER_SETTINGS=$(TOOLS_DIR)/router_settings.tcl CAU_HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
+
+# The router's hold repair aims the ends that miss 12 ps past the margin by
+# default, which padded every cost input of the top by about one delay cell
+# more than the margin asked. Failing ends are aimed 1 ps past it.
+PNR_HOLD_REPAIR_ARGS = -hold_beyond 1
 
 # Flat timing across the hierarchy runs in the router's timer, one script a
 # session, with the thread count that the check pins.
