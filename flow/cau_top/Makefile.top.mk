@@ -4,12 +4,20 @@
 TOP_WORK = $(abspath build/cau_top)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cau_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/cau_top/base
-PART_VIEWS ?= $(PART_RESULTS)
+# the partition of release 1.2: the 1.0 layout with its scan_en buffer ECO
+PART_VIEWS = $(PART_WORK)/eco_scan_en
+
+# The top's hold repair may take the kit's delay cells (HB1xp67 to HB4xp67),
+# which give two to three buffers' delay in one cell. The other cells of
+# the partition's *xp* bar stay barred by name.
+TOP_XP_CELLS = $(sort $(filter-out HB%,$(shell sed -n 's/^MACRO \([A-Z0-9a-z]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef)))
+TOP_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(TOP_XP_CELLS:%=%_ASAP7*)
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cau_top/config.mk) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(FLOW_CORES) CAU_SDC=$(abspath $(TOP_SDC)) CAU_PART_VIEWS=$(PART_VIEWS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS)
+  DONT_USE_CELLS="$(TOP_DONT_USE)" $(PNR_FLOW_VARS)
 TOP_SEEDED = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/*.lef $(PART_VIEWS)/cau_part.lef
@@ -31,11 +39,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_top/cau_top.v $(call stamp,seed-to
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb
 
 TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl \
-  post_pdn.tcl clock_roots.tcl scan_stitch.tcl post_global_place.tcl post_detail_place.tcl timing_summary.tcl) \
+  post_pdn.tcl clock_roots.tcl bus_repeaters.tcl scan_stitch.tcl post_global_place.tcl post_detail_place.tcl timing_summary.tcl) \
   flow/common/scan_swap.tcl flow/common/placed_report.tcl
 
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,place-top,$(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
-  $(TOP_SDC_FILES)) $(PART_VIEWS)/cau_part.lef
+  $(TOP_SDC_FILES) flow/cau_top/Makefile.top.mk) $(PART_VIEWS)/cau_part.lef
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb $(TOP_RESULTS)/3_*.def
 	$(TOP_FLOW) $(TOP_SEEDED) $(TOP_RESULTS)/3_5_place_dp.odb
 	@sed -n '1,12p' $(TOP_REPORTS)/3_3_place_gp_timing.rpt
@@ -50,7 +58,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,cts-top,flow/cau_top/pre_cts.tcl flow/cau_top/post_cts.tcl \
   flow/cau_top/clock_roots.tcl flow/cau_top/scan_reorder.tcl flow/cau_top/shift_hold.tcl \
-  flow/cau_top/timing_summary.tcl flow/common/post_cts.tcl) \
+  flow/cau_top/timing_summary.tcl flow/common/post_cts.tcl flow/cau_top/config.mk) \
   $(PART_VIEWS)/cau_part_slow.lib $(PART_VIEWS)/cau_part_fast.lib
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_SEEDED) do-3_place do-3_place.sdc do-cts
@@ -58,7 +66,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb $(call stamp,cts-top,f
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/cau_top/post_global_route.tcl flow/cau_top/shift_hold.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top,flow/cau_top/post_global_route.tcl flow/cau_top/shift_hold.tcl flow/cau_top/hold_trim.tcl \
+  flow/cau_top/config.mk tools/tools.mk)
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_SEEDED) do-5_1_grt
 	@cat $(TOP_REPORTS)/5_1_grt_paths.rpt

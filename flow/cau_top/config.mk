@@ -57,6 +57,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(CAU_FLOW_DIR)/post_global_place.tcl
+# Repeaters on the long buses: BUFx4 at its slew-limited spacing on M4 to M6
+# at the slow corner (repair plan)
+export CAU_REPEATER_CELL = BUFx4_ASAP7_75t_R
+export CAU_REPEATER_SPACING = 215
 export POST_DETAIL_PLACE_TCL = $(CAU_FLOW_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -69,12 +73,15 @@ export CAU_MACRO_CLOCK_PIN = clk
 # A margin above 0 also pads ends that meet hold narrowly, which took over 9,000
 # buffers at the top. Aim just under 0 and rely on the 10 ps hold uncertainty.
 export HOLD_SLACK_MARGIN = -1
+# hold slack that the trim of the hold cells keeps at the global routes, ps
+export CAU_HOLD_TRIM_TARGET = 6
 
 # routing
 # The slew repair after global routing takes a margin of its own. The same
 # 20% for every repair of the flow rebuffered the long scan hops between the
 # partitions and cost them 126 ps of setup in func.
 export CAU_REPAIR_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CAU_FLOW_DIR)/post_global_route.tcl
 
 # final report

@@ -220,8 +220,16 @@ cts_say [format "fabric tree padded by %d buffers, %.1f ps behind the core tree 
 
 # Repair setup and hold with the constraints read again. The SRAMs already
 # hang on their own clock's leaves, so the shared step moves no macro.
-set ::cau_macro_clocks {}
-source $::env(CAU_COMMON_DIR)/post_cts.tcl
+# Hold is left to the global routes, where the wires are known: repaired
+# here on placement estimates, the cost inputs got two more buffers each
+# than the global routes showed them to need.
+set ::clock_tree_built 1
+read_sdc $::env(CAU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
 
 # Balance the top's trees in shift, and leave shift hold to the global
 # routes. Until the repair there buffers the long wire from scan_clk_top to

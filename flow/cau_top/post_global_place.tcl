@@ -1,5 +1,9 @@
 # Top after global placement
 
+# Put the planned repeaters on the long buses, before the chains add their
+# scan loads to the registers' outputs.
+source $::env(CAU_FLOW_DIR)/bus_repeaters.tcl
+
 # Stitch by location, then time the placement with the chains in place.
 source $::env(CAU_FLOW_DIR)/scan_stitch.tcl
 source $::env(CAU_COMMON_DIR)/placed_report.tcl

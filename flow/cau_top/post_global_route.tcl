@@ -1,5 +1,25 @@
 # Top after global routing
 
+# Repair slew, load and timing on the global routes. The flow's own repair
+# of this stage is skipped, so that hold repair takes the options that the
+# tool settings give.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+# Read the constraints again, so that the port budgets count from the
+# register nearest the mean arrival on these wires. The one chosen after the
+# tree came 25 ps early here, and every cost input was padded for it.
+global_route -start_incremental
+set ::clock_tree_built 1
+read_sdc $::env(CAU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing_helper {*}$::env(CAU_HOLD_REPAIR_ARGS)
+detailed_placement
+global_route -end_incremental
+
 # Repair hold in shift as well on the global routes, and route the new
 # cells incrementally.
 source [file join $::env(CAU_FLOW_DIR) clock_roots.tcl]
@@ -19,6 +39,13 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(CAU_REPAIR_MARGIN) -cap_margin $::env(CAU_REPAIR_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+
+# trim the hold cells to the margin
+global_route -start_incremental
+estimate_parasitics -global_routing
+source [file join $::env(CAU_FLOW_DIR) hold_trim.tcl]
 detailed_placement
 global_route -end_incremental
 

@@ -5,3 +5,8 @@
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/2_4_grid_$net.rpt
 }
+
+# Apply the router's own settings, which the database keeps for later stages
+if {[info exists ::env(CAU_ROUTER_SETTINGS)]} {
+  source $::env(CAU_ROUTER_SETTINGS)
+}

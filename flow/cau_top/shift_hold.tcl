@@ -98,7 +98,7 @@ shift_say [format "scan_clk_top branches padded by %d buffers, spread %.1f ps" $
 # Repair hold in both modes. Paths between the core and fabric trees are
 # crossings in func and ordinary paths in shift and capture.
 if {$::shift_repair_hold} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(CAU_HOLD_REPAIR_ARGS) -verbose
   shift_say "hold repaired in func and shift"
 } else {
   shift_say "hold in shift left to the global routes"
