@@ -4,8 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/cau_part/Makefile.part.mk
-include flow/cau_top/Makefile.top.mk
 include eco/eco.mk
+include flow/cau_top/Makefile.top.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
   scripts/clock_report.mk
@@ -38,18 +38,15 @@ cases-check:
 	  test $${PIPESTATUS[0]} -eq 0
 
 # run the testbench on the RTL at both levels
-bench: eco-src
+bench:
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/top-eco-bench
 	$(SIGNOFF) run signoff/cau_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/part-bench
 
-mutants: eco-src
+mutants:
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/top-mutants
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/top-eco-mutants
 
-coverage: eco-src
+coverage:
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/top-coverage
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/top-eco-coverage
 
 # constraints and taps before routing
 early-part: $(PART_RESULTS)/3_3_place_gp.def
@@ -71,9 +68,9 @@ ci: model-test cases-check bench coverage mutants ci-part early own-checks
 
 # rebuild every level to GDS, then run the whole sign-off and the project's
 # checks on the routed layouts
-# The partition of release 1.0 is rebuilt from rtl/, and the scan_en buffer
-# ECO of release 1.2 runs on it; the sign-off judges the ECO'd partition
-# against the 1.0 database.
+# The partition is rebuilt from rtl/, and the scan_en buffer ECO of release
+# 1.2 runs on it; the sign-off judges the ECO'd partition against the routed
+# database.
 signoff-part:
 	$(MAKE) route-part
 	$(MAKE) abstract-part
@@ -81,17 +78,14 @@ signoff-part:
 	$(MAKE) handoff-part
 	$(SIGNOFF) run signoff/cau_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
 
-# The top of release 1.0 is rebuilt from rtl/, and the ECO of release 1.1
-# runs on it; the sign-off judges the ECO'd top, with the ECO'd partitions of
-# release 1.2 merged in, against the 1.0 database.
+# The top is built from rtl/ on the ECO'd partition's views, and its hold ECO
+# stage runs on the routed top; the sign-off judges the top after that stage
+# against the routed database.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
-	$(MAKE) synth-eco
-	$(MAKE) eco-ready-top
-	$(MAKE) eco-part-top
 	$(MAKE) handoff-top
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts
 final-checks:

@@ -5,6 +5,7 @@ module cau_aff_fifo
 (
   input  logic                 fabric_clk,
   input  logic                 fabric_rst_n,
+  input  logic                 ready_rst_n,
   input  logic                 test_en,
   input  logic                 busy,
   input  logic                 start,
@@ -125,8 +126,10 @@ module cau_aff_fifo
   assign used_next = write_binary_next - read_binary_synced;
   assign all_accepted_next = all_accepted | (accept & beat_last);
 
+  // Clear ready at the first edge that samples the fabric reset pin, one edge
+  // before the rest of the FIFO, so that no beat is taken after that edge.
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n || !ready_rst_n) begin
       aff_ready <= 1'b0;
     end else begin
       aff_ready <= busy & ~start & ~all_accepted_next & (used_next < POINTER_BITS'(DEPTH));

@@ -75,7 +75,6 @@ module cau_top
   logic                       status_underrun;
   logic [PIXEL_BITS-1:0]      status_underrun_count;
 
-  logic                       fifo_ready;
   logic                       fifo_valid;
   logic                       fifo_pop;
   logic [63:0]                fifo_data;
@@ -233,22 +232,18 @@ module cau_top
     .status_underrun_count (status_underrun_count)
   );
 
-  // Gate the stream's ready with the fabric reset pin itself. The FIFO's
-  // ready is a register, which would stay high for the first edge that
-  // samples the reset, and the source would take that beat as accepted.
-  assign aff_ready = fifo_ready & rst_fabric_n;
-
   // bring the affinity stream into the core
   cau_aff_fifo u_aff_fifo (
     .fabric_clk   (fabric_clk),
     .fabric_rst_n (fabric_cross_rst_n),
+    .ready_rst_n  (rst_fabric_n),
     .test_en      (scan_en),
     .busy         (busy),
     .start        (start),
     .length_last  (snapshot_length_last),
     .count_last   (snapshot_count_last),
     .aff_valid    (aff_valid),
-    .aff_ready    (fifo_ready),
+    .aff_ready    (aff_ready),
     .aff_data     (aff_data),
     .core_clk     (core_clk),
     .core_rst_n   (core_cross_rst_n),

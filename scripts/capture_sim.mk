@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 export CHECKS_DIR
 
 CAPTURE_SIM_PATTERNS ?= 4
-CAPTURE_SIM_REFERENCE = $(SYNTH_HOME)/cau_top_eco/cau_top.v $(SYNTH_HOME)/cau_part/cau_part.v
+CAPTURE_SIM_REFERENCE = $(SYNTH_HOME)/cau_top/cau_top.v $(SYNTH_HOME)/cau_part/cau_part.v
 CAPTURE_SIM_SMALL = tests/cases/capture_sim_small.v --reference tests/cases/capture_sim_small_ref.v \
   --chains capture_case=tests/cases/capture_sim_chains_top.tsv \
   --chains capture_case_part=tests/cases/capture_sim_chains_part.tsv

@@ -23,8 +23,6 @@ CLASSES = [
 NAME_RULES = [
     ("hold", "hold repair", r"hold\d+"),
     ("hold", "hold ECO", r"eco_hold_buf_\d+"),
-    ("hold", "hold delay of the functional ECO", r"eco_ready_hold_\d+"),
-    ("logic", "gate copied by the functional ECO from the new netlist", r"eco_ready_\d+"),
     ("hold", "fixed delay on the fabric to core chain link", r"scan_crossing_delay\d*"),
     ("clock", "tree builder", r"clkbuf_(?!macro_)\w+"),
     ("clock", "tree builder clone", r"clone_\d+_\w+"),

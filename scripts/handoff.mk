@@ -1,8 +1,8 @@
 # Hand-off views, their checks and the committed copies
 # Include after flow/cau_top/Makefile.top.mk, which names the final layouts.
 
-# the databases as signed off: the top of release 1.1 after its ECO stages,
-# the partition as the top uses it
+# the databases as signed off: the top after its hold ECO stage, the
+# partition after its scan_en ECO, as the top uses it
 HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
 HANDOFF_PART_LAYOUT ?= $(PART_FINAL)
 HANDOFF_DIR ?= build/handoff
@@ -78,7 +78,7 @@ handoff-top: $(HANDOFF_TOP_FILES)
 handoff-part: $(HANDOFF_PART_FILES)
 	@ls -l $^
 
-# top layout and netlist as the ECO wrote them, partitions merged in
+# top layout and netlist as the hold ECO wrote them, partitions merged in
 $(HANDOFF_TOP)/cau_top.gds: $(HANDOFF_TOP_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@

@@ -21,9 +21,9 @@ IR_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/plat
 
 # the workload on the final netlists, with the testbench of their release,
 # and the activity of its busiest windows
-IR_BENCH_DIR ?= $(ECO_SRC)/tb
+IR_BENCH_DIR ?= tb
 
-ir_peak: eco-src
+ir_peak:
 	scripts/run_check ir_peak scripts/ir_peak $(IR_TOP_RESULTS)/6_final.v $(IR_PART_RESULTS)/6_final.v \
 	  --bench-dir $(IR_BENCH_DIR) --work $(CHECKS_DIR)/ir_peak/work
 

@@ -13,6 +13,8 @@ related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", 
 synth_dir = "build/synth/cau_top"
 layout_dir = "build/cau_top/eco"
 start_dir = "build/cau_top/results/asap7/cau_top/base"
+# make handoff's folder (HANDOFF_DIR)
+handoff_dir = "build/handoff"
 
 [files]
 synth = "$synth_dir/cau_top.v"
@@ -85,11 +87,12 @@ model = ["tb/models/cau_sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/cau_sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
+# the partition after its scan_en ECO (make eco-scan-en-part)
 [[macro]]
 name = "cau_part"
-lef = "build/cau_part/results/asap7/cau_part/base/cau_part.lef"
-gds = "build/cau_part/results/asap7/cau_part/base/6_final.gds"
-lib = { slow = "build/cau_part/results/asap7/cau_part/base/cau_part_slow.lib", typical = "build/cau_part/results/asap7/cau_part/base/cau_part_typical.lib", fast = "build/cau_part/results/asap7/cau_part/base/cau_part_fast.lib" }
+lef = "build/cau_part/eco_scan_en/cau_part.lef"
+gds = "build/cau_part/eco_scan_en/6_final.gds"
+lib = { slow = "build/cau_part/eco_scan_en/cau_part_slow.lib", typical = "build/cau_part/eco_scan_en/cau_part_typical.lib", fast = "build/cau_part/eco_scan_en/cau_part_fast.lib" }
 # the partition's own whole run, as make signoff-part writes it
 report = "build/signoff-runs/part/report.json"
 
@@ -216,5 +219,28 @@ reason = "bits above the 21-bit UNDERRUN_COUNT come from the ID register alone, 
 mode = "func"
 macro_mw = { fakeram_256x64 = 2.5 }
 
-# The hand-off views of release 1.1 come from the ECO'd top and are judged
-# by its configuration, signoff/cau_top_eco.toml.
+# Committed hand-off views, written by make handoff and copied by make views:
+# the functional model of each corner, and those of shift and capture
+[[rebuilt]]
+committed = "views/cau_top/cau_top.lef"
+built = "$handoff_dir/cau_top/cau_top.lef"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_slow.lib"
+built = "$handoff_dir/cau_top/cau_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_typical.lib"
+built = "$handoff_dir/cau_top/cau_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_fast.lib"
+built = "$handoff_dir/cau_top/cau_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_shift_*.lib"
+built = "$handoff_dir/cau_top/cau_top_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/cau_top/cau_top_capture_*.lib"
+built = "$handoff_dir/cau_top/cau_top_capture_*.lib"

@@ -132,7 +132,8 @@ $(PART_VIEW_FILES) &: $(PART_RESULTS)/$(PART_ABSTRACT_STAGE).odb $(call stamp,ab
 .PHONY: route-part
 route-part: $(PART_RESULTS)/6_final.gds
 
-$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/3_3_place_gp.odb
+$(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v &: \
+  $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) $(PART_SEEDED) $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v
 
 # run a script of your own in the partition's flow settings (make part-run RUN_SCRIPT=...)

@@ -1,10 +1,13 @@
 # Top layout through global placement, with its floorplan checks and bumps
-# Include after flow/cau_part/Makefile.part.mk, which synthesizes both levels.
+# Include after flow/cau_part/Makefile.part.mk, which synthesizes both levels,
+# and after eco/eco.mk, which names the partition's ECO folder.
 
 TOP_WORK = $(abspath build/cau_top)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cau_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/cau_top/base
-PART_VIEWS ?= $(PART_RESULTS)
+
+# The top is placed on the partition of release 1.2, after its scan_en ECO.
+PART_VIEWS ?= $(PART_ECO_DIR)
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cau_top/config.mk) WORK_HOME=$(TOP_WORK) \
@@ -27,7 +30,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_top/cau_top.v $(call stamp,seed-to
 
 # Place the top on the partition's abstract. The chains are stitched and the
 # placement timed after global placement, and the legalized placement is what
-# the floorplan check reads.
+# the floorplan check reads. The partition's views and GDS are built first.
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb
 
 TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl \
@@ -35,7 +38,7 @@ TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.
   flow/common/scan_swap.tcl flow/common/placed_report.tcl
 
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,place-top,$(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
-  $(TOP_SDC_FILES)) $(PART_VIEWS)/cau_part.lef
+  $(TOP_SDC_FILES)) $(PART_VIEWS)/cau_part.lef | $(PART_VIEWS)/6_final.gds
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb $(TOP_RESULTS)/3_*.def
 	$(TOP_FLOW) $(TOP_SEEDED) $(TOP_RESULTS)/3_5_place_dp.odb
 	@sed -n '1,12p' $(TOP_REPORTS)/3_3_place_gp_timing.rpt
@@ -73,10 +76,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # then streams the GDS with the partition's layout merged in.
 final-top: $(TOP_RESULTS)/6_final.gds
 
-# The partition's layout is checked for, not named as a prerequisite, so that
-# this rule never starts the partition's own flow.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,final-top,flow/cau_top/pre_final_report.tcl \
-  flow/cau_top/post_final_report.tcl)
+# The partition's layout is built before the top is placed and only checked
+# for here, so that this rule never starts the partition's own flow.
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.odb \
+  $(call stamp,final-top,flow/cau_top/pre_final_report.tcl flow/cau_top/post_final_report.tcl)
 	@test -f $(PART_VIEWS)/6_final.gds || { echo "final-top: $(PART_VIEWS)/6_final.gds is missing"; exit 1; }
 	$(TOP_FLOW) $(TOP_SEEDED) do-finish do-gds
 	@cat $(TOP_REPORTS)/6_final_paths.rpt
@@ -145,7 +148,7 @@ $(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_e
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_DIR)/timing.log
 	python3 flow/cau_top/hold_ends.py $(ECO_TIMING) --scenes 12 --margin $(ECO_HOLD_TARGET) --out $@
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc)
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc
 	ECO_DIR=$(ECO_DIR) ECO_DB_IN=$(ECO_DB_IN) ECO_SPEF=$(ECO_SPEF) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_LIBS="$(strip $(ECO_FAST_LIBS))" ECO_SDC=$(abspath $(dir $(TOP_SDC))shift.sdc) \

@@ -14,8 +14,8 @@ export SYNTH_BLACKBOXES = cau_part
 export CAU_SDC ?= $(CAU_ROOT)/constraints/cau_top/func.sdc
 export SDC_FILE = $(CAU_SDC)
 
-# partition abstract, one Liberty view per corner
-export CAU_PART_VIEWS ?= $(CAU_ROOT)/build/cau_part/results/asap7/cau_part/base
+# partition abstract after its scan_en ECO, one Liberty view per corner
+export CAU_PART_VIEWS ?= $(CAU_ROOT)/build/cau_part/eco_scan_en
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CAU_PART_VIEWS)/cau_part.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(CAU_PART_VIEWS)/cau_part_slow.lib
 export ADDITIONAL_GDS = $(CAU_PART_VIEWS)/6_final.gds

@@ -14,11 +14,14 @@ TAP. Scan shift and capture use five staggered clocks.
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: release 1.2, the partition's scan_en buffered by a layout ECO,
-with the top of release 1.1.** The ECO'd partition is judged by its own
-configuration, signoff/cau_part_eco.toml, against the routed partition of
-1.0, and the top of 1.1, with the ECO'd partition merged into its four
-instances, by signoff/cau_top_eco.toml against the routed top of 1.0.
+**Status: the signed-off release is 1.2, at commit 32354df. The top at
+the tip is being laid out again for release 1.3, and until that layout is
+signed off every figure below is release 1.2's.** Release 1.2 is the
+partition's scan_en buffered by a layout ECO, with the top of release 1.1.
+The ECO'd partition is judged by its own configuration,
+signoff/cau_part_eco.toml, against the routed partition of 1.0, and the
+top of 1.1, with the ECO'd partition merged into its four instances, by
+signoff/cau_top_eco.toml of that commit against the routed top of 1.0.
 A clean clone of 32354df with an empty build folder ran `make signoff
 SIGNOFF_ARGS=--release` to exit status 0 in 1 h 38 min: SIGNOFF PASS for
 the partition (31 checks) and the top (32 checks), every project check
@@ -26,6 +29,13 @@ passing, and every layout byte for byte equal to the working build's
 (runs/release-3.rst).
 What is still open is listed at the end. Each figure below names the run
 that made it and that run's commit.
+
+At the tip, the aff_ready change of release 1.1 is folded into rtl/ and
+tb/, and its ECO stage on the 1.0 top is retired (runs/rtl-freeze.rst).
+`make signoff` builds the partition from rtl/ and runs the release 1.2
+scan_en ECO on it, then builds the top from rtl/ on that partition's
+views, runs the top's hold ECO stage and judges the result by
+signoff/cau_top.toml.
 
 ## Release 1.2
 
@@ -65,11 +75,17 @@ the top's layout stay as in 1.1.
   the output hold of agg_data[78] by 16 ps (runs/part-eco-1.rst).
 
 Release 1.0 is commit 726835d, release 1.1 is commit db56286 and release
-1.2 is commit 32354df, the commit of its clean-clone run; the commits after
-it add records and documents only. Each release stays buildable from its
-commit. `make signoff` at release 1.2 rebuilds
+1.2 is commit 32354df, the commit of its clean-clone run. Each release
+stays buildable from its commit. `make signoff` at release 1.2 rebuilds
 the 1.0 partition and the 1.0 top from rtl/, runs the 1.1 ECO on the top
 and the 1.2 ECO on the partition, and merges them.
+
+The sign-off of each release compared the lock of its time. The lock now
+also holds the testbench with the aff_ready change, so beside today's lock
+the partition's sign-off of these commits fails its lock check on
+tb/cau_tb.sv, and make stops there. To rebuild a release, check out its
+commit with no lock beside it, where the lock check is not applicable, or
+with the lock of its time.
 
 ## Release 1.1
 
@@ -170,10 +186,9 @@ PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench on the RTL of 1.0 at both levels and on the ECO's RTL, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
-| `make route-part`, `make final-top`, `make eco-top` | each level of release 1.0 to GDS, and the top's hold ECO stage |
-| `make synth-eco`, `make eco-ready-top` | the ECO's patched RTL synthesized, and the release 1.1 ECO stage on the routed 1.0 top |
-| `make eco-scan-en-part`, `make eco-part-top` | the release 1.2 ECO stage on the routed 1.0 partition with its views and GDS, and the 1.1 top's GDS with the ECO'd partition merged in |
+| `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
+| `make route-part`, `make final-top`, `make eco-top` | each level to GDS, and the top's hold ECO stage |
+| `make eco-scan-en-part` | the release 1.2 ECO stage on the routed partition, with its views and GDS, on which the top is placed |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO stages, the hand-off views, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars), and the project's own checks on the signed-off layouts |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
 | `make final-checks` | the project's own checks on the signed-off layouts, the scan shift and capture simulations among them |
@@ -197,8 +212,8 @@ the flow (synthesis script, make rules, hooks) are in tools/.
 | flow/ | layout settings and scripts by level, with the partition's ECO stage in flow/cau_part/eco/ |
 | tools/ | the tool-specific scripts and make rules, and the tools' versions |
 | scripts/ | the project's own checks and the hand-off views |
-| eco/ | the ECOs: the release 1.1 RTL and testbench patches, its endpoints and design description, and the make rules of both ECO stages |
-| signoff/ | the sign-off configurations (cau_part_eco.toml and cau_top_eco.toml for release 1.2, cau_part.toml and cau_top.toml for the 1.0 layouts, which the bench, mutants and early checks also use), the locked limits and the pending list |
+| eco/ | the make rules of the partition's scan_en ECO stage |
+| signoff/ | the sign-off configurations (cau_part_eco.toml for the ECO'd partition, cau_part.toml for the routed partition before it, cau_top.toml for the top, which the bench, coverage, mutants and early checks also use), the locked limits and the pending list |
 | views/ | the hand-off LEF and Liberty of both levels, written by make views |
 | doc/ | the specification, the interface, the integration notes, power integrity and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
