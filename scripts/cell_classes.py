@@ -13,10 +13,14 @@ CLASSES = [
     ("clock", "clock tree buffers and gates"),
     ("hold", "hold cells"),
     ("repair", "timing and electrical repair"),
+    ("spare", "spare cells"),
     ("tap", "taps and row ends"),
     ("fill", "fill and decap"),
     ("macro", "macros"),
 ]
+
+# classes whose area is the level's cell area
+STANDARD_CLASSES = ("logic", "scan", "clock", "hold", "repair", "spare")
 
 # Instance names that the flow gives to the cells it inserts, by class. Each
 # pattern belongs to exactly one class.
@@ -50,6 +54,12 @@ TAP_PATTERN = r"TAPCELL"
 BUFFER_PATTERN = r"(BUF|INV|HB)"
 TIE_PATTERN = r"TIE(LO|HI)"
 CLOCK_GATE_PATTERN = r"ICG"
+
+# Spare cells for metal-only ECOs, spare_<cluster>_<kind>_<n>, and the tie
+# cells that hold their inputs, spare_<cluster>_tie_<n>
+SPARE_CELL_PATTERN = r"spare_[a-z]+_(inv|nand2|nor2|mux2|buf|dff)_[0-9]+"
+SPARE_TIE_PATTERN = r"spare_[a-z]+_tie_[0-9]+"
+SPARE_TIE_MASTER = r"TIE(LO|HI)x1_ASAP7_75t_(R|L|SL)"
 
 
 class LayoutError(Exception):
@@ -135,19 +145,21 @@ def read_def(path, with_nets=False):
         if len(words) < 3 or words[0] != "-":
             raise LayoutError(f"unread COMPONENTS entry: {' '.join(words)[:80]}")
         placed = None
+        status = None
         orientation = "N"
         halo = None
         source = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "COVER") and index + 4 < len(words):
                 placed = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+                status = word
                 orientation = words[index + 5] if index + 5 < len(words) else "N"
             if word == "HALO":
                 values = [w for w in words[index + 1:index + 6] if re.match(r"-?\d+$", w)][:4]
                 halo = [int(v) / scale for v in values]
             if word == "SOURCE" and index + 1 < len(words):
                 source = words[index + 1]
-        components.append({"name": plain(words[1]), "master": words[2], "placed": placed,
+        components.append({"name": plain(words[1]), "master": words[2], "placed": placed, "status": status,
                            "orientation": orientation, "halo": halo, "source": source})
     if len(components) != int(section.group(1)):
         raise LayoutError(f"COMPONENTS says {section.group(1)}, {len(components)} read")
@@ -227,6 +239,9 @@ class Layout:
         self.clock_nets = set()
         self.outputs = {}
         self.loads = {}
+        self.drivers = {}
+        self.input_nets = {}
+        self.port_nets = set()
         if clock_ports is not None:
             self._index_nets()
             self._trace_clocks(clock_ports)
@@ -242,6 +257,7 @@ class Layout:
         for net, pins in self.design["nets"].items():
             for inst, pin_name in pins:
                 if inst == "PIN":
+                    self.port_nets.add(net)
                     continue
                 component = self.by_name.get(inst)
                 if component is None:
@@ -249,8 +265,10 @@ class Layout:
                 direction = self.pin(component, pin_name)["direction"]
                 if direction == "OUTPUT":
                     self.outputs.setdefault(inst, []).append(net)
+                    self.drivers[net] = inst
                 else:
                     self.loads.setdefault(net, []).append((inst, pin_name))
+                    self.input_nets[(inst, pin_name)] = net
 
     def _trace_clocks(self, patterns):
         """Mark the nets from the clock ports to the clock pins of the registers."""
@@ -294,6 +312,48 @@ def name_classes(name):
     return [(key, kind) for key, kind, pattern in NAME_RULES if re.fullmatch(pattern, name)]
 
 
+def is_spare_tie(layout, name):
+    component = layout.by_name.get(name)
+    return (component is not None and re.fullmatch(SPARE_TIE_PATTERN, name) is not None
+            and re.fullmatch(SPARE_TIE_MASTER, component["master"]) is not None)
+
+
+def spare_fault(layout, component):
+    """Why a cell with a spare name is no spare cell, or None if it is one."""
+    name = component["name"]
+    if name in layout.synthesized:
+        return "it is in the synthesized netlist"
+    if component["status"] != "FIXED":
+        return f"it is {component['status'] or 'unplaced'}, not FIXED"
+    outputs = layout.outputs.get(name, [])
+
+    # A spare tie feeds spare cells alone.
+    if re.fullmatch(SPARE_TIE_PATTERN, name):
+        if not re.fullmatch(SPARE_TIE_MASTER, component["master"]):
+            return "a spare tie must be TIELOx1 or TIEHIx1"
+        for net in outputs:
+            if net in layout.port_nets:
+                return f"it ties the port net {net}"
+            for inst, pin_name in layout.loads.get(net, []):
+                if not re.fullmatch(SPARE_CELL_PATTERN, inst):
+                    return f"it ties {inst}/{pin_name}, which is no spare cell"
+        return None
+
+    # A spare cell has every input on a spare tie and no load.
+    for pin_name, pin in layout.masters[component["master"]]["pins"].items():
+        if pin["direction"] != "INPUT" or pin["use"] in ("POWER", "GROUND"):
+            continue
+        net = layout.input_nets.get((name, pin_name))
+        if net is None:
+            return f"its input {pin_name} is open"
+        if net in layout.port_nets or not is_spare_tie(layout, layout.drivers.get(net, "")):
+            return f"its input {pin_name} is on {net}, which no spare tie drives"
+    for net in outputs:
+        if layout.loads.get(net) or net in layout.port_nets:
+            return f"its output drives {net}"
+    return None
+
+
 def classify(layout, component):
     """Class and kind of one instance, or None with the reason."""
     name = component["name"]
@@ -307,6 +367,15 @@ def classify(layout, component):
         return "fill", "fill" if "FILLER" in master_name else "decap", None
     if "WELLTAP" in master["class"] or re.match(TAP_PATTERN, master_name):
         return "tap", "tap" if name.startswith("TAP_") else "row end", None
+
+    # A spare name is a claim that must hold, so a cell that fails it fits
+    # no class.
+    spare = re.fullmatch(SPARE_CELL_PATTERN, name)
+    if spare or re.fullmatch(SPARE_TIE_PATTERN, name):
+        fault = spare_fault(layout, component)
+        if fault:
+            return None, None, f"{name} ({master_name}) fits no class: it has a spare name, but {fault}"
+        return "spare", f"spare {spare.group(1)}" if spare else "spare tie", None
 
     # Synthesized cells keep their names through the layout. A name that is
     # also an insertion pattern can't be told apart, so it is refused.
