@@ -13,7 +13,11 @@ CELL_SHARES_SIGNOFF_REPORT ?= $(wildcard $(SIGNOFF_OUT)/part/report.json)
 # synthesized netlist and clock ports.
 CELL_SHARES_PART = --level cau_part --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
   $(foreach sdc,$(wildcard constraints/cau_part/*.sdc),--sdc $(sdc))
-CELL_SHARES_TOP = --level cau_top --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
+# Release 1.3 holds the top's hold cells to 4% of its cell area, under the
+# 10% limit that both levels keep.
+CELL_SHARES_TOP_MAX_HOLD_PERCENT ?= 4
+CELL_SHARES_TOP = --level cau_top --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
+  --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 
 .PHONY: cell_shares cell_shares_final cell_shares_cases
@@ -43,3 +47,14 @@ cell_shares_cases:
 	test $$status -ne 0 && grep -q "FAIL: utilization 52.00% is off the 53 +- 0.5% target" $$log \
 	  && ! grep -q "hold buffers take" $$log
 	@echo "cell_shares_cases: the sparse partition failed on its utilization as it must"
+	@log=$(CHECKS_DIR)/cell_shares_spares.log; \
+	scripts/cell_shares --level cau_top --netlist tests/cases/cell_census_spares.v --clock-port clk \
+	  tests/cases/cell_census_spares.def > $$log 2>&1; status=$$?; grep -E '^(hold cell area|spare cells)|^cell_shares: (PASS|FAIL)' $$log; \
+	test $$status -eq 0 && grep -q "^FIGURE hold_buffer_area_percent 4.76$$" $$log
+	@echo "cell_shares_cases: the block with spares, whose hold cells take 4.76% of its cell area, passed the 10% limit"
+	@log=$(CHECKS_DIR)/cell_shares_spares_bar.log; \
+	scripts/cell_shares --level cau_top --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
+	  --netlist tests/cases/cell_census_spares.v --clock-port clk \
+	  tests/cases/cell_census_spares.def > $$log 2>&1; status=$$?; grep -E '^hold cell area|^cell_shares: (PASS|FAIL)' $$log; \
+	test $$status -ne 0 && grep -q "FAIL: hold buffers take 4.76% of cell area, over the 4% bar" $$log
+	@echo "cell_shares_cases: the same block failed the top's 4% bar as it must"
