@@ -15,6 +15,11 @@ FLAT_TIMING_RUNS = $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_T
 
 .PHONY: flat_timing flat_timing_cases $(FLAT_TIMING_RUNS)
 
+# The output hold takes the source constraints' at_mean_arrival, which the
+# environment brings.
+FLAT_TIMING_OUTPUTS_ENVIRONMENT = FLAT_TIMING_ENVIRONMENT=$(dir $(TOP_SDC))environment.sdc
+flat_timing_comma := ,
+
 # One session a corner and mode. Each run keeps its log and exit status, and
 # the summary judges them all. The old log and status go first, so that a run
 # that is stopped leaves nothing that could pass for its result. The
@@ -61,8 +66,8 @@ flat_timing: $(FLAT_TIMING_SDC_FILES)
 flat_timing_case = mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/$(1).log; \
   FLAT_TIMING_TOP_RESULTS=tests/cases/$(2)/top FLAT_TIMING_PART_RESULTS=tests/cases/$(2)/part \
   FLAT_TIMING_TOP_SPEF=tests/cases/$(2)/top/6_final.spef FLAT_TIMING_PART_SPEF=tests/cases/$(2)/part/6_final.spef \
-  FLAT_TIMING_REQUIRE_PARASITICS=0 $(7) \
-  FLAT_TIMING_MODE=$(3) FLAT_TIMING_CORNER=ss FLAT_TIMING_SDC=tests/cases/$(1).sdc \
+  FLAT_TIMING_REQUIRE_PARASITICS=0 \
+  FLAT_TIMING_MODE=$(3) FLAT_TIMING_CORNER=ss FLAT_TIMING_SDC=tests/cases/$(1).sdc $(7) \
     timeout -k 30 $(FLAT_TIMING_TIMEOUT) $(FLAT_TIMING_EXE) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
   grep -E '^flat_timing: (problem|PASS|FAIL)' $$log | sed 's/^flat_timing:/flat_timing: $(1):/'; \
   found=yes; patterns='$(5)'; IFS=';'; for pattern in $$patterns; do grep -qE "$$pattern" $$log || found=no; done; unset IFS; \
@@ -86,9 +91,15 @@ flat_timing_summary_case = folder=$(CHECKS_DIR)/flat_timing_summary_cases; rm -r
 # on the figure that it spoils. In capture, scan_en must reach the SE pins of
 # every group in time with its dead cycles, and it fails when it is held
 # constant, when it changes without a dead cycle before the top's capture
-# edge, and when it may change before the last edge of scan_clk_p3. The
-# summary passes the good runs, and fails them once they have crashed, timed
-# out, lost a figure or their log, or left a line that does not parse.
+# edge, when it may change before the last edge of scan_clk_p3, and when it
+# reaches u_part3's pin too soon or u_part0's too late for the partitions'
+# window. Slack that a 0 ps limit passes must fail the 20 ps setup and 4.8 ps
+# hold bars. The output design's agg ports pass at SS, where they are only
+# shown, and at FF they fail from the unit's mean register, and from the
+# gather's too once the receiver asks for 25 ps of hold. The summary passes
+# the good runs, and fails them once they have crashed, timed out, lost a
+# figure, a reference register or their log, or left a line that does not
+# parse.
 flat_timing_cases:
 	@$(call flat_timing_case,flat_timing_small,flat_timing_small,func,1,FAIL: func at ss: 2 problem,the 20 ps clock failed as it must)
 	@$(call flat_timing_case,flat_timing_ports,flat_timing_ports,func,1,problem: port-to-port setup path from in_direct to out_direct;problem: port-to-port hold path from in_direct to out_direct,the path from an input port to an output port failed as it must)
@@ -104,9 +115,21 @@ flat_timing_cases:
 	@$(call flat_timing_case,flat_timing_scan_enable_held,flat_timing_scan_enable,capture,1,problem: no scan_en path into scan_clk_top;problem: no scan_en path into scan_clk_p3,the held scan_en failed as it must)
 	@$(call flat_timing_case,flat_timing_scan_enable_late,flat_timing_scan_enable,capture,1,problem: scan_en setup slack -[0-9.]+ ps into scan_clk_top,the change without a dead cycle failed setup as it must)
 	@$(call flat_timing_case,flat_timing_scan_enable_early,flat_timing_scan_enable,capture,1,problem: scan_en hold slack -[0-9.]+ ps into scan_clk_p3,the change before the last edge failed hold as it must)
+	@$(call flat_timing_case,flat_timing_scan_enable_window_early,flat_timing_scan_enable,capture,1,problem: scan_en reaches u_part3/scan_en 9[0-9.]+ ps after its edge$(flat_timing_comma) earlier than 1000 ps,scan_en under 1 ns after u_part3's edge failed as it must)
+	@$(call flat_timing_case,flat_timing_scan_enable_window_late,flat_timing_scan_enable,capture,1,problem: scan_en reaches u_part0/scan_en 12[0-9.]+ ps after its edge$(flat_timing_comma) later than 12000 ps,scan_en over 12 ns after u_part0's edge failed as it must)
+	@$(call flat_timing_case,flat_timing_scan_setup_margin,flat_timing_scan,shift,1,problem: setup slack [0-9.]+ ps from .*$(flat_timing_comma) under the 20.0 ps bar,the setup slack under 20 ps failed as it must)
+	@$(call flat_timing_case,flat_timing_scan_hold_margin,flat_timing_scan,shift,1,problem: hold slack [0-9.]+ ps from .*$(flat_timing_comma) under the 4.8 ps bar,the hold slack under 4.8 ps failed as it must)
+	@$(call flat_timing_case,flat_timing_outputs,flat_timing_outputs,func,0,PASS: func at ss;^REFERENCE func_ss_output_hold_handoff gather_valid/CLK$$;^REFERENCE func_ss_output_hold_unit u_part0/stage/CLK$$,the output hold at SS was shown from both references and passed,$(FLAT_TIMING_OUTPUTS_ENVIRONMENT))
+	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing func run passed,flat_timing_outputs,func_ss)
+	@$(call flat_timing_summary_case,sed -i '/^FIGURE func_ss_output_hold_unit_ps/d' $$folder/func_ss.log,1,1 of 14 figures missing,the lost output hold figure failed as it must,flat_timing_outputs,func_ss)
+	@$(call flat_timing_summary_case,sed -i '/^REFERENCE func_ss_output_hold_handoff /d' $$folder/func_ss.log,1,1 reference registers not named,the unnamed output hold reference failed as it must,flat_timing_outputs,func_ss)
+	@$(call flat_timing_case,flat_timing_outputs,flat_timing_outputs,func,1,hand-off +[0-9.]+ +agg_data.* pass$$;problem: agg output hold -?[0-9.]+ ps at agg_data\[[0-9]\] from the unit mean reference u_part0/stage/CLK,the output hold from the unit's mean register failed at FF as it must,$(FLAT_TIMING_OUTPUTS_ENVIRONMENT) FLAT_TIMING_CORNER=ff)
+	@$(call flat_timing_case,flat_timing_outputs_close,flat_timing_outputs,func,1,problem: agg output hold [0-9.]+ ps at agg_data\[[0-9]\] from the hand-off reference gather_valid/CLK;problem: agg output hold -?[0-9.]+ ps .* from the unit mean reference,the output hold from the gather's register failed at FF as it must,$(FLAT_TIMING_OUTPUTS_ENVIRONMENT) FLAT_TIMING_CORNER=ff)
 	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing run passed)
 	@$(call flat_timing_summary_case,true,0,^flat_timing: PASS: 1 runs,the passing capture run passed,flat_timing_scan_enable,capture_ss)
-	@$(call flat_timing_summary_case,sed -i '/^FIGURE capture_ss_scan_en_setup_scan_clk_p0_ps/d' $$folder/capture_ss.log,1,1 of 33 figures missing,the lost scan_en figure failed as it must,flat_timing_scan_enable,capture_ss)
+	@$(call flat_timing_summary_case,sed -i '/^FIGURE capture_ss_scan_en_setup_scan_clk_p0_ps/d' $$folder/capture_ss.log,1,1 of 41 figures missing,the lost scan_en figure failed as it must,flat_timing_scan_enable,capture_ss)
+	@$(call flat_timing_summary_case,sed -i '/^FIGURE capture_ss_scan_en_pin_latest_u_part2_ps/d' $$folder/capture_ss.log,1,1 of 41 figures missing,the lost scan_en pin figure failed as it must,flat_timing_scan_enable,capture_ss)
+	@$(call flat_timing_summary_case,sed -i '/^REFERENCE capture_ss_scan_en_pin_u_part1 /d' $$folder/capture_ss.log,1,1 reference registers not named,the unnamed pin reference failed as it must,flat_timing_scan_enable,capture_ss)
 	@$(call flat_timing_summary_case,echo 139 > $$folder/shift_ss.status,1,crashed with signal 11,the crash failed as it must)
 	@$(call flat_timing_summary_case,echo 124 > $$folder/shift_ss.status,1,timed out,the time-out failed as it must)
 	@$(call flat_timing_summary_case,sed -i '/^FIGURE shift_ss_skew_scan_clk_p1_ps/d' $$folder/shift_ss.log,1,1 of 13 figures missing,the lost figure failed as it must)

@@ -50,9 +50,17 @@ set sdc_file [readable [setting FLAT_TIMING_SDC [file join constraints cau_top $
 
 # limits, in ps
 set slack_limit 0.0
+set setup_limit 20.0
+set hold_limit 4.8
+set output_hold_limit 10.0
 set skew_limit 100.0
 set insertion_limit 250.0
 set separation_limit 1500.0
+
+# scan_en at each partition's pin in capture, counted as the partition's
+# capture constraints count it
+set scan_en_pin_early 1000.0
+set scan_en_pin_late 12000.0
 
 # name the inputs, so that the log says which layout it timed
 foreach {level path} [list top [file join $top_results 6_final.v] top $top_spef \
@@ -241,19 +249,24 @@ foreach side {setup hold} path_delay {max min} {
   set failing($side) [failing_endpoints $path_delay]
 }
 say "timing updated in [expr {[clock seconds] - $start}] s"
+# The bars are judged on the unrounded slack, so the figures carry two
+# decimals: 4.76 ps misses a 4.8 ps bar although it rounds to it.
+set bar(setup) $setup_limit
+set bar(hold) $hold_limit
 foreach side {setup hold} {
   if {$worst($side) eq {}} {
     lappend problems "no constrained $side path"
     continue
   }
   lassign $worst($side) slack from to
-  set result [expr {$slack >= $slack_limit ? "pass" : "FAIL"}]
-  puts [format "%-8s %-6s %-6s %10.1f ps  %5d failing endpoints  %s" $mode $corner $side $slack $failing($side) $result]
+  set result [expr {$slack >= $bar($side) ? "pass" : "FAIL"}]
+  puts [format "%-8s %-6s %-6s %10.2f ps  %5d failing endpoints  at least %.1f ps  %s" $mode $corner $side $slack \
+    $failing($side) $bar($side) $result]
   puts [format "%-8s %-6s %-6s from %s to %s" $mode $corner $side $from $to]
-  puts [format "FIGURE %s_%s_%s_worst_slack_ps %.1f" $mode $corner $side $slack]
+  puts [format "FIGURE %s_%s_%s_worst_slack_ps %.2f" $mode $corner $side $slack]
   puts [format "ENDS %s_%s_%s %s %s" $mode $corner $side $from $to]
   if {$result eq "FAIL"} {
-    lappend problems [format "%s slack %.1f ps from %s to %s" $side $slack $from $to]
+    lappend problems [format "%s slack %.2f ps from %s to %s, under the %.1f ps bar" $side $slack $from $to $bar($side)]
   }
 }
 
@@ -608,6 +621,202 @@ if {$mode eq "capture"} {
     puts [format "FIGURE %s_%s_scan_en_earliest_%s_ps %.1f" $mode $corner $group $first_arrival]
     puts [format "FIGURE %s_%s_scan_en_setup_%s_ps %.1f" $mode $corner $group $enable_slack(max)]
     puts [format "FIGURE %s_%s_scan_en_hold_%s_ps %.1f" $mode $corner $group $enable_slack(min)]
+  }
+}
+
+# Give the clock arrival of a set of register clock pins midway between
+# early and late, as the source constraints' at_mean_arrival takes it, with
+# the mean and the pin nearest it. Clock gates, SRAMs and cells that drive a
+# clock are no sinks of the tree and stay out.
+proc mean_arrival {pins} {
+  set times {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_memory] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_output 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set clock_output 1
+      }
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$clock_output || ![known $late] || ![known $early]} {
+      continue
+    }
+    lappend times [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $times] == 0} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set nearest ""
+  dict for {pin time} $times {
+    if {$nearest eq "" || abs($time - $mean) < abs([dict get $times $nearest] - $mean)} {
+      set nearest $pin
+    }
+  }
+  return [list $mean $nearest [dict get $times $nearest] [dict size $times]]
+}
+
+# scan_en at each partition's pin, in capture. The partitions were signed off
+# with scan_en arriving 1.0 ns to 12.0 ns after their own scan clock edge,
+# counted from the register nearest the mean clock arrival of their
+# registers. The same count is taken here on the flat arrivals, from the
+# partition's last edge at or before the edge that launches scan_en.
+set launch_clock ""
+if {$mode eq "capture"} {
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1] {
+    set launch_clock [get_property $path_end startpoint_clock]
+  }
+  if {$launch_clock eq ""} {
+    lappend problems "no timed path from scan_en, so its arrival at the partitions' pins is not counted"
+  }
+}
+if {$launch_clock ne ""} {
+  set launch_edge [expr {[lindex [$launch_clock waveform] 0] * 1e12}]
+  puts [format "%-8s %-6s scan_en launched by %s at %.1f ps" $mode $corner [get_name $launch_clock] $launch_edge]
+  puts [format "%-8s %-6s %-16s %11s %11s %10s  %-40s %s" $mode $corner pin earliest_ps latest_ps mean_ps reference result]
+  foreach part $parts group {scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3} {
+    set clock [get_clocks $group]
+    set own [list]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[string match $part/* [get_full_name $pin]]} {
+        lappend own $pin
+      }
+    }
+    set reference [mean_arrival $own]
+    if {$reference eq {}} {
+      fail "no register of $group inside $part"
+    }
+    lassign $reference mean reference_pin reference_time count
+    set period [get_property $clock period]
+    set edge [expr {[lindex [$clock waveform] 0] * 1e12}]
+    set own_edge $edge
+    while {$own_edge > $launch_edge} {
+      set own_edge [expr {$own_edge - $period}]
+    }
+    set origin [expr {$reference_time - $edge + $own_edge}]
+
+    # A module pin takes its driver's arrival, without the wire to the
+    # partition's loads, so the late end is taken at those loads.
+    set pin [get_pins $part/scan_en]
+    set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+    set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $part/scan_en] -filter "direction == input"] {
+      set late [tcl::mathfunc::max $late [get_property $load arrival_max_rise] [get_property $load arrival_max_fall]]
+    }
+    if {![known $early] || ![known $late]} {
+      lappend problems "scan_en does not reach $part/scan_en"
+      continue
+    }
+    set pin_earliest [expr {$early - $origin}]
+    set pin_latest [expr {$late - $origin}]
+    set result pass
+    if {$pin_earliest < $scan_en_pin_early} {
+      set result FAIL
+      lappend problems [format "scan_en reaches %s/scan_en %.1f ps after its edge, earlier than %.0f ps" $part $pin_earliest $scan_en_pin_early]
+    }
+    if {$pin_latest > $scan_en_pin_late} {
+      set result FAIL
+      lappend problems [format "scan_en reaches %s/scan_en %.1f ps after its edge, later than %.0f ps" $part $pin_latest $scan_en_pin_late]
+    }
+    puts [format "%-8s %-6s %-16s %11.1f %11.1f %10.1f  %-40s %s" $mode $corner $part/scan_en $pin_earliest $pin_latest \
+      [expr {$mean - $edge}] $reference_pin $result]
+    puts [format "%-8s %-6s %-16s edge at %.1f ps, reference %s at %.1f ps, mean over %d registers" $mode $corner \
+      $part/scan_en $own_edge $reference_pin [expr {$reference_time - $edge}] $count]
+    puts [format "FIGURE %s_%s_scan_en_pin_earliest_%s_ps %.1f" $mode $corner $part $pin_earliest]
+    puts [format "FIGURE %s_%s_scan_en_pin_latest_%s_ps %.1f" $mode $corner $part $pin_latest]
+    puts [format "REFERENCE %s_%s_scan_en_pin_%s %s" $mode $corner $part $reference_pin]
+  }
+}
+
+# Give the worst hold path end into a set of ports.
+proc worst_hold_end {ports} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -to $ports -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {[known $slack] && ($worst eq "" || $slack < [get_property $worst slack])} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
+# Hold of the aggregated stream's outputs under two references, in the
+# mission modes: the hand-off constraints' register, read above, and the one
+# nearest the mean clk_core arrival over every register of the flat unit,
+# partitions included, which the source constraints' at_mean_arrival picks
+# when they are read flat. Both are judged at FF and shown at SS. This runs
+# last, because it replaces the ports' hold budgets.
+if {$mode in {func mbist}} {
+  set outputs [get_ports -quiet {agg_data[*] agg_valid}]
+  if {[llength $outputs] == 0} {
+    if {$corner eq "ff"} {
+      lappend problems "no agg_data or agg_valid port for the output hold"
+    }
+    puts [format "%-8s %-6s output hold: no agg_data or agg_valid port" $mode $corner]
+  } else {
+    # Find the ports' hold budget in the constraints, to give it again from
+    # the other reference.
+    set budgets {}
+    set names {}
+    foreach port $outputs {
+      lappend names [get_full_name $port]
+    }
+    set handle [open $sdc_file]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^\s*set_output_delay\s+(-?[0-9.]+)\s.*\[get_ports (?:\{([^\}]+)\}|([^\]\s]+))\]\s*$} $line -> value braced bare]
+        || ([regexp -- {-max\M} $line] && ![regexp -- {-min\M} $line]) || "$braced$bare" ni $names} {
+        continue
+      }
+      dict set budgets $value 1
+    }
+    close $handle
+    set reference_pin [expr {[info commands at_mean_arrival] eq "" ? "" : [lindex [at_mean_arrival clk_core] 3]}]
+    set handoff_end [worst_hold_end $outputs]
+    if {[dict size $budgets] != 1} {
+      fail "the constraints give the agg outputs [dict size $budgets] hold budgets, wanted one: [dict keys $budgets]"
+    }
+    if {$reference_pin eq "" || $handoff_end eq ""} {
+      fail "no output hold path, or no at_mean_arrival from the environment's constraints"
+    }
+    set budget [lindex [dict keys $budgets] 0]
+    set handoff_pin [get_property $handoff_end endpoint_clock_pin]
+
+    # Give the budget again from the hand-off's register, which must leave
+    # the slack as read, and then from the unit's mean.
+    set handoff_slack [get_property $handoff_end slack]
+    set_output_delay -clock clk_core -reference_pin $handoff_pin -min $budget $outputs
+    set again [get_property [worst_hold_end $outputs] slack]
+    if {abs($again - $handoff_slack) > 0.01} {
+      fail [format "the output hold budget of %s ps, given again, moved the slack from %.2f to %.2f ps" $budget $handoff_slack $again]
+    }
+    set_output_delay -clock clk_core -reference_pin $reference_pin -min $budget $outputs
+    set unit_end [worst_hold_end $outputs]
+
+    puts [format "%-8s %-6s %-12s %10s  %-28s %-40s %s" $mode $corner reference hold_ps endpoint "reference register" result]
+    foreach key {handoff unit} path_end [list $handoff_end $unit_end] label {hand-off {unit mean}} {
+      set slack [get_property $path_end slack]
+      set from [get_full_name [get_property $path_end startpoint]]
+      set to [get_full_name [get_property $path_end endpoint]]
+      set pin [get_full_name [get_property $path_end endpoint_clock_pin]]
+      set result [expr {$slack >= $output_hold_limit ? "pass" : "FAIL"}]
+      if {$corner ne "ff"} {
+        set result reported
+      }
+      puts [format "%-8s %-6s %-12s %10.2f  %-28s %-40s %s" $mode $corner $label $slack $to $pin $result]
+      puts [format "%-8s %-6s %-12s from %s, budget %s ps from %s" $mode $corner $label $from $budget $pin]
+      puts [format "FIGURE %s_%s_output_hold_%s_ps %.2f" $mode $corner $key $slack]
+      puts [format "ENDS %s_%s_output_hold_%s %s %s" $mode $corner $key $from $to]
+      puts [format "REFERENCE %s_%s_output_hold_%s %s" $mode $corner $key $pin]
+      if {$result eq "FAIL"} {
+        lappend problems [format "agg output hold %.2f ps at %s from the %s reference %s, under %.0f ps" \
+          $slack $to $label $pin $output_hold_limit]
+      }
+    }
   }
 }
 
