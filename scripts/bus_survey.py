@@ -14,6 +14,7 @@ GENERATOR = "scripts/bus_survey.py"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 KINDS = ["load_slew", "max_length", "wire", "rebuffer", "hold", "input", "output"]
+REPAIR_KINDS = ["load_slew", "max_length", "wire", "rebuffer"]
 KIND_PATTERN = re.compile(r"^(load_slew|max_length|wire|rebuffer|hold|input|output)\d+$")
 
 # Register names of the spine and the gather, by stage.
@@ -351,7 +352,7 @@ def survey_segment(layout, name, source, sink):
                          "distance": abs(end[0] - start[0]) + abs(end[1] - start[1]),
                          "routed": sum(lengths.values()), "lengths": lengths, "over": over,
                          "cells": kinds, "names": cells,
-                         "area": sum(layout.area(c) for c in cells if kind_of(c) != "synthesized")})
+                         "area": sum(layout.area(c) for c in cells if kind_of(c) in REPAIR_KINDS)})
     return bits
 
 

@@ -301,7 +301,7 @@ def main():
                  f"{totals['slew']:6d} {totals['dist']:6d} {totals['repair']:6d} {totals['hold']:5d} "
                  f"{totals['area_now']:8.1f} {totals['area_plan']:9.1f}")
     lines.append("")
-    lines.append("area now also counts the hold cells on the bus. Port buffers stay and are not counted.")
+    lines.append("repair counts load_slew, max_length, wire and rebuffer cells. Port buffers stay and are not counted.")
     lines.append("")
 
     # buses of the plan
