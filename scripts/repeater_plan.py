@@ -230,9 +230,9 @@ def main():
     lines.append("")
 
     # spacing per layer
-    lines.append("Spacing per layer with set RC, in um. classic is sqrt(2 R_b C_in / (r c)); with t0 adds the")
-    lines.append("intrinsic delay, sqrt(2 (t0 + R_b C_in) / (r c)); optimum is the length of least delay per mm")
-    lines.append("in a chain of equal segments, from the tables with Elmore wires; slew is the longest segment")
+    lines.append("Spacing per layer with set RC, in um. classic is sqrt(2 R_b C_in / (r c)), and with t0 adds the")
+    lines.append("intrinsic delay, sqrt(2 (t0 + R_b C_in) / (r c)). optimum is the length of least delay per mm")
+    lines.append("in a chain of equal segments, from the tables with Elmore wires. slew is the longest segment")
     lines.append(f"whose far-end slew stays under {limit:.0f} ps ({args.slew_limit:.0f} ps less {args.slew_margin:.0f}%).")
     lines.append(f"{'cell':<20} {'layer':<6} {'classic':>8} {'with t0':>8} {'optimum':>8} {'ps/mm':>7} "
                  f"{'slew':>6} {'ps/mm':>7} {'shorter':>8}")
