@@ -27,3 +27,4 @@ models-2,both,ad1cf6a,capture models with scan_en free at both levels and the un
 part-eco-1,cau_part,c250d5a,scan_en buffer ECO on the routed 1.0 partition and its whole sign-off: SIGNOFF PASS (30 checks),0.0296,0.000,0.0053,0,0,2913,part-eco-1.rst
 capture-sim-1,both,0627a11,capture-cycle simulation of the 1.1 netlists: 63904 bits equal the reference,-,-,-,-,-,-,capture-sim-1.rst
 release-3,both,32354df,clean clone: make signoff --release exit 0 in 5880 s (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0926,0.000,0.0053/0.0075,0,0,-,release-3.rst
+repair-plan,cau_top,c1732f6,analysis of the 1.2 top's long buses: 299 repeaters at the slew limit for 7806 repair cells; power check alone (199.23 mW) by cell class,-,-,-,-,-,-,repair-plan.rst
