@@ -39,6 +39,7 @@ NAME_RULES = [
     ("scan", "scan input tie", r"scan_tie_\d+"),
     ("scan", "scan_en input buffer of the partition ECO", r"input_scan_en"),
     ("repair", "setup repair", r"rebuffer\d+"),
+    ("repair", "planned bus repeater", r"bus_repeater_\d+"),
     ("repair", "slew and load repair", r"load_slew\d+"),
     ("repair", "wire length repair", r"max_length\d+"),
     ("repair", "long wire repair", r"wire\d+"),

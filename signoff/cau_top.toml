@@ -1,4 +1,4 @@
-# Top cau_top sign-off
+# Top cau_top sign-off, release 1.3
 include = ["signoff/cau_top.limits.toml", "signoff/cau_top.bumps.toml"]
 design = "design.json"
 
@@ -6,13 +6,12 @@ design = "design.json"
 # so every pair has a fixed phase.
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
-# The top is judged after its hold ECO (make eco-top), against the routed
-# database before it. A copy of a routed top can be judged while the flow runs
-# on, with -D synth_dir=... -D layout_dir=... -D start_dir=...
+# The top of release 1.3 is judged after its hold ECO and its power recovery
+# (make power-recovery-top). A copy of a routed top can be judged while the
+# flow runs on, with -D synth_dir=... -D layout_dir=...
 [vars]
 synth_dir = "build/synth/cau_top"
-layout_dir = "build/cau_top/eco"
-start_dir = "build/cau_top/results/asap7/cau_top/base"
+layout_dir = "build/cau_top/power_recovery"
 # make handoff's folder (HANDOFF_DIR)
 handoff_dir = "build/handoff"
 
@@ -21,12 +20,29 @@ synth = "$synth_dir/cau_top.v"
 def = "$layout_dir/6_final.def"
 gds = "$layout_dir/6_final.gds"
 
-# The hold ECO may add delay buffers on failing inputs and route them, and
-# nothing else: ports, pins, outline, every placed cell and the clock tree stay
-# as the router left them.
+# The top is laid out again from the RTL, and must stay a drop-in for the
+# release 1.2 top: same outline, ports, pin shapes and pin order. The start
+# DEF holds the 1.2 top's outline, rows and pins (make frozen-pins-def).
 [frozen]
-start = "$start_dir/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "signoff/cau_top_1_2_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 replaces the release 1.2 top in an integrator's floorplan, so its LEF must not change"
+
+# Targets of release 1.3, set before its first whole run: the top's standard
+# cells with the spare cells, their area, and the power of the sign-off's
+# workload at the typical corner. Release 1.2 had 35,841 cells, 5,108 um2 and
+# 199.2 mW.
+[[goal]]
+figure = "placed_cells"
+max = 27000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4300
+
+[[goal]]
+figure = "power_mw"
+max = 199.0
 
 # Port budgets beyond the specification's. rst_fabric_n is a fabric input. The
 # chains carry nothing in the mission modes, so their ports get a tenth of the

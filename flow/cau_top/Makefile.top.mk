@@ -128,9 +128,10 @@ ECO_DB_IN = $(TOP_RESULTS)/6_final.odb
 ECO_TIMING = $(abspath build/signoff-runs/top-pre-eco)
 ECO_SPEF = $(ECO_TIMING)/parasitics/FF.spef
 ECO_THREADS ?= 6
-ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_MAX_STAGES ?= 8
-ECO_HOLD_TARGET ?= 0
+# The sign-off's hold must keep 5 ps beyond the uncertainty in every mode.
+ECO_HOLD_TARGET ?= 6
 ECO_FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
@@ -148,14 +149,14 @@ eco-top: $(ECO_DIR)/6_final.gds
 # time the routed top as the sign-off does, and list the failing inputs
 # The timing run fails whenever hold does, so its verdict is not taken here;
 # the list is made only if every mode and corner was timed.
-$(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_ends.py)
+$(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_ends.py flow/cau_top/Makefile.top.mk)
 	@mkdir -p $(ECO_DIR)
 	-$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only slack -D layout_dir=$(TOP_RESULTS) \
 	  --out $(ECO_TIMING) > $(ECO_DIR)/timing.log 2>&1
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_DIR)/timing.log
 	python3 flow/cau_top/hold_ends.py $(ECO_TIMING) --scenes 12 --margin $(ECO_HOLD_TARGET) --out $@
 
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc)
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc flow/cau_top/Makefile.top.mk)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc
 	ECO_DIR=$(ECO_DIR) ECO_DB_IN=$(ECO_DB_IN) ECO_SPEF=$(ECO_SPEF) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_LIBS="$(strip $(ECO_FAST_LIBS))" ECO_SDC=$(abspath $(dir $(TOP_SDC))shift.sdc) \

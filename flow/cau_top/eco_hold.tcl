@@ -90,10 +90,9 @@ if {[llength $endpoints] == 0} {
   eco_say "locked [llength $locked] placed cells"
 
   # insert the delay chains
-  # Each input gets plain buffers, one at a time, until its earliest arrival
-  # has moved by what the sign-off found missing plus the target. The HB delay
-  # cells are barred for the whole design. insert_buffer needs both names, or
-  # it crashes.
+  # Each input gets delay cells, one at a time, until its earliest arrival
+  # has moved by what the sign-off found missing plus the target.
+  # insert_buffer needs both names, or it crashes.
   set delay_cell $::env(ECO_DELAY_CELL)
   set max_stages $::env(ECO_MAX_STAGES)
   set touched_nets {}
