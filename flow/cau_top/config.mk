@@ -62,6 +62,8 @@ export POST_GLOBAL_PLACE_TCL = $(CAU_FLOW_DIR)/post_global_place.tcl
 export CAU_REPEATER_CELL = BUFx4_ASAP7_75t_R
 export CAU_REPEATER_SPACING = 215
 export POST_DETAIL_PLACE_TCL = $(CAU_FLOW_DIR)/post_detail_place.tcl
+# spare cells for metal-only ECOs, about 1% of the top's cells
+export CAU_SPARE_CELLS = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and repair
