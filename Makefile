@@ -78,12 +78,13 @@ signoff-part:
 	$(MAKE) handoff-part
 	$(SIGNOFF) run signoff/cau_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
 
-# The top is built from rtl/ on the ECO'd partition's views, and its hold ECO
-# stage runs on the routed top; the sign-off judges the top after that stage
-# against the routed database.
+# The top of release 1.3 is built from rtl/ on the ECO'd partition's views.
+# Its hold ECO and its power recovery run on the routed top, and the sign-off
+# judges the top after both, against the release 1.2 top's outline and pins.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
+	$(MAKE) power-recovery-top
 	$(MAKE) handoff-top
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 

@@ -8,12 +8,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/cau_top/base
 # The top is placed on the partition of release 1.2, after its scan_en ECO.
 PART_VIEWS ?= $(PART_ECO_DIR)
 
-# The top's hold repair may take the kit's delay cells (HB1xp67 to HB4xp67),
-# which give two to three buffers' delay in one cell. The other cells of
-# the partition's *xp* bar stay barred by name.
-TOP_XP_CELLS = $(sort $(filter-out HB%,$(shell sed -n 's/^MACRO \([A-Z0-9a-z]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef)))
-TOP_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(TOP_XP_CELLS:%=%_ASAP7*)
+include flow/cau_top/settings.mk
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cau_top/config.mk) WORK_HOME=$(TOP_WORK) \
@@ -45,7 +40,7 @@ TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.
   flow/common/scan_swap.tcl flow/common/placed_report.tcl
 
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,place-top,$(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
-  $(TOP_SDC_FILES) flow/cau_top/Makefile.top.mk) $(PART_VIEWS)/cau_part.lef | $(PART_VIEWS)/6_final.gds
+  $(TOP_SDC_FILES) flow/cau_top/settings.mk) $(PART_VIEWS)/cau_part.lef | $(PART_VIEWS)/6_final.gds
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_*.odb $(TOP_RESULTS)/3_*.odb $(TOP_RESULTS)/3_*.def
 	$(TOP_FLOW) $(TOP_SEEDED) $(TOP_RESULTS)/3_5_place_dp.odb
 	@sed -n '1,12p' $(TOP_REPORTS)/3_3_place_gp_timing.rpt
@@ -147,17 +142,14 @@ spare_cells_cases:
 # files stay as they are and the sign-off can compare the two.
 ECO_DIR = $(TOP_WORK)/eco
 
-# the top as signed off, after its hold ECO
-TOP_FINAL = $(ECO_DIR)
+# the top as signed off, after its hold ECO and its power recovery
+TOP_FINAL = $(POWER_RECOVERY_DIR)
 
 ECO_DB_IN = $(TOP_RESULTS)/6_final.odb
 ECO_TIMING = $(abspath build/signoff-runs/top-pre-eco)
 ECO_SPEF = $(ECO_TIMING)/parasitics/FF.spef
 ECO_THREADS ?= 6
-ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_MAX_STAGES ?= 8
-# The sign-off's hold must keep 5 ps beyond the uncertainty in every mode.
-ECO_HOLD_TARGET ?= 6
 ECO_FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
@@ -175,14 +167,14 @@ eco-top: $(ECO_DIR)/6_final.gds
 # time the routed top as the sign-off does, and list the failing inputs
 # The timing run fails whenever hold does, so its verdict is not taken here;
 # the list is made only if every mode and corner was timed.
-$(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_ends.py flow/cau_top/Makefile.top.mk)
+$(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_ends.py flow/cau_top/settings.mk)
 	@mkdir -p $(ECO_DIR)
 	-$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) --only slack -D layout_dir=$(TOP_RESULTS) \
 	  --out $(ECO_TIMING) > $(ECO_DIR)/timing.log 2>&1
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_DIR)/timing.log
 	python3 flow/cau_top/hold_ends.py $(ECO_TIMING) --scenes 12 --margin $(ECO_HOLD_TARGET) --out $@
 
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc flow/cau_top/Makefile.top.mk)
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc flow/cau_top/settings.mk)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc
 	ECO_DIR=$(ECO_DIR) ECO_DB_IN=$(ECO_DB_IN) ECO_SPEF=$(ECO_SPEF) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_LIBS="$(strip $(ECO_FAST_LIBS))" ECO_SDC=$(abspath $(dir $(TOP_SDC))shift.sdc) \
@@ -205,3 +197,52 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 .PHONY: top-run
 top-run:
 	$(TOP_FLOW) $(TOP_SEEDED) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))
+
+# Power recovery on the routed top after its hold ECO. The stage swaps Vt
+# flavours wherever every mode keeps the margins below in its own timing,
+# and writes its own copy of the final views in build/cau_top/power_recovery.
+# The margins are the specification's, and the guard is added to both.
+# Downsizing is measured but left out unless POWER_RECOVERY_DOWNSIZE names
+# how many cells may shrink, since each one needs its nets routed again.
+POWER_RECOVERY_DIR = $(TOP_WORK)/power_recovery
+POWER_RECOVERY_DB_IN ?= $(ECO_DIR)/6_final.odb
+POWER_RECOVERY_THREADS ?= 8
+POWER_RECOVERY_MODES = func mbist shift capture
+
+# $(call power_recovery_libs,CORNER,PARTITION_VIEW)
+power_recovery_libs = $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(PART_FINAL)/cau_part_$(2).lib
+
+.PHONY: power-recovery-top
+
+power-recovery-top: $(POWER_RECOVERY_DIR)/6_final.gds
+
+$(POWER_RECOVERY_DIR)/6_final.odb: $(POWER_RECOVERY_DB_IN) \
+  $(call stamp,power-recovery-top,flow/cau_top/power_recovery.tcl flow/cau_top/settings.mk $(TOP_MODE_SDC_FILES))
+	@mkdir -p $(POWER_RECOVERY_DIR)
+	cp $(dir $(POWER_RECOVERY_DB_IN))6_final.sdc $(POWER_RECOVERY_DIR)/6_final.sdc
+	ECO_DIR=$(POWER_RECOVERY_DIR) ECO_DB_IN=$(POWER_RECOVERY_DB_IN) ECO_SPEF=$(dir $(POWER_RECOVERY_DB_IN))6_final.spef \
+	  ECO_THREADS=$(POWER_RECOVERY_THREADS) ECO_MODES="$(POWER_RECOVERY_MODES)" ECO_SDC_DIR=$(abspath $(dir $(TOP_SDC))) \
+	  ECO_SLOW_LIBS="$(strip $(call power_recovery_libs,SS,slow))" \
+	  ECO_FAST_LIBS="$(strip $(call power_recovery_libs,FF,fast))" \
+	  ECO_TYPICAL_LIBS="$(strip $(call power_recovery_libs,TT,typical))" \
+	  ECO_SETUP_MARGIN=$(POWER_RECOVERY_SETUP_MARGIN) ECO_HOLD_MARGIN=$(POWER_RECOVERY_HOLD_MARGIN) \
+	  ECO_GUARD=$(POWER_RECOVERY_GUARD) ECO_DOWNSIZE=$(POWER_RECOVERY_DOWNSIZE) ECO_DONT_USE="$(TOP_DONT_USE)" \
+	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(POWER_RECOVERY_DIR) \
+	  /usr/bin/time -v $(PNR_EXE) -exit flow/cau_top/power_recovery.tcl > $(POWER_RECOVERY_DIR)/power_recovery.log 2>&1 \
+	  || (tail -30 $(POWER_RECOVERY_DIR)/power_recovery.log; exit 1)
+	@grep -E '^(power_recovery|FIGURE)|Elapsed' $(POWER_RECOVERY_DIR)/power_recovery.log
+
+# stream the GDS as the final stage does, with the partition merged in
+$(POWER_RECOVERY_DIR)/6_final.gds: $(POWER_RECOVERY_DIR)/6_final.odb
+	@test -f $(PART_FINAL)/6_final.gds || { echo "power-recovery-top: $(PART_FINAL)/6_final.gds is missing"; exit 1; }
+	@mkdir -p $(POWER_RECOVERY_DIR)/objects $(POWER_RECOVERY_DIR)/logs $(POWER_RECOVERY_DIR)/reports
+	$(TOP_FLOW) RESULTS_DIR=$(POWER_RECOVERY_DIR) \
+	  OBJECTS_DIR=$(POWER_RECOVERY_DIR)/objects LOG_DIR=$(POWER_RECOVERY_DIR)/logs \
+	  REPORTS_DIR=$(POWER_RECOVERY_DIR)/reports do-gds
