@@ -31,7 +31,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(SYNTH_HOME)/cau_top/cau_top.v $(call stamp,seed-to
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb
 
 TOP_PLACE_SCRIPTS = $(addprefix flow/cau_top/,geometry.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl \
-  post_pdn.tcl clock_roots.tcl scan_stitch.tcl post_global_place.tcl post_detail_place.tcl timing_summary.tcl) \
+  post_pdn.tcl clock_roots.tcl scan_stitch.tcl spare_cells.tcl post_global_place.tcl post_detail_place.tcl \
+  timing_summary.tcl) \
   flow/common/scan_swap.tcl flow/common/placed_report.tcl
 
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,place-top,$(TOP_PLACE_SCRIPTS) flow/cau_top/config.mk \
@@ -104,6 +105,31 @@ check-bumps-selftest: $(TOP_RESULTS)/3_5_place_dp.def
 	scripts/bumps_selftest.sh $(TOP_RESULTS)/3_5_place_dp.def $(TOP_WORK)/selftest
 
 ci-top: check-top-placed check-top-floorplan check-top-floorplan-selftest top-bumps check-bumps-selftest
+
+# Spare cells, when the layout is run with CAU_SPARE_CELLS=1. The check reads
+# a saved top (make spare_cells_check SPARE_CHECK_DB=...), and must fail on
+# each spoiled copy that tests/cases makes of it.
+SPARE_CHECK_DB ?= $(TOP_RESULTS)/6_final.odb
+SPARE_CHECK = SPARE_CHECK_DB=$(SPARE_CHECK_DB) $(PNR_EXE) -exit flow/cau_top/spare_check.tcl
+
+# $(call spare_case,CASE,EXPECTED)
+spare_case = log=$(CHECKS_DIR)/spare_cells_$(1).log; \
+  SPARE_CHECK_CASE=tests/cases/spare_cells_$(1).tcl $(SPARE_CHECK) > $$log 2>&1; status=$$?; \
+  grep '^spare_cells: FAIL' $$log; test $$status -ne 0 && grep -q '$(2)' $$log \
+  && echo "spare_cells_cases: $(1) failed as it must"
+
+.PHONY: spare_cells_check spare_cells_cases
+spare_cells_check:
+	@mkdir -p $(CHECKS_DIR)
+	$(SPARE_CHECK) > $(CHECKS_DIR)/spare_cells.log 2>&1; status=$$?; \
+	  grep -E '^spare_(cells|check):' $(CHECKS_DIR)/spare_cells.log; exit $$status
+
+spare_cells_cases:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call spare_case,buffered,FAIL spare_gather_dff_2/CLK is on spare_case_buffered)
+	@$(call spare_case,placed,FAIL spare_tap_nand2_1 is PLACED)
+	@$(call spare_case,removed,FAIL spare_mbist_mux2_0 is missing)
+	@$(call spare_case,clocked,FAIL spare_spine_dff_0/CLK is on)
 
 # Hold ECO on the routed top. The sign-off's timing of the routed database
 # names the inputs that fail hold, and the ECO script repairs those alone on

@@ -26,3 +26,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set ::env(CAU_TIMING_STAGE) 5_1_grt
 source $::env(CAU_FLOW_DIR)/timing_summary.tcl
+
+# Every spare must have come through the repairs untouched.
+if {[env_var_equals CAU_SPARE_CELLS 1]} {
+  source $::env(CAU_FLOW_DIR)/spare_cells.tcl
+  spare_cells_check
+}
