@@ -194,3 +194,56 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 .PHONY: top-run
 top-run:
 	$(TOP_FLOW) $(TOP_SEEDED) run RUN_SCRIPT=$(abspath $(RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_SCRIPT)))
+
+# Power recovery on the routed top after its hold ECO. The stage swaps Vt
+# flavours wherever every mode keeps the margins below in its own timing,
+# and writes its own copy of the final views in build/cau_top/power_recovery.
+# The margins are the specification's, and the guard is added to both.
+# Downsizing is measured but left out unless POWER_RECOVERY_DOWNSIZE names
+# how many cells may shrink, since each one needs its nets routed again.
+POWER_RECOVERY_DIR = $(TOP_WORK)/power_recovery
+POWER_RECOVERY_DB_IN ?= $(ECO_DIR)/6_final.odb
+POWER_RECOVERY_THREADS ?= 3
+POWER_RECOVERY_SETUP_MARGIN = 30
+POWER_RECOVERY_HOLD_MARGIN = 5
+POWER_RECOVERY_GUARD ?= 15
+POWER_RECOVERY_DOWNSIZE ?= 0
+POWER_RECOVERY_MODES = func mbist shift capture
+
+# $(call power_recovery_libs,CORNER,PARTITION_VIEW)
+power_recovery_libs = $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(PART_FINAL)/cau_part_$(2).lib
+
+.PHONY: power-recovery-top
+
+power-recovery-top: $(POWER_RECOVERY_DIR)/6_final.gds
+
+$(POWER_RECOVERY_DIR)/6_final.odb: $(POWER_RECOVERY_DB_IN) \
+  $(call stamp,power-recovery-top,flow/cau_top/power_recovery.tcl $(TOP_MODE_SDC_FILES))
+	@mkdir -p $(POWER_RECOVERY_DIR)
+	cp $(dir $(POWER_RECOVERY_DB_IN))6_final.sdc $(POWER_RECOVERY_DIR)/6_final.sdc
+	ECO_DIR=$(POWER_RECOVERY_DIR) ECO_DB_IN=$(POWER_RECOVERY_DB_IN) ECO_SPEF=$(dir $(POWER_RECOVERY_DB_IN))6_final.spef \
+	  ECO_THREADS=$(POWER_RECOVERY_THREADS) ECO_MODES="$(POWER_RECOVERY_MODES)" ECO_SDC_DIR=$(abspath $(dir $(TOP_SDC))) \
+	  ECO_SLOW_LIBS="$(strip $(call power_recovery_libs,SS,slow))" \
+	  ECO_FAST_LIBS="$(strip $(call power_recovery_libs,FF,fast))" \
+	  ECO_TYPICAL_LIBS="$(strip $(call power_recovery_libs,TT,typical))" \
+	  ECO_SETUP_MARGIN=$(POWER_RECOVERY_SETUP_MARGIN) ECO_HOLD_MARGIN=$(POWER_RECOVERY_HOLD_MARGIN) \
+	  ECO_GUARD=$(POWER_RECOVERY_GUARD) ECO_DOWNSIZE=$(POWER_RECOVERY_DOWNSIZE) ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(POWER_RECOVERY_DIR) \
+	  /usr/bin/time -v $(PNR_EXE) -exit flow/cau_top/power_recovery.tcl > $(POWER_RECOVERY_DIR)/power_recovery.log 2>&1 \
+	  || (tail -30 $(POWER_RECOVERY_DIR)/power_recovery.log; exit 1)
+	@grep -E '^(power_recovery|FIGURE)|Elapsed' $(POWER_RECOVERY_DIR)/power_recovery.log
+
+# stream the GDS as the final stage does, with the partition merged in
+$(POWER_RECOVERY_DIR)/6_final.gds: $(POWER_RECOVERY_DIR)/6_final.odb
+	@test -f $(PART_FINAL)/6_final.gds || { echo "power-recovery-top: $(PART_FINAL)/6_final.gds is missing"; exit 1; }
+	@mkdir -p $(POWER_RECOVERY_DIR)/objects $(POWER_RECOVERY_DIR)/logs $(POWER_RECOVERY_DIR)/reports
+	$(subst CAU_PART_VIEWS=$(PART_VIEWS),CAU_PART_VIEWS=$(PART_FINAL),$(TOP_FLOW)) RESULTS_DIR=$(POWER_RECOVERY_DIR) \
+	  OBJECTS_DIR=$(POWER_RECOVERY_DIR)/objects LOG_DIR=$(POWER_RECOVERY_DIR)/logs \
+	  REPORTS_DIR=$(POWER_RECOVERY_DIR)/reports do-gds
