@@ -27,3 +27,5 @@ models-2,both,ad1cf6a,capture models with scan_en free at both levels and the un
 part-eco-1,cau_part,c250d5a,scan_en buffer ECO on the routed 1.0 partition and its whole sign-off: SIGNOFF PASS (30 checks),0.0296,0.000,0.0053,0,0,2913,part-eco-1.rst
 capture-sim-1,both,0627a11,capture-cycle simulation of the 1.1 netlists: 63904 bits equal the reference,-,-,-,-,-,-,capture-sim-1.rst
 release-3,both,32354df,clean clone: make signoff --release exit 0 in 5880 s (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0926,0.000,0.0053/0.0075,0,0,-,release-3.rst
+spares-1,cau_top,169f6a3,1.0 top laid out again from global placement with 235 spare cells: every spare fixed and dont_touch and tied after the clock tree and global routing and fill (flow's own timing),-0.0035,-0.0035,-0.0173,-,0,5149,spares-1.rst
+power-recovery-1,cau_top,7684641,Vt swaps on the routed 1.2 top: 3616 cells to a higher Vt and leakage of the top's cells 54.2 to 30.3 uW at TT; sign-off slack and electrical PASS,0.0565,0.000,0.0075,-,-,5108,power-recovery-1.rst
