@@ -29,3 +29,5 @@ capture-sim-1,both,0627a11,capture-cycle simulation of the 1.1 netlists: 63904 b
 release-3,both,32354df,clean clone: make signoff --release exit 0 in 5880 s (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0926,0.000,0.0053/0.0075,0,0,-,release-3.rst
 checks-bars-1,both,1507731,the project's checks with the release 1.3 bars on the release 1.2 layouts: census and shares and flat timing miss the new bars as expected and every bad case fails as it must,-,-,-,-,-,-,checks-bars-1.rst
 repair-plan,cau_top,c1732f6,analysis of the 1.2 top's long buses: 299 repeaters at the slew limit for 7806 repair cells; power check alone (199.23 mW) by cell class,-,-,-,-,-,-,repair-plan.rst
+spares-1,cau_top,169f6a3,1.0 top laid out again from global placement with 235 spare cells: every spare fixed and dont_touch and tied after the clock tree and global routing and fill (flow's own timing),-0.0035,-0.0035,-0.0173,-,0,5149,spares-1.rst
+power-recovery-1,cau_top,7684641,Vt swaps on the routed 1.2 top: 3616 cells to a higher Vt and leakage of the top's cells 54.2 to 30.3 uW at TT; sign-off slack and electrical PASS,0.0565,0.000,0.0075,-,-,5108,power-recovery-1.rst

@@ -52,7 +52,7 @@ foreach mode [concat $modes power] {
 set timing_scenes [concat $slow_scenes $fast_scenes]
 
 # Setup at SS and hold at both corners may not fall below these floors. An
-# end that is already below one may not get any worse.
+# end that is already below one may not get worse by more than the tolerance.
 set guard $::env(ECO_GUARD)
 set setup_floor [expr {$::env(ECO_SETUP_MARGIN) + $guard}]
 set hold_floor [expr {$::env(ECO_HOLD_MARGIN) + $guard}]
@@ -273,7 +273,6 @@ foreach mode $modes {
   }
 }
 set_mode [lindex $modes 0]
-set clock_count [dict size $protected]
 
 foreach port {scan_en test_mode} {
   set pending [list [[$block findBTerm $port] getNet]]
