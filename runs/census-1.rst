@@ -110,15 +110,11 @@ layout, 4,213 hold cells and 14,600 repair cells. Repair is three
 quarters of the growth, and 10,771 of its cells are load_slew buffers.
 The flow's logs show where they come from. The repair after placement
 added 1,174 buffers, and the stock repair after global routing added
-9,771 in 8,100 nets, although it found one slew violation:
-
-.. code-block:: text
-
-   [INFO RSZ-9914] 2115 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0034] Found 1 slew violations.
-   [INFO RSZ-0037] Found 1312 long wires.
-   [INFO RSZ-9972] Found 7132 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 9771 buffers in 8100 nets.
+9,771 in 8,100 nets, although it found one slew violation. By its log it
+found 2,115 nets that met their limits too narrowly for what routing may
+add, 1,312 long wires and 7,132 nets into or over the partitions, and
+cured them against switching neighbours (the log lines are in
+tools/README.rst, Repair settings of the top).
 
 The post-route hook then added 654 more when it repaired slew with
 scan_en and test_mode free. The nets that the census finds under the

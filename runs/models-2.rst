@@ -23,11 +23,8 @@ The capture constraints bound scan_en into the TAP's SE pins on tck by one
 scan period (``set_max_delay -ignore_clock_latency``) and drop its hold
 (``set_false_path -hold ... -to [get_clocks tck]``). The router's timer
 honours both, so the block has no hold path there. The model writer does
-not. It warns as it writes every model of the top:
-
-.. code-block:: text
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+not, and it warns so as it writes every model of the top (the warning is
+quoted in tools/README.rst, Repair settings of the top).
 
 It therefore wrote the plain hold of scan_en at those flops against tck.
 The models were last checked while scan_en was held at 0 in capture, so

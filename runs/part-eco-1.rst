@@ -118,7 +118,7 @@ Flat timing
 -----------
 
 The ECO moved the latencies of the partition's registers by at most
-0.03 ps (laypnr at FF on the sign-off's extraction of each partition). The
+0.03 ps (the router's timer at FF on the sign-off's extraction of each partition). The
 flat timing then failed func and mbist at FF by less than 0.05 ps on the
 output hold of ``agg_data[78]``, a path of the top alone:
 
