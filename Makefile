@@ -91,7 +91,7 @@ signoff-top: signoff-part
 # the project's own checks on the routed layouts
 final-checks:
 	$(MAKE) -k scan_shift_final capture_sim_final mbist_final reset_check_final cell_shares_final cell_census_final \
-	  check_floorplan_final flat_timing ir_cases clock_report_final \
+	  check_floorplan_final flat_timing ir_cases clock_report_final spare_cells_final spare_cells_cases \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 
 # clock skew and insertion of the routed partition, and of the signed-off top

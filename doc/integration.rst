@@ -40,7 +40,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the signed-off layouts, the top
-after its hold ECO and the partition as the top uses it. It writes them
+after its hold ECO and power recovery and the partition as the top uses it. It writes them
 to ``build/handoff/cau_top`` and ``build/handoff/cau_part``. The
 abstracts and timing models are also committed, in ``views/cau_top`` and
 ``views/cau_part``, and ``make views`` refreshes those copies from the
@@ -255,7 +255,17 @@ It counts from the mean clock arrival at the block's port registers, not
 from the clock port, so the block's insertion delay is not charged to it.
 In the hand-off constraints that arrival is the clock pin named as
 ``-reference_pin``. Hold is checked with a minimum delay of 0 outside the
-block on every port. The constraints drive every input from a
+block on every port.
+
+The port registers are clocked at the mean arrival, like every other
+register of the top: the cost input registers and the agg_data output
+registers are not scheduled apart from it, and the sign-off lists no
+clock offset. Because a port path gets no common-path credit, the 5%
+derate of the whole tree falls on each cost input's hold, so every
+cost_data bit carries one or two delay cells (HB1xp67 to HB4xp67) inside
+the block between its input buffer and its register. Leading the input
+registers' clock was tried and moved the same hold into the spine's next
+register stage, which has no logic or long wire to absorb it. The constraints drive every input from a
 BUFx4_ASAP7_75t_R and load every output with 5 fF.
 
 In func and mbist:
@@ -558,6 +568,35 @@ fakeram_256x64      5       2.5 mW each  0.2 mW each
 
 The functional case takes every SRAM as active (92.5 mW in all, before
 the factor of 1.25), and the shift cases take them as idle.
+
+Spare cells
+-----------
+
+The top holds 235 spare cells for metal-only ECOs, about 1% of its
+cells: 188 gates and flops and 47 tie cells, in seven clusters beside the
+logic that they would mend. Every spare is placed FIXED and is
+dont_touch, every input is tied low by a TIELOx1 of its own cluster
+(the flops' clock and data pins too), every output is open, and no spare
+is on a scan chain or a clock tree. A metal-only change disconnects a
+spare's inputs from its tie and wires them, and its output, to the logic.
+ASAP7 has no two-input multiplexer, so the mux2 spares are AO22x1, which
+forms one with a spare inverter on the select.
+
+=========== ===================== ===== ===== ===== ===== ===== ===== =====
+cluster     centre (um)           INVx1 NAND2 NOR2  AO22  BUFx2 DFFHQN TIELO
+=========== ===================== ===== ===== ===== ===== ===== ===== =====
+spine       (35.0, 123.6)         6     6     6     4     4     6     8
+gather      (269.2, 106.9)        6     6     6     4     4     6     8
+affinity    (144.5, 135.0)        6     6     6     4     4     6     8
+normalizer  (247.3, 121.7)        6     6     6     4     4     6     8
+ahb         (176.8, 242.2)        4     4     4     2     2     4     5
+tap         (208.6, 109.4)        4     4     4     2     2     4     5
+mbist       (208.4, 121.9)        4     4     4     2     2     4     5
+=========== ===================== ===== ===== ===== ===== ===== ===== =====
+
+All cells are of the LVT flavour. ``views/cau_top/spare_cells.tsv`` lists
+every spare with its cell and its position (x and y of its origin, in um),
+as the layout placed it.
 
 Known limits
 ------------
