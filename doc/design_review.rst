@@ -5,8 +5,10 @@ The plan was reviewed from the requirements and the plan alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that
 covers it. Runs of the testbench are named by their plusargs. Rows R13 to
-R16 come from a second reading of the plan, and rows R17 to R19 from the
-hand-off of release 1.1.
+R16 come from a second reading of the plan, rows R17 to R19 from the
+hand-off of release 1.1, and rows R20 to R29 from the new top layout of
+release 1.3. Rows R25 to R29 are the review of that layout's work order
+(its items W1 to W5).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,91 @@ hand-off of release 1.1.
        within the protocol's window of a change.
      - make capture_sim_final in make signoff, and make capture_sim_cases
        on a program that breaks the protocol and on a wrong expected bit
+   * - R20
+     - The router's repair cures nets into and over hardened blocks, and
+       long nets, against switching neighbours by default. On the 1.2 top
+       it put 9,771 buffers into 8,100 nets for one slew violation, and
+       the top grew to twice its logic.
+     - high
+     - The cures are turned off for the top (tools/README.rst, Repair
+       settings of the top); the sign-off times no crosstalk, and slew,
+       load and timing are still repaired.
+     - top-layout-1 (runs a to m), census on the final top in release-4
+   * - R21
+     - Every cost input needs 40 to 50 ps of hold at FF, because its
+       budget counts from a reference register and a port path gets no
+       common-path credit. Plain buffers padded it with five cells a bit.
+     - medium
+     - The top's hold repair takes the kit's delay cells, and a trim stage
+       takes back what the repair puts past its margin. Leading the input
+       registers' clock was tried and left out: the spine's stages carry
+       no logic to absorb the skew.
+     - top-layout-1 (runs b, d, i, k, l), census and shares in release-4
+   * - R22
+     - The hold repair of the global routes started from the reference
+       register chosen after the tree, whose arrival the routes moved.
+     - low
+     - The constraints are read again before the repair, so that the port
+       budgets count from the register nearest the mean on those wires.
+     - top-layout-1 (run g)
+   * - R23
+     - A later metal-only fix needs spare gates near the logic that it
+       mends.
+     - medium
+     - 235 spare and tie cells in seven clusters over the top logic, fixed,
+       tied and off the chains, listed in the integration notes.
+     - the spare cells check in the flow and its bad cases, census class
+       in release-4
+   * - R24
+     - Leakage of cells that have slack is spent for nothing.
+     - low
+     - A power recovery stage swaps cells to a slower flavour where every
+       mode keeps its margins, and leaves the trees alone.
+     - power-recovery-1, the stage's log in release-4
+   * - R25
+     - Census classes, hold share and flat margins written as sign-off
+       goals: the sign-off measures no such figure, so its goals check
+       fails (W1).
+     - high
+     - Goals only on the sign-off's own figures (placed_cells,
+       cell_area_um2, power_mw); the rest are bars of the census, shares
+       and flat timing, each with a bad case.
+     - the 1.3 top's sign-off goals and the checks' bars in release-4,
+       their bad cases in checks-bars-1
+   * - R26
+     - A target missed after three attempts stands in the pending list,
+       and a pending row keeps the release bars from passing, so the
+       clean-clone release run cannot exit 0 (W2).
+     - high
+     - Targets set where the planned budget reaches them; a missed one
+       would be released without the release bars and recorded as open.
+       Predictions stand beside the measured figures, not as bars.
+     - release-4
+   * - R27
+     - Predicting the power saving from the removed buffers' whole
+       instance power counts their output nets' switching, which the
+       driver before them still pays, and leaves out the planned repeaters
+       (W3).
+     - medium
+     - The prediction takes internal and leakage power and the input pin's
+       load of each removed cell, less the repeaters' power.
+     - repair-plan, and the power table of release-4
+   * - R28
+     - Folding the aff_ready patches into rtl/ and tb/ makes the ECO copy's
+       patch step fail in bench, coverage and mutants, and an empty ECO
+       cone fails the 1.1 configuration's frozen exceptions (W4).
+     - high
+     - The fold commit retires the 1.1 top ECO stage and its configuration
+       at the tip, and the bench runs on design.json.
+     - make ci in a clean clone of the fold commit (rtl-freeze)
+   * - R29
+     - A new scan_en tree, or power recovery on it, moves scan_en's
+       arrival at a partition pin past the 12.0 ns budget that the
+       unchanged partition was signed off with, while the top's sign-off
+       still passes on the model's slack (W5).
+     - high
+     - The power recovery leaves the clock and scan_en trees alone, and
+       the flat run reports every u_part* scan_en pin at SS and FF against
+       1.0 to 12.0 ns.
+     - the flat capture runs in release-4, and the window's bad cases in
+       checks-bars-1
