@@ -33,34 +33,17 @@ cau_part_eco,wire_length_um,144637
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
 cau_top,bench_mpixels_per_s,450
-cau_top,cell_area_um2,5108.31
+cau_top,cell_area_um2,3702.5
 cau_top,core_area_um2,83461.5
 cau_top,die_area_um2,84755.6
 cau_top,excepted_endpoints,14790
 cau_top,exceptions,30
-cau_top,hold_slack_ns,0.007542
+cau_top,hold_slack_ns,0.006047
 cau_top,max_delays_ns,13.1111
 cau_top,multicycles,3
 cau_top,period_ns,1.1111
-cau_top,power_mw,199.226
-cau_top,setup_slack_ns,0.069433
+cau_top,power_mw,196.478
+cau_top,setup_slack_ns,0.054273
 cau_top,synth_cells,15998
 cau_top,timed_endpoints,66071
-cau_top,wire_length_um,413994
-cau_top_eco,bench_cycles,40973
-cau_top_eco,bench_latency_cycles,14
-cau_top_eco,bench_mpixels_per_s,450
-cau_top_eco,cell_area_um2,5108.39
-cau_top_eco,core_area_um2,83461.5
-cau_top_eco,die_area_um2,84755.6
-cau_top_eco,excepted_endpoints,14790
-cau_top_eco,exceptions,30
-cau_top_eco,hold_slack_ns,0.007518
-cau_top_eco,max_delays_ns,13.1111
-cau_top_eco,multicycles,3
-cau_top_eco,period_ns,1.1111
-cau_top_eco,power_mw,199.226
-cau_top_eco,setup_slack_ns,0.092604
-cau_top_eco,synth_cells,16035
-cau_top_eco,timed_endpoints,66071
-cau_top_eco,wire_length_um,414022
+cau_top,wire_length_um,378781
