@@ -30,14 +30,34 @@ if {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
 
 # read the failing inputs
 # The list comes from the sign-off's timing of the routed top before the ECO,
-# with each input's worst hold slack over every mode and corner, so only the
-# inputs that fail there are repaired.
-set target $::env(ECO_HOLD_TARGET)
+# with each input's worst hold slack over every mode and corner and the
+# slack that it must reach, so only the inputs that fail there are repaired.
 set endpoints {}
 set handle [open $::env(ECO_HOLD_LIST)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq ""} continue
-  lassign [split $line "\t"] pin_name slack scene
+  lassign [split $line "\t"] pin_name slack scene line_target
+  # An output port is repaired at the input of the buffer that drives it.
+  if {[string match port:* $pin_name]} {
+    set port [$block findBTerm [string range $pin_name 5 end]]
+    if {$port eq "NULL"} {
+      error "no port $pin_name in the routed top"
+    }
+    set iterm NULL
+    foreach driver [[$port getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set iterm $input
+        }
+      }
+    }
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no buffer drives $pin_name"
+    }
+    lappend endpoints [list $iterm $slack $scene $line_target]
+    continue
+  }
   set slash [string last / $pin_name]
   set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]
   set inst [$block findInst $inst_name]
@@ -48,10 +68,10 @@ foreach line [split [read $handle] "\n"] {
   if {$iterm eq "NULL"} {
     error "no pin $pin_name in the routed top"
   }
-  lappend endpoints [list $iterm $slack $scene]
+  lappend endpoints [list $iterm $slack $scene $line_target]
 }
 close $handle
-eco_say "[llength $endpoints] inputs fail hold below $target ps in the sign-off's timing"
+eco_say "[llength $endpoints] inputs and ports fail hold below their targets in the sign-off's timing"
 
 proc min_arrival {iterm} {
   set pin [sta::db_to_sta_pin $iterm]
@@ -99,8 +119,8 @@ if {[llength $endpoints] == 0} {
   set added {}
   set index 0
   foreach entry $endpoints {
-    lassign $entry iterm slack scene
-    set needed [expr {$target - $slack}]
+    lassign $entry iterm slack scene line_target
+    set needed [expr {$line_target - $slack}]
     set before [min_arrival $iterm]
     lappend touched_nets [$iterm getNet]
     set load_pin [sta::db_to_sta_pin $iterm]

@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 
@@ -17,6 +18,8 @@ def main():
     parser.add_argument("run", help="folder of a timing run, holding timing/MODE/CORNER/sta.tsv")
     parser.add_argument("--margin", type=float, default=0.0, help="slack to reach, in ps")
     parser.add_argument("--scenes", type=int, required=True, help="modes times corners that the run must hold")
+    parser.add_argument("--port-pattern", default="", help="output ports, by regular expression, that are repaired too")
+    parser.add_argument("--port-margin", type=float, default=0.0, help="slack that those ports must reach, in ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -27,6 +30,7 @@ def main():
         return 1
     worst = {}
     ports = {}
+    repaired = {}
     for table in tables:
         scene = "/".join(table.split(os.sep)[-3:-1])
         rows = 0
@@ -41,10 +45,14 @@ def main():
                 rows += 1
                 slack = 1000.0 * float(words[4])
                 pin = words[5]
-                if slack >= args.margin:
-                    continue
                 if words[3] == "1":
-                    ports[pin] = min(ports.get(pin, slack), slack)
+                    if args.port_pattern and re.fullmatch(args.port_pattern, pin):
+                        if slack < args.port_margin and (pin not in repaired or slack < repaired[pin][0]):
+                            repaired[pin] = (slack, scene)
+                    elif slack < args.margin:
+                        ports[pin] = min(ports.get(pin, slack), slack)
+                    continue
+                if slack >= args.margin:
                     continue
                 if pin not in worst or slack < worst[pin][0]:
                     worst[pin] = (slack, scene)
@@ -58,10 +66,14 @@ def main():
     for pin, slack in sorted(ports.items()):
         say(f"port {pin} at {slack:.1f} ps is not repaired here")
 
+    # An output port of the pattern is repaired ahead of its output buffer.
     with open(args.out, "w") as handle:
         for pin, (slack, scene) in sorted(worst.items(), key=lambda item: item[1][0]):
-            handle.write(f"{pin}\t{slack:.2f}\t{scene}\n")
-    say(f"{len(worst)} register inputs below {args.margin:.1f} ps written to {args.out}")
+            handle.write(f"{pin}\t{slack:.2f}\t{scene}\t{args.margin:.1f}\n")
+        for pin, (slack, scene) in sorted(repaired.items(), key=lambda item: item[1][0]):
+            handle.write(f"port:{pin}\t{slack:.2f}\t{scene}\t{args.port_margin:.1f}\n")
+    say(f"{len(worst)} register inputs below {args.margin:.1f} ps and {len(repaired)} output ports below "
+        f"{args.port_margin:.1f} ps written to {args.out}")
     return 0
 
 

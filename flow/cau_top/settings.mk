@@ -9,8 +9,16 @@ TOP_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(TOP_XP_CELLS:%=%_ASA
 
 # hold ECO: delay cell, and the slack that every input must reach, in ps
 ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
-# The sign-off's hold must keep 5 ps beyond the uncertainty in every mode.
-ECO_HOLD_TARGET ?= 6
+# The sign-off's hold must keep 5 ps beyond the uncertainty in every mode,
+# and flat timing found paths from the partitions 1.6 ps worse than the
+# sign-off, which times the partitions by their models.
+ECO_HOLD_TARGET ?= 9
+# agg_data must also keep 10 ps of output hold when its budget counts from
+# the mean over every register of the unit. That register's clock comes
+# 38.5 ps after the top's reference at FF (flat timing), so the outputs are
+# held to 56 ps in the top's own timing.
+ECO_OUTPUT_PORTS = agg_(valid|data\[[0-9]+\])
+ECO_OUTPUT_HOLD_TARGET ?= 56
 
 # power recovery: the margins that it may not spend, in ps, and its guard
 POWER_RECOVERY_SETUP_MARGIN = 30
