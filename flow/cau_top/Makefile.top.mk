@@ -182,7 +182,7 @@ $(ECO_DIR)/hold_ends.tsv: $(ECO_DB_IN) $(call stamp,eco-ends,flow/cau_top/hold_e
 	  --out $(ECO_TIMING) > $(ECO_DIR)/timing.log 2>&1
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_DIR)/timing.log
 	python3 flow/cau_top/hold_ends.py $(ECO_TIMING) --scenes 12 --margin $(ECO_HOLD_TARGET) \
-	  --port-pattern '$(ECO_OUTPUT_PORTS)' --port-margin $(ECO_OUTPUT_HOLD_TARGET) --out $@
+	  --port-pattern '$(ECO_OUTPUT_PORTS)' --port-margin $(ECO_OUTPUT_HOLD_TARGET) --window $(ECO_HOLD_WINDOW) --out $@
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v &: $(ECO_DIR)/hold_ends.tsv $(call stamp,eco-top,flow/cau_top/eco_hold.tcl $(dir $(TOP_SDC))shift.sdc flow/cau_top/settings.mk)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_DIR)/6_final.sdc

@@ -36,7 +36,7 @@ set endpoints {}
 set handle [open $::env(ECO_HOLD_LIST)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq ""} continue
-  lassign [split $line "\t"] pin_name slack scene line_target
+  lassign [split $line "\t"] pin_name slack scene line_target kind
   # An output port is repaired at the input of the buffer that drives it.
   if {[string match port:* $pin_name]} {
     set port [$block findBTerm [string range $pin_name 5 end]]
@@ -55,7 +55,7 @@ foreach line [split [read $handle] "\n"] {
     if {$iterm eq "NULL" || $iterm eq ""} {
       error "no buffer drives $pin_name"
     }
-    lappend endpoints [list $iterm $slack $scene $line_target]
+    lappend endpoints [list $iterm $slack $scene $line_target $kind]
     continue
   }
   set slash [string last / $pin_name]
@@ -68,10 +68,11 @@ foreach line [split [read $handle] "\n"] {
   if {$iterm eq "NULL"} {
     error "no pin $pin_name in the routed top"
   }
-  lappend endpoints [list $iterm $slack $scene $line_target]
+  lappend endpoints [list $iterm $slack $scene $line_target $kind]
 }
 close $handle
-eco_say "[llength $endpoints] inputs and ports fail hold below their targets in the sign-off's timing"
+set repairs [lsearch -all -inline -index 4 $endpoints repair]
+eco_say "[llength $repairs] inputs and ports fail hold below their targets in the sign-off's timing, [expr {[llength $endpoints] - [llength $repairs]}] more are watched"
 
 proc min_arrival {iterm} {
   set pin [sta::db_to_sta_pin $iterm]
@@ -89,7 +90,7 @@ proc min_arrival {iterm} {
 }
 
 # With nothing to repair the routed database is written again unchanged.
-if {[llength $endpoints] == 0} {
+if {[llength $repairs] == 0} {
   eco_say "no input to repair, the routed top stands as it is"
   puts "FIGURE eco_cells_added 0"
   puts "FIGURE eco_inputs_repaired 0"
@@ -110,41 +111,82 @@ if {[llength $endpoints] == 0} {
   eco_say "locked [llength $locked] placed cells"
 
   # insert the delay chains
-  # Each input gets delay cells, one at a time, until its earliest arrival
-  # has moved by what the sign-off found missing plus the target.
-  # insert_buffer needs both names, or it crashes.
+  # Each end gets delay cells, one at a time, until its earliest arrival
+  # has moved by what the sign-off found missing plus the target. A chain
+  # takes load off its net and so speeds up the other loads, so every end
+  # that the list holds is estimated again after each round from the
+  # sign-off's slack and its own change of arrival, and the ends that fall
+  # under their target take the next round. insert_buffer needs both names,
+  # or it crashes.
   set delay_cell $::env(ECO_DELAY_CELL)
   set max_stages $::env(ECO_MAX_STAGES)
   set touched_nets {}
   set added {}
   set index 0
+  # Watched pins that the timer gives no hold arrival, such as some SRAM
+  # inputs, are left out.
+  set first_arrival {}
+  set watched {}
   foreach entry $endpoints {
-    lassign $entry iterm slack scene line_target
-    set needed [expr {$line_target - $slack}]
-    set before [min_arrival $iterm]
-    lappend touched_nets [$iterm getNet]
-    set load_pin [sta::db_to_sta_pin $iterm]
-    set gained 0.0
-    set stages 0
-    while {$gained < $needed && $stages < $max_stages} {
-      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $load_pin] \
-        -buffer_name eco_hold_buf_$index -net_name eco_hold_net_$index]
-      set buffer_inst [sta::sta_to_db_inst $buffer]
-      lappend added $buffer_inst
-      set load_pin [sta::db_to_sta_pin [$buffer_inst findITerm A]]
-      incr index
-      incr stages
-      set gained [expr {[min_arrival $iterm] - $before}]
+    if {[catch {min_arrival [lindex $entry 0]} arrival]} {
+      if {[lindex $entry 4] eq "repair"} {
+        error $arrival
+      }
+      continue
     }
-    eco_say [format "%-60s %6.1f ps in %-14s %d stages, %5.1f ps later" \
-      [get_full_name [sta::db_to_sta_pin $iterm]] $slack $scene $stages $gained]
-    if {$gained < $needed} {
-      error "[get_full_name [sta::db_to_sta_pin $iterm]] gained $gained ps of the $needed ps needed"
-    }
+    dict set first_arrival [lindex $entry 0] $arrival
+    lappend watched $entry
   }
-  eco_say "inserted [llength $added] $delay_cell cells on [llength $endpoints] inputs"
+  eco_say "[llength $watched] ends watched with their arrivals"
+  set round_list {}
+  foreach entry $repairs {
+    lassign $entry iterm slack scene line_target
+    lappend round_list [list $iterm $slack $scene [expr {$line_target - $slack}]]
+  }
+  set repaired 0
+  for {set round 1} {[llength $round_list] > 0} {incr round} {
+    if {$round > 4} {
+      error "[llength $round_list] ends still under their target after 4 rounds"
+    }
+    foreach entry $round_list {
+      lassign $entry iterm slack scene needed
+      set before [min_arrival $iterm]
+      lappend touched_nets [$iterm getNet]
+      set load_pin [sta::db_to_sta_pin $iterm]
+      set gained 0.0
+      set stages 0
+      while {$gained < $needed && $stages < $max_stages} {
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $load_pin] \
+          -buffer_name eco_hold_buf_$index -net_name eco_hold_net_$index]
+        set buffer_inst [sta::sta_to_db_inst $buffer]
+        lappend added $buffer_inst
+        set load_pin [sta::db_to_sta_pin [$buffer_inst findITerm A]]
+        incr index
+        incr stages
+        set gained [expr {[min_arrival $iterm] - $before}]
+      }
+      incr repaired
+      eco_say [format "round %d: %-60s %6.1f ps in %-14s %d stages, %5.1f ps later" $round \
+        [get_full_name [sta::db_to_sta_pin $iterm]] $slack $scene $stages $gained]
+      if {$gained < $needed} {
+        error "[get_full_name [sta::db_to_sta_pin $iterm]] gained $gained ps of the $needed ps needed"
+      }
+    }
+
+    # estimate every listed end again
+    set round_list {}
+    foreach entry $watched {
+      lassign $entry iterm slack scene line_target
+      set estimate [expr {$slack + [min_arrival $iterm] - [dict get $first_arrival $iterm]}]
+      if {$estimate < $line_target - 0.05} {
+        lappend round_list [list $iterm $estimate $scene [expr {$line_target - $estimate}]]
+      }
+    }
+    eco_say "round $round: [llength $round_list] ends fell under their target"
+  }
+  eco_say "inserted [llength $added] $delay_cell cells in $repaired repairs"
   puts "FIGURE eco_cells_added [llength $added]"
-  puts "FIGURE eco_inputs_repaired [llength $endpoints]"
+  puts "FIGURE eco_inputs_repaired $repaired"
 
   # legalize the new cells only
   detailed_placement

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--scenes", type=int, required=True, help="modes times corners that the run must hold")
     parser.add_argument("--port-pattern", default="", help="output ports, by regular expression, that are repaired too")
     parser.add_argument("--port-margin", type=float, default=0.0, help="slack that those ports must reach, in ps")
+    parser.add_argument("--window", type=float, default=0.0,
+                        help="ends up to this far above their margin are listed too, to be watched, in ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,12 +49,12 @@ def main():
                 pin = words[5]
                 if words[3] == "1":
                     if args.port_pattern and re.fullmatch(args.port_pattern, pin):
-                        if slack < args.port_margin and (pin not in repaired or slack < repaired[pin][0]):
+                        if slack < args.port_margin + args.window and (pin not in repaired or slack < repaired[pin][0]):
                             repaired[pin] = (slack, scene)
                     elif slack < args.margin:
                         ports[pin] = min(ports.get(pin, slack), slack)
                     continue
-                if slack >= args.margin:
+                if slack >= args.margin + args.window:
                     continue
                 if pin not in worst or slack < worst[pin][0]:
                     worst[pin] = (slack, scene)
@@ -67,13 +69,19 @@ def main():
         say(f"port {pin} at {slack:.1f} ps is not repaired here")
 
     # An output port of the pattern is repaired ahead of its output buffer.
+    # Ends within the window above their margin are watched: a repair of
+    # another load of their net can speed them up.
+    rows = [(pin, slack, scene, args.margin) for pin, (slack, scene) in worst.items()]
+    rows += [(f"port:{pin}", slack, scene, args.port_margin) for pin, (slack, scene) in repaired.items()]
+    counts = {"repair": 0, "watch": 0}
     with open(args.out, "w") as handle:
-        for pin, (slack, scene) in sorted(worst.items(), key=lambda item: item[1][0]):
-            handle.write(f"{pin}\t{slack:.2f}\t{scene}\t{args.margin:.1f}\n")
-        for pin, (slack, scene) in sorted(repaired.items(), key=lambda item: item[1][0]):
-            handle.write(f"port:{pin}\t{slack:.2f}\t{scene}\t{args.port_margin:.1f}\n")
-    say(f"{len(worst)} register inputs below {args.margin:.1f} ps and {len(repaired)} output ports below "
-        f"{args.port_margin:.1f} ps written to {args.out}")
+        for pin, slack, scene, margin in sorted(rows, key=lambda row: row[1] - row[3]):
+            kind = "repair" if slack < margin else "watch"
+            counts[kind] += 1
+            handle.write(f"{pin}\t{slack:.2f}\t{scene}\t{margin:.1f}\t{kind}\n")
+    say(f"{counts['repair']} ends below their margin ({args.margin:.1f} ps for register inputs, "
+        f"{args.port_margin:.1f} ps for the output ports) and {counts['watch']} within {args.window:.1f} ps "
+        f"above it written to {args.out}")
     return 0
 
 

@@ -19,6 +19,9 @@ ECO_HOLD_TARGET ?= 9
 # held to 56 ps in the top's own timing.
 ECO_OUTPUT_PORTS = agg_(valid|data\[[0-9]+\])
 ECO_OUTPUT_HOLD_TARGET ?= 56
+# Ends up to this far above their target are watched while other loads of
+# their nets take delay cells.
+ECO_HOLD_WINDOW ?= 20
 
 # power recovery: the margins that it may not spend, in ps, and its guard
 POWER_RECOVERY_SETUP_MARGIN = 30
