@@ -277,3 +277,40 @@ routing will put its buffers back unless the flow stops it on these nets,
 and this record does not show how. The power is at TT on a workload
 without cell delays, so glitch power is left out, and the SRAM power is
 an estimate.
+
+Measured on the release 1.3 top
+-------------------------------
+
+The plan above was committed before the first whole run of the new top.
+release-4 measured the top that followed from it. The prediction of the
+power is that of the plan's model (``scripts/repair_power.py``) with the
+1.3 top's own counts against 1.2's: 10,590 load_slew, 2,488 hold and 164
+setup repair cells fewer, 2 repeaters and 138 flavour swaps
+(runs/repair-plan/power_1_3_counts.txt). The measured power by class is
+runs/repair-plan/power_1_3.txt.
+
+=================================== ============= ============= =============
+figure                              1.2           1.3 predicted 1.3 measured
+=================================== ============= ============= =============
+repeaters on the buses              0             299           0
+load_slew cells                     10,771        -             194
+hold cells                          4,216         -             1,725
+power_mw, workload at TT            199.23        197.01        196.48
+top's standard cells, power (mW)    13.99         11.78         11.24
+=================================== ============= ============= =============
+
+The repeater count missed by more than 10%. The count came from the 1.2
+top's routes, where the partition input registers of the spine stood at
+the west end of the band and their bits crossed 220 um in one cycle. On the
+new placement the timing-driven placer spreads each register stage along
+its bus (runs/top-layout-1.rst), so only two point-to-point nets were
+longer than the spacing, and the setup repair after the clock tree took
+the two repeaters out again. The power change was predicted at -2.21 mW and
+measured at -2.75 mW (24% more). The model keeps every removed buffer's
+output wire and every other cell's net as it was, but the new layout has
+35,000 um (8.5%) less wire (378,833 against 413,994 um), which it does
+not count. The switching of the removed buffers' output wires moved to the
+synthesized logic that now drives them, as the model assumed: that class
+switches 1.84 mW against 0.91 mW in 1.2 (runs/repair-plan/power.txt
+against power_1_3.txt).
+

@@ -37,15 +37,17 @@ asks for them, since the sign-off times no crosstalk (tools/README.rst,
 Repair settings of the top). Turned off (run a), the same repair inserts 12 buffers in 12
 nets, and the repair after placement 459. The top at run m holds 4,174
 repair cells by the census: 2,446 of setup repair, 976 port buffers, 578
-buffers of the repair after placement, 181 of slew and load repair and 2
-planned repeaters.
+buffers of the repair after placement (the scan_en tree among them) and
+181 of slew and load repair.
 
 The repair plan counted 299 repeaters on the 1.2 top's routes. On the new
 global placement the timing-driven placer spreads each register stage
 along its bus, so the spine to u_part1 and u_part3 reaches 168 and 189 um
 at most (median 34 and 75 um), and of the point-to-point nets only two are
 longer than the 215 um spacing. The repeater stage (bus_repeaters.tcl)
-places those two. Of all nets, 45 are longer than 200 um, and these are
+places those two, and the setup repair after the clock tree, which removed
+921 buffers that did not pay for their delay, took both out again. Of
+all nets, 45 are longer than 200 um, and these are
 control nets with several loads, which the repair after placement buffers.
 
 Hold cells

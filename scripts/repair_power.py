@@ -31,6 +31,8 @@ KINDS = [
     ("rebuffer", "repair", "setup repair"),
     ("port buffers", "repair", ("input port buffer", "output port buffer", "port or net buffer")),
     ("tie copies", "repair", "tie copy"),
+    ("planned repeaters", "repair", "planned bus repeater"),
+    ("spare cells", "spare", None),
 ]
 
 SCENARIOS = [
@@ -138,6 +140,8 @@ def main():
     parser.add_argument("--repeater-load", type=float, default=40.0, help="load of one repeater, fF")
     parser.add_argument("--slvt-to-lvt", type=int, default=0, help="SLVT cells swapped to LVT")
     parser.add_argument("--lvt-to-rvt", type=int, default=0, help="LVT cells swapped to RVT")
+    parser.add_argument("--classes-only", action="store_true",
+                        help="write the power by class of the run's layout alone, with no plan")
     parser.add_argument("--scenarios", action="store_true", help="print the plan's scenario table")
     parser.add_argument("--out", help="report to write")
     args = parser.parse_args()
@@ -221,7 +225,7 @@ def main():
         say(f"FAIL: {missing_activity} input pins have no activity")
         return 1
 
-    lines = [f"# Power of the 1.2 top by cell class, written by {GENERATOR}",
+    lines = [f"# Power of the top by cell class, written by {GENERATOR}",
              f"# from {args.run} (power_mw {baseline:.2f}, mode func, corner TT) and {args.def_file}", ""]
 
     # classes
@@ -261,6 +265,13 @@ def main():
     lines.append(f"{'macros, partitions and SRAMs':<30} {'':>6} {'':>9} {'':>9} {'':>8} {rest:8.4f}")
     lines.append(f"{'power_mw of the run':<30} {'':>6} {'':>9} {'':>9} {'':>8} {baseline:8.4f}")
     lines.append("")
+
+    # A layout's own table of classes ends here.
+    if args.classes_only:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        say(f"wrote {args.out}")
+        return 0
 
     # the repeater that the plan adds
     cell = libraries.get(args.repeater_cell)
