@@ -23,7 +23,7 @@ of the 0.7 V typical supply, the corner at which the power is taken.
 Results
 -------
 
-Every figure below comes from run ir-handoff-1 at commit 30b9644. The
+Every figure below comes from run release-4 at commit 565949e. The
 power column is the total that the top draws from its bumps in the case.
 The partition column is the partition's own case: func in the functional
 case, its own shift edge (shift_own) in shift_part0 to shift_part3, and
@@ -33,22 +33,22 @@ idle in shift_top. All figures are estimates (see the assumptions below).
 case        rail power    top       partition   sum      result
                  (mW)     (2.5%)    (0.5%)      (3%)
 =========== ==== ======== ========= =========== ======== ======
-func        VDD  173.28   1.399%    0.324%      1.723%   pass
-func        VSS  173.28   1.400%    0.299%      1.698%   pass
-shift_top   VDD  18.70    0.350%    0.003%      0.354%   pass
-shift_top   VSS  18.70    0.389%    0.003%      0.393%   pass
-shift_part0 VDD  10.38    0.246%    0.174%      0.421%   pass
-shift_part0 VSS  10.38    0.235%    0.160%      0.395%   pass
-shift_part1 VDD  10.38    0.239%    0.174%      0.413%   pass
-shift_part1 VSS  10.38    0.238%    0.160%      0.399%   pass
-shift_part2 VDD  10.38    0.241%    0.174%      0.415%   pass
-shift_part2 VSS  10.38    0.243%    0.160%      0.403%   pass
-shift_part3 VDD  10.38    0.232%    0.174%      0.407%   pass
-shift_part3 VSS  10.38    0.246%    0.160%      0.407%   pass
+func        VDD  169.33   1.392%    0.324%      1.716%   pass
+func        VSS  169.33   1.397%    0.299%      1.696%   pass
+shift_top   VDD  19.15    0.377%    0.003%      0.380%   pass
+shift_top   VSS  19.15    0.454%    0.003%      0.457%   pass
+shift_part0 VDD  10.35    0.246%    0.174%      0.421%   pass
+shift_part0 VSS  10.35    0.235%    0.160%      0.395%   pass
+shift_part1 VDD  10.35    0.239%    0.174%      0.413%   pass
+shift_part1 VSS  10.35    0.238%    0.160%      0.398%   pass
+shift_part2 VDD  10.35    0.241%    0.174%      0.415%   pass
+shift_part2 VSS  10.35    0.243%    0.160%      0.403%   pass
+shift_part3 VDD  10.35    0.232%    0.174%      0.407%   pass
+shift_part3 VSS  10.35    0.246%    0.160%      0.406%   pass
 =========== ==== ======== ========= =========== ======== ======
 
-The functional case on VDD is the worst, at 1.723% of the 3% allowed.
-The worst shift case is shift_part0 on VDD, at 0.421%.
+The functional case on VDD is the worst, at 1.716% of the 3% allowed.
+The worst shift case is shift_top on VSS, at 0.457%.
 
 Functional case
 ---------------
@@ -60,7 +60,7 @@ core cycles and the affinity source stalled at random. Its peak was
 found from the power of the design in windows of the run:
 
 1. The workload runs on the final netlists of the top (after its hold
-   ECO) and of the partition, and every net of the top and of the four
+   ECO and power recovery) and of the partition, and every net of the top and of the four
    partition instances is dumped.
 2. The dump is cut into windows of 100 core cycles (111.1 ns). The toggles
    of each level are counted in every window that lies wholly within the
@@ -79,18 +79,18 @@ interval          time (ns)            top      each       all      to the
                                        cells    partition  cells    average
                                        (mW)     (mW, mean) (mW)
 ================= ==================== ======== ========== ======== ========
-whole run         0 to 47,521.1        13.73    7.03       41.84    1.000
-stream            1,826.9 to 47,388.8  14.14    7.28       43.27    1.034
-window 278 (peak) 30,888.6 to 30,999.7 14.91    7.69       45.68    1.092
-window 249        27,666.4 to 27,777.5 14.81    7.70       45.61    1.090
-window 247        27,444.2 to 27,555.3 14.84    7.65       45.44    1.086
+whole run         0 to 47,521.1        10.88    7.03       38.99    1.000
+stream            1,826.9 to 47,388.8  11.19    7.28       40.31    1.034
+window 278 (peak) 30,888.6 to 30,999.7 11.65    7.69       42.42    1.088
+window 249        27,666.4 to 27,777.5 11.56    7.70       42.36    1.086
+window 364        40,444.0 to 40,555.2 11.58    7.67       42.27    1.084
 ================= ==================== ======== ========== ======== ========
 
 The peak-to-average factor of a level is the ratio of its cell power in
 the peak window to its cell power over the whole run. The functional
 case takes the sign-off's instance powers of each level's own whole run
 on the same layouts, which are averages over the whole run, and
-multiplies them by that level's factor: 1.086 for the top's own cells
+multiplies them by that level's factor: 1.070 for the top's own cells
 and 1.095 for a partition (u_part1, the busiest in the peak window). At
 the top each partition is one block that draws its cells at its own
 factor, plus its SRAMs. The SRAMs are taken as active at the
@@ -142,13 +142,13 @@ shows the drop at its pins.
    :width: 100%
 
    Functional case. Generated by scripts/ir_map (``make ir_maps``) from
-   run ir-handoff-1.
+   run release-4.
 
 .. figure:: images/ir_shift.png
    :width: 100%
 
-   Worst shift case (shift_part0, VDD). Generated by scripts/ir_map
-   (``make ir_maps``) from run ir-handoff-1.
+   Worst shift case (shift_top, VSS). Generated by scripts/ir_map
+   (``make ir_maps``) from run release-4.
 
 Model
 -----
@@ -219,9 +219,8 @@ two maps with KLayout's Python. ``make ir_cases_cases`` shows the check
 failing on a bump file without VSS and on a dump whose cost stream never
 starts.
 
-Run ir-handoff-1 was made on copies of the two layouts, taken while the
-flow went on, with ``IR_PART_RESULTS`` and ``IR_TOP_RESULTS`` pointed at
-them, and with the sign-off's instance power of each level's whole run
-on the same layouts (``IR_PART_POWER`` and ``IR_TOP_POWER``). Without
-those files the functional case takes the cells' Liberty power in the
-peak window itself, and the table says so.
+Run release-4 ran the check in make final-checks on the signed-off
+layouts, with the sign-off's instance power of each level's whole run on
+the same layouts (``IR_PART_POWER`` and ``IR_TOP_POWER``). Without those
+files the functional case takes the cells' Liberty power in the peak
+window itself, and the table says so.

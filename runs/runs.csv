@@ -31,3 +31,5 @@ checks-bars-1,both,1507731,the project's checks with the release 1.3 bars on the
 repair-plan,cau_top,c1732f6,analysis of the 1.2 top's long buses: 299 repeaters at the slew limit for 7806 repair cells; power check alone (199.23 mW) by cell class,-,-,-,-,-,-,repair-plan.rst
 spares-1,cau_top,169f6a3,1.0 top laid out again from global placement with 235 spare cells: every spare fixed and dont_touch and tied after the clock tree and global routing and fill (flow's own timing),-0.0035,-0.0035,-0.0173,-,0,5149,spares-1.rst
 power-recovery-1,cau_top,7684641,Vt swaps on the routed 1.2 top: 3616 cells to a higher Vt and leakage of the top's cells 54.2 to 30.3 uW at TT; sign-off slack and electrical PASS,0.0565,0.000,0.0075,-,-,5108,power-recovery-1.rst
+top-layout-1,cau_top,28170d7,global route of each idea (runs a to m); routed run m with its hold ECO,0.0585 (grt),0.000,0.0058 (grt),0,-,3689,top-layout-1.rst
+release-4,both,565949e,clean clone: make signoff --release (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0543,0.000,0.0053/0.0086,0,0,3713,release-4.rst

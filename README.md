@@ -14,28 +14,48 @@ TAP. Scan shift and capture use five staggered clocks.
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: the signed-off release is 1.2, at commit 32354df. The top at
-the tip is being laid out again for release 1.3, and until that layout is
-signed off every figure below is release 1.2's.** Release 1.2 is the
-partition's scan_en buffered by a layout ECO, with the top of release 1.1.
-The ECO'd partition is judged by its own configuration,
-signoff/cau_part_eco.toml, against the routed partition of 1.0, and the
-top of 1.1, with the ECO'd partition merged into its four instances, by
-signoff/cau_top_eco.toml of that commit against the routed top of 1.0.
-A clean clone of 32354df with an empty build folder ran `make signoff
-SIGNOFF_ARGS=--release` to exit status 0 in 1 h 38 min: SIGNOFF PASS for
-the partition (31 checks) and the top (32 checks), every project check
-passing, and every layout byte for byte equal to the working build's
-(runs/release-3.rst).
-What is still open is listed at the end. Each figure below names the run
-that made it and that run's commit.
+**Status: release 1.3 is signed off at commit 565949e.** Its top was
+laid out again from the RTL, with the router's repair planned, delay cells
+for hold and spare cells, on the release 1.2 partition in all four
+instances. A clean clone of 565949e with an empty build folder and the
+locked limits beside it ran `make signoff SIGNOFF_ARGS=--release` to exit
+status 0: SIGNOFF PASS for the partition (31 checks) and the top (32
+checks), and every project check passing (runs/release-4.rst). What is
+still open is listed at the end. Each figure below names the run that
+made it and that run's commit.
 
-At the tip, the aff_ready change of release 1.1 is folded into rtl/ and
-tb/, and its ECO stage on the 1.0 top is retired (runs/rtl-freeze.rst).
-`make signoff` builds the partition from rtl/ and runs the release 1.2
-scan_en ECO on it, then builds the top from rtl/ on that partition's
-views, runs the top's hold ECO stage and judges the result by
-signoff/cau_top.toml.
+## Release 1.3
+
+Release 1.3 replaces the top's layout. The RTL is that of release 1.1
+with its aff_ready change folded into rtl/ and tb/ (runs/rtl-freeze.rst),
+and the partition, its views and its GDS are those of release 1.2. The
+top keeps the outline, the partition and SRAM positions and every pin of
+1.2, which its sign-off checks against the 1.2 top's pins, so its LEF is
+a drop-in.
+
+| figure | 1.2 | 1.3 target | 1.3 | where judged |
+|---|---|---|---|---|
+| top standard cells, spares included | 35,841 | at most 27,000 | 22,693 | sign-off goal placed_cells |
+| top cell area | 5,108 um2 | at most 4,300 um2 | 3,713 um2 | sign-off goal cell_area_um2 |
+| power, sign-off workload at TT | 199.2 mW | at most 199.0 mW | 196.5 mW | sign-off goal power_mw |
+| repair cells | 14,600 | at most 7,000 | 4,180 | census |
+| hold cells at the top | 4,213 (6.96%) | at most 2,000 and 4% | 1,725 (3.34%) | census and shares |
+| agg_data output hold at FF | +22.6 / -0.0 ps | at least +10 ps under both | +38.8 ps (top's registers), +19.3 ps (whole unit) | flat timing |
+
+* The router's repair cured nets into and over the partitions against
+  switching neighbours by default, which no limit asks for; turned off, the
+  repair cells fell from 14,600 to 4,180 (runs/top-layout-1.rst,
+  tools/README.rst). On the new placement only two nets needed a repeater
+  at the plan's spacing, and the setup repair later took both out again
+  (runs/top-layout-1.rst).
+* Hold is repaired on the global routes with the kit's delay cells, and a
+  trim stage takes back what the repair puts past its margin. A scripted
+  ECO on the routed top lifts every register input to 9 ps and the
+  agg_data outputs to 56 ps of the top's own output hold, which keeps 10 ps
+  from the whole unit's mean register.
+* 235 spare and tie cells in seven clusters (doc/integration.rst, Spare
+  cells), and a power recovery stage that swapped 138 cells to a slower
+  flavour (runs/power-recovery-1.rst).
 
 ## Release 1.2
 
@@ -127,48 +147,55 @@ in runs/release-2.rst.
   resolved, which need no file of the project;
 * the documents: the specification, the interface, "Integration notes"
   (doc/integration.rst) and "Power integrity" (doc/power_integrity.rst);
-* the sign-off records of release 1.2 in runs/ (release-3).
+* the spare cells' list, views/cau_top/spare_cells.tsv;
+* the sign-off records of release 1.3 in runs/ (release-4).
 
 ## Targets and results
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 | +29.6 ps | +92.6 ps | release-3 @ 32354df |
-| hold at FF and SS, every mode | >= 0 | +5.3 ps | +7.5 ps | release-3 @ 32354df |
-| flat timing, four modes at SS and FF, every path, hand-off constraints | >= 0, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +4.8 ps (shift, FF); no port-to-port path | release-3 @ 32354df |
-| scan_en into every SE pin, capture | >= 0 | own sign-off: setup +7.00 ns (SS), hold +0.997 ns (FF); flat: hold +1.05 ns (u_part3, FF), setup +7.54 ns (u_part0, SS) | top's pins, flat: setup +5.96 ns (SS), hold +8.74 ns (SS) | release-3 @ 32354df |
-| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-3 @ 32354df |
-| capture cycle, captured bits equal to the reference | every bit | | 63,904 of 63,904, none left out | release-3 @ 32354df |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-3 @ 32354df (bench) |
-| latency | <= 16 cycles | | 14 cycles | release-3 @ 32354df (bench) |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 57.8 ps (SS), 41.9 ps (FF) | release-3 @ 32354df |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 49.1 ps (scan_clk_top, SS) | release-3 @ 32354df |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.81 ns (SS), 1.90 ns (FF) | release-3 @ 32354df |
-| partition insertion at SS | <= 250 ps | 152 to 206 ps | | release-3 @ 32354df |
-| hold cells (every cell inserted for hold) | < 10% of cell area | 4.03% | 6.96% | release-3 @ 32354df |
-| SLVT share | <= 35% of cells | 8.69% | 5.01% | release-3 @ 32354df |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-3 @ 32354df |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1) | release-3 @ 32354df |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | top-signoff-3 @ 68c5529 (outline unchanged) |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.73% | release-3 @ 32354df |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.399% (VDD), sum 1.723% | release-3 @ 32354df |
-| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD) | 0.246% (VDD), sum 0.421% (shift_part0) | release-3 @ 32354df |
-| power, workload at TT | | 40.0 mW | 199.2 mW (all levels) | release-3 @ 32354df |
-| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized from the ECO's RTL | release-3 @ 32354df (size) |
-| ECO size | partition at most 1 added, 0 removed, 0 moved, 10 nets; top at most 8, 2, 0, 40 | 1 added, 0 removed, 0 moved, 2 nets rerouted | 4 added, 2 removed, 0 moved, 15 nets rerouted | release-3 @ 32354df |
-| DRC, LVS | no marker | pass | pass | release-3 @ 32354df |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept by the power recovery) | +29.6 ps | +54.3 ps | release-4 @ 565949e |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.6 ps | release-4 @ 565949e |
+| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-4 @ 565949e |
+| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.8 ps and +19.3 ps (agg_data[182]) | release-4 @ 565949e |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | release-4 @ 565949e |
+| scan_en into every SE pin, capture | >= 0 | own sign-off: setup +7.00 ns (SS), hold +0.997 ns (FF) | flat, top's pins: setup +5.14 ns (SS), hold +8.67 ns (SS); partitions' pins: hold +1.04 ns (u_part3, FF) | release-4 @ 565949e |
+| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-4 @ 565949e |
+| capture cycle, captured bits equal to the reference | every bit | | 63,904 of 63,904, none left out | release-4 @ 565949e |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-4 @ 565949e (bench) |
+| latency | <= 16 cycles | | 14 cycles | release-4 @ 565949e (bench) |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | release-4 @ 565949e |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | release-4 @ 565949e |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | release-4 @ 565949e |
+| partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-4 @ 565949e |
+| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-4 @ 565949e |
+| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | release-4 @ 565949e |
+| repair cells at the top | <= 7,000 | | 4,180 | release-4 @ 565949e (census) |
+| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-4 @ 565949e |
+| spare cells at the top | about 1% of its cells | | 235 (1.04%), 24.9 um2 | release-4 @ 565949e (census) |
+| SLVT share | <= 35% of cells | 8.69% | 0.19% | release-4 @ 565949e |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-4 @ 565949e |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | release-4 @ 565949e (frozen) |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | release-4 @ 565949e (floorplan) |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.72% | release-4 @ 565949e |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.392% (VDD), sum 1.716% | release-4 @ 565949e |
+| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD, shift_part0) | 0.454% (VSS), sum 0.457% (shift_top) | release-4 @ 565949e |
+| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-4 @ 565949e |
+| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized | release-4 @ 565949e (size) |
+| DRC, LVS | no marker | pass | pass | release-4 @ 565949e |
 
-The whole unit holds 120,778 placed instances after routing, fill and
-decap left out, in release 1.2: four partitions of 20,593 (19,650 cells
-with 938 taps, and 5 SRAMs), one more than in 1.0 and 1.1 for the scan_en
-buffer, and the top's own 38,406 (35,843 cells with 2,558 taps, and 5
-SRAMs), against the requirements' "about 117,000" (make
-cell_census_final in release-3; census-1 for the classes). The top
-doubles from its 16,000 synthesized cells mainly by the slew and load
-buffers on the two 512-bit streams (10,771 cells), and then by hold cells
-on cost_data (2,775). The plan's 25,000 cells a partition was corrected
-after the first synthesis at LANES = 8, the largest legal value, to the
-16,941 that synthesis gives (runs/synth-1.rst).
+The whole unit holds 107,628 placed instances after routing, fill and
+decap left out, in release 1.3: four partitions of 20,593 (19,650 cells
+with 938 taps, and 5 SRAMs) and the top's own 25,256 (22,693 cells with
+2,558 taps, and 5 SRAMs), against the requirements' "about
+117,000" (make cell_census_final in release-4). The top's cells are
+15,837 of synthesized logic, 602 clock cells, 114 scan cells, 1,725 hold
+cells, 4,180 repair cells and 235 spare cells. Release 1.2's top held
+35,841 cells, twice its logic, mainly from the router's cures against
+switching neighbours (runs/census-1.rst, runs/top-layout-1.rst). The
+plan's 25,000 cells a partition was corrected after the first synthesis
+at LANES = 8, the largest legal value, to the 16,941 that synthesis gives
+(runs/synth-1.rst).
 
 The SRAMs have a typical timing view only, derated by 10%, and the drop
 figures use the specification's estimated SRAM powers, so figures that
@@ -187,7 +214,7 @@ PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
-| `make route-part`, `make final-top`, `make eco-top` | each level to GDS, and the top's hold ECO stage |
+| `make route-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, and the top's hold ECO and power recovery stages on its routed database |
 | `make eco-scan-en-part` | the release 1.2 ECO stage on the routed partition, with its views and GDS, on which the top is placed |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO stages, the hand-off views, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars), and the project's own checks on the signed-off layouts |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
@@ -226,44 +253,58 @@ the flow (synthesis script, make rules, hooks) are in tools/.
   function and the stagger order, not timing; the SRAMs' read words and
   the off-chain flops are set alike in both of its simulations, and only
   captures with the TAP in reset were run (runs/capture-sim-1.rst).
-* The partition's scan_en budget (1.0 ns to 12.0 ns) rests on the top's
-  tree as routed in 1.1. The late arrival came to 11.50 ns at u_part0 in
-  the strictest reading, so the budget keeps 0.5 ns of it, and 7.0 ns of
-  setup slack remains inside the partition (runs/models-2.rst).
+* The partition's scan_en budget (1.0 ns to 12.0 ns) was set on the
+  top's tree of release 1.1. The 1.3 tree reaches the partition pins
+  between 1.03 and 11.26 ns as the partitions' constraints count it, at
+  SS and FF (flat timing in release-4), and 7.0 ns of setup slack remains
+  inside the partition (runs/models-2.rst).
 * The models' setup arc of scan_en from tck subtracts the block's tck
   latency while the block's bound ignores it, so it reads about 170 ps
   looser than the block's bound, against 8.86 ns of slack. The hand-off
   drops only setup and hold tables that the block does not time, not
   delay arcs (runs/models-2.rst).
-* The flat timing judges the hand-off constraints, whose port budgets
-  count from the top's registers as in the top's sign-off. Against the
-  mean over every register of the unit, partitions included, the output
-  hold of agg_data[78] at FF has no margin left (-0.0 ps with the
-  reference register that the flat mean picks after the ECO), so the
-  top's agg_data outputs want more hold margin in its next layout
-  (runs/part-eco-1.rst).
 * Hold margins are the 10 ps hold uncertainty plus +5.3 ps in the
-  partition and +7.5 ps at the top. In the partition they are set by
-  scan-data hops from the free to the gated branch of its tree, and at
-  the top by AHB-Lite write data into the registers (shift and capture)
-  and scan-data hops in the normalizer and the gather (func). Flat, the
-  worst hold is +4.8 ps (shift, FF).
+  partition and +8.6 ps at the top. In the partition they are set by
+  scan-data hops from the free to the gated branch of its tree. Flat, the
+  worst hold is +5.3 ps (FF, every mode), inside a partition.
+* The cost input and agg_data output registers are clocked at the mean
+  arrival. Leading the input registers' clock only moved their hold into
+  the spine's next stage, and leading the spine's three stages together
+  slowed the whole tree (runs/top-layout-1.rst), so each cost_data bit
+  keeps one or two delay cells.
+* The repair plan counted 299 repeaters on the 1.2 top's routes. On the
+  new placement the placer spreads the register stages along the buses,
+  and only two point-to-point nets exceed the plan's 215 um spacing. The
+  repeater stage placed two, and the setup repair after the clock tree
+  took both out again as buffers that did not pay, so the signed-off top
+  holds none (runs/top-layout-1.rst).
+* The top's scan_en tree (490 buffers) is built by the slew repair and
+  named by it, so the census counts it as repair, where release 1.2's 371
+  scan_en buffers counted as scan cells.
+* The power recovery swapped 138 cells and saved 6 uW at TT: the top's
+  SLVT share was 0.86% before it, and downsizing would save at most
+  0.085 mW, for nets routed again (runs/power-recovery-1.rst).
+* The placed check of the top (`make check-top-placed`, not in CI) counts
+  the 36 spare flops, whose clock pins are tied low, as unclocked
+  registers and fails on them; the spare check of the flow and its bad
+  cases stand in for it there.
+* The scan_en window at the partitions' pins is met with 29 ps to spare at
+  its early end (1,029 ps at u_part3, FF), which the tester's 1 ns
+  minimum sets, as in release 1.2.
+* The frozen check's start DEF of the 1.2 top holds its outline, rows and
+  pins and the four partition instances, since the sign-off refuses a
+  start DEF without a cell.
 * The partition keeps four mutants that its bench does not catch: the
   clock inverted at two clock gates and write_pending stuck at 1 in the
   row buffer (two draws). Each differs from the design only while scan_en
   is high in a mission mode, which the specification excludes; the
   argument is in runs/mutants-1.rst, and the mutants check passes its
   bars at 93% and 90%.
-* About 10,800 slew and load buffers on the two 512-bit streams double
-  the top's cells; the census found most of them meeting no limit, and
-  whether the top meets its limits without them was not tried, since that
-  needs a new layout (runs/census-1.rst).
-* The clock report of the top (`make clock_report_final`) gives 92.5 ps
-  of core skew at SS where the flat timing gives 57.8 ps. It takes the
+* The clock report of the top (`make clock_report_final`) gives 75.8 ps
+  of core skew at SS where the flat timing gives 48.6 ps. It takes the
   latest late arrival less the earliest early one, over the lockup
-  latches and SRAMs as well, and the partitions' models reproduce the
-  flat figure of that measure to 0.4 ps; the skew target is judged by the
-  flat timing (runs/models-1.rst).
+  latches and SRAMs as well; the skew target is judged by the flat timing
+  (runs/models-1.rst for the measure).
 * The timing model check compares every port and the clock tree arcs,
   but not tck's negative-unate clock tree arcs nor the pulse-width and
   period arcs (runs/models-1.rst).
