@@ -44,3 +44,33 @@ $(PART_ECO_VIEW_FILES) &: $(PART_ECO_DIR)/6_final.odb $(call stamp,abstract-part
 
 # the partition's layout of release 1.2, which the hand-off and the project's checks read
 PART_FINAL = $(PART_ECO_DIR)
+
+# Release 1.4 ECO: revision 2 of the register slave and the TAP
+#
+# rtl/ and tb/ stay as released, so that make rebuilds the 1.3 top. The
+# RTL and bench changes are patches in eco/, applied here in name order to a
+# copy of both folders. The copy's file list names its own files from the
+# checkout's root, where synthesis runs.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+TB_FILES = $(wildcard tb/*.sv tb/*.f tb/models/*.sv)
+
+.PHONY: eco-src synth-eco
+
+eco-src: $(ECO_SRC)/rtl/files.f
+
+$(ECO_SRC)/rtl/files.f: $(call stamp,eco-src,eco/eco.mk $(RTL_FILES) $(RTL_FILE_LIST) $(TB_FILES) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
+
+# synthesize the patched top with the partition as a black box
+synth-eco: $(SYNTH_HOME)/cau_top_eco/cau_top.v
+
+$(SYNTH_HOME)/cau_top_eco/cau_top.v: $(ECO_SRC)/rtl/files.f $(call stamp,synth-eco,$(TOP_SDC_FILES) tools/synth.tcl)
+	@mkdir -p $(SYNTH_HOME)/cau_top_eco
+	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top_eco,$(ECO_SRC)/rtl/files.f)
