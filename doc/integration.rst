@@ -374,9 +374,11 @@ To bring the block up and run a pass:
    low for at least 8 clk_fabric cycles. Assert trst_n for at least 10
    ns, with or without tck.
 3. Wait for STATUS.CORE_READY.
-4. Write WIDTH, HEIGHT and DIRECTION, then write 1 to CTRL.START. An OKAY
-   response means the pass has started. The line length and line count
-   must lie between 16 and 1280.
+4. Write WIDTH, HEIGHT and DIRECTION, clear STATUS.REFUSED by writing
+   0x20 to STATUS, then write 1 to CTRL.START. The write gets OKAY even
+   when the START is refused, so read STATUS after it. REFUSED = 0 means
+   the pass has started. The line length and line count must lie between
+   16 and 1280.
 5. Send the pass's affinity beats. aff_ready takes only this pass's
    beats.
 6. Wait for STATUS.LINE0_READY, then send the cost beats, at most one
@@ -396,7 +398,7 @@ The BIST controller tests all 25 SRAMs with March C- on clk_core at
 ======= ============== ====== ==============================================================
 IR      register       bits   contents
 ======= ============== ====== ==============================================================
-0001    IDCODE         32     0x0CA00001, selected after Test-Logic-Reset
+0001    IDCODE         32     0x1CA00001, selected after Test-Logic-Reset
 1000    MBIST_CTRL     8      bit 0 start, bits 5:1 group enable (bit 1 the top, bits 2 to 5
                               u_part0 to u_part3), bit 6 clear results
 1001    MBIST_STATUS   32     bits 24:0 fail bits, bit 25 done, bit 26 running
@@ -582,17 +584,17 @@ spare's inputs from its tie and wires them, and its output, to the logic.
 ASAP7 has no two-input multiplexer, so the mux2 spares are AO22x1, which
 forms one with a spare inverter on the select.
 
-=========== ===================== ===== ===== ===== ===== ===== ===== =====
+=========== ===================== ===== ===== ===== ===== ===== ====== =====
 cluster     centre (um)           INVx1 NAND2 NOR2  AO22  BUFx2 DFFHQN TIELO
-=========== ===================== ===== ===== ===== ===== ===== ===== =====
-spine       (35.0, 123.6)         6     6     6     4     4     6     8
-gather      (269.2, 106.9)        6     6     6     4     4     6     8
-affinity    (144.5, 135.0)        6     6     6     4     4     6     8
-normalizer  (247.3, 121.7)        6     6     6     4     4     6     8
-ahb         (176.8, 242.2)        4     4     4     2     2     4     5
-tap         (208.6, 109.4)        4     4     4     2     2     4     5
-mbist       (208.4, 121.9)        4     4     4     2     2     4     5
-=========== ===================== ===== ===== ===== ===== ===== ===== =====
+=========== ===================== ===== ===== ===== ===== ===== ====== =====
+spine       (35.0, 123.6)         6     6     6     4     4     6      8
+gather      (269.2, 106.9)        6     6     6     4     4     6      8
+affinity    (144.5, 135.0)        6     6     6     4     4     6      8
+normalizer  (247.3, 121.7)        6     6     6     4     4     6      8
+ahb         (176.8, 242.2)        4     4     4     2     2     4      5
+tap         (208.6, 109.4)        4     4     4     2     2     4      5
+mbist       (208.4, 121.9)        4     4     4     2     2     4      5
+=========== ===================== ===== ===== ===== ===== ===== ====== =====
 
 All cells are of the LVT flavour. ``views/cau_top/spare_cells.tsv`` lists
 every spare with its cell and its position (x and y of its origin, in um),

@@ -3,7 +3,9 @@ Cost-aggregation unit interface
 
 This is what the SoC sees of the cost-aggregation unit at its ports and
 registers. It is complete enough to verify the unit from. The function,
-the clocks and the resets are described in the specification.
+the clocks and the resets are described in the specification. This
+document describes revision 2 of the unit, and Revisions at its end
+lists how revision 1 differs.
 
 Ports
 -----
@@ -93,10 +95,6 @@ high, is taken at that edge and lost with the pass. After rst_core_n falls
 aff_ready stays high for at most 6 more fabric cycles, while the reset
 crosses, and a beat taken then is lost with the pass too.
 
-In release 1.0, aff_ready was also gated by rst_fabric_n itself, so it
-fell in the same cycle as the reset pin and the unit had one path from an
-input port to an output port. Release 1.1 has none.
-
 Registers
 ---------
 
@@ -106,13 +104,12 @@ haddr[11:0].
 ====== ================ ========= =========== =====================================================
 offset name             access    reset       fields
 ====== ================ ========= =========== =====================================================
-0x000  ID               RO        0x43415501  identification ("CAU", version 1)
-0x004  CTRL             WO        0           bit 0 START: writing 1 starts a pass. Reads 0.
-                                              A write while a START would be refused gets
-                                              ERROR, whatever its data.
+0x000  ID               RO        0x43415502  identification ("CAU", version 2)
+0x004  CTRL             WO        0           bit 0 START: writing 1 starts a pass unless
+                                              the START is refused. Reads 0.
 0x008  STATUS           RO, W1C   0           bit 0 BUSY (RO), bit 1 LINE0_READY (RO),
                                               bit 2 DROPPED (W1C), bit 3 UNDERRUN (W1C),
-                                              bit 4 CORE_READY (RO)
+                                              bit 4 CORE_READY (RO), bit 5 REFUSED (W1C)
 0x00C  WIDTH            RW        1280        bits 10:0, image width in pixels
 0x010  HEIGHT           RW        800         bits 10:0, image height in pixels
 0x014  DIRECTION        RW        0           bits 1:0: 0 left to right, 1 right to left,
@@ -136,6 +133,8 @@ LINE0_READY     all beats of line 0 of the current pass are in the affinity buff
 DROPPED         a cost beat was dropped since the flag was last cleared
 UNDERRUN        a pixel used the default weights since the flag was last cleared
 CORE_READY      both domains are out of reset, so a START can be accepted
+REFUSED         a START was refused since the flag was last cleared by a W1C write or
+                by rst_fabric_n
 =============== =========================================================================
 
 DROPPED and UNDERRUN are reported by the core side over a handshake, so
@@ -143,11 +142,24 @@ they appear some cycles after the event (at most 40 core cycles plus 10
 fabric cycles). UNDERRUN_COUNT follows the pass in the same way, and is
 final when BUSY clears. UNDERRUN_COUNT is cleared when START is accepted.
 
+Starting a pass
+~~~~~~~~~~~~~~~
+
+A START is accepted when BUSY is 0, CORE_READY is 1, and the line length
+and line count that WIDTH, HEIGHT and DIRECTION give both lie between 16
+and 1280. Otherwise it is refused. A refused START gets an OKAY response
+with no wait state like any other write, starts nothing and sets REFUSED.
+The response is the same either way, because the SoC's bus treats ERROR
+as a fault of the master and a START can meet the end of a pass or a
+reset. To learn whether a START was taken, clear REFUSED before the write
+and read STATUS after it.
+
 Bus behaviour
 ~~~~~~~~~~~~~
 
 * Only word transfers are supported. A transfer with hsize other than 2
-  gets an ERROR response.
+  gets an ERROR response, and a write of that size has no effect. No
+  other transfer gets ERROR.
 * An OKAY transfer has no wait state (hreadyout stays high).
 * An ERROR response takes two cycles: hreadyout low with hresp high, then
   hreadyout high with hresp high. It has no other effect.
@@ -165,13 +177,22 @@ Where requests meet
 ============================================== ==================================================
 case                                           outcome
 ============================================== ==================================================
-START while BUSY                               ERROR response, the running pass is not affected
-START while either side is in reset            ERROR response (CORE_READY = 0)
-START with L or N outside 16 to 1280           ERROR response, no pass
-write of CTRL with bit 0 = 0                   OKAY and no effect where a START would be
-                                               accepted, else ERROR like a START
+START while BUSY, also in the data phase at    OKAY, REFUSED set, the running pass is not
+whose end BUSY clears                          affected
+START while CORE_READY = 0                     OKAY, REFUSED set, no pass
+START with L or N outside 16 to 1280           OKAY, REFUSED set, no pass
+START with hsize other than 2                  ERROR, no pass, REFUSED unchanged
+write of CTRL with bit 0 = 0                   OKAY and no effect, in every state
 STATUS read in the transfer right after an     reads BUSY = 1
 accepted START
+STATUS read in the transfer right after a      reads REFUSED = 1
+refused START
+START accepted while REFUSED = 1               the pass starts, REFUSED stays 1
+write of STATUS with bit 5 = 1                 REFUSED cleared
+START refused in the transfer right after a    REFUSED = 1
+W1C of REFUSED
+W1C of REFUSED in the transfer right after a   REFUSED = 0
+refused START
 write of WIDTH, HEIGHT or DIRECTION while BUSY stored, used by the next START; the running pass
                                                keeps its snapshot
 W1C write to STATUS in the same cycle as a     the flag stays set: the new event wins
@@ -187,13 +208,18 @@ rst_fabric_n falls, with aff_ready high        lost with the pass; aff_ready low
 affinity beat of a pixel whose cost beat has   taken and discarded
 already used the defaults
 rst_core_n alone during a pass                 the pass ends: BUSY clears, the FIFO empties, no
-                                               more output; WIDTH, HEIGHT and DIRECTION keep
-                                               their values, the STATUS flags and
-                                               UNDERRUN_COUNT clear
+                                               more output; WIDTH, HEIGHT, DIRECTION and
+                                               REFUSED keep their values, LINE0_READY,
+                                               DROPPED, UNDERRUN and UNDERRUN_COUNT clear
+START during rst_core_n alone                  accepted and lost with the pass while the reset
+                                               crosses (CORE_READY still 1), then OKAY with
+                                               REFUSED set once CORE_READY = 0
 rst_fabric_n alone during a pass               the pass ends on the core side too; registers
-                                               return to their reset values
+                                               return to their reset values, REFUSED = 0
 AHB transfer in the first cycle after          taken normally
 rst_fabric_n rises
+START with its address phase in the first      OKAY, REFUSED set, no pass (CORE_READY is still
+cycle after rst_fabric_n rises                 0)
 cost beat in the first cycle after the core    ignored (the core side is still in reset for two
 reset ends                                     cycles), then dropped with DROPPED until a START
 ============================================== ==================================================
@@ -208,7 +234,7 @@ of tck, and tdo_en is high while TDO drives.
 ========== ============== ======= ==========================================================
 IR code    register       bits    contents
 ========== ============== ======= ==========================================================
-0001       IDCODE         32      0x0CA00001
+0001       IDCODE         32      0x1CA00001 (version field 1)
 1000       MBIST_CTRL     8       bit 0 start, bits 5:1 group enable (bit 1 the top, bits 2
                                   to 5 u_part0 to u_part3), bit 6 clear results; reset 0
 1001       MBIST_STATUS   32      bits 24:0 fail bit of each macro (0 to 4 the top's, 5+5k
@@ -230,3 +256,29 @@ trst_n stops a running BIST, clears MBIST_CTRL, done and running, and
 returns the TAP to Test-Logic-Reset, with or without tck running. The fail
 bits found so far stay until the next start. clk_core must run for the
 stop to take effect, which takes at most 6 core cycles.
+
+Revisions
+---------
+
+The ID register and the TAP's IDCODE tell the revisions apart.
+
+========= =============== =========== ===========
+revision  releases        ID          IDCODE
+========= =============== =========== ===========
+1         1.0 to 1.3      0x43415501  0x0CA00001
+2         1.4             0x43415502  0x1CA00001
+========= =============== =========== ===========
+
+Revision 2 is a metal-only ECO of the release 1.3 layout. Revision 1
+differs from it in the CTRL write and in STATUS:
+
+* A write of CTRL in any state where a START would be refused gets the
+  two-cycle ERROR response and has no other effect, whatever its data. A
+  write of CTRL with bit 0 = 0 therefore gets OKAY only where a START
+  would be accepted.
+* STATUS has no REFUSED flag, and bit 5 reads 0.
+
+Within revision 1, release 1.0 also gated aff_ready with rst_fabric_n
+itself, so aff_ready fell in the same cycle as the reset pin and the unit
+had one path from an input port to an output port. Releases 1.1 to 1.3
+have none.

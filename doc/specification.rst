@@ -46,7 +46,7 @@ weights with 10 fraction bits, so 1.0 is 1024:
    wi = sign(ai) * floor((|ai| * 1024 + floor(S/2)) / S)
 
 The magnitude is rounded half up and the sign is applied afterwards, so
-the rounding is symmetric about zero. Because |ai| <= S, every weight
+the rounding is symmetric about zero. Because ``|ai| <= S``, every weight
 lies in -1024 to 1024. S = 0 gives the weights (1024, 0, 0, 0). The same
 defaults are used for a pixel whose affinities are not ready in time
 (see Underrun).
@@ -70,13 +70,16 @@ sum            22      signed, before the shift
 Passes
 ------
 
-A pass starts when the SoC writes CTRL.START. The unit then takes a
-snapshot of WIDTH, HEIGHT and DIRECTION. Horizontal passes (DIRECTION 0
-and 1) have lines of WIDTH pixels and HEIGHT lines. Vertical passes (2
-and 3) have lines of HEIGHT pixels and WIDTH lines. The line length L and
-the line count N must both lie between 16 and 1280. A line of at least 16
-pixels leaves the row buffer enough time to write a pixel before the next
-line reads it (see Memories), and 1280 is the depth of the row buffer.
+A pass starts when the SoC writes CTRL.START and the START is accepted.
+The unit then takes a snapshot of WIDTH, HEIGHT and DIRECTION. Horizontal
+passes (DIRECTION 0 and 1) have lines of WIDTH pixels and HEIGHT lines.
+Vertical passes (2 and 3) have lines of HEIGHT pixels and WIDTH lines.
+The line length L and the line count N must both lie between 16 and
+1280. Otherwise the START is refused, with an OKAY response, and sets
+STATUS.REFUSED, as the interface specification describes under Starting
+a pass. A line of at least 16 pixels leaves the row buffer enough time to
+write a pixel before the next line reads it (see Memories), and 1280 is
+the depth of the row buffer.
 
 The pass takes exactly N*L cost beats. Beat i is pixel i mod L of line
 i div L. After the last beat the pass is no longer armed, and later beats
@@ -294,13 +297,15 @@ the START snapshot, the status handshake and BUSY) is held in reset while
 either domain's reset is asserted, and is released only after both. Each
 domain takes the other's reset through a synchronizer for this. A reset
 of one domain alone therefore ends any pass and empties the FIFO on both
-sides. WIDTH, HEIGHT and DIRECTION belong to the fabric domain and keep
-their values through a core reset. The sticky flags, LINE0_READY and
-UNDERRUN_COUNT come over the status handshake and are cleared by either
-reset. aff_ready stays low, and START gets an ERROR response, until both
-sides are out of reset (STATUS.CORE_READY = 1). The core side leaves
-reset first, and CORE_READY rises about 3 core and 3 fabric cycles after
-the later reset is released.
+sides. WIDTH, HEIGHT, DIRECTION and STATUS.REFUSED belong to the fabric
+domain and keep their values through a core reset. Only rst_fabric_n and
+a W1C write clear REFUSED, so a START refused during a core reset is
+recorded too. DROPPED, UNDERRUN, LINE0_READY and UNDERRUN_COUNT come over
+the status handshake and are cleared by either reset. aff_ready stays
+low, and every START is refused, until both sides are out of reset
+(STATUS.CORE_READY = 1). The core side leaves reset first, and
+CORE_READY rises about 3 core and 3 fabric cycles after the later reset
+is released.
 
 A reset takes a few cycles to reach the other domain. A START or an
 affinity beat accepted in that window (about 3 core and 3 fabric cycles)
