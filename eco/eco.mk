@@ -74,3 +74,11 @@ synth-eco: $(SYNTH_HOME)/cau_top_eco/cau_top.v
 $(SYNTH_HOME)/cau_top_eco/cau_top.v: $(ECO_SRC)/rtl/files.f $(call stamp,synth-eco,$(TOP_SDC_FILES) tools/synth.tcl)
 	@mkdir -p $(SYNTH_HOME)/cau_top_eco
 	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top_eco,$(ECO_SRC)/rtl/files.f)
+
+# Find the endpoints whose logic the change reaches, registers by name
+ECO_CONE_LIBS = $(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(PART_VIEWS)/cau_part_slow.lib
+
+$(ECO_SRC)/cones.tsv: $(SYNTH_HOME)/cau_top/cau_top.v $(SYNTH_HOME)/cau_top_eco/cau_top.v \
+  $(call stamp,eco-cones,flow/cau_top/eco_cones.py)
+	python3 flow/cau_top/eco_cones.py --old $(SYNTH_HOME)/cau_top/cau_top.v --new $(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --out $@

@@ -1,0 +1,104 @@
+# Revision 2 netlist change on the routed top
+set eco_dir $::env(ECO_DIR)
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+
+proc eco_fail {message} {
+  puts "eco_rev2: FAIL: $message"
+  exit 1
+}
+
+proc pin_box {iterm} {
+  set box [$iterm getBBox]
+  return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+# read the pin map
+set rows {}
+set map [open $::env(ECO_MAP)]
+while {[gets $map line] >= 0} {
+  if {[string match "#*" $line] || [string match "instance\t*" $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 4} {
+    eco_fail "cannot read map line '$line'"
+  }
+  lappend rows $fields
+}
+close $map
+puts "eco_rev2: [llength $rows] pins in the map"
+
+# move each pin, and note what every net lost and gained
+set touched [open $eco_dir/touched.tsv w]
+puts $touched "net\tchange\tinstance\tpin\tx_min\ty_min\tx_max\ty_max"
+set nets_touched {}
+foreach row $rows {
+  lassign $row inst_name pin_name net_name was
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    eco_fail "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    eco_fail "$inst_name has no pin $pin_name"
+  }
+  set old [$iterm getNet]
+  set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
+  if {$old_name ne $was} {
+    eco_fail "$inst_name/$pin_name is on $old_name, the map expects $was"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    if {![string match "eco_rev2_*" $net_name]} {
+      eco_fail "no net $net_name"
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+    puts "eco_rev2: new net $net_name"
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    puts $touched "$old_name\tlost\t$inst_name\t$pin_name\t[pin_box $iterm]"
+    lappend nets_touched $old_name
+  }
+  $iterm connect $net
+  puts $touched "$net_name\tgained\t$inst_name\t$pin_name\t[pin_box $iterm]"
+  lappend nets_touched $net_name
+}
+
+# list the pins that stay on every touched net, which its wiring must still reach
+foreach net_name [lsort -unique $nets_touched] {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    puts $touched "$net_name\tpin\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[pin_box $iterm]"
+  }
+  foreach bterm [$net getBTerms] {
+    puts $touched "$net_name\tport\t[$bterm getName]\t-\t0 0 0 0"
+  }
+}
+close $touched
+
+# every used spare input must have left its tie net, and no new net may float
+foreach net_name [lsort -unique $nets_touched] {
+  set net [$block findNet $net_name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    incr drivers
+  }
+  if {$drivers != 1 && ![string match "spare_*_tie_net_*" $net_name]} {
+    eco_fail "net $net_name has $drivers drivers"
+  }
+  if {[llength [$net getITerms]] < 2 && ![string match "spare_*_tie_net_*" $net_name]} {
+    eco_fail "net $net_name has no load"
+  }
+}
+puts "eco_rev2: [llength [lsort -unique $nets_touched]] nets touched"
+
+write_def $eco_dir/eco_netlist.def
+write_verilog $eco_dir/eco_netlist.v -remove_cells [find_physical_only_masters]
