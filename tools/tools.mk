@@ -37,9 +37,12 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_BLACKBOX="$(3)" \
 
 # Layout flow, with the synthesized netlist standing in for the flow's own.
 # The placed check looks for these warnings of the router's timer when it
-# reads the constraints again.
+# reads the constraints again, and judges the pins listed under the warning
+# on unclocked registers one by one.
 PNR_SDC_UNMATCHED = not found|does nothing|matches nothing
+PNR_UNCLOCKED_WARNING = unclocked register/latch pins
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) CAU_SDC_UNMATCHED="$(PNR_SDC_UNMATCHED)" \
+  CAU_UNCLOCKED_WARNING="$(PNR_UNCLOCKED_WARNING)" \
   CAU_ROUTER_SETTINGS=$(TOOLS_DIR)/router_settings.tcl CAU_HOLD_REPAIR_ARGS="$(PNR_HOLD_REPAIR_ARGS)"
 
 # The router's hold repair aims the ends that miss 12 ps past the margin by
