@@ -33,7 +33,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'spare_cells_*' -x 'timing_model_small' \
+	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'check_placed_*' -x 'spare_cells_*' -x 'timing_model_small' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -92,6 +92,7 @@ signoff-top: signoff-part
 final-checks:
 	$(MAKE) -k scan_shift_final capture_sim_final mbist_final reset_check_final cell_shares_final cell_census_final \
 	  check_floorplan_final flat_timing ir_cases clock_report_final spare_cells_final spare_cells_cases \
+	  check_placed_final check_placed_cases \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 
 # clock skew and insertion of the routed partition, and of the signed-off top

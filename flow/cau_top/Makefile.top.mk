@@ -87,9 +87,13 @@ $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.
 	$(TOP_FLOW) $(TOP_SEEDED) do-finish do-gds
 	@cat $(TOP_REPORTS)/6_final_paths.rpt
 
-# constraints, macros and grid of the placed top
+# Constraints, macros and grid of the placed top. The spare flops keep their
+# clock pins on ties, and the check accepts exactly the flops on the spare list.
+TOP_SPARE_LIST = views/cau_top/spare_cells.tsv
+TOP_PLACED_CHECK = $(TOP_FLOW) CAU_CHECK_SPARES=$(abspath $(TOP_SPARE_LIST))
+
 check-top-placed: place-top
-	$(TOP_FLOW) $(TOP_SEEDED) do-cau-placed-check
+	$(TOP_PLACED_CHECK) $(TOP_SEEDED) do-cau-placed-check
 
 # outline, channels, orientations, keep-outs, pin sides and layers
 check-top-floorplan: $(TOP_RESULTS)/3_5_place_dp.def
@@ -110,6 +114,37 @@ check-bumps-selftest: $(TOP_RESULTS)/3_5_place_dp.def
 	scripts/bumps_selftest.sh $(TOP_RESULTS)/3_5_place_dp.def $(TOP_WORK)/selftest
 
 ci-top: check-top-placed check-top-floorplan check-top-floorplan-selftest top-bumps check-bumps-selftest
+
+# The same check on the signed-off top, which is checked as placed.
+TOP_FINAL_CHECK = $(TOP_PLACED_CHECK) RESULTS_DIR=$(TOP_FINAL) LOG_DIR=$(abspath $(CHECKS_DIR))/check_placed \
+  CAU_CHECK_DESIGN=6_final.odb CAU_CHECK_SDC=6_final.sdc CAU_CHECK_LEGALIZE=0
+
+.PHONY: check_placed_final check_placed_cases
+check_placed_final:
+	@mkdir -p $(CHECKS_DIR)/check_placed
+	$(TOP_FINAL_CHECK) CAU_CHECK_LOG=$(abspath $(CHECKS_DIR))/check_placed/final.log do-cau-placed-check
+
+# A flop with a tied clock must fail when it is not on the spare list, both
+# when it carries another name and when its name is dropped from the list.
+# $(call check_placed_case,CASE,OPTIONS,EXPECTED)
+check_placed_case = log=$(abspath $(CHECKS_DIR))/check_placed/$(1).log; \
+  $(TOP_FINAL_CHECK) CAU_CHECK_LOG=$$log $(strip $(2)) do-cau-placed-check > /dev/null 2>&1; status=$$?; \
+  grep '^check_placed: FAIL' $$log; \
+  if [ $$status -ne 0 ] && grep -qF "FAIL constraints: $(strip $(3))" $$log; then \
+    echo "check_placed_cases: $(1) failed as it must"; \
+  else echo "check_placed_cases: FAIL: $(1) ended with exit $$status, wanted 1 and '$(strip $(3))'"; exit 1; fi
+
+check_placed_cases:
+	@mkdir -p $(CHECKS_DIR)/check_placed
+	@$(call check_placed_case,unlisted_flop,CAU_CHECK_CASE=$(abspath tests/cases/check_placed_unlisted_flop.tcl), \
+	  dead_flop_0/CLK has no clock and dead_flop_0 is not on the spare list)
+	@list=$(abspath $(CHECKS_DIR))/check_placed/dropped_flop.tsv; \
+	  flop=$$(awk -F'\t' '$$2 ~ /^DFF/ {print $$1; exit}' $(TOP_SPARE_LIST)); \
+	  test -n "$$flop" || { echo "check_placed_cases: FAIL: no flop on $(TOP_SPARE_LIST)"; exit 1; }; \
+	  awk -F'\t' -v flop=$$flop '$$1 != flop' $(TOP_SPARE_LIST) > $$list; \
+	  echo "check_placed_cases: $$flop dropped from the spare list"; \
+	  $(call check_placed_case,dropped_flop,CAU_CHECK_SPARES=$$list, \
+	  $$flop/CLK has no clock and $$flop is not on the spare list)
 
 # Spare cells, when the layout is run with CAU_SPARE_CELLS=1. The check reads
 # a saved top (make spare_cells_check SPARE_CHECK_DB=...), and must fail on

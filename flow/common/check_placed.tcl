@@ -1,11 +1,74 @@
 # Placed design checks
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+set design_file [expr {[info exists ::env(CAU_CHECK_DESIGN)] ? $::env(CAU_CHECK_DESIGN) : "3_3_place_gp.odb"}]
+set sdc_file [expr {[info exists ::env(CAU_CHECK_SDC)] ? $::env(CAU_CHECK_SDC) : "2_floorplan.sdc"}]
+load_design $design_file $sdc_file
 set failures {}
 
 proc note {text} {
   puts "check_placed: $text"
+}
+note "read $design_file and $sdc_file from $::env(RESULTS_DIR)"
+
+# spoil the design first when a bad case is given
+if {[info exists ::env(CAU_CHECK_CASE)] && $::env(CAU_CHECK_CASE) ne ""} {
+  note "applying $::env(CAU_CHECK_CASE)"
+  source $::env(CAU_CHECK_CASE)
+}
+
+# read the spare list, name to master
+set spares {}
+if {[info exists ::env(CAU_CHECK_SPARES)] && $::env(CAU_CHECK_SPARES) ne ""} {
+  if {[catch {open $::env(CAU_CHECK_SPARES)} handle]} {
+    note "FAIL spares: cannot read $::env(CAU_CHECK_SPARES)"
+    exit 1
+  }
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "name\t*" $line] || [string trim $line] eq ""} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      note "FAIL spares: unread line in [file tail $::env(CAU_CHECK_SPARES)]: $line"
+      exit 1
+    }
+    dict set spares [lindex $fields 0] [lindex $fields 1]
+  }
+  close $handle
+  note "spares: [dict size $spares] cells listed in [file tail $::env(CAU_CHECK_SPARES)]"
+}
+
+# A listed spare flop keeps its clock pin on a listed tie, so the timer
+# reports it unclocked. Return why a pin is no such spare, or nothing.
+proc spare_clock_fault {pin spares} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin] -> name terminal]} {
+    return "$pin is no instance pin"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return "$pin is on no instance of the block"
+  }
+  if {![dict exists $spares $name]} {
+    return "$pin has no clock and $name is not on the spare list"
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict get $spares $name] ne $master} {
+    return "$pin has no clock and $name is a $master, listed as a [dict get $spares $name]"
+  }
+  set iterm [$inst findITerm $terminal]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net eq "NULL"} {
+    return "$pin of the spare $name is open"
+  }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set tie [[$other getInst] getName]
+    if {[dict exists $spares $tie] && [regexp {^TIE(LO|HI)} [dict get $spares $tie]]} {
+      return ""
+    }
+    return "$pin of the spare $name is driven by $tie, which is no listed tie"
+  }
+  return "$pin of the spare $name is on [$net getName], which nothing drives"
 }
 
 # read the committed constraints again and catch lines that match nothing
@@ -22,11 +85,41 @@ note "sdc: [llength $unmatched] lines that match nothing in [file tail $::env(CA
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set text [utl::teeStringEnd]
-set gaps [regexp -all -inline -line {^Warning.*$} $text]
-foreach line $gaps {
-  lappend failures "constraints: $line"
+set gaps 0
+set spare_clocks 0
+set listed {}
+set expected 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning} $line]} {
+    incr gaps
+    if {[regexp -- $::env(CAU_UNCLOCKED_WARNING) $line] && [regexp {(\d+)} $line -> expected]} {
+      set warning $line
+      continue
+    }
+    set expected 0
+    lappend failures "constraints: $line"
+  } elseif {$expected > 0 && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend listed $pin
+  } else {
+    set expected 0
+  }
 }
-note "constraints: [llength $gaps] warnings from check_setup"
+note "constraints: $gaps warnings from check_setup"
+
+# Judge every pin under the unclocked warning alone, and make sure that all
+# of them were read.
+if {[info exists warning] && [regexp {(\d+)} $warning -> count] && [llength $listed] != $count} {
+  lappend failures "constraints: [llength $listed] pins read under '$warning'"
+}
+foreach pin $listed {
+  set fault [spare_clock_fault $pin $spares]
+  if {$fault ne ""} {
+    lappend failures "constraints: $fault"
+  } else {
+    incr spare_clocks
+  }
+}
+note "constraints: $spare_clocks unclocked pins are tied clocks of listed spare flops"
 
 # An input that drives nothing needs no delay, so only ports with loads count.
 set block [ord::get_db_block]
@@ -83,12 +176,14 @@ note "macros: [llength $macros] checked for core, grid and overlap"
 
 # Global placement leaves cells off their rows. Legalize in this session
 # only, so that check_placement and the grid check see cells on their rails.
-if {[catch {detailed_placement} message]} {
+# A routed layout is checked as it stands.
+set legalize [expr {![info exists ::env(CAU_CHECK_LEGALIZE)] || $::env(CAU_CHECK_LEGALIZE)}]
+if {$legalize && [catch {detailed_placement} message]} {
   lappend failures "placement: legalization failed: $message"
 } elseif {[catch {check_placement -verbose} message]} {
   lappend failures "placement: $message"
 }
-note "placement: legalized and checked"
+note "placement: [expr {$legalize ? "legalized and checked" : "checked as placed"}]"
 
 # check every supply net for unconnected shapes
 foreach bterm [$block getBTerms] {
