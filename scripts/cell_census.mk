@@ -8,14 +8,19 @@ CELL_CENSUS_TOP_DEF ?= $(TOP_FINAL)/6_final.def
 # the cells of its patched RTL count as synthesized logic.
 CELL_CENSUS_TOP_NETLISTS ?= $(SYNTH_HOME)/cau_top/cau_top.v
 
-CELL_CENSUS_PART = scripts/cell_census --level cau_part --nets --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
+# Buffers and inverters count by the tree that they drive, from these ports
+# and the clock ports of the constraints.
+CELL_CENSUS_SCAN_ENABLE = --scan-enable-port scan_en
+
+CELL_CENSUS_PART = scripts/cell_census --level cau_part --nets $(CELL_CENSUS_SCAN_ENABLE) \
+  --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
   $(foreach sdc,$(wildcard constraints/cau_part/*.sdc),--sdc $(sdc))
 # Release 1.3 lays the top out again with fewer repair and hold cells, so
 # the top's census holds their counts to these bars. The partition has none.
 CELL_CENSUS_TOP_MAX_REPAIR ?= 7000
 CELL_CENSUS_TOP_MAX_HOLD ?= 2000
 
-CELL_CENSUS_TOP = scripts/cell_census --level cau_top --nets --lef $(PART_FINAL)/cau_part.lef \
+CELL_CENSUS_TOP = scripts/cell_census --level cau_top --nets $(CELL_CENSUS_SCAN_ENABLE) --lef $(PART_FINAL)/cau_part.lef \
   --max-repair $(CELL_CENSUS_TOP_MAX_REPAIR) --max-hold $(CELL_CENSUS_TOP_MAX_HOLD) \
   $(foreach netlist,$(CELL_CENSUS_TOP_NETLISTS),--netlist $(netlist)) \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
@@ -70,3 +75,32 @@ cell_census_spare_cases:
 	grep -E '^(timing and electrical repair|hold cells) .*(pass|FAIL)$$|^cell_census: (PASS|FAIL)' $$log; \
 	test $$status -ne 0 && grep -q "FAIL: 2 repair cells over the bar of 1, 1 hold cells over the bar of 0" $$log
 	@echo "cell_census_cases: the block over its repair and hold bars failed as it must"
+
+# Buffers count by the tree that they drive. Repair names on the scan_en and
+# clock trees must count as scan and clock, and a scan_en or clock tree name
+# on a data net must fit no class.
+CELL_CENSUS_TREES = scripts/cell_census --netlist tests/cases/cell_census_trees.v --clock-port clk \
+  $(CELL_CENSUS_SCAN_ENABLE)
+
+# $(call cell_census_tree_case,NAME,REASON,SAYING)
+cell_census_tree_case = log=$(CHECKS_DIR)/cell_census_$(1).log; def=$(CHECKS_DIR)/cell_census_$(1).def; \
+  sed 's/rebuffer7/$(1)/g' tests/cases/cell_census_trees.def > $$def; \
+  $(CELL_CENSUS_TREES) $$def > $$log 2>&1; status=$$?; grep -E '^cell_census: (unclassified|FAIL)' $$log; \
+  if [ $$status -ne 0 ] && grep -q "$(1) (BUFx2_ASAP7_75t_R) fits no class: it has the $(strip $(2))" $$log \
+    && grep -q "FAIL: 1 of 10 instances fit no class" $$log; then echo "cell_census_cases: $(strip $(3))"; \
+  else echo "cell_census_cases: FAIL: $(1) ended with exit $$status, wanted 1 and '$(strip $(2))'"; exit 1; fi
+
+cell_census_cases: cell_census_tree_cases
+
+.PHONY: cell_census_tree_cases
+cell_census_tree_cases:
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/cell_census_trees.log; \
+	$(CELL_CENSUS_TREES) tests/cases/cell_census_trees.def > $$log 2>&1; status=$$?; \
+	grep -E '^(scan|clock|repair) +on |^cell_census: (PASS|FAIL)' $$log; \
+	test $$status -eq 0 && grep -q "^FIGURE census_scan_count 3$$" $$log && grep -q "^FIGURE census_clock_count 2$$" $$log \
+	  && grep -q "^FIGURE census_repair_count 1$$" $$log
+	@echo "cell_census_cases: the repair names on the scan_en and clock trees counted as scan and clock"
+	@$(call cell_census_tree_case,scan_en_buffer_1_0,scan_en tree name$(cell_census_comma) but drives no net of the scan_en tree, \
+	  the scan_en tree name on a data net was refused as it must)
+	@$(call cell_census_tree_case,clkbuf_1_clk,tree builder name$(cell_census_comma) but drives no clock net, \
+	  the clock tree name on a data net was refused as it must)

@@ -48,6 +48,13 @@ NAME_RULES = [
     ("logic", "gate re-mapped by the setup repair", r"remap\d+"),
 ]
 
+# Names that claim a tree. A cell that carries one must drive a net of that
+# tree, and a buffer or inverter that drives such a net takes the tree's
+# class whatever its name.
+CLOCK_TREE_KINDS = ("tree builder", "tree builder clone", "SRAM clock buffer", "macro clock buffer",
+                    "shift branch delay")
+SCAN_EN_TREE_KINDS = ("scan_en tree", "scan_en input buffer of the partition ECO")
+
 SPACER_PATTERN = r"(FILLER|DECAP)"
 TAP_PATTERN = r"TAPCELL"
 BUFFER_PATTERN = r"(BUF|INV|HB)"
@@ -224,7 +231,7 @@ def glob_regex(pattern):
 class Layout:
     """A layout's instances with their masters and connections."""
 
-    def __init__(self, def_path, lef_paths, netlist_paths=(), clock_ports=None):
+    def __init__(self, def_path, lef_paths, netlist_paths=(), clock_ports=None, scan_enable_ports=()):
         self.masters = read_lef_masters(lef_paths)
         self.design = read_def(def_path, with_nets=clock_ports is not None)
         self.components = self.design["components"]
@@ -236,6 +243,7 @@ class Layout:
             self.synthesized |= read_netlist_instances(path)
         self.by_name = {c["name"]: c for c in self.components}
         self.clock_nets = set()
+        self.scan_enable_nets = set()
         self.outputs = {}
         self.loads = {}
         self.drivers = {}
@@ -244,6 +252,8 @@ class Layout:
         if clock_ports is not None:
             self._index_nets()
             self._trace_clocks(clock_ports)
+            for port in scan_enable_ports:
+                self._trace_scan_enable(port)
 
     def area(self, component):
         master = self.masters[component["master"]]
@@ -295,6 +305,26 @@ class Layout:
                 if sequential and self.pin(component, pin_name)["use"] != "CLOCK":
                     continue
                 pending.extend(self.outputs.get(inst, []))
+
+    def _trace_scan_enable(self, port):
+        """Mark the nets from a scan enable port through buffers and inverters."""
+        entry = self.design["ports"].get(port)
+        if entry is None or entry["direction"] != "INPUT" or not entry["net"]:
+            raise LayoutError(f"no connected input port {port} for the scan enable tree")
+        pending = [entry["net"]]
+        while pending:
+            net = pending.pop()
+            if net in self.scan_enable_nets:
+                continue
+            self.scan_enable_nets.add(net)
+            for inst, _ in self.loads.get(net, []):
+                component = self.by_name[inst]
+                if re.match(BUFFER_PATTERN, component["master"]) and \
+                        not self.masters[component["master"]]["class"].startswith(("BLOCK", "PAD", "RING")):
+                    pending.extend(self.outputs.get(inst, []))
+
+    def drives_scan_enable(self, component):
+        return any(net in self.scan_enable_nets for net in self.outputs.get(component["name"], []))
 
     def drives_clock(self, component):
         return any(net in self.clock_nets for net in self.outputs.get(component["name"], []))
@@ -384,17 +414,41 @@ def classify(layout, component):
         return None, None, f"{name} is in the synthesized netlist and matches the {matches[0][1]} pattern"
     if len(matches) > 1:
         return None, None, f"{name} matches {len(matches)} insertion patterns"
+    key, kind = matches[0] if matches else (None, None)
+
+    # A tree's name is a claim that must hold, as a spare name is.
+    on_clock = layout.drives_clock(component)
+    on_scan_enable = layout.drives_scan_enable(component)
+    if kind in CLOCK_TREE_KINDS and not on_clock:
+        return None, None, f"{name} ({master_name}) fits no class: it has the {kind} name, but drives no clock net"
+    if kind in SCAN_EN_TREE_KINDS and not on_scan_enable:
+        return None, None, (f"{name} ({master_name}) fits no class: it has the {kind} name, "
+                            f"but drives no net of the scan_en tree")
+    if kind == "scan_out buffer" and not any(net in layout.port_nets and net.startswith("scan_out")
+                                             for net in layout.outputs.get(name, [])):
+        return None, None, f"{name} ({master_name}) fits no class: it has the {kind} name, but drives no scan_out port"
+
+    # Buffers and inverters go by the tree that they drive. Hold cells keep
+    # their class, so that the hold share counts every one of them.
+    buffer = re.match(BUFFER_PATTERN, master_name) is not None
+    if buffer and key != "hold" and (on_clock or on_scan_enable):
+        tree, label = ("clock", "a clock net") if on_clock else ("scan", "the scan_en tree")
+        if key == tree:
+            return key, kind, None
+        if synthesized:
+            return tree, f"buffer or inverter on {label} from synthesis", None
+        if key:
+            return tree, f"on {label}, named as {kind}", None
+        return tree, f"buffer or inverter on {label}", None
+
     if synthesized:
-        if re.match(CLOCK_GATE_PATTERN, master_name) or layout.drives_clock(component):
+        if re.match(CLOCK_GATE_PATTERN, master_name) or on_clock:
             return "clock", "clock gate or multiplexer from synthesis", None
         return "logic", "synthesized", None
-    if matches:
-        key, kind = matches[0]
+    if key:
         return key, kind, None
 
     # cells that carry no pattern of their own
-    if layout.drives_clock(component) and re.match(BUFFER_PATTERN, master_name):
-        return "clock", "buffer or inverter on a clock net", None
     if re.match(TIE_PATTERN, master_name) and layout.outputs.get(name):
         pins = layout.load_pins(component)
         if pins and all(pin == "SI" for pin in pins):

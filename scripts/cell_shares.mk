@@ -11,12 +11,12 @@ CELL_SHARES_SIGNOFF_REPORT ?= $(wildcard $(SIGNOFF_OUT)/part/report.json)
 
 # The hold share counts the census's hold cells, which takes the level's
 # synthesized netlist and clock ports.
-CELL_SHARES_PART = --level cau_part --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
+CELL_SHARES_PART = --level cau_part --scan-enable-port scan_en --netlist $(SYNTH_HOME)/cau_part/cau_part.v \
   $(foreach sdc,$(wildcard constraints/cau_part/*.sdc),--sdc $(sdc))
 # Release 1.3 holds the top's hold cells to 4% of its cell area, under the
 # 10% limit that both levels keep.
 CELL_SHARES_TOP_MAX_HOLD_PERCENT ?= 4
-CELL_SHARES_TOP = --level cau_top --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
+CELL_SHARES_TOP = --level cau_top --scan-enable-port scan_en --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
   --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 
