@@ -104,13 +104,13 @@ against 1.2 and its cell counts.
   spreads the register stages along the buses, and only two point-to-point nets exceed the plan's
   215 um spacing. The repeater stage placed two, and the setup repair after the clock tree took both
   out again as buffers that did not pay, so the signed-off top holds none (runs/top-layout-1.rst).
-* The slew repair builds and names the top's scan_en tree (490 buffers), so the census counts it as
-  repair, where release 1.2's 371 scan_en buffers counted as scan cells. The power recovery swapped
-  138 cells and saved 6 uW at TT. The top's SLVT share was 0.86% before it, and downsizing would
-  save at most 0.085 mW, for nets routed again (runs/power-recovery-1.rst).
-* The placed check of the top (`make check-top-placed`, not in CI) fails on the 36 spare flops,
-  whose clock pins are tied low, as unclocked registers. The flow's spare check and its bad cases
-  stand in for it. The frozen check's start DEF of the 1.2 top holds the four partition instances
+* The census counts a buffer by the tree that it drives, so the top's 490 scan_en buffers, which the
+  repairs name, are scan, and the top has 3,691 repair cells, 4,180 by name (runs/census-2.rst). The
+  power recovery swapped 138 cells and saved 6 uW at TT. The top's SLVT share was 0.86% before it,
+  and downsizing would save at most 0.085 mW, for nets routed again (runs/power-recovery-1.rst).
+* The placed check of the top passes an unclocked flop only when the spare list holds it and its
+  clock's tie, as for the 36 spare flops, and runs on the signed-off top in `make final-checks`.
+  The frozen check's start DEF of the 1.2 top holds the four partition instances
   with its outline, rows and pins, since the sign-off refuses a start DEF without a cell.
 * The partition keeps four mutants that its bench does not catch: the clock inverted at two clock
   gates, and write_pending stuck at 1 in the row buffer (two draws). Each differs from the design
