@@ -51,6 +51,9 @@ PNR_HOLD_REPAIR_ARGS = -hold_beyond 1
 # session, with the thread count that the check pins.
 FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit
 
+# The crosstalk estimate runs in the router's timer too, like flat timing.
+CROSSTALK_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_THREADS) -exit
+
 # The clock report runs in the router's timer as well.
 CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
 
