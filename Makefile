@@ -11,7 +11,7 @@ include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk 
   scripts/clock_report.mk
 include scripts/handoff.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk \
-  scripts/capture_sim.mk scripts/frozen_pins.mk scripts/repair_plan.mk
+  scripts/capture_sim.mk scripts/frozen_pins.mk scripts/repair_plan.mk scripts/crosstalk.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs
@@ -33,7 +33,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'spare_cells_*' -x 'timing_model_small' \
+	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'spare_cells_*' -x 'timing_model_small' -x 'crosstalk_*' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -61,7 +61,7 @@ early: early-part early-top
 own-checks: reset_check reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
   capture_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
-  check_timing_model_small_cases check_handoff_sdc_small_cases
+  check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases
 
 # the checks that run on every landing
 ci: model-test cases-check bench coverage mutants ci-part early own-checks
