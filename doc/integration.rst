@@ -598,6 +598,44 @@ All cells are of the LVT flavour. ``views/cau_top/spare_cells.tsv`` lists
 every spare with its cell and its position (x and y of its origin, in um),
 as the layout placed it.
 
+Crosstalk estimate
+------------------
+
+The block was routed without the router's repair against switching
+neighbours, and its sign-off times no crosstalk. The extraction gives
+56% of the top's wire capacitance and 61% of the cost and agg buses' as
+coupling to other nets, so ``make crosstalk`` estimates what that
+coupling can cost. It times the top alone and flat, in every mode at SS
+and FF, once with the coupling grounded at 1x as the sign-off reads it
+and once with each coupling capacitor counted twice for late arrivals and
+not at all for early ones. The record "crosstalk-1" in ``runs/`` gives
+the method and every figure.
+
+On the release 1.3 layout the estimate gives these worst slacks, flat:
+
+======== ============ ============ ============ ============
+mode     setup, SS    hold, SS     setup, FF    hold, FF
+======== ============ ============ ============ ============
+func     -114.7 ps    -29.9 ps     +190.6 ps    -34.3 ps
+shift    +168.0 ps    -29.9 ps     +419.2 ps    -33.3 ps
+======== ============ ============ ============ ============
+
+mbist equals func and capture equals shift. At 1x the same runs give at
+least +26.9 ps of setup and +5.3 ps of hold. Setup fails on long wires
+from the spine's weight and cost registers into the partitions, and hold
+fails mostly where the agg bus returns from the partitions into the
+gather and at the affinity and AHB-Lite inputs.
+
+Note that this is an estimate and not a bound. A factor of 0 to 2 holds
+for neighbours with slews comparable to the victim's, and every neighbour
+is taken to switch at the worst moment. The requirements set no limit on
+crosstalk, so the failing paths are listed as open items and not as
+sign-off failures. If your flow times crosstalk, time the block flat with
+its own extraction, which carries the coupling capacitors. To repeat the
+estimate on a later layout, set ``CROSSTALK_TOP`` and the SPEF and
+constraint folders (``CROSSTALK_TOP_SPEF_DIR``, ``CROSSTALK_PART_SPEF_DIR``
+and ``CROSSTALK_SDC_DIR``).
+
 Known limits
 ------------
 

@@ -33,3 +33,4 @@ spares-1,cau_top,169f6a3,1.0 top laid out again from global placement with 235 s
 power-recovery-1,cau_top,7684641,Vt swaps on the routed 1.2 top: 3616 cells to a higher Vt and leakage of the top's cells 54.2 to 30.3 uW at TT; sign-off slack and electrical PASS,0.0565,0.000,0.0075,-,-,5108,power-recovery-1.rst
 top-layout-1,cau_top,28170d7,global route of each idea (runs a to m); routed run m with its hold ECO,0.0585 (grt),0.000,0.0058 (grt),0,-,3689,top-layout-1.rst
 release-4,both,565949e,clean clone: make signoff --release (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0543,0.000,0.0053/0.0086,0,0,3713,release-4.rst
+crosstalk-1,cau_top,b990963,coupling estimate (2x late and 0x early) on the signed-off 1.3 top at the top alone and flat in every mode at SS and FF: setup fails in func and mbist at SS and hold in every mode,-0.1147 (est),-1.444 (est),-0.0343 (est),-,-,3713,crosstalk-1.rst
