@@ -2,8 +2,8 @@
 # Each row moves one pin of a placed cell onto a net. A net named eco_rev2_* is
 # new and is driven by a spare cell's output; every other net is the 1.3 top's.
 instance	pin	net	was
-# ERROR only for a wrong transfer size
-_17364_	A2	_06508_	_07641_
+# ERROR only for a wrong transfer size: the AO21 gives ~phase_valid | ~phase_size_error
+_17364_	A2	_07530_	_07641_
 # refusal condition of a CTRL write, and the start gated by it
 spare_ahb_inv_0	A	_07641_	spare_ahb_tie_net_0
 spare_ahb_inv_0	Y	eco_rev2_refuse_ctrl	-
@@ -61,8 +61,8 @@ output1188	A	eco_rev2_read_bit5	net1185
 _16725_	B2	_07549_	_07536_
 _16739_	B1	_07537_	_07535_
 _16739_	B2	_07537_	_07549_
-_16726_	B1	_07535_	_07537_
-_16726_	B2	_07536_	_07537_
+_16726_	B1	_07536_	_07537_
+_16726_	B2	_07535_	_07537_
 # IDCODE 0x1CA00001: bit 28 is captured as 1
 spare_tap_mux2_0	A1	_14284_	spare_tap_tie_net_2
 spare_tap_mux2_0	A2	_14284_	spare_tap_tie_net_2

@@ -234,29 +234,3 @@ reason = "bits above the 21-bit UNDERRUN_COUNT come from the ID register alone, 
 [power]
 mode = "func"
 macro_mw = { fakeram_256x64 = 2.5 }
-
-# Committed hand-off views, written by make handoff and copied by make views:
-# the functional model of each corner, and those of shift and capture
-[[rebuilt]]
-committed = "views/cau_top/cau_top.lef"
-built = "$handoff_dir/cau_top/cau_top.lef"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_slow.lib"
-built = "$handoff_dir/cau_top/cau_top_slow.lib"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_typical.lib"
-built = "$handoff_dir/cau_top/cau_top_typical.lib"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_fast.lib"
-built = "$handoff_dir/cau_top/cau_top_fast.lib"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_shift_*.lib"
-built = "$handoff_dir/cau_top/cau_top_shift_*.lib"
-
-[[rebuilt]]
-committed = "views/cau_top/cau_top_capture_*.lib"
-built = "$handoff_dir/cau_top/cau_top_capture_*.lib"

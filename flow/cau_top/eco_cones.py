@@ -2,6 +2,7 @@
 # Changed cones between two synthesized netlists
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -278,11 +279,33 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True, help="table of the changed endpoints")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="OLD=NEW: an instance of the old netlist that is the new one's register NEW")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="PORT=0 or PORT=1: an input port held in both netlists, such as scan_en")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="endpoint pattern left out, such as scan inputs that the layout stitches")
+    parser.add_argument("--expect-same", action="store_true",
+                        help="fail if any endpoint of both netlists differs, as when checking a patched layout")
     args = parser.parse_args()
 
     directions = read_directions(args.lib)
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
+    for pair in args.rename:
+        before, after = pair.split("=", 1)
+        if before not in old.instances:
+            fail(f"no instance {before} to rename")
+        old.instances[after] = old.instances.pop(before)
+        for net, driver in old.drivers.items():
+            if driver[0] == before:
+                old.drivers[net] = (after, driver[1])
+    for pair in args.constant:
+        port, value = pair.split("=", 1)
+        for netlist in (old, new):
+            if netlist.drivers.get(port, ("", ""))[0] != "<port>":
+                fail(f"{port} is no input port of {netlist.path}")
+            netlist.values[port] = MASK if value == "1" else 0
     say(f"read {len(old.instances)} cells from {args.old} and {len(new.instances)} from {args.new}")
 
     # compare each endpoint by its values over random register and port values
@@ -290,6 +313,8 @@ def main():
     new_ends = endpoints(new)
     rows = []
     for end in sorted(set(old_ends) | set(new_ends)):
+        if any(fnmatch.fnmatchcase(end, pattern) for pattern in args.ignore):
+            continue
         if end not in old_ends:
             rows.append((end, "new", len(cone(new, new_ends[end])), 0))
         elif end not in new_ends:
@@ -303,7 +328,13 @@ def main():
         for end, status, new_cells, old_cells in rows:
             handle.write(f"{end}\t{status}\t{new_cells}\t{old_cells}\n")
             say(f"{status} {end}: cone of {new_cells} cells, was {old_cells}")
-    if not rows:
+    if args.expect_same:
+        changed = [row for row in rows if row[1] == "changed"]
+        missing = [row for row in rows if row[1] == "new"]
+        if changed or missing:
+            fail(f"{len(changed)} endpoints differ and {len(missing)} of the new netlist are missing")
+        say("every endpoint of the new netlist has the same logic in the old one")
+    elif not rows:
         fail("no endpoint differs, so the netlists carry no change")
 
 

@@ -1,4 +1,5 @@
 # Revision 2 netlist change on the routed top
+source $::env(ECO_SCRIPTS_DIR)/util.tcl
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
@@ -8,10 +9,31 @@ proc eco_fail {message} {
   exit 1
 }
 
-proc pin_box {iterm} {
-  set box [$iterm getBBox]
-  return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+# pin shapes on the routing layers, placed
+proc pin_shapes {iterm} {
+  set transform [[$iterm getInst] getTransform]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      lappend shapes "[$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+  }
+  return [join $shapes ";"]
 }
+
+# note where every cell stands, which the ECO may not change
+set placement [open $eco_dir/start_placement.tsv w]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  puts $placement "[$inst getName]\t$x\t$y\t[$inst getOrient]\t[$inst getPlacementStatus]"
+}
+close $placement
 
 # read the pin map
 set rows {}
@@ -31,7 +53,7 @@ puts "eco_rev2: [llength $rows] pins in the map"
 
 # move each pin, and note what every net lost and gained
 set touched [open $eco_dir/touched.tsv w]
-puts $touched "net\tchange\tinstance\tpin\tx_min\ty_min\tx_max\ty_max"
+puts $touched "net\tchange\tinstance\tpin\tshapes"
 set nets_touched {}
 foreach row $rows {
   lassign $row inst_name pin_name net_name was
@@ -42,6 +64,10 @@ foreach row $rows {
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     eco_fail "$inst_name has no pin $pin_name"
+  }
+  # The spares are placed dont_touch so that no repair takes them.
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
   }
   set old [$iterm getNet]
   set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
@@ -58,12 +84,13 @@ foreach row $rows {
     puts "eco_rev2: new net $net_name"
   }
   if {$old ne "NULL"} {
+    $old setDoNotTouch 0
     $iterm disconnect
-    puts $touched "$old_name\tlost\t$inst_name\t$pin_name\t[pin_box $iterm]"
+    puts $touched "$old_name\tlost\t$inst_name\t$pin_name\t[pin_shapes $iterm]"
     lappend nets_touched $old_name
   }
   $iterm connect $net
-  puts $touched "$net_name\tgained\t$inst_name\t$pin_name\t[pin_box $iterm]"
+  puts $touched "$net_name\tgained\t$inst_name\t$pin_name\t[pin_shapes $iterm]"
   lappend nets_touched $net_name
 }
 
@@ -71,10 +98,10 @@ foreach row $rows {
 foreach net_name [lsort -unique $nets_touched] {
   set net [$block findNet $net_name]
   foreach iterm [$net getITerms] {
-    puts $touched "$net_name\tpin\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[pin_box $iterm]"
+    puts $touched "$net_name\tpin\t[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]\t[pin_shapes $iterm]"
   }
   foreach bterm [$net getBTerms] {
-    puts $touched "$net_name\tport\t[$bterm getName]\t-\t0 0 0 0"
+    puts $touched "$net_name\tport\t[$bterm getName]\t-\t-"
   }
 }
 close $touched

@@ -1,0 +1,76 @@
+# Release 1.4 ECO on the signed-off 1.3 top
+# Include after flow/cau_top/Makefile.top.mk, whose power recovery stage
+# writes the 1.3 top that this stage starts from.
+#
+# Revision 2 is carried into the routed 1.3 top as a metal-only change. The
+# pins of eco/rev2_map.tsv move onto their new nets, every cell stays where
+# it is, and only the wiring of M1 to M4 changes. The router works in a
+# scratch session in which every other net is held as special wiring, and
+# its wiring is spliced into the 1.3 DEF.
+ECO_REV2_DIR = $(TOP_WORK)/eco_rev2
+ECO_REV2_THREADS ?= 8
+ECO_REV2_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef $(PART_VIEWS)/cau_part.lef
+
+# Nets that lose a pin and whose pruned wiring would leave a line end too
+# close to a neighbour; they are routed again whole, on M1 to M4 alone.
+ECO_REV2_REROUTE = _07535_
+
+# REFUSED joins chain 0 after this flop
+ECO_REV2_CHAIN_AFTER = u_ahb_regs.underrun$$_SDFF_PP0_
+ECO_REV2_FLOP = spare_ahb_dff_1
+ECO_REV2_REGISTER = u_ahb_regs.refused$$_SDFF_PP0_
+
+ECO_REV2_SCRIPTS = flow/cau_top/eco_rev2_netlist.tcl flow/cau_top/eco_rev2_wires.py flow/cau_top/eco_rev2_route.tcl \
+  flow/cau_top/eco_rev2_final.tcl flow/cau_top/eco_rev2_chain.py flow/cau_top/eco_cones.py
+ECO_REV2_SCRATCH = ECO_DIR=$(ECO_REV2_DIR) REPORTS_DIR=$(ECO_REV2_DIR) ECO_THREADS=$(ECO_REV2_THREADS) \
+  ECO_LEFS="$(strip $(ECO_REV2_LEFS))" ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts
+
+.PHONY: eco-rev2-top
+
+eco-rev2-top: $(ECO_REV2_DIR)/6_final.gds
+
+# move the pins and prove the changed netlist against the patched RTL's
+$(ECO_REV2_DIR)/eco_netlist.def $(ECO_REV2_DIR)/cones_check.tsv &: $(POWER_RECOVERY_DIR)/6_final.odb \
+  $(SYNTH_HOME)/cau_top_eco/cau_top.v $(call stamp,eco-rev2-netlist,eco/rev2_map.tsv eco/eco_top.mk $(ECO_REV2_SCRIPTS))
+	@mkdir -p $(ECO_REV2_DIR)
+	$(ECO_REV2_SCRATCH) ECO_DB_IN=$(POWER_RECOVERY_DIR)/6_final.odb ECO_MAP=eco/rev2_map.tsv \
+	  $(PNR_EXE) -exit flow/cau_top/eco_rev2_netlist.tcl > $(ECO_REV2_DIR)/netlist.log 2>&1 \
+	  || (tail -20 $(ECO_REV2_DIR)/netlist.log; exit 1)
+	@grep -E '^eco_rev2: [0-9]' $(ECO_REV2_DIR)/netlist.log
+	python3 flow/cau_top/eco_cones.py --old $(ECO_REV2_DIR)/eco_netlist.v --new $(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --rename '$(ECO_REV2_FLOP)=$(ECO_REV2_REGISTER)' \
+	  --constant scan_en=0 --ignore 'u_part0/scan_in*' --expect-same --out $(ECO_REV2_DIR)/cones_check.tsv \
+	  > $(ECO_REV2_DIR)/cones_check.log 2>&1 || (grep -v ' removed \| new ' $(ECO_REV2_DIR)/cones_check.log | tail; exit 1)
+	@tail -1 $(ECO_REV2_DIR)/cones_check.log
+
+# prune, route in the scratch session, splice, and write the final views
+$(ECO_REV2_DIR)/6_final.odb $(ECO_REV2_DIR)/6_final.def $(ECO_REV2_DIR)/6_final.v $(ECO_REV2_DIR)/6_final.spef &: $(ECO_REV2_DIR)/eco_netlist.def
+	python3 flow/cau_top/eco_rev2_wires.py prune --def-in $(ECO_REV2_DIR)/eco_netlist.def \
+	  --touched $(ECO_REV2_DIR)/touched.tsv $(foreach net,$(ECO_REV2_REROUTE),--reroute $(net)) \
+	  --def-out $(ECO_REV2_DIR)/eco_pruned.def --plan $(ECO_REV2_DIR)/wiring_plan.tsv > $(ECO_REV2_DIR)/prune.log 2>&1 \
+	  || (tail -5 $(ECO_REV2_DIR)/prune.log; exit 1)
+	$(ECO_REV2_SCRATCH) $(PNR_EXE) -exit flow/cau_top/eco_rev2_route.tcl > $(ECO_REV2_DIR)/route.log 2>&1 \
+	  || (grep -E '^eco_rev2_route' $(ECO_REV2_DIR)/route.log | tail -20; exit 1)
+	@grep -E '^eco_rev2_route: [0-9]|excused' $(ECO_REV2_DIR)/route.log
+	python3 flow/cau_top/eco_rev2_wires.py splice --def-in $(ECO_REV2_DIR)/eco_pruned.def \
+	  --routed $(ECO_REV2_DIR)/eco_scratch_routed.def --plan $(ECO_REV2_DIR)/wiring_plan.tsv \
+	  --def-out $(ECO_REV2_DIR)/eco_spliced.def > $(ECO_REV2_DIR)/splice.log 2>&1 || (tail -5 $(ECO_REV2_DIR)/splice.log; exit 1)
+	$(ECO_REV2_SCRATCH) ECO_START_PLACEMENT=$(ECO_REV2_DIR)/start_placement.tsv \
+	  ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR_EXE) -exit flow/cau_top/eco_rev2_final.tcl > $(ECO_REV2_DIR)/final.log 2>&1 \
+	  || (tail -20 $(ECO_REV2_DIR)/final.log; exit 1)
+	cp $(POWER_RECOVERY_DIR)/6_final.sdc $(ECO_REV2_DIR)/6_final.sdc
+	python3 flow/cau_top/eco_rev2_chain.py --chains $(TOP_RESULTS)/scan_chains.tsv --after '$(ECO_REV2_CHAIN_AFTER)' \
+	  --insert $(ECO_REV2_FLOP) --cell DFFHQNx1_ASAP7_75t_L --out $(ECO_REV2_DIR)/scan_chains.tsv
+
+# stream the GDS as the final stage does, with the partition merged in
+$(ECO_REV2_DIR)/6_final.gds: $(ECO_REV2_DIR)/6_final.odb
+	@test -f $(PART_FINAL)/6_final.gds || { echo "eco-rev2-top: $(PART_FINAL)/6_final.gds is missing"; exit 1; }
+	@mkdir -p $(ECO_REV2_DIR)/objects $(ECO_REV2_DIR)/logs $(ECO_REV2_DIR)/reports
+	$(TOP_FLOW) RESULTS_DIR=$(ECO_REV2_DIR) OBJECTS_DIR=$(ECO_REV2_DIR)/objects LOG_DIR=$(ECO_REV2_DIR)/logs \
+	  REPORTS_DIR=$(ECO_REV2_DIR)/reports do-gds
+
+# the top as released in 1.4, which the hand-off and the project's checks read
+TOP_FINAL = $(ECO_REV2_DIR)
