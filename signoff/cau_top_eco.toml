@@ -29,7 +29,7 @@ gds = "$layout_dir/6_final.gds"
 start = "$start_dir/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-except = ["spare_ahb_dff_1/CLK"]
+except = ["spare_ahb_dff_1"]
 reason = "REFUSED is the spare flop spare_ahb_dff_1, whose clock pin was tied low and now joins the clk_fabric leaf net clknet_leaf_10__08521_ that clocks u_ahb_regs.busy and u_ahb_regs.underrun beside it"
 
 # Targets of release 1.4, set from the ECO plan before its first run: no cell
