@@ -82,3 +82,12 @@ $(ECO_SRC)/cones.tsv: $(SYNTH_HOME)/cau_top/cau_top.v $(SYNTH_HOME)/cau_top_eco/
   $(call stamp,eco-cones,flow/cau_top/eco_cones.py)
 	python3 flow/cau_top/eco_cones.py --old $(SYNTH_HOME)/cau_top/cau_top.v --new $(SYNTH_HOME)/cau_top_eco/cau_top.v \
 	  $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --out $@
+
+# Revision of the top layout that the project's checks read, with each
+# revision's ID and IDCODE. Set TOP_FINAL_REVISION to 2 together with a
+# TOP_FINAL of the ECO'd top.
+TOP_FINAL_REVISION ?= 1
+REVISION_1_ID = 0x43415501
+REVISION_1_IDCODE = 0x0CA00001
+REVISION_2_ID = 0x43415502
+REVISION_2_IDCODE = 0x1CA00001

@@ -4,19 +4,29 @@ CHECKS_DIR ?= build/checks
 export CHECKS_DIR
 
 CAPTURE_SIM_PATTERNS ?= 4
-CAPTURE_SIM_REFERENCE = $(SYNTH_HOME)/cau_top/cau_top.v $(SYNTH_HOME)/cau_part/cau_part.v
+
+# The reference of the ECO'd top is the patched RTL's synthesis, in which
+# the spare flops that the ECO used carry their registers' names.
+CAPTURE_SIM_TOP_REFERENCE_1 = $(SYNTH_HOME)/cau_top/cau_top.v
+CAPTURE_SIM_TOP_REFERENCE_2 = $(SYNTH_HOME)/cau_top_eco/cau_top.v
+CAPTURE_SIM_REGISTER_MAP_2 = eco/rev2_registers.tsv
+CAPTURE_SIM_REFERENCE = $(CAPTURE_SIM_TOP_REFERENCE_$(TOP_FINAL_REVISION)) $(SYNTH_HOME)/cau_part/cau_part.v
+CAPTURE_SIM_REGISTER_MAP ?= $(CAPTURE_SIM_REGISTER_MAP_$(TOP_FINAL_REVISION))
 CAPTURE_SIM_SMALL = tests/cases/capture_sim_small.v --reference tests/cases/capture_sim_small_ref.v \
   --chains capture_case=tests/cases/capture_sim_chains_top.tsv \
   --chains capture_case_part=tests/cases/capture_sim_chains_part.tsv
 
-.PHONY: capture_sim_final capture_sim_cases
+.PHONY: capture_sim_final capture_sim_cases capture_sim_final_cases
 
 # the routed top and its four partitions against the synthesized netlists
-capture_sim_final:
+capture_sim_final: $(filter $(CAPTURE_SIM_TOP_REFERENCE_2),$(CAPTURE_SIM_REFERENCE))
+	@test -n "$(CAPTURE_SIM_TOP_REFERENCE_$(TOP_FINAL_REVISION))" \
+	  || { echo "capture_sim_final: FAIL: no reference for revision $(TOP_FINAL_REVISION)"; exit 1; }
 	scripts/run_check capture_sim_final scripts/capture_sim \
 	  $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v \
 	  $(foreach file,$(CAPTURE_SIM_REFERENCE),--reference $(file)) \
-	  --chains cau_top=$(TOP_RESULTS)/scan_chains.tsv --chains cau_part=$(PART_FINAL)/scan_chains.tsv \
+	  $(if $(CAPTURE_SIM_REGISTER_MAP),--register-map $(CAPTURE_SIM_REGISTER_MAP)) \
+	  --chains cau_top=$(TOP_CHAINS) --chains cau_part=$(PART_FINAL)/scan_chains.tsv \
 	  --patterns $(CAPTURE_SIM_PATTERNS) --work $(CHECKS_DIR)/capture_sim_final/work
 
 # The small case passes, and fails with scan_en changed too close to the
@@ -48,3 +58,26 @@ capture_sim_cases:
 	test $$status -ne 0 && grep -q "mismatch: pattern 0, chain 5, position 3, u_part0/f5_1" $$log
 	@echo "capture_sim_cases: the early scan_en, the missing dead cycle, the inverted expected bit and the wrong gate" \
 	  "failed as they must"
+
+# On the revision 2 top, the run fails without the register map, and with
+# the functional input of REFUSED's scan multiplexer left on its spare tie.
+capture_sim_final_cases: $(CAPTURE_SIM_TOP_REFERENCE_2)
+	@test "$(TOP_FINAL_REVISION)" = 2 \
+	  || { echo "capture_sim_final_cases: FAIL: the cases need the revision 2 top, TOP_FINAL_REVISION=2"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/capture_sim_final_cases; log=$(CHECKS_DIR)/capture_sim_final_cases/no_map.log; \
+	scripts/capture_sim $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v \
+	  $(foreach file,$(CAPTURE_SIM_REFERENCE),--reference $(file)) \
+	  --chains cau_top=$(TOP_CHAINS) --chains cau_part=$(PART_FINAL)/scan_chains.tsv \
+	  --work $(CHECKS_DIR)/capture_sim_final_cases/no_map > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q "1 chain flops are not registers of the reference, first spare_ahb_dff_1" $$log
+	@folder=$(CHECKS_DIR)/capture_sim_final_cases; log=$$folder/spare_tie.log; \
+	scripts/netlist_edit $(TOP_FINAL)/6_final.v spare_ahb_mux2_0 --set B2 spare_ahb_tie_net_2 > $$folder/spare_tie.v \
+	  || exit 1; \
+	scripts/capture_sim $$folder/spare_tie.v $(PART_FINAL)/6_final.v \
+	  $(foreach file,$(CAPTURE_SIM_REFERENCE),--reference $(file)) --register-map $(CAPTURE_SIM_REGISTER_MAP) \
+	  --chains cau_top=$(TOP_CHAINS) --chains cau_part=$(PART_FINAL)/scan_chains.tsv \
+	  --work $$folder/spare_tie > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	test $$status -ne 0 && grep -q 'mismatch: pattern .*, chain 0, position 571, u_ahb_regs.refused$$_SDFF_PP0_: expected 1, got 0' $$log
+	@echo "capture_sim_final_cases: the missing register map and REFUSED's cut functional input failed as they must"
