@@ -15,7 +15,8 @@ module mbist_final_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0CA0_0001;
+  // IDCODE_VALUE
+  `include "mbist_final_params.svh"
   localparam int DONE_BIT = 25;
   localparam int RUNNING_BIT = 26;
 
