@@ -59,7 +59,7 @@ early-top: $(SYNTH_HOME)/cau_top/cau_top.v
 early: early-part early-top
 
 # the project's own checks, each also shown failing on its bad case
-own-checks: reset_check reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
+own-checks: reset_check reset_check_eco reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
   capture_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
   check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases
@@ -89,9 +89,12 @@ signoff-top: signoff-part
 	$(MAKE) handoff-top
 	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
-# the project's own checks on the routed layouts
+# the project's own checks on the routed layouts, with the bad cases that
+# need a routed top, and those of the ECO when the top is revision 2
 final-checks:
 	$(MAKE) -k scan_shift_final capture_sim_final mbist_final reset_check_final cell_shares_final cell_census_final \
+	  mbist_final_idcode_case \
+	  $(if $(filter 2,$(TOP_FINAL_REVISION)),scan_shift_final_cases capture_sim_final_cases reset_check_final_cases) \
 	  check_floorplan_final flat_timing ir_cases clock_report_final spare_cells_final spare_cells_cases \
 	  check_placed_final check_placed_cases \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases

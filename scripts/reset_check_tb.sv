@@ -12,9 +12,13 @@ module reset_check_tb;
   localparam real TAP_RESET_NS = 10.0;
   localparam int CORE_READY_WAIT = 200;
 
-  localparam logic [31:0] ID_VALUE = 32'h4341_5501;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0CA0_0001;
+  // REVISION, ID_VALUE and IDCODE_VALUE
+  `include "reset_check_params.svh"
   localparam logic [31:0] STATUS_CORE_READY = 32'h0000_0010;
+  localparam logic [31:0] STATUS_REFUSED = 32'h0000_0020;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_HEIGHT = 12'h010;
 
   logic         clk_core = 1'b0;
   logic         clk_fabric = 1'b0;
@@ -163,8 +167,50 @@ module reset_check_tb;
     else $display("RESET_CHECK read %s = %h", name, value);
   endtask
 
+  // one AHB-Lite write, hwdata unknown outside its data phase
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input string name);
+    @(posedge clk_fabric);
+    #0.2;
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge clk_fabric);
+    #0.2;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+    hwrite = 1'b0;
+    hwdata = data;
+    @(posedge clk_fabric);
+    #0.2;
+    hwdata = 'x;
+    $display("RESET_CHECK wrote %s = %h", name, data);
+  endtask
+
+  // STATUS.REFUSED, which only rst_fabric_n clears
+  task automatic check_refused(input logic expected, input string when);
+    logic [31:0] value;
+    @(posedge clk_fabric);
+    #0.2;
+    hsel = 1'b1;
+    haddr = ADDRESS_STATUS;
+    htrans = 2'b10;
+    @(posedge clk_fabric);
+    #0.2;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+    @(posedge clk_fabric);
+    value = hrdata;
+    if ($isunknown(value[5])) report($sformatf("REFUSED is unknown %s (STATUS %h)", when, value));
+    else if (value[5] !== expected) report($sformatf("REFUSED is %b %s, not %b", value[5], when, expected));
+    else $display("RESET_CHECK read STATUS.REFUSED = %b %s", value[5], when);
+  endtask
+
   // wait for STATUS.CORE_READY, every value known on the way
-  task automatic wait_core_ready;
+  task automatic wait_core_ready(input logic [31:0] expected = STATUS_CORE_READY);
     logic [31:0] value;
     for (int attempt = 0; attempt < CORE_READY_WAIT; attempt++) begin
       @(posedge clk_fabric);
@@ -184,7 +230,7 @@ module reset_check_tb;
         return;
       end
       if (value[4]) begin
-        if (value !== STATUS_CORE_READY) report($sformatf("STATUS reads %h after reset, not %h", value, STATUS_CORE_READY));
+        if (value !== expected) report($sformatf("STATUS reads %h after reset, not %h", value, expected));
         else $display("RESET_CHECK read STATUS = %h after %0d polls", value, attempt + 1);
         return;
       end
@@ -266,10 +312,20 @@ module reset_check_tb;
     // registers and TAP after power-up
     ahb_read(12'h000, ID_VALUE, "ID");
     wait_core_ready();
+    check_refused(1'b0, "after power-up");
     read_registers();
     tap_read_idcode();
 
-    // core reset alone
+    // Refuse a START with a line count of 8 so that REFUSED is set for the
+    // resets below. Revision 1 answers that write with ERROR and has no flag.
+    if (REVISION >= 2) begin
+      ahb_write(ADDRESS_HEIGHT, 32'd8, "HEIGHT");
+      ahb_write(ADDRESS_CTRL, 32'd1, "CTRL");
+      check_refused(1'b1, "after a refused START");
+      ahb_write(ADDRESS_HEIGHT, 32'd800, "HEIGHT");
+    end
+
+    // core reset alone, which keeps REFUSED
     $display("RESET_CHECK rst_core_n alone");
     @(posedge clk_core);
     #0.2;
@@ -277,7 +333,8 @@ module reset_check_tb;
     repeat (CORE_RESET_CYCLES) @(posedge clk_core);
     #0.2;
     rst_core_n = 1'b1;
-    wait_core_ready();
+    wait_core_ready(REVISION >= 2 ? STATUS_CORE_READY | STATUS_REFUSED : STATUS_CORE_READY);
+    check_refused(REVISION >= 2, "after rst_core_n alone");
     read_registers();
 
     // fabric reset alone, read in the first cycle after it
@@ -290,6 +347,7 @@ module reset_check_tb;
     rst_fabric_n = 1'b1;
     ahb_read(12'h000, ID_VALUE, "ID", 1'b1);
     wait_core_ready();
+    check_refused(1'b0, "after rst_fabric_n alone");
     read_registers();
 
     // TAP reset alone

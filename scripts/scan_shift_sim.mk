@@ -60,11 +60,13 @@ scan_shift_sim_cases:
 	@echo "scan_shift_sim_cases: the cut chain, the fork, the missing lockup latch, the wrong chain file and the" \
 	  "swapped multiplexer selects failed as they must"
 
-# The routed top with the selects of spare_ahb_mux2_0, the scan multiplexer
-# of REFUSED, swapped must fail at that multiplexer.
+# The revision 2 top with the selects of spare_ahb_mux2_0, the scan
+# multiplexer of REFUSED, swapped must fail at that multiplexer.
 SCAN_SHIFT_MUX = spare_ahb_mux2_0
 
 scan_shift_final_cases:
+	@test "$(TOP_FINAL_REVISION)" = 2 \
+	  || { echo "scan_shift_final_cases: FAIL: the case needs the revision 2 top, TOP_FINAL_REVISION=2"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan_shift_final_swapped; swapped=$(CHECKS_DIR)/scan_shift_final_swapped/cau_top.v; \
 	log=$(CHECKS_DIR)/scan_shift_final_swapped.log; \
 	scripts/netlist_edit $(TOP_FINAL)/6_final.v $(SCAN_SHIFT_MUX) --swap A1 B1 > $$swapped || exit 1; \
