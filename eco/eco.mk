@@ -84,8 +84,9 @@ $(ECO_SRC)/cones.tsv: $(SYNTH_HOME)/cau_top/cau_top.v $(SYNTH_HOME)/cau_top_eco/
 	  $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --out $@
 
 # Revision of the top layout that the project's checks read, with each
-# revision's ID and IDCODE. Set TOP_FINAL_REVISION to 2 together with a
-# TOP_FINAL of the ECO'd top.
+# revision's ID and IDCODE. eco/eco_top.mk sets it to 2 with its TOP_FINAL;
+# give TOP_FINAL and TOP_FINAL_REVISION=1 on the command line to check the
+# 1.3 top.
 TOP_FINAL_REVISION ?= 1
 REVISION_1_ID = 0x43415501
 REVISION_1_IDCODE = 0x0CA00001

@@ -74,3 +74,4 @@ $(ECO_REV2_DIR)/6_final.gds: $(ECO_REV2_DIR)/6_final.odb
 
 # the top as released in 1.4, which the hand-off and the project's checks read
 TOP_FINAL = $(ECO_REV2_DIR)
+TOP_FINAL_REVISION = 2
