@@ -35,3 +35,4 @@ top-layout-1,cau_top,28170d7,global route of each idea (runs a to m); routed run
 release-4,both,565949e,clean clone: make signoff --release (partition PASS 31; top PASS 32; every project check passes),0.0296/0.0543,0.000,0.0053/0.0086,0,0,3713,release-4.rst
 census-2,both,f4fbe2a,census of the release-4 layouts with buffers classed by the scan_en or clock tree that they drive: the top's 490 scan_en buffers move to scan and its bars still pass,-,-,-,-,-,-,census-2.rst
 crosstalk-1,cau_top,b990963,coupling estimate (2x late and 0x early) on the signed-off 1.3 top at the top alone and flat in every mode at SS and FF: setup fails in func and mbist at SS and hold in every mode,-0.1147 (est),-1.444 (est),-0.0343 (est),-,-,3713,crosstalk-1.rst
+checks-rev2-1,cau_top,3a50516,scan shift and capture and reset and MBIST checks on the 1.4 top: chain 0 of 1997 flops inverted; 63908 captured bits equal; IDCODE 0x1CA00001; every bad case fails,-,-,-,-,-,-,checks-rev2-1.rst
