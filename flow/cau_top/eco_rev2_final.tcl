@@ -36,6 +36,21 @@ if {$moved > 0} {
   eco_fail "$moved instances moved"
 }
 
+# mark the spares that the ECO left, and their tie nets, dont_touch again
+set kept [open $::env(ECO_DIR)/dont_touch.tsv]
+set marked 0
+while {[gets $kept line] >= 0} {
+  lassign [split $line "\t"] kind name
+  set object [expr {$kind eq "instance" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} {
+    eco_fail "no $kind $name to mark dont_touch"
+  }
+  $object setDoNotTouch 1
+  incr marked
+}
+close $kept
+puts "eco_rev2_final: $marked instances and nets dont_touch"
+
 # extract as the final stage does
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

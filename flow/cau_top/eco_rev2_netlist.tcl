@@ -127,5 +127,19 @@ foreach net_name [lsort -unique $nets_touched] {
 }
 puts "eco_rev2: [llength [lsort -unique $nets_touched]] nets touched"
 
+# note what stays dont_touch, which the DEF does not carry
+set kept [open $eco_dir/dont_touch.tsv w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $kept "instance\t[$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $kept "net\t[$net getName]"
+  }
+}
+close $kept
+
 write_def $eco_dir/eco_netlist.def
 write_verilog $eco_dir/eco_netlist.v -remove_cells [find_physical_only_masters]
