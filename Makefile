@@ -79,15 +79,17 @@ signoff-part:
 	$(MAKE) handoff-part
 	$(SIGNOFF) run signoff/cau_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
 
-# The top of release 1.3 is built from rtl/ on the ECO'd partition's views.
-# Its hold ECO and its power recovery run on the routed top, and the sign-off
-# judges the top after both, against the release 1.2 top's outline and pins.
+# The top of release 1.3 is built from rtl/ on the ECO'd partition's views,
+# with its hold ECO and its power recovery on the routed top. Revision 2 is
+# carried into it as the metal-only ECO of release 1.4, and the sign-off
+# judges that top against the 1.3 database.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
 	$(MAKE) power-recovery-top
+	$(MAKE) eco-rev2-top
 	$(MAKE) handoff-top
-	$(SIGNOFF) run signoff/cau_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts, with the bad cases that
 # need a routed top, and those of the ECO when the top is revision 2
