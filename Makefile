@@ -131,10 +131,21 @@ bumps: $(TOP_WORK)/bump_sources.toml
 
 # draw the committed layout pictures of the signed-off top and the routed
 # partition, the partition up to M3 so that its SRAM walls, lanes and pins show
-picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def
+# A second picture of the top shows the register slave's corner, where most
+# of the cells that the release 1.4 ECO connects stand, with those cells
+# marked. Marking needs the viewer's own session.
+PICTURE_MARK_LIST = build/eco_rev2_cells.txt
+PICTURE_ECO_AREA = 168 236 196 252
+
+picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def eco/rev2_map.tsv
+	grep -v '^#' eco/rev2_map.tsv | tail -n +2 | cut -f1 | sort -u > $(PICTURE_MARK_LIST)
 	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef \
 	  PICTURE_OUT=$(abspath doc/images/cau_top_layout.png) PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
+	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef PICTURE_MARK=$(PICTURE_MARK_LIST) \
+	  PICTURE_AREA="$(PICTURE_ECO_AREA)" PICTURE_TOP_LAYER=M1 \
+	  PICTURE_OUT=$(abspath doc/images/cau_top_eco_rev2.png) PICTURE_RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/layout_picture.tcl
 	PICTURE_DEF=$(PART_FINAL)/6_final.def PICTURE_OUT=$(abspath doc/images/cau_part_layout.png) \
 	  PICTURE_RESOLUTION=0.15 PICTURE_TOP_LAYER=M3 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
