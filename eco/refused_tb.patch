@@ -1,0 +1,436 @@
+diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
+--- a/tb/cau_tb.sv
++++ b/tb/cau_tb.sv
+@@ -480,6 +480,7 @@
+     bit [2:0] size;
+     bit [31:0] wdata;
+     bit expect_error;
++    bit refused;
+     bit check;
+     bit [31:0] expect_data;
+     bit [31:0] mask;
+@@ -488,6 +489,18 @@
+   } ahb_transfer_t;
+ 
+   ahb_transfer_t ahb_list [$];
++
++  // REFUSED as the transfers and resets so far leave it
++  bit refused_expected = 1'b0;
++
++  // Clear the model one edge after the reset is sampled. A read that ends at
++  // that edge started in reset and is not checked, and one that ends at the
++  // sampling edge still sees the old value.
++  always @(posedge clk_fabric) begin
++    if (rst_fabric_sampled === 1'b0) begin
++      refused_expected = 1'b0;
++    end
++  end
+   bit ahb_random_attributes = 1'b0;
+   int ahb_other_waits = 0;
+ 
+@@ -503,6 +516,7 @@
+     transfer.size = size;
+     transfer.wdata = data;
+     transfer.expect_error = expect_error;
++    transfer.refused = 1'b0;
+     transfer.check = check;
+     transfer.expect_data = expect_data;
+     transfer.mask = mask;
+@@ -511,6 +525,12 @@
+     ahb_list.push_back(transfer);
+   endtask
+ 
++  // a START that the slave must refuse with OKAY
++  task automatic ahb_add_refused(input logic [31:0] data = 32'h1);
++    ahb_add(1'b1, REG_CTRL, data);
++    ahb_list[ahb_list.size() - 1].refused = 1'b1;
++  endtask
++
+   task automatic ahb_drive_address(input int index);
+     if (ahb_random_attributes) begin
+       hburst = 3'(random_word());
+@@ -562,9 +582,25 @@
+       end
+     end
+ 
++    // check and follow REFUSED in every transfer that the slave takes
++    if (active && !ahb_list[index].expect_error && rst_fabric_sampled === 1'b1) begin
++      if (!ahb_list[index].write && ahb_list[index].address == REG_STATUS
++          && hrdata[STATUS_REFUSED] !== refused_expected) begin
++        fail($sformatf("%s: STATUS.REFUSED is %b, expected %b", ahb_describe(index), hrdata[STATUS_REFUSED],
++                       refused_expected));
++      end
++      if (ahb_list[index].write && ahb_list[index].address == REG_CTRL && ahb_list[index].refused) begin
++        refused_expected = 1'b1;
++      end
++      if (ahb_list[index].write && ahb_list[index].address == REG_STATUS
++          && ahb_list[index].wdata[STATUS_REFUSED]) begin
++        refused_expected = 1'b0;
++      end
++    end
++
+     // a pass runs from the end of the accepted START data phase
+     if (active && ahb_list[index].write && ahb_list[index].address == REG_CTRL && ahb_list[index].wdata[0]
+-        && hresp === 1'b0) begin
++        && !ahb_list[index].refused && hresp === 1'b0) begin
+       fab_running = 1'b1;
+       fab_start_time = $realtime;
+       ready_blocked = 1'b0;
+@@ -1575,19 +1611,52 @@
+     #(SKEW);
+     aff_valid = 1'b0;
+ 
+-    note("START while BUSY, new sizes during the pass, close beats, beats after the last one");
+-    pass_start();
++    note("a START of the wrong size gets ERROR and starts nothing");
++    ahb_list.delete();
++    ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFF, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd3);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++    ahb_execute();
++    wait_fabric(20);
++    ahb_check(REG_STATUS, 32'h0000_0010, 32'h0000_0031);
++
++    note("START right after an accepted START is refused with OKAY");
++    pass_reset_counters();
++    ahb_list.delete();
++    ahb_add(1'b1, REG_CTRL, 32'h1);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0031);
++    ahb_add(1'b0, REG_UNDERRUN_COUNT, 0, 1'b0, 1'b1, 32'h0);
++    ahb_execute();
+     aff_start(10, -1, 0, 1);
++
++    note("CTRL writes while BUSY, new sizes during the pass, close beats, beats after the last one");
+     ahb_list.delete();
+-    ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0011);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE);
++    ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd1);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0031);
++    ahb_add(1'b1, REG_WIDTH, 15);
++    ahb_add_refused(32'hFFFF_FFFF);
++    ahb_add(1'b1, REG_STATUS, 32'hFFFF_FFDF);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd1);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
++    ahb_add_refused();
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0031);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
+     ahb_add(1'b1, REG_WIDTH, 20);
+     ahb_add(1'b1, REG_HEIGHT, 17);
+     ahb_add(1'b1, REG_DIRECTION, 1);
+-    ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1);
+-    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE, 1'b1);
+     ahb_add(1'b0, REG_CTRL, 0, 1'b0, 1'b1, 32'h0);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0011);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0031);
+     ahb_execute();
+     wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY");
+     sb_armed = 1'b1;
+@@ -1605,19 +1674,23 @@
+     run_pass(2, 3, 0, 1, 10);
+     aff_extra = 1'b0;
+ 
+-    note("START with a line length or count out of range");
++    note("START with a line length or count out of range is refused with OKAY");
+     foreach (illegal_sizes[i]) begin
+       ahb_list.delete();
+       ahb_add(1'b1, REG_WIDTH, illegal_sizes[i][0]);
+       ahb_add(1'b1, REG_HEIGHT, illegal_sizes[i][1]);
+       ahb_add(1'b1, REG_DIRECTION, illegal_sizes[i][2]);
+-      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1);
+-      ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1);
+-      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
++      ahb_add(1'b1, REG_CTRL, 32'h0);
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++      ahb_add_refused();
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0030, 32'h0000_0031);
++      ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE);
++      ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+       ahb_execute();
+     end
+     wait_fabric(20);
+-    ahb_check(REG_STATUS, 32'h0000_0010, 32'h0000_0011);
++    ahb_check(REG_STATUS, 32'h0000_0010, 32'h0000_0031);
+ 
+     note("UNDERRUN_COUNT clears at START, after a pass with underruns");
+     pass_prepare(16, 16, 0);
+@@ -1678,7 +1751,9 @@
+       ahb_add(1'b0, REG_WIDTH, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
+       ahb_add(1'b0, REG_ID, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
+       ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
+-      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++      ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+       ahb_add(1'b1, REG_DIRECTION, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
+       ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
+       ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 32'h0000_0002);
+@@ -1695,7 +1770,7 @@
+     ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
+     ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd0, 2'b00);
+     ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b0);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+     ahb_add(1'b1, REG_WIDTH, 32'h0000_0077, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd1, 2'b01);
+     ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
+     ahb_execute();
+@@ -1716,21 +1791,22 @@
+     ahb_other_waits = 0;
+     ahb_write(REG_HEIGHT, 32'h0000_0555);
+ 
+-    note("CTRL writes with bit 0 clear get ERROR where a START would be refused");
++    note("CTRL writes with bit 0 clear get OKAY and do nothing where a START would be refused");
+     ahb_list.delete();
+-    ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
+-    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE, 1'b1);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE);
+     ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+     ahb_execute();
+ 
+     note("CTRL writes with bit 0 clear do nothing where a START would be accepted");
+     ahb_list.delete();
+     ahb_add(1'b1, REG_HEIGHT, 32'h0000_0500);
+     ahb_add(1'b1, REG_CTRL, 32'h0);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+     ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE);
+-    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
+     ahb_add(1'b0, REG_CTRL, 0, 1'b0, 1'b1, 32'h0);
+     ahb_execute();
+ 
+@@ -1745,9 +1821,29 @@
+     ahb_add(1'b1, REG_STATUS, 32'h0000_0004);
+     ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010);
+     ahb_execute();
++
++    note("REFUSED beside DROPPED, each cleared alone");
++    stray_beats(1, 1);
++    wait_core(60);
++    wait_fabric(12);
++    ahb_list.delete();
++    ahb_add(1'b1, REG_WIDTH, 32'h0000_0501);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0034);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0014);
++    ahb_add_refused(32'h0000_0021);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0034);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0004);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0030);
++    ahb_add(1'b1, REG_STATUS, 32'hFFFF_FFDF);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0030);
++    ahb_add(1'b1, REG_WIDTH, 32'h0000_02AA);
++    ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
++    ahb_execute();
+     ahb_random_attributes = 1'b0;
+ 
+-    note("writes while rst_fabric_n is low are not taken");
++    note("writes while rst_fabric_n is low are not taken, REFUSED set before it");
+     @(posedge clk_fabric);
+     #(SKEW);
+     rst_fabric_n = 1'b0;
+@@ -1755,6 +1851,7 @@
+     ahb_list.delete();
+     ahb_add(1'b1, REG_WIDTH, 32'h0000_0123);
+     ahb_add(1'b1, REG_DIRECTION, 32'h3);
++    ahb_add_refused();
+     ahb_execute(1'b1);
+     wait_fabric(6);
+ 
+@@ -1767,6 +1864,7 @@
+     ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 1280);
+     ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 0);
+     ahb_add(1'b0, REG_ID, 0, 1'b0, 1'b1, ID_VALUE);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_002F);
+     ahb_execute(1'b1);
+     recover("the fabric reset");
+     ahb_check(REG_STATUS, 32'h0000_0010);
+@@ -1778,6 +1876,12 @@
+     pass_prepare(32, 16, 0);
+     pass_launch(10, -1, 0, 1);
+     cost_start(2, 3, 0, 1);
++
++    // refuse a START in mid-pass, so that REFUSED is set at the reset
++    ahb_list.delete();
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
++    ahb_execute();
+     while (sb_accepted < beats_before) begin
+       @(posedge clk_core);
+     end
+@@ -1833,9 +1937,9 @@
+         first_cycle_cost_beat();
+       join_none
+       ahb_list.delete();
+-      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1);
+-      ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1);
+-      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0001);
++      ahb_add_refused();
++      ahb_add(1'b1, REG_CTRL, 32'h0);
++      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0021);
+       ahb_execute(1'b1);
+       wait_fabric(10);
+       #(SKEW);
+@@ -1990,7 +2094,114 @@
+     aff_valid = 1'b0;
+   endtask
+ 
++  // set REFUSED with a START that the line length refuses
++  task automatic refuse_start();
++    ahb_list.delete();
++    ahb_add(1'b1, REG_WIDTH, 15);
++    ahb_add_refused();
++    ahb_add(1'b1, REG_WIDTH, config_width);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0030, 32'h0000_0031);
++    ahb_execute();
++  endtask
++
++  task automatic clear_refused();
++    ahb_list.delete();
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0031);
++    ahb_execute();
++  endtask
++
++  // Take each reset at its minimum length with REFUSED set, and read STATUS
++  // in the first fabric cycle after the release.
++  task automatic refused_across_resets();
++    note("REFUSED kept through rst_core_n alone for 16 cycles");
++    refuse_start();
++    core_reset(16);
++    ahb_list.delete();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0021);
++    ahb_execute(1'b1);
++    recover("the core reset with REFUSED set");
++    ahb_check(REG_STATUS, 32'h0000_0030, 32'h0000_0031);
++    clear_refused();
++
++    note("REFUSED cleared by rst_fabric_n alone for 8 cycles");
++    refuse_start();
++    fabric_reset(8);
++    ahb_list.delete();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0021);
++    ahb_execute(1'b1);
++    recover("the fabric reset with REFUSED set");
++    ahb_check(REG_STATUS, 32'h0000_0010, 32'h0000_0031);
++
++    note("START in the first cycle after rst_fabric_n rises is refused");
++    fabric_reset(8);
++    ahb_list.delete();
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0021);
++    ahb_execute(1'b1);
++    recover("the fabric reset and a refused START");
++    wait_fabric(40);
++    ahb_check(REG_STATUS, 32'h0000_0030, 32'h0000_0033);
++    clear_refused();
++
++    note("REFUSED cleared by both resets together at their minimum lengths");
++    refuse_start();
++    @(posedge clk_fabric);
++    #(SKEW);
++    rst_fabric_n = 1'b0;
++    rst_core_n = 1'b0;
++    fork
++      begin
++        #(16.0 * core_period);
++        rst_core_n = 1'b1;
++      end
++      begin
++        wait_fabric(8);
++        #(SKEW);
++        rst_fabric_n = 1'b1;
++        ahb_list.delete();
++        ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++        ahb_execute(1'b1);
++      end
++    join
++    fab_running = 1'b0;
++    recover("both resets with REFUSED set");
++    ahb_check(REG_STATUS, 32'h0000_0010, 32'h0000_0031);
++
++    note("CTRL writes while rst_core_n alone is low");
++    @(posedge clk_core);
++    #(SKEW);
++    rst_core_n = 1'b0;
++    wait_fabric(10);
++    ahb_list.delete();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b1, REG_CTRL, 32'hFFFF_FFFE);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0031);
++    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0031);
++    ahb_execute(1'b1);
++    @(posedge clk_core);
++    #(SKEW);
++    rst_core_n = 1'b1;
++    recover("a core reset with refused STARTs");
++    wait_fabric(40);
++    ahb_check(REG_STATUS, 32'h0000_0030, 32'h0000_0033);
++    clear_refused();
++  endtask
++
+   task automatic test_reset();
++    note("REFUSED through each reset, and START while CORE_READY is low");
++    refused_across_resets();
++    random_pass(16, 16, 0);
+     note("each reset alone and together in mid-traffic, then a full pass");
+     interrupted_pass(0, 100);
+     random_pass(24, 16, 0);
+@@ -2050,7 +2261,10 @@
+     wait_fabric(16);
+     ahb_list.delete();
+     ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0011);
+-    ahb_add(1'b1, REG_CTRL, 32'h0, 1'b1);
++    ahb_add(1'b1, REG_CTRL, 32'h0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0031);
++    ahb_add_refused();
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0020, 32'h0000_0031);
+     ahb_execute();
+     #(SKEW);
+     rst_core_n = 1'b1;
+diff -ru a/tb/cau_tb_pkg.sv b/tb/cau_tb_pkg.sv
+--- a/tb/cau_tb_pkg.sv
++++ b/tb/cau_tb_pkg.sv
+@@ -20,13 +20,14 @@
+   localparam logic [11:0] REG_UNDERRUN_COUNT = 12'h018;
+ 
+   // register values and fields
+-  localparam logic [31:0] ID_VALUE = 32'h4341_5501;
+-  localparam logic [31:0] IDCODE_VALUE = 32'h0CA0_0001;
++  localparam logic [31:0] ID_VALUE = 32'h4341_5502;
++  localparam logic [31:0] IDCODE_VALUE = 32'h1CA0_0001;
+   localparam int STATUS_BUSY = 0;
+   localparam int STATUS_LINE0_READY = 1;
+   localparam int STATUS_DROPPED = 2;
+   localparam int STATUS_UNDERRUN = 3;
+   localparam int STATUS_CORE_READY = 4;
++  localparam int STATUS_REFUSED = 5;
+ 
+   // JTAG instructions
+   localparam logic [3:0] IR_IDCODE = 4'b0001;
