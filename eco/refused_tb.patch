@@ -9,11 +9,10 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      bit check;
      bit [31:0] expect_data;
      bit [31:0] mask;
-@@ -488,6 +489,18 @@
-   } ahb_transfer_t;
+@@ -491,6 +492,18 @@
+   bit ahb_random_attributes = 1'b0;
+   int ahb_other_waits = 0;
  
-   ahb_transfer_t ahb_list [$];
-+
 +  // REFUSED as the transfers and resets so far leave it
 +  bit refused_expected = 1'b0;
 +
@@ -25,9 +24,10 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
 +      refused_expected = 1'b0;
 +    end
 +  end
-   bit ahb_random_attributes = 1'b0;
-   int ahb_other_waits = 0;
- 
++
+   task automatic ahb_add(input bit write, input logic [11:0] address, input logic [31:0] data = 0,
+                          input bit expect_error = 0, input bit check = 0, input logic [31:0] expect_data = 0,
+                          input logic [31:0] mask = 32'hFFFF_FFFF, input logic [2:0] size = 3'd2,
 @@ -503,6 +516,7 @@
      transfer.size = size;
      transfer.wdata = data;
