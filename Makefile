@@ -65,7 +65,7 @@ own-checks: reset_check reset_check_eco reset_check_cases cell_shares_cases cell
   check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases
 
 # the checks that run on every landing
-ci: model-test cases-check bench coverage mutants ci-part early own-checks
+ci: model-test cases-check bench coverage mutants bench-eco coverage-eco mutants-eco ci-part early own-checks
 
 # rebuild every level to GDS, then run the whole sign-off and the project's
 # checks on the routed layouts

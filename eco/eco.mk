@@ -92,3 +92,15 @@ REVISION_1_ID = 0x43415501
 REVISION_1_IDCODE = 0x0CA00001
 REVISION_2_ID = 0x43415502
 REVISION_2_IDCODE = 0x1CA00001
+
+# run the bench, coverage and mutants on the patched copy
+.PHONY: bench-eco coverage-eco mutants-eco
+
+bench-eco: eco-src
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
+
+coverage-eco: eco-src
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/eco-coverage
+
+mutants-eco: eco-src
+	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/eco-mutants
