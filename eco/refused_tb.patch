@@ -76,7 +76,49 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        fab_running = 1'b1;
        fab_start_time = $realtime;
        ready_blocked = 1'b0;
-@@ -1575,19 +1611,52 @@
+@@ -1240,6 +1276,41 @@
+     tap_cycle(1'b0, 1'b0, out);
+   endtask
+ 
++  // IR scan of IDCODE, then two DR scans, each entered from the Update
++  // state before it with TMS high, with no pass through Run-Test/Idle
++  task automatic check_idcode_direct();
++    logic out;
++    logic [3:0] captured;
++    logic [31:0] value;
++    tap_cycle(1'b1, 1'b0, out);
++    tap_cycle(1'b1, 1'b0, out);
++    tap_cycle(1'b0, 1'b0, out);
++    tap_cycle(1'b0, 1'b0, out);
++    for (int i = 0; i < 4; i++) begin
++      tap_cycle(i == 3, IR_IDCODE[i], out);
++      captured[i] = out;
++    end
++    tap_cycle(1'b1, 1'b0, out);
++    if (captured !== 4'b0001) begin
++      fail($sformatf("IR captured %b, expected 0001", captured));
++    end
++    for (int scan = 0; scan < 2; scan++) begin
++      tap_cycle(1'b1, 1'b0, out);
++      tap_cycle(1'b0, 1'b0, out);
++      tap_cycle(1'b0, 1'b0, out);
++      for (int i = 0; i < 32; i++) begin
++        tap_cycle(i == 31, 1'b0, out);
++        value[i] = out;
++      end
++      tap_cycle(1'b1, 1'b0, out);
++      if (value !== IDCODE_VALUE) begin
++        fail($sformatf("IDCODE %h in scan %0d straight from %s, expected %h", value, scan,
++                       scan == 0 ? "Update-IR" : "Update-DR", IDCODE_VALUE));
++      end
++    end
++    tap_cycle(1'b0, 1'b0, out);
++  endtask
++
+   task automatic check_idcode(input string when);
+     logic [63:0] value;
+     tap_shift_dr(32, 64'h0, value);
+@@ -1575,19 +1646,52 @@
      #(SKEW);
      aff_valid = 1'b0;
  
@@ -136,7 +178,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY");
      sb_armed = 1'b1;
-@@ -1605,19 +1674,23 @@
+@@ -1605,19 +1709,23 @@
      run_pass(2, 3, 0, 1, 10);
      aff_extra = 1'b0;
  
@@ -165,7 +207,16 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
  
      note("UNDERRUN_COUNT clears at START, after a pass with underruns");
      pass_prepare(16, 16, 0);
-@@ -1678,7 +1751,9 @@
+@@ -1646,6 +1754,8 @@
+     ahb_list.delete();
+     ahb_add(1'b1, REG_WIDTH, 32'hFFFF_FFFF);
+     ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_07FF);
++    ahb_add(1'b1, REG_HEIGHT, 32'hFFFF_FAAA);
++    ahb_add(1'b0, REG_HEIGHT, 0, 1'b0, 1'b1, 32'h0000_02AA);
+     ahb_add(1'b1, REG_HEIGHT, 32'hFFFF_F555, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b11);
+     ahb_add(1'b0, REG_HEIGHT, 0, 1'b0, 1'b1, 32'h0000_0555);
+     ahb_add(1'b1, REG_DIRECTION, 32'hFFFF_FFFE);
+@@ -1678,7 +1788,9 @@
        ahb_add(1'b0, REG_WIDTH, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_ID, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
@@ -176,7 +227,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_add(1'b1, REG_DIRECTION, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
        ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 32'h0000_0002);
-@@ -1695,7 +1770,7 @@
+@@ -1695,7 +1807,7 @@
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd0, 2'b00);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b0);
@@ -185,7 +236,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0077, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd1, 2'b01);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_execute();
-@@ -1716,21 +1791,22 @@
+@@ -1716,21 +1828,22 @@
      ahb_other_waits = 0;
      ahb_write(REG_HEIGHT, 32'h0000_0555);
  
@@ -214,7 +265,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b0, REG_CTRL, 0, 1'b0, 1'b1, 32'h0);
      ahb_execute();
  
-@@ -1745,9 +1821,29 @@
+@@ -1745,9 +1858,29 @@
      ahb_add(1'b1, REG_STATUS, 32'h0000_0004);
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010);
      ahb_execute();
@@ -241,19 +292,39 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_random_attributes = 1'b0;
  
 -    note("writes while rst_fabric_n is low are not taken");
-+    note("writes while rst_fabric_n is low are not taken, REFUSED set before it");
++    note("transfers in every cycle of a fabric reset are not taken, REFUSED set before it");
      @(posedge clk_fabric);
      #(SKEW);
      rst_fabric_n = 1'b0;
-@@ -1755,6 +1851,7 @@
+@@ -1755,18 +1888,30 @@
      ahb_list.delete();
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0123);
      ahb_add(1'b1, REG_DIRECTION, 32'h3);
+-    ahb_execute(1'b1);
+-    wait_fabric(6);
 +    ahb_add_refused();
-     ahb_execute(1'b1);
-     wait_fabric(6);
++    ahb_add(1'b1, REG_HEIGHT, 32'h0000_02AA);
++    ahb_add(1'b1, REG_STATUS, 32'hFFFF_FFFF);
++    ahb_add(1'b1, REG_WIDTH, 32'h0000_0077, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd0);
++    ahb_add(1'b1, REG_DIRECTION, 32'h1);
++    ahb_add(1'b1, REG_HEIGHT, 32'h0000_0123, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd1);
++    ahb_add(1'b1, REG_WIDTH, 32'h0000_00AB);
  
-@@ -1767,6 +1864,7 @@
++    // release the reset after the ninth address phase, so that the tenth
++    // transfer is in the first cycle after it
+     note("a write in the first cycle after rst_fabric_n rises");
+-    #(SKEW);
+-    rst_fabric_n = 1'b1;
+-    ahb_list.delete();
++    fork
++      begin
++        wait_fabric(9);
++        #(SKEW);
++        rst_fabric_n = 1'b1;
++      end
++    join_none
+     ahb_add(1'b1, REG_HEIGHT, 32'h0000_0321);
+     ahb_add(1'b0, REG_HEIGHT, 0, 1'b0, 1'b1, 32'h0000_0321);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 1280);
      ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 0);
      ahb_add(1'b0, REG_ID, 0, 1'b0, 1'b1, ID_VALUE);
@@ -261,7 +332,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute(1'b1);
      recover("the fabric reset");
      ahb_check(REG_STATUS, 32'h0000_0010);
-@@ -1778,6 +1876,12 @@
+@@ -1778,6 +1923,12 @@
      pass_prepare(32, 16, 0);
      pass_launch(10, -1, 0, 1);
      cost_start(2, 3, 0, 1);
@@ -274,7 +345,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      while (sb_accepted < beats_before) begin
        @(posedge clk_core);
      end
-@@ -1833,9 +1937,9 @@
+@@ -1833,9 +1984,9 @@
          first_cycle_cost_beat();
        join_none
        ahb_list.delete();
@@ -287,7 +358,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_execute(1'b1);
        wait_fabric(10);
        #(SKEW);
-@@ -1990,7 +2094,114 @@
+@@ -1990,7 +2141,114 @@
      aff_valid = 1'b0;
    endtask
  
@@ -402,7 +473,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      note("each reset alone and together in mid-traffic, then a full pass");
      interrupted_pass(0, 100);
      random_pass(24, 16, 0);
-@@ -2050,7 +2261,10 @@
+@@ -2050,7 +2308,10 @@
      wait_fabric(16);
      ahb_list.delete();
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0011);
@@ -414,6 +485,33 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      #(SKEW);
      rst_core_n = 1'b1;
+@@ -2105,6 +2366,10 @@
+     tap_capture_update(1'b0);
+     check_idcode("after Capture-IR straight to Update-IR");
+ 
++    note("Update-IR and Update-DR straight to Select-DR-Scan");
++    tap_shift_ir(IR_BYPASS);
++    check_idcode_direct();
++
+     note("trst_n with tck stopped in Shift-DR");
+     tap_shift_ir(IR_BYPASS);
+     tap_cycle(1'b1, 1'b0, out);
+@@ -2141,9 +2406,13 @@
+       fail($sformatf("MBIST_STATUS %08h 15000 core cycles after a clear with no BIST run, expected 0", status));
+     end
+ 
+-    note("BIST of all 25 macros");
++    note("BIST of all 25 macros, started by Update-DR with no later scan");
+     mbist_start(5'b11111);
+-    mbist_wait(25'h0, "of all groups");
++    wait_core(16000);
++    mbist_status(status);
++    if (status[26:0] !== {2'b01, 25'h0}) begin
++      fail($sformatf("MBIST_STATUS %08h 16000 core cycles after the start, expected done with no fails", status));
++    end
+ 
+     note("stuck bit in every 256x128 model, BIST of u_part2 alone");
+     cau_sram_fault_pkg::fault_kind = cau_sram_fault_pkg::FAULT_STUCK_BIT;
 diff -ru a/tb/cau_tb_pkg.sv b/tb/cau_tb_pkg.sv
 --- a/tb/cau_tb_pkg.sv
 +++ b/tb/cau_tb_pkg.sv
