@@ -118,7 +118,75 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
    task automatic check_idcode(input string when);
      logic [63:0] value;
      tap_shift_dr(32, 64'h0, value);
-@@ -1575,19 +1646,52 @@
+@@ -1543,6 +1614,67 @@
+     end
+   endtask
+ 
++  // End each of a chain of passes under a stream of STARTs, each followed
++  // by a STATUS read. A START in the data phase at whose end BUSY clears is
++  // refused, so the read after it is the only one that shows BUSY 0, and the
++  // next START begins the next pass. Where BUSY clears after a read, no read
++  // shows BUSY 0, so at least one of several passes must show it.
++  task automatic starts_across_pass_end(input int passes);
++    int clearing_seen;
++    int idle_reads;
++    logic [31:0] status;
++    clearing_seen = 0;
++    pass_prepare(16, 16, 0);
++    pass_launch(10, -1, 0, 1);
++    for (int pass = 0; pass < passes; pass++) begin
++      cost_start(2, 3, 0, 1);
++      while (sb_accepted < pass_pixels) begin
++        @(posedge clk_core);
++      end
++
++      // allow aff_ready for the pass that one of the STARTs begins
++      aff_taken = 0;
++      ahb_list.delete();
++      repeat (40) begin
++        ahb_add_refused();
++        ahb_add(1'b0, REG_STATUS);
++      end
++      ahb_execute();
++
++      // check BUSY in the reads
++      idle_reads = 0;
++      for (int i = 1; i < ahb_list.size(); i += 2) begin
++        status = ahb_list[i].rdata;
++        if (status[STATUS_BUSY] === 1'b0) begin
++          idle_reads++;
++        end
++      end
++      status = ahb_list[ahb_list.size() - 1].rdata;
++      if (idle_reads > 1 || status[STATUS_BUSY] !== 1'b1) begin
++        fail($sformatf("STARTs across the end of pass %0d: %0d reads with BUSY 0, the last reads %08h", pass,
++                       idle_reads, status));
++      end
++      clearing_seen += idle_reads;
++
++      // run the pass that the stream started
++      wait_outputs(20000);
++      cost_wait();
++      wait_aff_done();
++      pass_prepare(16, 16, 0);
++      pass_reset_counters();
++      aff_start(10, -1, 0, 1);
++      wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY of the pass that a START of the stream began");
++      sb_armed = 1'b1;
++    end
++    cost_drive(2, 3, 0, 1);
++    wait_aff_done();
++    pass_finish();
++    note($sformatf("a START met the cycle in which BUSY clears at %0d of %0d pass ends", clearing_seen, passes));
++    if (clearing_seen == 0) begin
++      fail("no START met the cycle in which BUSY clears");
++    end
++  endtask
++
+   task automatic test_errors();
+     note("beats before START are dropped");
+     pass_prepare(16, 16, 0);
+@@ -1575,19 +1707,54 @@
      #(SKEW);
      aff_valid = 1'b0;
  
@@ -160,6 +228,8 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
 +    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
 +    ahb_add(1'b1, REG_STATUS, 32'h0000_0020, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd1);
 +    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
++    ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, 3'd0);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0031, 32'h0000_0031);
 +    ahb_add_refused();
 +    ahb_add(1'b1, REG_STATUS, 32'h0000_0020);
 +    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0011, 32'h0000_0031);
@@ -178,11 +248,15 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY");
      sb_armed = 1'b1;
-@@ -1605,19 +1709,23 @@
+@@ -1605,19 +1772,27 @@
      run_pass(2, 3, 0, 1, 10);
      aff_extra = 1'b0;
  
 -    note("START with a line length or count out of range");
++    note("STARTs in every cycle across the end of a pass");
++    starts_across_pass_end(8);
++    clear_refused();
++
 +    note("START with a line length or count out of range is refused with OKAY");
      foreach (illegal_sizes[i]) begin
        ahb_list.delete();
@@ -207,7 +281,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
  
      note("UNDERRUN_COUNT clears at START, after a pass with underruns");
      pass_prepare(16, 16, 0);
-@@ -1646,6 +1754,8 @@
+@@ -1646,6 +1821,8 @@
      ahb_list.delete();
      ahb_add(1'b1, REG_WIDTH, 32'hFFFF_FFFF);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_07FF);
@@ -216,7 +290,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b1, REG_HEIGHT, 32'hFFFF_F555, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b11);
      ahb_add(1'b0, REG_HEIGHT, 0, 1'b0, 1'b1, 32'h0000_0555);
      ahb_add(1'b1, REG_DIRECTION, 32'hFFFF_FFFE);
-@@ -1678,7 +1788,9 @@
+@@ -1678,7 +1855,9 @@
        ahb_add(1'b0, REG_WIDTH, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_ID, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
@@ -227,7 +301,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_add(1'b1, REG_DIRECTION, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
        ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 32'h0000_0002);
-@@ -1695,7 +1807,7 @@
+@@ -1695,7 +1874,7 @@
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd0, 2'b00);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b0);
@@ -236,7 +310,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0077, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd1, 2'b01);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_execute();
-@@ -1716,21 +1828,22 @@
+@@ -1716,21 +1895,22 @@
      ahb_other_waits = 0;
      ahb_write(REG_HEIGHT, 32'h0000_0555);
  
@@ -265,7 +339,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b0, REG_CTRL, 0, 1'b0, 1'b1, 32'h0);
      ahb_execute();
  
-@@ -1745,9 +1858,29 @@
+@@ -1745,9 +1925,29 @@
      ahb_add(1'b1, REG_STATUS, 32'h0000_0004);
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010);
      ahb_execute();
@@ -296,7 +370,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      @(posedge clk_fabric);
      #(SKEW);
      rst_fabric_n = 1'b0;
-@@ -1755,18 +1888,30 @@
+@@ -1755,18 +1955,30 @@
      ahb_list.delete();
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0123);
      ahb_add(1'b1, REG_DIRECTION, 32'h3);
@@ -332,7 +406,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute(1'b1);
      recover("the fabric reset");
      ahb_check(REG_STATUS, 32'h0000_0010);
-@@ -1778,6 +1923,12 @@
+@@ -1778,6 +1990,12 @@
      pass_prepare(32, 16, 0);
      pass_launch(10, -1, 0, 1);
      cost_start(2, 3, 0, 1);
@@ -345,7 +419,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      while (sb_accepted < beats_before) begin
        @(posedge clk_core);
      end
-@@ -1833,9 +1984,9 @@
+@@ -1833,9 +2051,9 @@
          first_cycle_cost_beat();
        join_none
        ahb_list.delete();
@@ -358,7 +432,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_execute(1'b1);
        wait_fabric(10);
        #(SKEW);
-@@ -1990,7 +2141,114 @@
+@@ -1990,7 +2208,114 @@
      aff_valid = 1'b0;
    endtask
  
@@ -473,7 +547,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      note("each reset alone and together in mid-traffic, then a full pass");
      interrupted_pass(0, 100);
      random_pass(24, 16, 0);
-@@ -2050,7 +2308,10 @@
+@@ -2050,7 +2375,10 @@
      wait_fabric(16);
      ahb_list.delete();
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0011);
@@ -485,7 +559,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      #(SKEW);
      rst_core_n = 1'b1;
-@@ -2105,6 +2366,10 @@
+@@ -2105,6 +2433,10 @@
      tap_capture_update(1'b0);
      check_idcode("after Capture-IR straight to Update-IR");
  
@@ -496,7 +570,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      note("trst_n with tck stopped in Shift-DR");
      tap_shift_ir(IR_BYPASS);
      tap_cycle(1'b1, 1'b0, out);
-@@ -2141,9 +2406,13 @@
+@@ -2141,9 +2473,13 @@
        fail($sformatf("MBIST_STATUS %08h 15000 core cycles after a clear with no BIST run, expected 0", status));
      end
  
