@@ -27,6 +27,13 @@ case                                                where it is checked (run)
 =================================================== ==============================================
 START while BUSY, right after the accepted START    errors: OKAY, REFUSED, the pass runs on to its
 and later in the pass                               last checked output
+START in the data phase at whose end BUSY clears    errors: eight pass ends under a stream of
+                                                    STARTs, each followed by a STATUS read. At
+                                                    most one read shows BUSY 0, the next START
+                                                    begins a pass that runs to the end, and at
+                                                    least one pass end shows the read (3 of 8)
+START accepted while REFUSED = 1                    errors (the same STARTs), reset (the passes
+                                                    after a refusal): REFUSED stays 1
 START while CORE_READY is low                       reset: during a long rst_core_n, in the first
                                                     fabric cycle after rst_core_n and after
                                                     rst_fabric_n; scan: in test_mode
@@ -43,7 +50,8 @@ REFUSED through each reset at its minimum length    reset: kept through 16 cycle
                                                     both together, read in the first cycle after
 narrow transfer (ERROR, no other effect)            ahb (CTRL 1 and CTRL 0 with bad geometry),
                                                     errors (START with a valid geometry, START
-                                                    and W1C of REFUSED while BUSY)
+                                                    and W1C of REFUSED while BUSY and REFUSED
+                                                    set)
 transfers in every cycle of a fabric reset          ahb: nine transfers, narrow ones included,
                                                     the last in the final reset cycle, none taken
 ID and IDCODE                                       ahb, scan (ID), mbist (IDCODE through the TAP)
@@ -52,24 +60,26 @@ ID and IDCODE                                       ahb, scan (ID), mbist (IDCOD
 Runs
 ----
 
-Every run used four jobs and the copy made by ``make eco-src``. The
-configuration was signoff/cau_top.toml with ``design =
-"eco/design.json"`` and a ``[[mutants.keep]]`` entry for each of the 14
-unchanged modules of the top level (cau_aff_buffer, cau_aff_fifo,
-cau_clock_gate, cau_clock_mux, cau_gather, cau_mbist, cau_normalizer,
-cau_part, cau_pass_ctrl, cau_reset_sync, cau_spine, cau_status_link,
-cau_sync, cau_weight_queue). The check refuses to keep the top itself,
-so cau_top also takes part in the draw. The modules inside the partition
-have no instance at this level and cannot be named.
+Every run used four jobs and the copy made by ``make eco-src``. Bench,
+coverage and the mutants of all modules ran on signoff/cau_top_eco.toml,
+as ``make bench-eco coverage-eco mutants-eco`` runs them:
 
 .. code-block:: text
 
    signoff run signoff/cau_top_eco.toml -j 4 --only lock,design,bench --out build/signoff-runs/eco-bench
    signoff run signoff/cau_top_eco.toml -j 4 --only coverage --out build/signoff-runs/eco-coverage
    signoff run signoff/cau_top_eco.toml -j 4 --only mutants --out build/signoff-runs/eco-mutants
-   signoff run signoff/cau_top_eco.toml -j 4 --only mutants --seed 2 --out build/signoff-runs/eco-mutants-seed2
 
-``make bench-eco coverage-eco mutants-eco`` runs the first three.
+The mutants of the two changed modules ran on an uncommitted copy of
+that configuration with a ``[[mutants.keep]]`` entry for each of the 14
+unchanged modules of the top level (cau_aff_buffer, cau_aff_fifo,
+cau_clock_gate, cau_clock_mux, cau_gather, cau_mbist, cau_normalizer,
+cau_part, cau_pass_ctrl, cau_reset_sync, cau_spine, cau_status_link,
+cau_sync, cau_weight_queue), once with the default draw and once with
+``--seed 2``. The check refuses to keep the top itself, so cau_top also
+takes part in these draws. The modules inside the partition have no
+instance at this level and cannot be named. The default draw put 38
+mutants in cau_ahb_regs, 5 in cau_tap and 7 in cau_top.
 
 ======================== ================================= ===================================
 check                    released RTL and bench            revision 2 with the bench patch
@@ -78,11 +88,17 @@ bench                    12 runs pass                      12 runs pass, 450 Mpi
                                                            14 cycles
 coverage, lines          696 of 696                        701 of 701
 coverage, branches       305 of 305                        307 of 307
-mutants, default draw    not run on this configuration     28 of 30, control 19 of 20
-mutants, ``--seed 2``    not run on this configuration     27 of 30, control 20 of 20
+mutants, all modules     30 of 30, control 20 of 20        30 of 30 (23 proved equivalent),
+                         (rtl-freeze)                      control 20 of 20 (108 set aside)
+changed modules,         not run                           28 of 30, control 19 of 20
+default draw
+changed modules,         not run                           27 of 30, control 20 of 20
+``--seed 2``
 ======================== ================================= ===================================
 
-The 12 runs take 5.7 s together, as repeated from their command files.
+Mutant 23 is in the normalizer's remainder memory and 108 holds the chip
+enable of an idle affinity buffer SRAM high, as on the released top. The
+12 runs take under 6 s together, as repeated from their command files.
 
 The second draw at first caught 24 of 30, under the bar of 26, with
 control at 19 of 20. Four survivors were weaknesses of the bench in the
@@ -158,7 +174,7 @@ START, REFUSED always 0, the old ID and IDCODE):
 
 .. code-block:: text
 
-   FAIL  bench        16 of 22 items passed, 32 s
+   FAIL  bench        16 of 22 items passed, 28 s
    test errors: 40 errors, first: write 0x004 data 0x1 size 2 trans 2 sel 1: expected OKAY with no wait state, got hresp 1 after 1 wait states
    test ahb: 15 errors, first:  read 0x000 size 2 trans 2 sel 1: read 0x43415501, expected 0x43415502 (mask 0xffffffff)
    test reset: 40 errors, first: write 0x004 data 0x1 size 2 trans 2 sel 1: expected OKAY with no wait state, got hresp 1 after 1 wait states
@@ -185,12 +201,21 @@ W1C of REFUSED taken in a read's data phase                errors, ahb, reset, s
                                                            where a refused START set it
 ========================================================== ===========================================
 
+A fourth variant accepts a START in the data phase at whose end BUSY
+clears, one cycle early. It passed a first version of the check, with a
+START in every cycle across one pass end, because one pass followed
+either way. With a STATUS read after each START, no read shows BUSY 0 on
+that variant, and the errors run fails with ``no START met the cycle in
+which BUSY clears``.
+
 Not run
 -------
 
 Gate-level simulation, equivalence and the layout checks of the patched
-top were not run here. The make targets and ``make ci`` need
-signoff/cau_top_eco.toml, which this change does not add. The two
+top were not run here. Whether a pass end meets a START or a read depends
+on the phase of the two clocks, so the check of that row relies on 3 of
+its 8 pass ends. A change of timing that moved all eight onto reads would
+fail the run, and the pass count would then have to grow. The two
 survivors in cau_top's clock multiplexers and the three that are
 equivalent only under the protocol or the design's lock-step partitions
 stay listed above.
