@@ -72,6 +72,9 @@ $(ECO_REV2_DIR)/6_final.gds: $(ECO_REV2_DIR)/6_final.odb
 	$(TOP_FLOW) RESULTS_DIR=$(ECO_REV2_DIR) OBJECTS_DIR=$(ECO_REV2_DIR)/objects LOG_DIR=$(ECO_REV2_DIR)/logs \
 	  REPORTS_DIR=$(ECO_REV2_DIR)/reports do-gds
 
+# the spares that revision 2 takes are marked used on the spare list
+SPARE_LIST_MAPS = eco/rev2_map.tsv
+
 # the top as released in 1.4, which the hand-off and the project's checks read
 TOP_FINAL = $(ECO_REV2_DIR)
 TOP_FINAL_REVISION = 2

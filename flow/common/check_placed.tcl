@@ -17,8 +17,12 @@ if {[info exists ::env(CAU_CHECK_CASE)] && $::env(CAU_CHECK_CASE) ne ""} {
   source $::env(CAU_CHECK_CASE)
 }
 
-# read the spare list, name to master
+# Read the spare list, name to master. With CAU_CHECK_USED_SPARES at 1 the
+# design carries the ECOs of the list, so a spare that the list marks used is
+# logic and is left out.
 set spares {}
+set used_spares {}
+set take_used [expr {[info exists ::env(CAU_CHECK_USED_SPARES)] && $::env(CAU_CHECK_USED_SPARES) eq "1"}]
 if {[info exists ::env(CAU_CHECK_SPARES)] && $::env(CAU_CHECK_SPARES) ne ""} {
   if {[catch {open $::env(CAU_CHECK_SPARES)} handle]} {
     note "FAIL spares: cannot read $::env(CAU_CHECK_SPARES)"
@@ -27,19 +31,23 @@ if {[info exists ::env(CAU_CHECK_SPARES)] && $::env(CAU_CHECK_SPARES) ne ""} {
   while {[gets $handle line] >= 0} {
     if {[string match "#*" $line] || [string match "name\t*" $line] || [string trim $line] eq ""} continue
     set fields [split $line "\t"]
-    if {[llength $fields] != 5} {
+    if {[llength $fields] ni {5 6} || [lindex $fields 5] ni {"" spare used}} {
       note "FAIL spares: unread line in [file tail $::env(CAU_CHECK_SPARES)]: $line"
       exit 1
+    }
+    if {$take_used && [lindex $fields 5] eq "used"} {
+      lappend used_spares [lindex $fields 0]
+      continue
     }
     dict set spares [lindex $fields 0] [lindex $fields 1]
   }
   close $handle
-  note "spares: [dict size $spares] cells listed in [file tail $::env(CAU_CHECK_SPARES)]"
+  note "spares: [dict size $spares] cells listed as spares and [llength $used_spares] as used in [file tail $::env(CAU_CHECK_SPARES)]"
 }
 
 # A listed spare flop keeps its clock pin on a listed tie, so the timer
 # reports it unclocked. Return why a pin is no such spare, or nothing.
-proc spare_clock_fault {pin spares} {
+proc spare_clock_fault {pin spares used_spares} {
   set block [ord::get_db_block]
   if {![regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin] -> name terminal]} {
     return "$pin is no instance pin"
@@ -47,6 +55,9 @@ proc spare_clock_fault {pin spares} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     return "$pin is on no instance of the block"
+  }
+  if {$name in $used_spares} {
+    return "$pin has no clock and $name is listed as used"
   }
   if {![dict exists $spares $name]} {
     return "$pin has no clock and $name is not on the spare list"
@@ -112,7 +123,7 @@ if {[info exists warning] && [regexp {(\d+)} $warning -> count] && [llength $lis
   lappend failures "constraints: [llength $listed] pins read under '$warning'"
 }
 foreach pin $listed {
-  set fault [spare_clock_fault $pin $spares]
+  set fault [spare_clock_fault $pin $spares $used_spares]
   if {$fault ne ""} {
     lappend failures "constraints: $fault"
   } else {
