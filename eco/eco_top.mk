@@ -75,6 +75,35 @@ $(ECO_REV2_DIR)/6_final.gds: $(ECO_REV2_DIR)/6_final.odb
 # the spares that revision 2 takes are marked used on the spare list
 SPARE_LIST_MAPS = eco/rev2_map.tsv
 
+# A gate of revision 2 whose outputs drive nothing, and that the 1.3 top
+# did not already leave so, would be a spare for the list. There is none.
+DEAD_GATES_DIR = $(CHECKS_DIR)/dead_gates
+DEAD_GATES = $(PNR_EXE) -exit flow/cau_top/dead_gates.tcl
+
+# $(call dead_gates_list,DATABASE,NAME[,CASE])
+dead_gates_list = DEAD_GATES_DB=$(1) DEAD_GATES_OUT=$(DEAD_GATES_DIR)/$(2).tsv DEAD_GATES_CASE=$(3) \
+  $(DEAD_GATES) > $(DEAD_GATES_DIR)/$(2).log 2>&1 || { tail -5 $(DEAD_GATES_DIR)/$(2).log; exit 1; }; \
+  grep '^dead_gates: [0-9]' $(DEAD_GATES_DIR)/$(2).log
+
+# $(call dead_gates_compare,NAME)
+dead_gates_compare = new=$$(comm -13 <(sort $(DEAD_GATES_DIR)/release_1_3.tsv) <(sort $(DEAD_GATES_DIR)/$(1).tsv)); \
+  if [ -n "$$new" ]; then echo "dead_gates: FAIL: new dead gates in $(1):"; echo "$$new"; exit 1; fi; \
+  echo "dead_gates: $(1) leaves no gate dead that the 1.3 top drove"
+
+.PHONY: dead-gates dead-gates-cases
+dead-gates:
+	@mkdir -p $(DEAD_GATES_DIR)
+	@$(call dead_gates_list,$(POWER_RECOVERY_DIR)/6_final.odb,release_1_3)
+	@$(call dead_gates_list,$(ECO_REV2_DIR)/6_final.odb,rev2)
+	@$(call dead_gates_compare,rev2)
+
+# the revision 2 top with one gate cut from its load must fail
+dead-gates-cases: dead-gates
+	@$(call dead_gates_list,$(ECO_REV2_DIR)/6_final.odb,rev2_cut,$(abspath tests/cases/dead_gates_cut.tcl))
+	@if ($(call dead_gates_compare,rev2_cut)) | grep -q '^_16739_'; then \
+	  echo "dead-gates-cases: the cut gate _16739_ was found as it must"; \
+	else echo "dead-gates-cases: FAIL: the cut gate _16739_ was not reported"; exit 1; fi
+
 # the top as released in 1.4, which the hand-off and the project's checks read
 TOP_FINAL = $(ECO_REV2_DIR)
 TOP_FINAL_REVISION = 2
