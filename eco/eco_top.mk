@@ -104,6 +104,32 @@ dead-gates-cases: dead-gates
 	  echo "dead-gates-cases: the cut gate _16739_ was found as it must"; \
 	else echo "dead-gates-cases: FAIL: the cut gate _16739_ was not reported"; exit 1; fi
 
+# Compare the masks of 1.3 and 1.4 layer by layer, flat with the partition
+# merged in. Only M1 to M4 and V1 to V3 may differ.
+MASK_DIFF_DIR = $(CHECKS_DIR)/mask_diff
+MASK_DIFF = $(or $(PYTHON_EXE),python3) scripts/mask_diff.py --top cau_top \
+  --layer-props $(ASAP7_DIR)/KLayout/asap7.lyp --old-name 1.3 --new-name 1.4 \
+  --old $(POWER_RECOVERY_DIR)/6_final.gds
+
+.PHONY: mask-diff mask-diff-cases
+mask-diff:
+	@mkdir -p $(MASK_DIFF_DIR)
+	$(MASK_DIFF) --new $(ECO_REV2_DIR)/6_final.gds --out $(MASK_DIFF_DIR)/rev2.rst
+
+# $(call mask_diff_case,CASE,LAYER,EXPECTED)
+mask_diff_case = folder=$(MASK_DIFF_DIR)/$(1); mkdir -p $$folder; \
+  $(or $(PYTHON_EXE),python3) tests/cases/mask_diff_extra_shape.py $(ECO_REV2_DIR)/6_final.gds cau_top $(2) \
+    $$folder/6_final.gds || exit 1; \
+  $(MASK_DIFF) --new $$folder/6_final.gds --out $$folder/table.rst > $$folder/mask_diff.log 2>&1; status=$$?; \
+  grep 'FAIL' $$folder/mask_diff.log; \
+  if [ $$status -ne 0 ] && grep -q 'FAIL $(3)' $$folder/mask_diff.log; then echo "mask-diff-cases: $(1) failed as it must"; \
+  else echo "mask-diff-cases: FAIL: $(1) ended with exit $$status"; exit 1; fi
+
+# a box added on the gate layer, and one on M5, must each fail
+mask-diff-cases:
+	@$(call mask_diff_case,gate_box,7/0,base layer 7/0 (Gate drawing) has 1 changed shapes)
+	@$(call mask_diff_case,m5_box,50/0,frozen layer 50/0 (M5 drawing) has 1 changed shapes)
+
 # the top as released in 1.4, which the hand-off and the project's checks read
 TOP_FINAL = $(ECO_REV2_DIR)
 TOP_FINAL_REVISION = 2
