@@ -130,6 +130,59 @@ mask-diff-cases:
 	@$(call mask_diff_case,gate_box,7/0,base layer 7/0 (Gate drawing) has 1 changed shapes)
 	@$(call mask_diff_case,m5_box,50/0,frozen layer 50/0 (M5 drawing) has 1 changed shapes)
 
+# Bad cases of the ECO stage's own checks, each in a folder of its own.
+ECO_REV2_CASES_DIR = $(CHECKS_DIR)/eco_rev2_cases
+
+# $(call eco_rev2_case_netlist,CASE)
+eco_rev2_case_netlist = $(ECO_REV2_SCRATCH) ECO_DIR=$(ECO_REV2_CASES_DIR)/$(1) ECO_THREADS=4 \
+  ECO_DB_IN=$(POWER_RECOVERY_DIR)/6_final.odb ECO_MAP=$(ECO_REV2_CASES_DIR)/$(1)/rev2_map.tsv \
+  $(PNR_EXE) -exit flow/cau_top/eco_rev2_netlist.tcl > $(ECO_REV2_CASES_DIR)/$(1)/netlist.log 2>&1 \
+  || { tail -5 $(ECO_REV2_CASES_DIR)/$(1)/netlist.log; exit 1; }; \
+  grep -E '^eco_rev2: [0-9]' $(ECO_REV2_CASES_DIR)/$(1)/netlist.log
+
+# $(call eco_rev2_case_verdict,CASE,STATUS,LOG,EXPECTED)
+eco_rev2_case_verdict = grep FAIL $(3); \
+  if [ $(2) -ne 0 ] && grep -qF '$(strip $(4))' $(3); then echo "eco_rev2_cases: $(1) failed as it must"; \
+  else echo "eco_rev2_cases: FAIL: $(1) ended with exit $(2), wanted '$(strip $(4))'"; exit 1; fi
+
+.PHONY: eco_rev2_cases eco_rev2_case_start_gate eco_rev2_case_chain eco_rev2_case_high_wiring
+eco_rev2_cases: eco_rev2_case_start_gate eco_rev2_case_chain eco_rev2_case_high_wiring
+
+# The start select left out must fail the proof. Its NOR and inverter are
+# left out with _18272_/B, because their nets would float and fail the
+# netlist step before the proof.
+eco_rev2_case_start_gate:
+	@folder=$(ECO_REV2_CASES_DIR)/start_gate; mkdir -p $$folder; \
+	awk -F'\t' '$$1 != "spare_ahb_inv_0" && $$1 != "spare_ahb_nor2_0" && $$1 != "_18272_"' eco/rev2_map.tsv \
+	  > $$folder/rev2_map.tsv; \
+	echo "eco_rev2_cases: start_gate maps $$(grep -vc '^#' $$folder/rev2_map.tsv) pins"; \
+	$(call eco_rev2_case_netlist,start_gate); \
+	python3 flow/cau_top/eco_cones.py --old $$folder/eco_netlist.v --new $(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --rename '$(ECO_REV2_FLOP)=$(ECO_REV2_REGISTER)' \
+	  --constant scan_en=0 --ignore 'u_part0/scan_in*' --expect-same --out $$folder/cones_check.tsv \
+	  > $$folder/cones_check.log 2>&1; status=$$?; \
+	grep '^eco_cones: changed' $$folder/cones_check.log | head -5; \
+	$(call eco_rev2_case_verdict,start_gate,$$status,$$folder/cones_check.log,endpoints differ)
+
+# the chain script must fail when the flop to follow is on no chain
+eco_rev2_case_chain:
+	@folder=$(ECO_REV2_CASES_DIR)/chain; mkdir -p $$folder; \
+	python3 flow/cau_top/eco_rev2_chain.py --chains $(TOP_RESULTS)/scan_chains.tsv --after 'u_ahb_regs.no_such_flop' \
+	  --insert $(ECO_REV2_FLOP) --cell DFFHQNx1_ASAP7_75t_L --out $$folder/scan_chains.tsv > $$folder/chain.log 2>&1; \
+	status=$$?; $(call eco_rev2_case_verdict,chain,$$status,$$folder/chain.log,u_ahb_regs.no_such_flop is on 0 rows)
+
+# Moving line0's net off _16739_/A2 prunes wiring of M5, which the ECO
+# must keep, so the prune must fail.
+eco_rev2_case_high_wiring:
+	@folder=$(ECO_REV2_CASES_DIR)/high_wiring; mkdir -p $$folder; \
+	(cat eco/rev2_map.tsv; printf '_16739_\tA2\t_07533_\t_07548_\n_16726_\tA2\t_07548_\t_07533_\n') \
+	  > $$folder/rev2_map.tsv; \
+	$(call eco_rev2_case_netlist,high_wiring); \
+	python3 flow/cau_top/eco_rev2_wires.py prune --def-in $$folder/eco_netlist.def --touched $$folder/touched.tsv \
+	  $(foreach net,$(ECO_REV2_REROUTE),--reroute $(net)) --def-out $$folder/eco_pruned.def \
+	  --plan $$folder/wiring_plan.tsv > $$folder/prune.log 2>&1; status=$$?; \
+	$(call eco_rev2_case_verdict,high_wiring,$$status,$$folder/prune.log,would lose wiring on M5)
+
 # the top as released in 1.4, which the hand-off and the project's checks read
 TOP_FINAL = $(ECO_REV2_DIR)
 TOP_FINAL_REVISION = 2
