@@ -598,7 +598,9 @@ mbist       (208.4, 121.9)        4     4     4     2     2     4      5
 
 All cells are of the LVT flavour. ``views/cau_top/spare_cells.tsv`` lists
 every spare with its cell and its position (x and y of its origin, in um),
-as the layout placed it.
+as the layout placed it. Its status column says whether the cell is still a
+spare or is used by revision 2 (15 cells, ``used``). A used spare keeps its
+place and its cell, and no longer its ties.
 
 Crosstalk estimate
 ------------------
