@@ -127,6 +127,13 @@ foreach net_name [lsort -unique $nets_touched] {
 }
 puts "eco_rev2: [llength [lsort -unique $nets_touched]] nets touched"
 
+# The tie nets lost the used spares' pins, but still hold the other spares.
+foreach net [$block getNets] {
+  if {[string match "spare_*_tie_net_*" [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # note what stays dont_touch, which the DEF does not carry
 set kept [open $eco_dir/dont_touch.tsv w]
 foreach inst [$block getInsts] {
