@@ -97,8 +97,8 @@ final-checks:
 	$(MAKE) -k scan_shift_final capture_sim_final mbist_final reset_check_final cell_shares_final cell_census_final \
 	  mbist_final_idcode_case \
 	  $(if $(filter 2,$(TOP_FINAL_REVISION)),scan_shift_final_cases capture_sim_final_cases reset_check_final_cases \
-	    eco_rev2_cases dead-gates-cases mask-diff mask-diff-cases) \
-	  check_floorplan_final flat_timing ir_cases clock_report_final spare_cells_final spare_cells_cases \
+	    eco_rev2_cases dead-gates dead-gates-cases mask-diff mask-diff-cases) \
+	  check_floorplan_final flat_timing crosstalk ir_cases clock_report_final spare_cells_final spare_cells_cases \
 	  check_placed_final check_placed_cases \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 

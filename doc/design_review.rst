@@ -288,3 +288,60 @@ release 1.3. Rows R25 to R29 are the review of that layout's work order
        1.0 to 12.0 ns.
      - the flat capture runs in release-4, and the window's bad cases in
        checks-bars-1
+   * - R30
+     - The ECO stages of 1.1 and 1.2 destroy and route again every net
+       that they touch, a clock net on M4 to M7, and the detailed router
+       moves neighbouring wires, so a branch to REFUSED's clock pin would
+       change M5 and its vias (E1).
+     - high
+     - Only the new nets and a branch for each net that gains a pin are
+       routed, in a scratch session from the DEF in which every other net
+       is held as special wiring. The branches are spliced into the 1.3
+       DEF, so the nets keep their wiring. Only M1 to M4 are used.
+     - the frozen check of the 1.4 sign-off (base layers, M5 to M9 and V4
+       to V8 unchanged) and the mask comparison in eco-rev2-1
+   * - R31
+     - The change needs about 14 logic cells, every logic spare of the ahb
+       cluster, with nothing left for an inverted net, a logic 1 or a hold
+       buffer, and the next clusters are 140 to 165 um away (E2).
+     - high
+     - The plan counts the cells before the targets are set, takes the
+       inverted scan_en from the scan_en tree, and moves the ID term
+       between bits 0 and 1 by rewiring three AO32 gates. No far cell is
+       needed, and the fallback is named.
+     - eco-rev2-plan; the frozen figures and the spare list of eco-rev2-1
+   * - R32
+     - REFUSED cleared with DROPPED and UNDERRUN by the core side's reset
+       loses a START refused while rst_core_n alone is low, or in the
+       first cycle after rst_fabric_n rises (E3).
+     - medium
+     - Only rst_fabric_n and a W1C clear REFUSED, and a refusal during
+       rst_core_n sets it. The interface's rst_core_n row says so.
+     - bench-rev2-1 (the reset runs), and the reset check on the 1.4
+       netlist in checks-rev2-1
+   * - R33
+     - A W1C of REFUSED in the same cycle as a new refusal cannot happen,
+       since each is the data phase of its own write, so a bench cannot
+       make the case and a mutant that lets the clear win cannot be caught
+       (E4).
+     - medium
+     - No rule for that case. The bench writes a refusal right after a W1C
+       of REFUSED and a W1C right after a refusal.
+     - bench-rev2-1, with the mutants of the changed modules
+   * - R34
+     - Coupling scaled alike on every net also slows the capture clock at
+       2x and speeds it at 0x, which flatters setup and hold, and a Miller
+       factor of 0 to 2 assumes comparable slews (E5).
+     - medium
+     - The late parasitics carry the coupling twice and the early ones not
+       at all, and the result is called an estimate.
+     - crosstalk-1 (1.3 top) and crosstalk-2 (1.4 top)
+   * - R35
+     - Two different new nets on the adjacent B pins of one AO32 cannot be
+       reached on M2 to M4 when every neighbour is held: the router leaves
+       their landing vias at a line end's spacing.
+     - medium
+     - The scratch session may use M1. A net that loses a pin and whose
+       pruned end lands at a neighbour's corner is routed again whole, on
+       M1 to M4 alone.
+     - eco-rev2-plan and eco-rev2-1

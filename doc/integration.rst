@@ -602,6 +602,43 @@ as the layout placed it. Its status column says whether the cell is still a
 spare or is used by revision 2 (15 cells, ``used``). A used spare keeps its
 place and its cell, and no longer its ties.
 
+Revision 2
+----------
+
+Release 1.4 is revision 2 of the block (the interface's section
+Revisions). It was made as a metal-only ECO on the release 1.3 layout.
+Every cell and all fill stand where 1.3 placed them, the LEF is unchanged,
+and only M1 to M4 and the vias V1 to V3 differ. Only these masks change
+(``make mask-diff``, shapes in one GDS and not the other):
+
+====== ====== ============= ============= =========
+layer  GDS    shapes in 1.3 shapes in 1.4 changed
+====== ====== ============= ============= =========
+M1     19/0   4,201,904     4,201,954     194
+V1     21/0   5,022,829     5,022,859     174
+M2     20/0   2,344,306     2,344,475     519
+V2     25/0   1,077,670     1,077,764     210
+M3     30/0   1,661,643     1,661,985     524
+V3     35/0   435,252       435,424       188
+M4     40/0   779,141       779,357       236
+====== ====== ============= ============= =========
+
+The new logic uses 15 spares: 13 gates and the flop of the ahb cluster,
+which is REFUSED, and one AO22x1 of the tap cluster for bit 28 of IDCODE.
+The ahb cluster keeps one INVx1, two BUFx2, three DFFHQNx1 and five
+TIELOx1, and the other clusters keep all their spares, 220 cells in all.
+No gate of the 1.3 netlist was left without a load, so none joined the
+spares.
+
+REFUSED (spare_ahb_dff_1) is clocked from the clk_fabric leaf that
+clocks u_ahb_regs.busy and u_ahb_regs.underrun. It sits on chain 0 of the
+top's group between those two flops, through a scan multiplexer built
+from a spare AO22x1, so the top's chain segments are now 810, 810, 809,
+810, 809, 810, 809 and 810 flops for chains 0 to 7. The new flop inverts
+as every chain flop does, so scan_out[0] now comes out inverted.
+``build/cau_top/eco_rev2/scan_chains.tsv`` is the chain file of the 1.4
+top.
+
 Crosstalk estimate
 ------------------
 

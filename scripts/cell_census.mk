@@ -22,6 +22,7 @@ CELL_CENSUS_TOP_MAX_HOLD ?= 2000
 
 CELL_CENSUS_TOP = scripts/cell_census --level cau_top --nets $(CELL_CENSUS_SCAN_ENABLE) --lef $(PART_FINAL)/cau_part.lef \
   --max-repair $(CELL_CENSUS_TOP_MAX_REPAIR) --max-hold $(CELL_CENSUS_TOP_MAX_HOLD) \
+  $(if $(filter 2,$(TOP_FINAL_REVISION)),--used-spares $(TOP_SPARE_LIST)) \
   $(foreach netlist,$(CELL_CENSUS_TOP_NETLISTS),--netlist $(netlist)) \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 
@@ -104,3 +105,14 @@ cell_census_tree_cases:
 	  the scan_en tree name on a data net was refused as it must)
 	@$(call cell_census_tree_case,clkbuf_1_clk,tree builder name$(cell_census_comma) but drives no clock net, \
 	  the clock tree name on a data net was refused as it must)
+
+# A spare list whose status column says neither spare nor used must fail
+cell_census_cases: cell_census_used_cases
+
+.PHONY: cell_census_used_cases
+cell_census_used_cases:
+	@mkdir -p $(CHECKS_DIR); log=$(CHECKS_DIR)/cell_census_used_bad.log; \
+	scripts/cell_census --netlist tests/cases/cell_census_spares.v --clock-port clk \
+	  --used-spares tests/cases/cell_census_used_bad.tsv tests/cases/cell_census_spares.def > $$log 2>&1; status=$$?; \
+	tail -1 $$log; test $$status -ne 0 && grep -q "row 2 has status usd" $$log
+	@echo "cell_census_cases: the spare list with an unknown status was refused as it must"

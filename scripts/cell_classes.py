@@ -231,7 +231,8 @@ def glob_regex(pattern):
 class Layout:
     """A layout's instances with their masters and connections."""
 
-    def __init__(self, def_path, lef_paths, netlist_paths=(), clock_ports=None, scan_enable_ports=()):
+    def __init__(self, def_path, lef_paths, netlist_paths=(), clock_ports=None, scan_enable_ports=(), used_spares=()):
+        self.used_spares = set(used_spares)
         self.masters = read_lef_masters(lef_paths)
         self.design = read_def(def_path, with_nets=clock_ports is not None)
         self.components = self.design["components"]
@@ -336,6 +337,29 @@ class Layout:
         return pins
 
 
+def read_used_spares(path):
+    """Names of the spares that a spare list marks as used by an ECO."""
+    used = []
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+    except OSError as error:
+        raise LayoutError(f"cannot read the spare list {path}: {error}")
+    header = lines[0].split("\t") if lines else []
+    if "status" not in header or "name" not in header:
+        raise LayoutError(f"{path}: the spare list has no name and status columns")
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split("\t")
+        if len(words) != len(header):
+            raise LayoutError(f"{path}: cannot read row {number}")
+        row = dict(zip(header, words))
+        if row["status"] not in ("spare", "used"):
+            raise LayoutError(f"{path}: row {number} has status {row['status']}")
+        if row["status"] == "used":
+            used.append(row["name"])
+    return used
+
+
 def name_classes(name):
     """Classes whose insertion patterns match an instance name."""
     return [(key, kind) for key, kind, pattern in NAME_RULES if re.fullmatch(pattern, name)]
@@ -400,6 +424,10 @@ def classify(layout, component):
     # A spare name is a claim that must hold, so a cell that fails it fits
     # no class.
     spare = re.fullmatch(SPARE_CELL_PATTERN, name)
+    if spare and name in layout.used_spares:
+        if component["status"] != "FIXED":
+            return None, None, f"{name} ({master_name}) fits no class: it is a used spare, but not FIXED"
+        return "logic", f"used spare {spare.group(1)}", None
     if spare or re.fullmatch(SPARE_TIE_PATTERN, name):
         fault = spare_fault(layout, component)
         if fault:

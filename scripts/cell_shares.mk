@@ -17,7 +17,7 @@ CELL_SHARES_PART = --level cau_part --scan-enable-port scan_en --netlist $(SYNTH
 # 10% limit that both levels keep.
 CELL_SHARES_TOP_MAX_HOLD_PERCENT ?= 4
 CELL_SHARES_TOP = --level cau_top --scan-enable-port scan_en --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
-  --netlist $(SYNTH_HOME)/cau_top/cau_top.v \
+  --netlist $(SYNTH_HOME)/cau_top/cau_top.v $(if $(filter 2,$(TOP_FINAL_REVISION)),--used-spares $(TOP_SPARE_LIST)) \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 
 .PHONY: cell_shares cell_shares_final cell_shares_cases

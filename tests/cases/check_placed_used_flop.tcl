@@ -9,4 +9,5 @@ if {$flop eq "NULL" || $tie_net eq "NULL"} {
 puts "check_placed case: spare_ahb_dff_1/CLK back on spare_ahb_tie_net_4"
 set clock_pin [$flop findITerm CLK]
 $clock_pin disconnect
+$tie_net setDoNotTouch 0
 $clock_pin connect $tie_net
