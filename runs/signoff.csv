@@ -47,3 +47,20 @@ cau_top,setup_slack_ns,0.054273
 cau_top,synth_cells,15998
 cau_top,timed_endpoints,66071
 cau_top,wire_length_um,378781
+cau_top_eco,bench_cycles,40973
+cau_top_eco,bench_latency_cycles,14
+cau_top_eco,bench_mpixels_per_s,450
+cau_top_eco,cell_area_um2,3712.65
+cau_top_eco,core_area_um2,83461.5
+cau_top_eco,die_area_um2,84755.6
+cau_top_eco,excepted_endpoints,14792
+cau_top_eco,exceptions,30
+cau_top_eco,hold_slack_ns,0.008534
+cau_top_eco,max_delays_ns,13.1111
+cau_top_eco,multicycles,3
+cau_top_eco,period_ns,1.1111
+cau_top_eco,power_mw,36.5255
+cau_top_eco,setup_slack_ns,0.054273
+cau_top_eco,synth_cells,16070
+cau_top_eco,timed_endpoints,66075
+cau_top_eco,wire_length_um,378976
