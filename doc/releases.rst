@@ -19,7 +19,7 @@ release commit    revision change                                         record
                            ECO on the 1.0 partition, and capture models
                            with scan_en free
 1.3     565949e   1        a new layout of the top on the 1.2 partition   release-4
-1.4               2        revision 2 of the register slave and the TAP,
+1.4     REL5C     2        revision 2 of the register slave and the TAP,  release-5
                            as a metal-only ECO on the 1.3 top
 ======= ========= ======== ============================================== ============
 
@@ -33,8 +33,37 @@ Release 1.4
 
 Release 1.4 carries revision 2 of the register slave and the TAP, as a
 metal-only ECO on the signed-off release 1.3 top. rtl/ and tb/ stay as
-released, and the RTL change is a patch in eco/ that make applies to a
-copy.
+released. The RTL change (eco/refused.patch) and the bench change
+(eco/refused_tb.patch) are patches that make applies to a copy, and
+``make signoff`` rebuilds the 1.2 partition and the 1.3 top before it runs
+the ECO stage on the routed 1.3 database (``make eco-rev2-top``).
+
+The stage moves the 58 pins of eco/rev2_map.tsv onto their new nets, so
+that 15 spare cells form the new logic and three AO32 gates move the ID
+term from bit 0 to bit 1. It prunes the wiring that the lost pins no
+longer need, routes the new nets and one branch for each net that gains a
+pin in a session in which every other net is held, and splices the result
+into the 1.3 DEF. No cell is added, removed, moved or resized, 42 nets are
+wired again, and only M1 to M4 with V1 to V3 change. The plan is
+runs/eco-rev2-plan.rst and the run eco-rev2-1, the bench bench-rev2-1, the
+project's checks checks-rev2-1 and the coupling estimate crosstalk-2.
+
+=================================== ===================== =====================
+figure                              1.3 top               1.4 top
+=================================== ===================== =====================
+cells added, removed, moved,        (start)               0, 0, 0, 0
+resized
+nets wired again                                          42 (at most 43)
+masks changed                                             M1, V1, M2, V2, M3,
+                                                          V3, M4 (2,045 shapes)
+spares used and left                0 and 235             15 and 220
+setup at SS / hold at FF, top       +54.3 / +8.6 ps       +54.3 / +8.5 ps
+setup / hold, flat                  +26.9 / +5.3 ps       +26.9 / +5.3 ps
+agg_data output hold, both refs     +38.8 / +19.3 ps      +38.2 / +19.3 ps
+top chain segments                  809 and 810           810 on chains 0, 1,
+                                                          3, 5, 7; 809 on 2, 4, 6
+hold share, SLVT share, top         3.34%, 0.19%          3.34%, 0.19%
+=================================== ===================== =====================
 
 Release 1.3
 -----------

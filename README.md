@@ -11,46 +11,54 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: release 1.3 is signed off at commit 565949e.** Its top was laid out again from the RTL,
-with the router's repair planned, delay cells for hold and spare cells, on the release 1.2 partition
-in all four instances. A clean clone of 565949e with an empty build folder and the locked limits
-beside it ran `make signoff SIGNOFF_ARGS=--release` to exit status 0: SIGNOFF PASS for the partition
-(31 checks) and the top (32 checks), and every project check passing (runs/release-4.rst). What is
-still open is listed at the end. Each figure below names the run that made it and that run's commit.
+**Status: release 1.4, revision 2 of the register slave and the TAP, as a metal-only ECO on the
+release 1.3 top.** A START that would be refused now completes with OKAY and sets STATUS bit 5,
+REFUSED, and ID and IDCODE carry the new revision (doc/interface.rst, section Revisions). The change
+was built from 15 of the top's 235 spare cells, with every cell and all fill where 1.3 placed them,
+and only M1 to M4 with V1 to V3 changed (runs/eco-rev2-plan.rst, runs/eco-rev2-1.rst). The partition
+is that of release 1.2 in all four instances. On the working build at commit RELEASE_COMMIT the
+partition gave SIGNOFF PASS (31 checks) and the top RELEASE_TOP. The release run from a clean clone
+is recorded in runs/release-5.rst. Earlier releases are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df)
+and 1.3 (565949e), each described in doc/releases.rst. What is still open is listed at the end.
+Each figure below names the run that made it and that run's commit.
 
 ## Targets and results
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept by the power recovery) | +29.6 ps | +54.3 ps | release-4 @ 565949e |
-| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.6 ps | release-4 @ 565949e |
-| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-4 @ 565949e |
-| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.8 ps and +19.3 ps (agg_data[182]) | release-4 @ 565949e |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | release-4 @ 565949e |
-| scan_en into every SE pin, capture | >= 0 | own sign-off: setup +7.00 ns (SS), hold +0.997 ns (FF) | flat, top's pins: setup +5.14 ns (SS), hold +8.67 ns (SS); partitions' pins: hold +1.04 ns (u_part3, FF) | release-4 @ 565949e |
-| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-4 @ 565949e |
-| capture cycle, captured bits equal to the reference | every bit | | 63,904 of 63,904, none left out | release-4 @ 565949e |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-4 @ 565949e (bench) |
-| latency | <= 16 cycles | | 14 cycles | release-4 @ 565949e (bench) |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | release-4 @ 565949e |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | release-4 @ 565949e |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | release-4 @ 565949e |
-| partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-4 @ 565949e |
-| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-4 @ 565949e |
-| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | release-4 @ 565949e |
-| repair cells at the top | <= 7,000 | | 4,180 | release-4 @ 565949e (census) |
-| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-4 @ 565949e |
-| spare cells at the top | about 1% of its cells | | 235 (1.04%), 24.9 um2 | release-4 @ 565949e (census) |
-| SLVT share | <= 35% of cells | 8.69% | 0.19% | release-4 @ 565949e |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-4 @ 565949e |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | release-4 @ 565949e (frozen) |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | release-4 @ 565949e (floorplan) |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.72% | release-4 @ 565949e |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.392% (VDD), sum 1.716% | release-4 @ 565949e |
-| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD, shift_part0) | 0.454% (VSS), sum 0.457% (shift_top) | release-4 @ 565949e |
-| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-4 @ 565949e |
-| cells | 50,000 / 34,000 | 16,941 | 16,035 of its own, synthesized | release-4 @ 565949e (size) |
-| DRC, LVS | no marker | pass | pass | release-4 @ 565949e |
+| metal-only ECO on the 1.3 top | no cell added, removed, moved or resized; at most 43 nets wired again (goals) | | 0, 0, 0, 0; 42 nets | REL5 |
+| masks that change | base layers, M5 to M9 and V4 to V8 unchanged (frozen) | | M1 to M4 and V1 to V3 only, 2,045 shapes | REL5 (mask-diff) |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.3 ps | REL5 |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.5 ps | REL5 |
+| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | REL5 |
+| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.2 ps and +19.3 ps (agg_data[182]) | REL5 |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | REL5 |
+| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | REL5 |
+| scan shift through every chain, staggered clocks | every chain | | 8 chains of 1,996 to 2,000 flops; the top's segments 810, 810, 809, 810, 809, 810, 809, 810 | REL5 |
+| capture cycle, captured bits equal to the reference | every bit | | 63,908 of 63,908 | REL5 |
+| reset check, four states | no control output unknown | | pass, REFUSED known after each reset | REL5 |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | REL5 (bench) |
+| latency | <= 16 cycles | | 14 cycles | REL5 (bench) |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | REL5 |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | REL5 |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | REL5 |
+| partition insertion at SS | <= 250 ps | 153 to 207 ps | | REL5 |
+| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | REL5 |
+| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | REL5 |
+| repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | REL5 (census) |
+| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | REL5 |
+| spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | REL5 (census) |
+| SLVT share | <= 35% of cells | 8.69% | 0.19% | REL5 |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | REL5 |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | REL5 (frozen) |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | REL5 (floorplan) |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | TOP_IR | REL5 |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | FUNC_IR_PART | FUNC_IR_TOP | REL5 |
+| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | SHIFT_IR_PART | SHIFT_IR_TOP | REL5 |
+| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | TOP_POWER (all levels) | REL5 |
+| cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | REL5 (size) |
+| DRC, LVS | no marker | pass | pass | REL5 |
+| crosstalk, estimate (coupling 2x late, 0x early) | no bar | | flat setup -114.7 ps (func, SS), hold -34.3 ps (func, FF) | crosstalk-2 @ REL |
 
 ## Using it
 
@@ -66,6 +74,9 @@ signed off.
 | `make route-part`, `make eco-scan-en-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, the release 1.2 ECO stage on the routed partition with its views and GDS, on which the top is placed, and the top's hold ECO and power recovery stages on its routed database |
 | `make signoff` | both levels from a clean checkout to GDS, the ECO stages, the hand-off views, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars), and the project's own checks on the signed-off layouts |
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
+| `make eco-rev2-top` | the release 1.4 metal-only ECO on the routed 1.3 top, from eco/rev2_map.tsv, into build/cau_top/eco_rev2 |
+| `make bench-eco`, `make coverage-eco`, `make mutants-eco` | the patched testbench, its coverage and mutants on the patched RTL |
+| `make mask-diff`, `make crosstalk` | the 1.3 and 1.4 GDS compared layer by layer, and the coupling estimate |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
 | `make final-checks` | the project's own checks on the signed-off layouts, the scan shift and capture simulations among them |
 | `make bench`, `make picture` | the testbench on the RTL at both levels, and the layout pictures |
@@ -78,6 +89,29 @@ against 1.2 and its cell counts.
 
 ## Open items and weaknesses
 
+* Crosstalk is estimated, not signed off: the requirements set no bar, the router's cures against
+  switching neighbours are off, and the sign-off times no coupling. With the coupling counted twice
+  for late arrivals and not at all for early ones, the 1.4 top fails, flat (runs/crosstalk-2.rst,
+  the full list in build/checks/crosstalk/failing_paths.tsv):
+  setup in func and mbist at SS, from u_spine's out_weight and out_cost slices into the partitions'
+  left_weight_q and cost_q (-114.7 and -105.7 ps), from u_core_reset_sync into the row buffers'
+  read_next (-62.1 ps), from u_pass_ctrl.pass_active into u_aff_fifo's read pointers (-53.2 ps),
+  from u_part3's lockup latches to scan_out[4] and [7] (-26.7 and -3.6 ps) and in 92 lane product
+  paths inside the partitions (-11.5 to -6.2 ps); hold from the partitions' out_cost into u_gather
+  (-34.3 ps, func and mbist), from aff_data into u_aff_fifo (-27.9 ps, shift and capture at FF),
+  from the partitions' bist_fail into u_mbist (-22.6 ps), on scan hops into u_gather, u_spine and
+  u_normalizer (-29.9 ps), at the AHB-Lite inputs and rst_fabric_n (-21.2 to -12.7 ps) and at the
+  affinity SRAMs' address and enable pins (-20.1 ps). The figure is an estimate, not a bound.
+* The ECO's scratch routing excuses, before the splice, the router's markers between a branch and
+  the net that it joins and at the line ends that an anchor cuts into a held wire. The sign-off's
+  routing and DRC checks of the spliced layout are what judge them. The scratch session needed M1
+  for two new nets on adjacent pins, and _07535_, which lost a pin, is routed again whole on M1 to
+  M4 (runs/eco-rev2-1.rst).
+* The 1.4 LEF has the same pins, shapes and obstructions as the 1.3 LEF, with the pins in another
+  order, since the ECO's database is read back from its DEF.
+* The capture simulation holds rst_fabric_n high, so REFUSED's reset is checked by the reset check
+  alone. The ECO's bench patch checks one pass-end race on three of eight pass ends, which a
+  timing change could move (runs/bench-rev2-1.rst).
 * The scan_en multicycle in capture rests on the scan protocol's dead cycles. The capture simulation
   asserts them for its own program and checks the captured values, but it runs without delays, so it
   checks function and the stagger order, not timing. The SRAMs' read words and the off-chain flops
@@ -105,13 +139,12 @@ against 1.2 and its cell counts.
   215 um spacing. The repeater stage placed two, and the setup repair after the clock tree took both
   out again as buffers that did not pay, so the signed-off top holds none (runs/top-layout-1.rst).
 * The census counts a buffer by the tree that it drives, so the top's 490 scan_en buffers, which the
-  repairs name, are scan, and the top has 3,691 repair cells, 4,180 by name (runs/census-2.rst). The
+  repairs name, are scan, and the top has 3,691 repair cells, 4,180 by name (runs/census-2.rst).
+  The 15 spares that revision 2 uses count as logic. The
   power recovery swapped 138 cells and saved 6 uW at TT. The top's SLVT share was 0.86% before it,
   and downsizing would save at most 0.085 mW, for nets routed again (runs/power-recovery-1.rst).
-* The placed check of the top passes an unclocked flop only when the spare list holds it and its
-  clock's tie, as for the 36 spare flops, and runs on the signed-off top in `make final-checks`.
-  The frozen check's start DEF of the 1.2 top holds the four partition instances
-  with its outline, rows and pins, since the sign-off refuses a start DEF without a cell.
+* The placed check of the top passes an unclocked flop only when the spare list holds it as a spare
+  with its clock's tie, as for the 35 spare flops left, and runs in `make final-checks`.
 * The partition keeps four mutants that its bench does not catch: the clock inverted at two clock
   gates, and write_pending stuck at 1 in the row buffer (two draws). Each differs from the design
   only while scan_en is high in a mission mode, which the specification excludes
