@@ -59,7 +59,7 @@ cau_top_eco,hold_slack_ns,0.008534
 cau_top_eco,max_delays_ns,13.1111
 cau_top_eco,multicycles,3
 cau_top_eco,period_ns,1.1111
-cau_top_eco,power_mw,36.5255
+cau_top_eco,power_mw,196.486
 cau_top_eco,setup_slack_ns,0.054273
 cau_top_eco,synth_cells,16070
 cau_top_eco,timed_endpoints,66075
