@@ -652,7 +652,8 @@ and once with each coupling capacitor counted twice for late arrivals and
 not at all for early ones. The record "crosstalk-1" in ``runs/`` gives
 the method and every figure.
 
-On the release 1.3 layout the estimate gives these worst slacks, flat:
+On the release 1.3 layout the estimate gives these worst slacks, flat,
+and the 1.4 layout gives the same figures (the record "crosstalk-2"):
 
 ======== ============ ============ ============ ============
 mode     setup, SS    hold, SS     setup, FF    hold, FF

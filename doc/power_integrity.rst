@@ -23,7 +23,10 @@ of the 0.7 V typical supply, the corner at which the power is taken.
 Results
 -------
 
-Every figure below comes from run release-4 at commit 565949e. The
+Every figure below comes from run release-4 at commit 565949e, on the
+1.3 top. The 1.4 top, a metal-only change of 15 spare cells, gives the same
+figures to 0.01 mW and 0.001% in make final-checks at commit 872423b
+(shift_top VSS 0.453% against 0.454%). The
 power column is the total that the top draws from its bumps in the case.
 The partition column is the partition's own case: func in the functional
 case, its own shift edge (shift_own) in shift_part0 to shift_part3, and

@@ -36,3 +36,5 @@ release-4,both,565949e,clean clone: make signoff --release (partition PASS 31; t
 census-2,both,f4fbe2a,census of the release-4 layouts with buffers classed by the scan_en or clock tree that they drive: the top's 490 scan_en buffers move to scan and its bars still pass,-,-,-,-,-,-,census-2.rst
 crosstalk-1,cau_top,b990963,coupling estimate (2x late and 0x early) on the signed-off 1.3 top at the top alone and flat in every mode at SS and FF: setup fails in func and mbist at SS and hold in every mode,-0.1147 (est),-1.444 (est),-0.0343 (est),-,-,3713,crosstalk-1.rst
 checks-rev2-1,cau_top,3a50516,scan shift and capture and reset and MBIST checks on the 1.4 top: chain 0 of 1997 flops inverted; 63908 captured bits equal; IDCODE 0x1CA00001; every bad case fails,-,-,-,-,-,-,checks-rev2-1.rst
+eco-rev2-1,cau_top,872423b,metal-only ECO of revision 2 on the routed 1.3 top: 0 cells added removed moved or resized; 42 nets wired again; only M1 to M4 and V1 to V3 change; sign-off PASS 31 on the working build,0.0543,0.000,0.0085,0,0,3713,eco-rev2-1.rst
+crosstalk-2,cau_top,872423b,coupling estimate (2x late and 0x early) on the 1.4 top at the top alone and flat in every mode at SS and FF: the same worst figures as on the 1.3 top,-0.1147 (est),-,-0.0343 (est),-,-,3713,crosstalk-2.rst

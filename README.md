@@ -16,8 +16,9 @@ release 1.3 top.** A START that would be refused now completes with OKAY and set
 REFUSED, and ID and IDCODE carry the new revision (doc/interface.rst, section Revisions). The change
 was built from 15 of the top's 235 spare cells, with every cell and all fill where 1.3 placed them,
 and only M1 to M4 with V1 to V3 changed (runs/eco-rev2-plan.rst, runs/eco-rev2-1.rst). The partition
-is that of release 1.2 in all four instances. On the working build at commit RELEASE_COMMIT the
-partition gave SIGNOFF PASS (31 checks) and the top RELEASE_TOP. The release run from a clean clone
+is that of release 1.2 in all four instances. On the working build at commit 872423b the
+partition gave SIGNOFF PASS (31 checks) and the top SIGNOFF PASS (31 checks), and every project
+check passed. The release run from a clean clone
 is recorded in runs/release-5.rst. Earlier releases are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df)
 and 1.3 (565949e), each described in doc/releases.rst. What is still open is listed at the end.
 Each figure below names the run that made it and that run's commit.
@@ -26,39 +27,39 @@ Each figure below names the run that made it and that run's commit.
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| metal-only ECO on the 1.3 top | no cell added, removed, moved or resized; at most 43 nets wired again (goals) | | 0, 0, 0, 0; 42 nets | REL5 |
-| masks that change | base layers, M5 to M9 and V4 to V8 unchanged (frozen) | | M1 to M4 and V1 to V3 only, 2,045 shapes | REL5 (mask-diff) |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.3 ps | REL5 |
-| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.5 ps | REL5 |
-| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | REL5 |
-| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.2 ps and +19.3 ps (agg_data[182]) | REL5 |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | REL5 |
-| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | REL5 |
-| scan shift through every chain, staggered clocks | every chain | | 8 chains of 1,996 to 2,000 flops; the top's segments 810, 810, 809, 810, 809, 810, 809, 810 | REL5 |
-| capture cycle, captured bits equal to the reference | every bit | | 63,908 of 63,908 | REL5 |
-| reset check, four states | no control output unknown | | pass, REFUSED known after each reset | REL5 |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | REL5 (bench) |
-| latency | <= 16 cycles | | 14 cycles | REL5 (bench) |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | REL5 |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | REL5 |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | REL5 |
-| partition insertion at SS | <= 250 ps | 153 to 207 ps | | REL5 |
-| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | REL5 |
-| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | REL5 |
-| repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | REL5 (census) |
-| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | REL5 |
-| spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | REL5 (census) |
-| SLVT share | <= 35% of cells | 8.69% | 0.19% | REL5 |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | REL5 |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | REL5 (frozen) |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | REL5 (floorplan) |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | TOP_IR | REL5 |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | FUNC_IR_PART | FUNC_IR_TOP | REL5 |
-| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | SHIFT_IR_PART | SHIFT_IR_TOP | REL5 |
-| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | TOP_POWER (all levels) | REL5 |
-| cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | REL5 (size) |
-| DRC, LVS | no marker | pass | pass | REL5 |
-| crosstalk, estimate (coupling 2x late, 0x early) | no bar | | flat setup -114.7 ps (func, SS), hold -34.3 ps (func, FF) | crosstalk-2 @ REL |
+| metal-only ECO on the 1.3 top | no cell added, removed, moved or resized; at most 43 nets wired again (goals) | | 0, 0, 0, 0; 42 nets | release-5 @ 872423b |
+| masks that change | base layers, M5 to M9 and V4 to V8 unchanged (frozen) | | M1 to M4 and V1 to V3 only, 2,045 shapes | release-5 @ 872423b (mask-diff) |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.3 ps | release-5 @ 872423b |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.5 ps | release-5 @ 872423b |
+| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-5 @ 872423b |
+| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.2 ps and +19.3 ps (agg_data[182]) | release-5 @ 872423b |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | release-5 @ 872423b |
+| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-5 @ 872423b |
+| scan shift through every chain, staggered clocks | every chain | | 8 chains of 1,996 to 2,000 flops; the top's segments 810, 810, 809, 810, 809, 810, 809, 810 | release-5 @ 872423b |
+| capture cycle, captured bits equal to the reference | every bit | | 63,908 of 63,908 | release-5 @ 872423b |
+| reset check, four states | no control output unknown | | pass, REFUSED known after each reset | release-5 @ 872423b |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-5 @ 872423b (bench) |
+| latency | <= 16 cycles | | 14 cycles | release-5 @ 872423b (bench) |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | release-5 @ 872423b |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | release-5 @ 872423b |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | release-5 @ 872423b |
+| partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-5 @ 872423b |
+| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-5 @ 872423b |
+| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | release-5 @ 872423b |
+| repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | release-5 @ 872423b (census) |
+| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-5 @ 872423b |
+| spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | release-5 @ 872423b (census) |
+| SLVT share | <= 35% of cells | 8.69% | 0.19% | release-5 @ 872423b |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-5 @ 872423b |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | release-5 @ 872423b (frozen) |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | release-5 @ 872423b (floorplan) |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.72% | release-5 @ 872423b |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.392% (VDD), sum 1.716% | release-5 @ 872423b |
+| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD, shift_part0) | 0.453% (VSS), sum 0.456% (shift_top) | release-5 @ 872423b |
+| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-5 @ 872423b |
+| cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | release-5 @ 872423b (size) |
+| DRC, LVS | no marker | pass | pass | release-5 @ 872423b |
+| crosstalk, estimate (coupling 2x late, 0x early) | no bar | | flat setup -114.7 ps (func, SS), hold -34.3 ps (func, FF) | crosstalk-2 @ 872423b |
 
 ## Using it
 
