@@ -19,7 +19,7 @@ release commit    revision change                                         record
                            ECO on the 1.0 partition, and capture models
                            with scan_en free
 1.3     565949e   1        a new layout of the top on the 1.2 partition   release-4
-1.4     REL5C     2        revision 2 of the register slave and the TAP,  release-5
+1.4     872423b   2        revision 2 of the register slave and the TAP,  release-5
                            as a metal-only ECO on the 1.3 top
 ======= ========= ======== ============================================== ============
 

@@ -18,8 +18,10 @@ was built from 15 of the top's 235 spare cells, with every cell and all fill whe
 and only M1 to M4 with V1 to V3 changed (runs/eco-rev2-plan.rst, runs/eco-rev2-1.rst). The partition
 is that of release 1.2 in all four instances. On the working build at commit 872423b the
 partition gave SIGNOFF PASS (31 checks) and the top SIGNOFF PASS (31 checks), and every project
-check passed. The release run from a clean clone
-is recorded in runs/release-5.rst. Earlier releases are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df)
+check passed. A clean clone of 872423b with an
+empty build folder and the locked limits beside it ran `make signoff SIGNOFF_ARGS=--release` to exit
+status 0 in 5,651 s: SIGNOFF PASS for the partition (31 checks) and the top (32 checks), every
+project check passing, and every layout equal to the working build's (runs/release-5.rst). Earlier releases are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df)
 and 1.3 (565949e), each described in doc/releases.rst. What is still open is listed at the end.
 Each figure below names the run that made it and that run's commit.
 
