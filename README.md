@@ -112,6 +112,9 @@ against 1.2 and its cell counts.
   M4 (runs/eco-rev2-1.rst).
 * The 1.4 LEF has the same pins, shapes and obstructions as the 1.3 LEF, with the pins in another
   order, since the ECO's database is read back from its DEF.
+* The patched bench's mutants (`make mutants-eco`) are drawn over every module. The draws over the
+  two changed modules alone (27 and 28 of 30, 19 and 20 of 20) were run with a configuration that
+  is not committed, since the sign-off does not let the top be left out (runs/bench-rev2-1.rst).
 * The capture simulation holds rst_fabric_n high, so REFUSED's reset is checked by the reset check
   alone. The ECO's bench patch checks one pass-end race on three of eight pass ends, which a
   timing change could move (runs/bench-rev2-1.rst).
