@@ -44,7 +44,7 @@ $(ECO_SI_DIR)/eco_spliced.def: $(ECO_SI_DIR)/eco_edit.def
 	  || (grep -E '^eco_si_route|ERROR' $(ECO_SI_DIR)/route.log | tail -20; exit 1)
 	@grep -E '^eco_si_route: [0-9]' $(ECO_SI_DIR)/route.log
 	python3 flow/cau_top/eco_si_wires.py splice --def-in $(ECO_SI_DIR)/eco_edit.def \
-	  --routed $(ECO_SI_DIR)/eco_scratch_routed.def --nets $(ECO_SI_DIR)/route_nets.tsv --def-out $@
+	  --routed $(ECO_SI_DIR)/eco_scratch_routed.def --nets $(ECO_SI_DIR)/route_nets_final.tsv --def-out $@
 
 # extract and write the final views
 $(ECO_SI_DIR)/6_final.odb $(ECO_SI_DIR)/6_final.def $(ECO_SI_DIR)/6_final.v $(ECO_SI_DIR)/6_final.spef &: \
@@ -59,7 +59,7 @@ $(ECO_SI_DIR)/6_final.odb $(ECO_SI_DIR)/6_final.def $(ECO_SI_DIR)/6_final.v $(EC
 # every net outside the plan, each clock net among them, keeps its 1.4 wiring
 $(ECO_SI_DIR)/wiring_check.tsv: $(ECO_SI_DIR)/6_final.def
 	python3 flow/cau_top/eco_si_wires.py compare --old $(ECO_REV2_DIR)/6_final.def --new $< \
-	  --nets $(ECO_SI_DIR)/route_nets.tsv --out $@.part
+	  --nets $(ECO_SI_DIR)/route_nets_final.tsv --out $@.part
 	mv $@.part $@
 
 # stream the GDS as the final stage does, with the partition merged in
@@ -68,3 +68,25 @@ $(ECO_SI_DIR)/6_final.gds: $(ECO_SI_DIR)/6_final.odb
 	@mkdir -p $(ECO_SI_DIR)/objects $(ECO_SI_DIR)/logs $(ECO_SI_DIR)/reports
 	$(TOP_FLOW) RESULTS_DIR=$(ECO_SI_DIR) OBJECTS_DIR=$(ECO_SI_DIR)/objects LOG_DIR=$(ECO_SI_DIR)/logs \
 	  REPORTS_DIR=$(ECO_SI_DIR)/reports do-gds
+
+# Plan the driver sizes from the 1.4 top under the coupling estimate (make
+# eco-si-sizes); the rows go into eco/si_fixes.tsv by hand, with the rest of
+# the plan.
+ECO_SI_SIZE_DIR = $(TOP_WORK)/eco_si_sizes
+ECO_SI_SIZE_SDC ?= $(HANDOFF_TOP)/cau_top_func_slow.sdc
+ECO_SI_SIZE_SPEF ?= $(SIGNOFF_OUT)/top/parasitics/SS.spef
+ECO_SI_SIZE_PART_SPEF ?= $(SIGNOFF_OUT)/part/parasitics/SS.spef
+ECO_SI_SIZE_MARGIN ?= 0.015
+
+.PHONY: eco-si-sizes
+eco-si-sizes:
+	@mkdir -p $(ECO_SI_SIZE_DIR)
+	ECO_THREADS=$(ECO_SI_THREADS) ECO_NETLIST=$(ECO_REV2_DIR)/6_final.v ECO_SPEF=$(ECO_SI_SIZE_SPEF) \
+	  ECO_LEFS="$(filter-out %cau_part.lef,$(ECO_REV2_LEFS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef" \
+	  ECO_PART_NETLIST=$(PART_FINAL)/6_final.v ECO_PART_SPEF=$(ECO_SI_SIZE_PART_SPEF) \
+	  ECO_LIBS="$(strip $(filter-out %cau_part_slow.lib,$(call power_recovery_libs,SS,slow)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib)" ECO_SDC="$(ECO_SI_SIZE_SDC) $(CROSSTALK_ENVIRONMENT)" \
+	  ECO_LATE_FACTOR=2 ECO_EARLY_FACTOR=0 ECO_SETUP_MARGIN=$(ECO_SI_SIZE_MARGIN) \
+	  ECO_DONT_USE="$(TOP_DONT_USE) *_ASAP7_75t_SL" ECO_OUT=$(ECO_SI_SIZE_DIR)/sizes.tsv \
+	  $(PNR_EXE) -exit flow/cau_top/eco_si_size.tcl > $(ECO_SI_SIZE_DIR)/size.log 2>&1 \
+	  || (grep -E '^eco_si_size|ERROR' $(ECO_SI_SIZE_DIR)/size.log | tail -20; exit 1)
+	@grep -E '^eco_si_size' $(ECO_SI_SIZE_DIR)/size.log

@@ -121,7 +121,7 @@ def free_point(path, fraction, blocks):
                 point = point_along(path, share)
                 if not blocked(point, blocks):
                     return point
-    fail("no point of the route lies off the blocks")
+    return None
 
 
 def point_along(path, fraction):
@@ -200,7 +200,10 @@ def main():
                 repeaters = int(count)
                 net = target
                 for index in range(repeaters):
-                    x, y = free_point(path, (index + 1) / (repeaters + 1), blocks)
+                    point = free_point(path, (index + 1) / (repeaters + 1), blocks)
+                    if point is None:
+                        fail(f"{args.fixes}:{number}: no point of the route of {target} lies off the blocks")
+                    x, y = point
                     name = f"si_rep_{target.strip('_')}_{index}"
                     loads_field = ",".join(f"{load[0]}/{load[1]}" for load in loads) if index == 0 else "*"
                     rows.append(("repeater", net, cell, f"{x / units:.3f}", f"{y / units:.3f}", name,

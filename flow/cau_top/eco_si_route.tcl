@@ -51,11 +51,66 @@ foreach net_name $routed_nets {
   }
 }
 
+# Route again every net whose low wiring lies over a new or sized cell, since
+# its pins may now be shut in by it.
+set micron [$block getDbUnitsPerMicron]
+set margin [expr {round(0.05 * $micron)}]
+set boxes {}
+set handle [open $eco_dir/moved.tsv]
+while {[gets $handle line] >= 0} {
+  set inst [$block findInst [lindex [split $line "\t"] 0]]
+  if {$inst ne "NULL"} {
+    set bbox [$inst getBBox]
+    lappend boxes [list [expr {[$bbox xMin] - $margin}] [expr {[$bbox yMin] - $margin}] \
+      [expr {[$bbox xMax] + $margin}] [expr {[$bbox yMax] + $margin}]]
+  }
+}
+close $handle
+set low_layers {M1 M2 V1}
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set neighbours 0
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  if {[$net isSpecial] || [lsearch -exact $routed_nets $net_name] >= 0 || [$net getWire] eq "NULL"
+      || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  $itr begin [$net getWire]
+  set hit 0
+  while {!$hit && [$itr next $shape]} {
+    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
+    if {[$shape isVia]} {
+      set layer [expr {$layer eq "M1" ? "V1" : "high"}]
+    }
+    if {[lsearch -exact $low_layers $layer] < 0} {
+      continue
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    lappend routed_nets $net_name
+    odb::dbWire_destroy [$net getWire]
+    incr neighbours
+  }
+}
+puts "eco_si_route: $neighbours neighbour nets over new or sized cells routed again"
+set handle [open $eco_dir/route_nets_final.tsv w]
+puts $handle "net\trule"
+foreach net_name $routed_nets {
+  puts $handle "$net_name\t[expr {[dict exists $rules $net_name] ? [dict get $rules $net_name] : "-"}]"
+}
+close $handle
+
 # hold every other net's wiring as special wiring
 set held 0
 set shapes 0
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set route_set [dict create]
 foreach net_name $routed_nets {
   dict set route_set $net_name 1
