@@ -7,12 +7,13 @@
 # plan's cells may move, and only its nets are routed again, in a scratch
 # session that holds every other net, the clock nets among them, as special
 # wiring.
-ECO_SI_DIR = $(TOP_WORK)/eco_si
+ECO_SI_DIR ?= $(TOP_WORK)/eco_si
 ECO_SI_FIXES ?= eco/si_fixes.tsv
 ECO_SI_PLAN = $(ECO_SI_DIR)/si_plan.tsv
 ECO_SI_THREADS ?= 8
 ECO_SI_LAYERS ?= M2-M7
-ECO_SI_SCRIPTS = flow/cau_top/eco_si_edit.tcl flow/cau_top/eco_si_plan.py flow/cau_top/eco_si_route.tcl flow/cau_top/eco_si_rules.tcl \
+ECO_SI_RULE_LAYERS ?= M4-M7
+ECO_SI_SCRIPTS = $(ECO_NET_LAYERS_HOOK) flow/cau_top/eco_si_edit.tcl flow/cau_top/eco_si_plan.py flow/cau_top/eco_si_route.tcl flow/cau_top/eco_si_rules.tcl \
   flow/cau_top/eco_si_final.tcl flow/cau_top/eco_si_wires.py
 ECO_SI_SESSION = ECO_DIR=$(ECO_SI_DIR) REPORTS_DIR=$(ECO_SI_DIR) ECO_THREADS=$(ECO_SI_THREADS) \
   ECO_LEFS="$(strip $(ECO_REV2_LEFS))" ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts
@@ -39,7 +40,8 @@ $(ECO_SI_DIR)/eco_edit.def $(ECO_SI_DIR)/route_nets.tsv &: $(ECO_REV2_DIR)/6_fin
 
 # route the plan's nets in the scratch session and splice them in
 $(ECO_SI_DIR)/eco_spliced.def: $(ECO_SI_DIR)/eco_edit.def
-	$(ECO_SI_SESSION) ECO_LAYERS=$(ECO_SI_LAYERS) ECO_RULES=$(abspath flow/cau_top/eco_si_rules.tcl) \
+	$(ECO_SI_SESSION) ECO_LAYERS=$(ECO_SI_LAYERS) ECO_RULE_LAYERS=$(ECO_SI_RULE_LAYERS) ECO_NET_LAYERS_HOOK=$(ECO_NET_LAYERS_HOOK) \
+	  ECO_RULES=$(abspath flow/cau_top/eco_si_rules.tcl) \
 	  $(PNR_EXE) -exit flow/cau_top/eco_si_route.tcl > $(ECO_SI_DIR)/route.log 2>&1 \
 	  || (grep -E '^eco_si_route|ERROR' $(ECO_SI_DIR)/route.log | tail -20; exit 1)
 	@grep -E '^eco_si_route: [0-9]' $(ECO_SI_DIR)/route.log

@@ -3,15 +3,10 @@ fix	target	cell	count	reason
 size	rebuffer4146	INVx3_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx1_ASAP7_75t_R
 size	rebuffer2907	INVx3_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx1_ASAP7_75t_R
 size	rebuffer2879	INVx2_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx1_ASAP7_75t_R
-size	rebuffer4724	BUFx6f_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from BUFx3_ASAP7_75t_R
-size	rebuffer6045	INVx5_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx2_ASAP7_75t_R
-size	rebuffer6046	CKINVDCx16_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx8_ASAP7_75t_R
-size	rebuffer6044	INVx8_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx4_ASAP7_75t_R
 size	rebuffer3878	BUFx6f_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from BUFx5_ASAP7_75t_R
 size	rebuffer3331	INVx4_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx3_ASAP7_75t_R
 size	rebuffer6224	INVx8_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx3_ASAP7_75t_R
 size	load_slew5479	BUFx12f_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from BUFx6f_ASAP7_75t_R
-size	rebuffer6048	INVx6_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx5_ASAP7_75t_R
 size	_17394_	INVx3_ASAP7_75t_R	-	setup under the coupling estimate: driver on a failing path, from INVx1_ASAP7_75t_R
 rule	net6221	SI_2S	-	victim on a failing setup path under the coupling estimate
 rule	net2238	SI_2S	-	victim on a failing setup path under the coupling estimate
@@ -34,8 +29,5 @@ rule	_07791_	SI_2S	-	victim on a failing setup path under the coupling estimate
 rule	net6044	SI_2S	-	victim on a failing setup path under the coupling estimate
 rule	_00158_	SI_2S	-	victim on a failing setup path under the coupling estimate
 rule	net6306	SI_2S	-	victim on a failing setup path under the coupling estimate
-repeat	net6221	BUFx6f_ASAP7_75t_R	1	long victim on a failing setup path
-repeat	net2238	BUFx6f_ASAP7_75t_R	1	long victim on a failing setup path
-repeat	net4189	BUFx6f_ASAP7_75t_R	1	long victim on a failing setup path
 rule	net5455	SI_2S	-	trst_n copy beside switching neighbours, glitch
 size	load_slew5458	BUFx12f_ASAP7_75t_R	-	holding driver of the trst_n copy, 100 um on M5 beside switching neighbours, glitch

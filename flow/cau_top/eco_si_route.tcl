@@ -145,6 +145,17 @@ foreach net [$block getNets] {
 puts "eco_si_route: $held nets held as special wiring, $shapes shapes"
 puts "eco_si_route: [llength $routed_nets] nets to route, [dict size $rules] with a rule"
 
+# Keep the victims with a rule, and clock nets, on the upper layers, where
+# they ran before and where the wire's resistance stays low.
+source $::env(ECO_NET_LAYERS_HOOK)
+set upper {}
+foreach net_name [dict keys $rules] {
+  lappend upper [$block findNet $net_name]
+}
+if {[llength $upper] > 0} {
+  eco_net_layers $upper $::env(ECO_RULE_LAYERS)
+}
+
 # route the plan's nets
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -verbose -congestion_report_file $eco_dir/congestion.rpt
