@@ -104,3 +104,16 @@ coverage-eco: eco-src
 
 mutants-eco: eco-src
 	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/eco-mutants
+
+# Draw mutants in the modules that revision 2 changes, once by the default
+# draw and once with another seed. Both draws run even when the first one
+# fails. They are not part of make ci or make signoff.
+.PHONY: mutants-eco-changed
+
+mutants-eco-changed: eco-src
+	status=0; \
+	$(SIGNOFF) run eco/cau_top_eco_mutants.toml -j $(SIGNOFF_CORES) --only mutants \
+	  --out $(SIGNOFF_OUT)/eco-mutants-changed || status=1; \
+	$(SIGNOFF) run eco/cau_top_eco_mutants.toml -j $(SIGNOFF_CORES) --only mutants --seed 2 \
+	  --out $(SIGNOFF_OUT)/eco-mutants-changed-seed2 || status=1; \
+	exit $$status
