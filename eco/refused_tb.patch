@@ -118,75 +118,150 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
    task automatic check_idcode(input string when);
      logic [63:0] value;
      tap_shift_dr(32, 64'h0, value);
-@@ -1543,6 +1614,67 @@
+@@ -1543,6 +1614,142 @@
      end
    endtask
  
-+  // End each of a chain of passes under a stream of STARTs, each followed
-+  // by a STATUS read. A START in the data phase at whose end BUSY clears is
-+  // refused, so the read after it is the only one that shows BUSY 0, and the
-+  // next START begins the next pass. Where BUSY clears after a read, no read
-+  // shows BUSY 0, so at least one of several passes must show it.
-+  task automatic starts_across_pass_end(input int passes);
-+    int clearing_seen;
-+    int idle_reads;
-+    logic [31:0] status;
-+    clearing_seen = 0;
-+    pass_prepare(16, 16, 0);
-+    pass_launch(10, -1, 0, 1);
-+    for (int pass = 0; pass < passes; pass++) begin
-+      cost_start(2, 3, 0, 1);
-+      while (sb_accepted < pass_pixels) begin
-+        @(posedge clk_core);
-+      end
-+
-+      // allow aff_ready for the pass that one of the STARTs begins
-+      aff_taken = 0;
-+      ahb_list.delete();
-+      repeat (40) begin
-+        ahb_add_refused();
-+        ahb_add(1'b0, REG_STATUS);
-+      end
-+      ahb_execute();
-+
-+      // check BUSY in the reads
-+      idle_reads = 0;
-+      for (int i = 1; i < ahb_list.size(); i += 2) begin
-+        status = ahb_list[i].rdata;
-+        if (status[STATUS_BUSY] === 1'b0) begin
-+          idle_reads++;
-+        end
-+      end
-+      status = ahb_list[ahb_list.size() - 1].rdata;
-+      if (idle_reads > 1 || status[STATUS_BUSY] !== 1'b1) begin
-+        fail($sformatf("STARTs across the end of pass %0d: %0d reads with BUSY 0, the last reads %08h", pass,
-+                       idle_reads, status));
-+      end
-+      clearing_seen += idle_reads;
-+
-+      // run the pass that the stream started
-+      wait_outputs(20000);
-+      cost_wait();
-+      wait_aff_done();
-+      pass_prepare(16, 16, 0);
-+      pass_reset_counters();
-+      aff_start(10, -1, 0, 1);
-+      wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY of the pass that a START of the stream began");
-+      sb_armed = 1'b1;
++  // clock time after which both clocks are back at the same phase
++  function automatic longint clock_repeat_ps();
++    longint core_ps;
++    longint fabric_ps;
++    longint divisor;
++    longint other;
++    longint rest;
++    core_ps = longint'(core_half * 2000.0);
++    fabric_ps = longint'(fabric_half * 2000.0);
++    divisor = core_ps;
++    other = fabric_ps;
++    while (other != 0) begin
++      rest = divisor % other;
++      divisor = other;
++      other = rest;
 +    end
++    return core_ps / divisor * fabric_ps;
++  endfunction
++
++  // wait for the next time at this offset into the clocks' repeat
++  task automatic wait_clock_phase(input longint offset_ps);
++    longint repeat_ps;
++    longint now_ps;
++    longint delay_ps;
++    repeat_ps = clock_repeat_ps();
++    now_ps = longint'($realtime * 1000.0);
++    delay_ps = (offset_ps - now_ps) % repeat_ps;
++    if (delay_ps <= 0) begin
++      delay_ps += repeat_ps;
++    end
++    #(real'(delay_ps) / 1000.0);
++  endtask
++
++  logic [511:0] race_cost [];
++  logic [31:0] race_affinity [];
++
++  // Release both resets at a set point of the clocks' repeat, run one pass
++  // at fixed rates and end it under a stream of STARTs, each followed by a
++  // STATUS read. Everything up to the pass end then repeats to the cycle, so
++  // a stream that opens with one more read puts every START a cycle later.
++  task automatic race_pass_end(input longint offset_ps, input bit read_first, output int idle_reads);
++    logic [31:0] status;
++    int first_read;
++
++    // reset both domains at the same clock phase
++    wait_clock_phase(offset_ps);
++    fork
++      core_reset(16);
++      fabric_reset(8);
++    join
++    recover("both resets before a pass end");
++
++    // run the same pass with no gaps or stalls drawn at random
++    pass_prepare(16, 16, 0);
++    pass_cost = race_cost;
++    pass_affinity = race_affinity;
++    pack_beats();
++    pass_launch(0, -1, 0, 1);
++    cost_start(2, 2, 0, 1);
++    while (sb_accepted < pass_pixels) begin
++      @(posedge clk_core);
++    end
++
++    // allow aff_ready for the pass that one of the STARTs begins
++    aff_taken = 0;
++    ahb_list.delete();
++    if (read_first) begin
++      ahb_add(1'b0, REG_STATUS);
++    end
++    repeat (40) begin
++      ahb_add_refused();
++      ahb_add(1'b0, REG_STATUS);
++    end
++    ahb_execute();
++
++    // check BUSY in the reads
++    idle_reads = 0;
++    first_read = read_first ? 0 : 1;
++    for (int i = first_read; i < ahb_list.size(); i += 2) begin
++      status = ahb_list[i].rdata;
++      if (status[STATUS_BUSY] === 1'b0) begin
++        idle_reads++;
++      end
++    end
++    status = ahb_list[ahb_list.size() - 1].rdata;
++    if (idle_reads > 1 || status[STATUS_BUSY] !== 1'b1) begin
++      fail($sformatf("STARTs across a pass end, phase %0d ps, read first %0d: %0d reads with BUSY 0, the last reads %08h",
++                     offset_ps, read_first, idle_reads, status));
++    end
++
++    // run the pass that the stream started
++    wait_outputs(20000);
++    cost_wait();
++    wait_aff_done();
++    pass_prepare(16, 16, 0);
++    pass_reset_counters();
++    aff_start(10, -1, 0, 1);
++    wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY of the pass that a START of the stream began");
++    sb_armed = 1'b1;
 +    cost_drive(2, 3, 0, 1);
 +    wait_aff_done();
 +    pass_finish();
-+    note($sformatf("a START met the cycle in which BUSY clears at %0d of %0d pass ends", clearing_seen, passes));
-+    if (clearing_seen == 0) begin
-+      fail("no START met the cycle in which BUSY clears");
++  endtask
++
++  // A START in the data phase at whose end BUSY clears is refused, so the
++  // read after it is the only one that shows BUSY 0, and the next START
++  // begins the next pass. Where BUSY clears after a read, no read shows
++  // BUSY 0. End each pass twice from the same clock phase, the second time
++  // with the stream one cycle later, so that exactly one of the two meets
++  // the clearing cycle with a START whatever that phase is.
++  task automatic starts_across_pass_end(input int pairs);
++    int idle_start_first;
++    int idle_read_first;
++    longint offset_ps;
++    string opening;
++    for (int pair = 0; pair < pairs; pair++) begin
++      offset_ps = longint'(pair) * 1250;
++      pass_prepare(16, 16, 0);
++      race_cost = pass_cost;
++      race_affinity = pass_affinity;
++      race_pass_end(offset_ps, 1'b0, idle_start_first);
++      race_pass_end(offset_ps, 1'b1, idle_read_first);
++      if (idle_start_first + idle_read_first != 1) begin
++        fail($sformatf("no START met the cycle in which BUSY clears, phase %0d ps (%0d and %0d reads with BUSY 0)",
++                       offset_ps, idle_start_first, idle_read_first));
++      end else begin
++        opening = "a START";
++        if (idle_read_first == 1) begin
++          opening = "a read";
++        end
++        note($sformatf("phase %0d ps: the stream that opens with %s met the cycle in which BUSY clears",
++                       offset_ps, opening));
++      end
 +    end
 +  endtask
 +
    task automatic test_errors();
      note("beats before START are dropped");
      pass_prepare(16, 16, 0);
-@@ -1575,19 +1707,54 @@
+@@ -1575,19 +1782,54 @@
      #(SKEW);
      aff_valid = 1'b0;
  
@@ -248,13 +323,13 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      wait_status(STATUS_LINE0_READY, 1'b1, 2000, "LINE0_READY");
      sb_armed = 1'b1;
-@@ -1605,19 +1772,27 @@
+@@ -1605,19 +1847,27 @@
      run_pass(2, 3, 0, 1, 10);
      aff_extra = 1'b0;
  
 -    note("START with a line length or count out of range");
 +    note("STARTs in every cycle across the end of a pass");
-+    starts_across_pass_end(8);
++    starts_across_pass_end(4);
 +    clear_refused();
 +
 +    note("START with a line length or count out of range is refused with OKAY");
@@ -281,7 +356,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
  
      note("UNDERRUN_COUNT clears at START, after a pass with underruns");
      pass_prepare(16, 16, 0);
-@@ -1646,6 +1821,8 @@
+@@ -1646,6 +1896,8 @@
      ahb_list.delete();
      ahb_add(1'b1, REG_WIDTH, 32'hFFFF_FFFF);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_07FF);
@@ -290,7 +365,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b1, REG_HEIGHT, 32'hFFFF_F555, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b11);
      ahb_add(1'b0, REG_HEIGHT, 0, 1'b0, 1'b1, 32'h0000_0555);
      ahb_add(1'b1, REG_DIRECTION, 32'hFFFF_FFFE);
-@@ -1678,7 +1855,9 @@
+@@ -1678,7 +1930,9 @@
        ahb_add(1'b0, REG_WIDTH, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_ID, 0, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b1, REG_CTRL, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
@@ -301,7 +376,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_add(1'b1, REG_DIRECTION, 32'h1, 1'b1, 1'b0, 0, 32'hFFFF_FFFF, narrow[i]);
        ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
        ahb_add(1'b0, REG_DIRECTION, 0, 1'b0, 1'b1, 32'h0000_0002);
-@@ -1695,7 +1874,7 @@
+@@ -1695,7 +1949,7 @@
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd0, 2'b00);
      ahb_add(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b0);
@@ -310,7 +385,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0077, 1'b0, 1'b0, 0, 32'hFFFF_FFFF, 3'd1, 2'b01);
      ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_02AA);
      ahb_execute();
-@@ -1716,21 +1895,22 @@
+@@ -1716,21 +1970,22 @@
      ahb_other_waits = 0;
      ahb_write(REG_HEIGHT, 32'h0000_0555);
  
@@ -339,7 +414,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_add(1'b0, REG_CTRL, 0, 1'b0, 1'b1, 32'h0);
      ahb_execute();
  
-@@ -1745,9 +1925,29 @@
+@@ -1745,9 +2000,29 @@
      ahb_add(1'b1, REG_STATUS, 32'h0000_0004);
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010);
      ahb_execute();
@@ -370,7 +445,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      @(posedge clk_fabric);
      #(SKEW);
      rst_fabric_n = 1'b0;
-@@ -1755,18 +1955,30 @@
+@@ -1755,18 +2030,30 @@
      ahb_list.delete();
      ahb_add(1'b1, REG_WIDTH, 32'h0000_0123);
      ahb_add(1'b1, REG_DIRECTION, 32'h3);
@@ -406,7 +481,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute(1'b1);
      recover("the fabric reset");
      ahb_check(REG_STATUS, 32'h0000_0010);
-@@ -1778,6 +1990,12 @@
+@@ -1778,6 +2065,12 @@
      pass_prepare(32, 16, 0);
      pass_launch(10, -1, 0, 1);
      cost_start(2, 3, 0, 1);
@@ -419,7 +494,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      while (sb_accepted < beats_before) begin
        @(posedge clk_core);
      end
-@@ -1833,9 +2051,9 @@
+@@ -1833,9 +2126,9 @@
          first_cycle_cost_beat();
        join_none
        ahb_list.delete();
@@ -432,7 +507,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
        ahb_execute(1'b1);
        wait_fabric(10);
        #(SKEW);
-@@ -1990,7 +2208,114 @@
+@@ -1990,7 +2283,114 @@
      aff_valid = 1'b0;
    endtask
  
@@ -547,7 +622,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      note("each reset alone and together in mid-traffic, then a full pass");
      interrupted_pass(0, 100);
      random_pass(24, 16, 0);
-@@ -2050,7 +2375,10 @@
+@@ -2050,7 +2450,10 @@
      wait_fabric(16);
      ahb_list.delete();
      ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0000, 32'h0000_0011);
@@ -559,7 +634,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      ahb_execute();
      #(SKEW);
      rst_core_n = 1'b1;
-@@ -2105,6 +2433,10 @@
+@@ -2105,6 +2508,10 @@
      tap_capture_update(1'b0);
      check_idcode("after Capture-IR straight to Update-IR");
  
@@ -570,7 +645,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      note("trst_n with tck stopped in Shift-DR");
      tap_shift_ir(IR_BYPASS);
      tap_cycle(1'b1, 1'b0, out);
-@@ -2141,9 +2473,13 @@
+@@ -2141,9 +2548,13 @@
        fail($sformatf("MBIST_STATUS %08h 15000 core cycles after a clear with no BIST run, expected 0", status));
      end
  
