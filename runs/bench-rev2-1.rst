@@ -219,3 +219,6 @@ fail the run, and the pass count would then have to grow. The two
 survivors in cau_top's clock multiplexers and the three that are
 equivalent only under the protocol or the design's lock-step partitions
 stay listed above.
+
+bench-rev2-2 makes the pass-end check hold at every clock phase and runs
+the changed-module draws from a committed configuration.
