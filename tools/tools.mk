@@ -57,6 +57,11 @@ FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS)
 # The crosstalk estimate runs in the router's timer too, like flat timing.
 CROSSTALK_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_THREADS) -exit
 
+# The windowed crosstalk estimate runs in the router's timer too, and sets its
+# crosstalk terms through the hook.
+CROSSTALK_WINDOWED_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_WINDOWED_THREADS) -exit
+CROSSTALK_TERMS = $(TOOLS_DIR)/crosstalk_terms.tcl
+
 # The clock report runs in the router's timer as well.
 CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
 
