@@ -170,8 +170,11 @@ def main():
     else:
         fail("give --ground, or --victim, --aggressor and --coupling-ff")
 
-    with open(arguments.output, "w") as handle:
-        handle.write("\n".join(lines))
+    try:
+        with open(arguments.output, "w") as handle:
+            handle.write("\n".join(lines))
+    except OSError as error:
+        fail(f"cannot write {arguments.output}: {error.strerror}")
     say(f"wrote {arguments.output}")
 
 

@@ -252,8 +252,9 @@ def main():
         handle.write("run\tside\twindowed_ps\testimate_ps\tfrom\tto\n")
         for _, name, side, start, end, slack, estimate in worse:
             handle.write(f"{name}\t{side}\t{slack:.2f}\t{estimate:.2f}\t{start}\t{end}\n")
-    report += ["", f"{len(listing)} failing endpoints with the terms on, in {len(groups)} groups of runs, start "
-               f"and end with the 2x/0x estimate's; {len(worse)} of them fail worse than under the 2x/0x estimate"]
+    report += ["", f"{len(listing)} failing endpoints with the terms on, in {len(groups)} groups by run, side, start "
+               f"and end (groups.tsv, with the 2x/0x estimate's worst of each). {len(worse)} endpoints fail worse "
+               f"than under the 2x/0x estimate (worse_than_estimate.tsv)."]
 
     with open(os.path.join(arguments.folder, "summary.rst"), "w") as handle:
         handle.write("\n".join(report) + "\n")
