@@ -412,8 +412,14 @@ crosstalk_terms on
 reading on
 probe on
 
-# list the endpoints that fail with the terms on, with their plain slack
+# list every endpoint in the window with the terms on, so that the 2x/0x
+# estimate's endpoints can be compared, and the failing ones with their plain
+# slack
 foreach side {setup hold} {
+  dict for {to entry} $readings(on,$side) {
+    puts [format "END %s %s %.2f %s %s" $run $side [lindex $entry 0] [lindex $entry 2] $to]
+  }
+
   set rows {}
   dict for {to entry} $readings(on,$side) {
     if {[lindex $entry 0] < 0} {

@@ -29,8 +29,10 @@ LINE_PATTERNS = {
     "ENDS": re.compile(r"^ENDS (\S+) (\S+) (\S+)$"),
     "PATH": re.compile(rf"^PATH (\S+) (setup|hold) ({NUMBER}) ({NUMBER}|-) (\S+) (\S+)$"),
     "PROBE": re.compile(rf"^PROBE (\S+) (plain|off|on|grounded) (setup|hold) (\S+) ({NUMBER})$"),
+    "END": re.compile(rf"^END (\S+) (setup|hold) ({NUMBER}) (\S+) (\S+)$"),
 }
 ESTIMATE_END = re.compile(rf"^END (\S+) (setup|hold) ({NUMBER}) (\S+)$")
+ESTIMATE_PATH = re.compile(rf"^PATH (\S+) (setup|hold) ({NUMBER}) \S+ \S+ (\S+) (\S+) \S+$")
 ESTIMATE_FIGURE = re.compile(rf"^FIGURE (\S+)_(setup|hold)_worst_ps ({NUMBER})$")
 
 
@@ -43,6 +45,7 @@ class Run:
         self.name = name
         self.figures = {}
         self.paths = {side: [] for side in SIDES}
+        self.ends = {side: {} for side in SIDES}
 
 
 def read_run(folder, name, problems):
@@ -79,6 +82,8 @@ def read_run(folder, name, problems):
             fields = match.groups()
             if keyword == "FIGURE":
                 run.figures[fields[0][len(name) + 1:]] = float(fields[1])
+            elif keyword == "END":
+                run.ends[fields[1]][fields[4]] = (float(fields[2]), fields[3])
             elif keyword == "PATH":
                 plain = None if fields[3] == "-" else float(fields[3])
                 run.paths[fields[1]].append({"slack": float(fields[2]), "plain": plain, "from": fields[4],
@@ -98,6 +103,7 @@ def read_estimate(folder, name, problems):
     """Worst nominal slack and every estimate endpoint of the 2x/0x run of the same level, mode and corner."""
     nominal = {}
     ends = {side: {} for side in SIDES}
+    starts = {side: {} for side in SIDES}
     for reading in ("nominal", "estimate"):
         log = os.path.join(folder, f"{name}_{reading}.log")
         if not os.path.exists(log):
@@ -111,7 +117,10 @@ def read_estimate(folder, name, problems):
                 match = ESTIMATE_END.match(line.strip())
                 if match and reading == "estimate":
                     ends[match.group(2)][match.group(4)] = float(match.group(3))
-    return nominal, ends
+                match = ESTIMATE_PATH.match(line.strip())
+                if match and reading == "estimate":
+                    starts[match.group(2)][match.group(5)] = match.group(4)
+    return nominal, (ends, starts)
 
 
 def fold(name):
@@ -201,60 +210,60 @@ def main():
               "hold plain", "hold on", "failing", "grounded change")
     report += rst_table(header, rows)
 
-    # failing endpoints, with the 2x/0x estimate's slack where it has one
+    # Failing endpoints under either estimate, grouped by start and end over
+    # the runs. An endpoint above a log's window has no slack there.
     listing = []
     groups = collections.defaultdict(lambda: {"windowed": None, "windowed_ends": 0, "estimate": None,
-                                              "estimate_ends": 0})
+                                              "estimate_ends": 0, "runs": set()})
     worse = []
     for name, run in runs.items():
-        ends = estimates.get(name)
+        ends, starts = estimates.get(name) or ({side: {} for side in SIDES}, {side: {} for side in SIDES})
         for side in SIDES:
             for path in run.paths[side]:
-                estimate = ends[side].get(path["to"]) if ends else None
+                estimate = ends[side].get(path["to"])
                 listing.append("\t".join([name, side, f"{path['slack']:.2f}",
                                           "-" if path["plain"] is None else f"{path['plain']:.2f}",
                                           "-" if estimate is None else f"{estimate:.2f}", path["from"], path["to"]]))
-                group = groups[(name, side, fold(path["from"]), fold(path["to"]))]
-                group["windowed_ends"] += 1
-                group["windowed"] = min(path["slack"], group["windowed"] if group["windowed"] is not None else 1e9)
-                if estimate is not None and path["slack"] < estimate:
-                    worse.append((path["slack"] - estimate, name, side, path["from"], path["to"], path["slack"],
-                                  estimate))
-    if arguments.estimate:
-        for name in runs:
-            estimate_log = os.path.join(arguments.estimate, f"{name}_estimate.log")
-            if name.startswith("part") or not os.path.exists(estimate_log):
-                continue
-            with open(estimate_log) as handle:
-                for line in handle:
-                    match = re.match(rf"^PATH {name}_estimate (setup|hold) ({NUMBER}) \S+ \S+ (\S+) (\S+)", line)
-                    if match:
-                        group = groups[(name, match.group(1), fold(match.group(3)), fold(match.group(4)))]
-                        group["estimate_ends"] += 1
-                        slack = float(match.group(2))
-                        group["estimate"] = min(slack, group["estimate"] if group["estimate"] is not None else 1e9)
+            failing = {to for to, (slack, start) in run.ends[side].items() if slack < 0}
+            failing |= {to for to, slack in ends[side].items() if slack < 0}
+            for to in failing:
+                windowed, start = run.ends[side].get(to, (None, None))
+                estimate = ends[side].get(to)
+                start = starts[side].get(to, start)
+                group = groups[(side, fold(start or "-"), fold(to))]
+                group["runs"].add(name)
+                if windowed is not None:
+                    group["windowed"] = windowed if group["windowed"] is None else min(group["windowed"], windowed)
+                    group["windowed_ends"] += windowed < 0
+                if estimate is not None:
+                    group["estimate"] = estimate if group["estimate"] is None else min(group["estimate"], estimate)
+                    group["estimate_ends"] += estimate < 0
+                if windowed is not None and estimate is not None and windowed < min(estimate, 0.0):
+                    worse.append((windowed - estimate, name, side, start, to, windowed, estimate))
 
     with open(os.path.join(arguments.folder, "failing_endpoints.tsv"), "w") as handle:
         handle.write("run\tside\twindowed_ps\tplain_ps\testimate_ps\tfrom\tto\n")
         for line in listing:
             handle.write(line + "\n")
     with open(os.path.join(arguments.folder, "groups.tsv"), "w") as handle:
-        handle.write("run\tside\tfrom\tto\twindowed_ps\twindowed_ends\testimate_ps\testimate_ends\n")
+        handle.write("side\tfrom\tto\twindowed_ps\twindowed_failing\testimate_ps\testimate_failing\truns\n")
         for key in sorted(groups, key=lambda key: min(value for value in (groups[key]["windowed"],
                                                                           groups[key]["estimate"], 1e9)
                                                           if value is not None)):
             group = groups[key]
             handle.write("\t".join(list(key) + [
                 "-" if group["windowed"] is None else f"{group['windowed']:.2f}", str(group["windowed_ends"]),
-                "-" if group["estimate"] is None else f"{group['estimate']:.2f}", str(group["estimate_ends"])]) + "\n")
+                "-" if group["estimate"] is None else f"{group['estimate']:.2f}", str(group["estimate_ends"]),
+                " ".join(sorted(group["runs"]))]) + "\n")
     worse.sort()
     with open(os.path.join(arguments.folder, "worse_than_estimate.tsv"), "w") as handle:
         handle.write("run\tside\twindowed_ps\testimate_ps\tfrom\tto\n")
         for _, name, side, start, end, slack, estimate in worse:
             handle.write(f"{name}\t{side}\t{slack:.2f}\t{estimate:.2f}\t{start}\t{end}\n")
-    report += ["", f"{len(listing)} failing endpoints with the terms on, in {len(groups)} groups by run, side, start "
-               f"and end (groups.tsv, with the 2x/0x estimate's worst of each). {len(worse)} endpoints fail worse "
-               f"than under the 2x/0x estimate (worse_than_estimate.tsv)."]
+    report += ["", f"{len(listing)} failing endpoints listed with the terms on (failing_endpoints.tsv). The endpoints "
+               f"that fail under either estimate fall into {len(groups)} groups by side, start and end over the runs "
+               f"(groups.tsv), and {len(worse)} of them fail worse with the terms on than under the 2x/0x estimate "
+               f"(worse_than_estimate.tsv)."]
 
     with open(os.path.join(arguments.folder, "summary.rst"), "w") as handle:
         handle.write("\n".join(report) + "\n")
