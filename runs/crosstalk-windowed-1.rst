@@ -25,8 +25,9 @@ the 1.4 top (build/cau_top/eco_rev2, DEF md5 71127050) and the release 1.2
 partition (build/cau_part/eco_scan_en). The top's SPEF came from the
 sign-off's own parasitics step, run alone into a folder of its own
 (``signoff run signoff/cau_top_eco.toml --only parasitics``), because the
-top's sign-off run of the rebuilt working build had not reached it. The
-partition's SPEF is that of its sign-off run. With these files ``make
+top's sign-off run of the rebuilt working build had not reached it. Once
+that run had written its own, the two were compared and differ only in the
+``*DATE`` line. The partition's SPEF is that of its sign-off run. With these files ``make
 crosstalk`` gave every figure of crosstalk-2 again, and 2,618 failing
 paths as there. ``make crosstalk`` ran with 2 threads a session, two
 sessions at a time, in 177 s.
@@ -256,5 +257,5 @@ What failed and what stays open
 * No windowed estimate of the extraction's coupling was made. The router
   does not give one on a read SPEF, and the sign-off times no coupling.
 * The top's SPEF is the sign-off's parasitics step run alone on the same
-  layout, not the file of the top's whole sign-off run, which was not
-  there yet. The 2x/0x figures made with it equal crosstalk-2's.
+  layout. It equals the file of the top's whole sign-off run but for the
+  ``*DATE`` line, and the 2x/0x figures made with it equal crosstalk-2's.
