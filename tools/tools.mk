@@ -55,15 +55,7 @@ PNR_HOLD_REPAIR_ARGS = -hold_beyond 1
 FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS) -exit
 
 # The crosstalk estimate runs in the router's timer too, like flat timing.
-# per-net layer ranges of the signal-integrity ECO's scratch routing
-ECO_NET_LAYERS_HOOK = $(abspath tools/eco_net_layers.tcl)
-
 CROSSTALK_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_THREADS) -exit
-
-# The windowed crosstalk estimate runs in the router's timer too, and sets its
-# crosstalk terms through the hook.
-CROSSTALK_WINDOWED_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_WINDOWED_THREADS) -exit
-CROSSTALK_TERMS = $(TOOLS_DIR)/crosstalk_terms.tcl
 
 # The clock report runs in the router's timer as well.
 CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
