@@ -7,6 +7,7 @@ include flow/cau_part/Makefile.part.mk
 include eco/eco.mk
 include flow/cau_top/Makefile.top.mk
 include eco/eco_top.mk
+include tools/checks.mk
 include eco/eco_si.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
