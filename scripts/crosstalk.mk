@@ -70,6 +70,107 @@ crosstalk: crosstalk_coupling
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(CROSSTALK_JOBS) $(CROSSTALK_RUNS)
 	scripts/run_check crosstalk python3 scripts/crosstalk_summary.py $(CROSSTALK_DIR)
 
+# Clock and data split of the estimate. The timer scales every coupling by
+# one factor, so the split writes late and early copies of each SPEF in which
+# a coupling is grounded on each of its nets and scaled by that net's class,
+# and the sessions read them with factor 1. The nominal and estimate readings
+# of the copies must equal the runs of make crosstalk, which come first, and
+# a copy whose couplings are lost must not.
+CROSSTALK_SPLIT_DIR = $(CROSSTALK_DIR)/split
+CROSSTALK_SPLIT_CASES ?= func_ss func_ff shift_ff
+CROSSTALK_SPLIT_READINGS = nominal clock data estimate
+CROSSTALK_CLOCK_RUNS = $(foreach level,$(CROSSTALK_LEVELS),$(foreach case,$(CROSSTALK_SPLIT_CASES),crosstalk_clocks_$(level)_$(case)))
+CROSSTALK_REWRITES = $(foreach case,$(CROSSTALK_SPLIT_CASES),$(foreach reading,$(CROSSTALK_SPLIT_READINGS), \
+  crosstalk_rewrite_$(case)_$(reading))) crosstalk_rewrite_func_ss_lost
+CROSSTALK_SPLIT_RUNS = $(foreach level,$(CROSSTALK_LEVELS),$(foreach case,$(CROSSTALK_SPLIT_CASES), \
+  $(foreach reading,$(CROSSTALK_SPLIT_READINGS),crosstalk_split_$(level)_$(case)_$(reading)))) crosstalk_split_top_func_ss_lost
+
+.PHONY: crosstalk_split $(CROSSTALK_CLOCK_RUNS) $(CROSSTALK_REWRITES) $(CROSSTALK_SPLIT_RUNS)
+
+# $(call crosstalk_inputs,LEVEL,MODE,CORNER) names a session's layouts,
+# libraries and constraints
+crosstalk_role = $(if $(filter ss,$(1)),slow,fast)
+crosstalk_inputs = CROSSTALK_LEVEL=$(1) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) \
+  CROSSTALK_TOP_NETLIST=$(CROSSTALK_TOP)/6_final.v CROSSTALK_PART_NETLIST=$(CROSSTALK_PART)/6_final.v \
+  CROSSTALK_PART_LIB=$(CROSSTALK_PART)/cau_part_$(call crosstalk_role,$(3)).lib \
+  CROSSTALK_SDC=$(CROSSTALK_SDC_DIR)/cau_top_$(2)_$(call crosstalk_role,$(3)).sdc \
+  CROSSTALK_ENVIRONMENT=$(CROSSTALK_ENVIRONMENT)
+crosstalk_word = $(word $(1),$(subst _, ,$(2)))
+crosstalk_spef = $(shell echo $(1) | tr a-z A-Z).spef
+
+# list the clock nets of each level and case
+$(CROSSTALK_CLOCK_RUNS): crosstalk_clocks_%:
+	@mkdir -p $(CROSSTALK_SPLIT_DIR)
+	@rm -f $(CROSSTALK_SPLIT_DIR)/clock_nets_$*.tsv
+	@echo "crosstalk_split: clock nets of $* started"
+	@$(call crosstalk_inputs,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*)) \
+	CROSSTALK_RUN=clocks_$* CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1 \
+	CROSSTALK_TOP_SPEF=$(CROSSTALK_TOP_SPEF_DIR)/$(call crosstalk_spef,$(call crosstalk_word,3,$*)) \
+	CROSSTALK_PART_SPEF=$(CROSSTALK_PART_SPEF_DIR)/$(call crosstalk_spef,$(call crosstalk_word,3,$*)) \
+	CROSSTALK_CLOCK_NETS=$(CROSSTALK_SPLIT_DIR)/clock_nets_$*.tsv \
+	  timeout -k 30 $(CROSSTALK_TIMEOUT) $(CROSSTALK_EXE) scripts/crosstalk.tcl > $(CROSSTALK_SPLIT_DIR)/clocks_$*.log 2>&1 \
+	  || { tail -5 $(CROSSTALK_SPLIT_DIR)/clocks_$*.log; rm -f $(CROSSTALK_SPLIT_DIR)/clock_nets_$*.tsv; exit 1; }
+	@grep -E '^FIGURE|^crosstalk: clock' $(CROSSTALK_SPLIT_DIR)/clocks_$*.log | sed 's/^/crosstalk_split: /'
+
+# Write the late and early copies of both SPEFs for one case and reading.
+# The top's clock nets come from the top alone and the partition's from the
+# flat run. A copy with every factor 0 has lost its couplings.
+crosstalk_factors_nominal = 1 1 1 1
+crosstalk_factors_clock = $(CROSSTALK_LATE_FACTOR) $(CROSSTALK_EARLY_FACTOR) 1 1
+crosstalk_factors_data = 1 1 $(CROSSTALK_LATE_FACTOR) $(CROSSTALK_EARLY_FACTOR)
+crosstalk_factors_estimate = $(CROSSTALK_LATE_FACTOR) $(CROSSTALK_EARLY_FACTOR) $(CROSSTALK_LATE_FACTOR) $(CROSSTALK_EARLY_FACTOR)
+crosstalk_factors_lost = 0 0 0 0
+$(CROSSTALK_REWRITES): crosstalk_rewrite_%:
+	@mkdir -p $(CROSSTALK_SPLIT_DIR)
+	@case=$(call crosstalk_word,1,$*)_$(call crosstalk_word,2,$*); spef=$(call crosstalk_spef,$(call crosstalk_word,2,$*)); \
+	reading=$(call crosstalk_word,3,$*); \
+	table=$$(test $$reading = nominal && echo yes); \
+	set -- $(crosstalk_factors_$(call crosstalk_word,3,$*)); \
+	python3 scripts/crosstalk_split.py $(CROSSTALK_TOP_SPEF_DIR)/$$spef --scope top \
+	  --clock-nets $(CROSSTALK_SPLIT_DIR)/clock_nets_top_$$case.tsv \
+	  --late $(CROSSTALK_SPLIT_DIR)/top_$*_late.spef --early $(CROSSTALK_SPLIT_DIR)/top_$*_early.spef \
+	  --clock-late $$1 --clock-early $$2 --data-late $$3 --data-early $$4 --label top_$* \
+	  $${table:+--clock-table $(CROSSTALK_SPLIT_DIR)/clock_table_top_$$case.tsv} \
+	  > $(CROSSTALK_SPLIT_DIR)/rewrite_top_$*.log 2>&1 || { cat $(CROSSTALK_SPLIT_DIR)/rewrite_top_$*.log; exit 1; }; \
+	tail -1 $(CROSSTALK_SPLIT_DIR)/rewrite_top_$*.log; \
+	if [ $$reading != lost ]; then \
+	python3 scripts/crosstalk_split.py $(CROSSTALK_PART_SPEF_DIR)/$$spef --scope part \
+	  --clock-nets $(CROSSTALK_SPLIT_DIR)/clock_nets_flat_$$case.tsv \
+	  --late $(CROSSTALK_SPLIT_DIR)/part_$*_late.spef --early $(CROSSTALK_SPLIT_DIR)/part_$*_early.spef \
+	  --clock-late $$1 --clock-early $$2 --data-late $$3 --data-early $$4 --label part_$* \
+	  $${table:+--clock-table $(CROSSTALK_SPLIT_DIR)/clock_table_part_$$case.tsv} \
+	  > $(CROSSTALK_SPLIT_DIR)/rewrite_part_$*.log 2>&1 || { cat $(CROSSTALK_SPLIT_DIR)/rewrite_part_$*.log; exit 1; }; \
+	tail -1 $(CROSSTALK_SPLIT_DIR)/rewrite_part_$*.log; fi
+
+# time one level, case and reading on the copies, with the estimate's
+# failing paths of that level and case split term by term
+$(CROSSTALK_SPLIT_RUNS): crosstalk_split_%:
+	@rm -f $(CROSSTALK_SPLIT_DIR)/$*.log $(CROSSTALK_SPLIT_DIR)/$*.status
+	@echo "crosstalk_split: $* started"
+	@level=$(call crosstalk_word,1,$*); copy=$(call crosstalk_word,2,$*)_$(call crosstalk_word,3,$*)_$(call crosstalk_word,4,$*); \
+	$(call crosstalk_inputs,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*)) \
+	CROSSTALK_RUN=$* CROSSTALK_LATE_FACTOR=1 CROSSTALK_EARLY_FACTOR=1 \
+	CROSSTALK_TOP_SPEF=$(CROSSTALK_SPLIT_DIR)/top_$${copy}_late.spef CROSSTALK_TOP_SPEF_EARLY=$(CROSSTALK_SPLIT_DIR)/top_$${copy}_early.spef \
+	CROSSTALK_PART_SPEF=$(CROSSTALK_SPLIT_DIR)/part_$${copy}_late.spef CROSSTALK_PART_SPEF_EARLY=$(CROSSTALK_SPLIT_DIR)/part_$${copy}_early.spef \
+	CROSSTALK_PROBES=$(CROSSTALK_SPLIT_DIR)/probes_$${level}_$(call crosstalk_word,2,$*)_$(call crosstalk_word,3,$*).tsv \
+	  timeout -k 30 $(CROSSTALK_TIMEOUT) $(CROSSTALK_EXE) scripts/crosstalk.tcl > $(CROSSTALK_SPLIT_DIR)/$*.log 2>&1; \
+	echo $$? > $(CROSSTALK_SPLIT_DIR)/$*.status; \
+	grep -E '^crosstalk: (FAIL|DONE)|^(top|flat) ' $(CROSSTALK_SPLIT_DIR)/$*.log | sed 's/^/crosstalk_split: $*: /'; \
+	echo "crosstalk_split: $* ended with exit $$(cat $(CROSSTALK_SPLIT_DIR)/$*.status)"
+
+crosstalk_split:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(CROSSTALK_JOBS) $(CROSSTALK_CLOCK_RUNS)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(CROSSTALK_JOBS) $(CROSSTALK_REWRITES)
+	@for level in $(CROSSTALK_LEVELS); do for case in $(CROSSTALK_SPLIT_CASES); do \
+	  log=$(CROSSTALK_DIR)/$${level}_$${case}_estimate.log; \
+	  test -s $$log || { echo "crosstalk_split: FAIL: no estimate run $$log, run make crosstalk first"; exit 1; }; \
+	  awk '$$1 == "PATH" { print $$3 "\t" $$7 "\t" $$8 }' $$log > $(CROSSTALK_SPLIT_DIR)/probes_$${level}_$$case.tsv; \
+	  echo "crosstalk_split: $$(wc -l < $(CROSSTALK_SPLIT_DIR)/probes_$${level}_$$case.tsv) paths of $${level}_$$case to split"; \
+	done; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(CROSSTALK_JOBS) $(CROSSTALK_SPLIT_RUNS)
+	scripts/run_check crosstalk_split python3 scripts/crosstalk_split_summary.py --estimate $(CROSSTALK_DIR) \
+	  --split $(CROSSTALK_SPLIT_DIR) --cases $(CROSSTALK_SPLIT_CASES) --lost top_func_ss_lost
+
 # $(call crosstalk_case,NAME,COMMAND,STATUS,PATTERN,SAYING) runs a command of
 # the estimate on a case and wants its exit status and a line of its output.
 crosstalk_case = mkdir -p $(CHECKS_DIR)/crosstalk_cases; log=$(CHECKS_DIR)/crosstalk_cases/$(1).log; \

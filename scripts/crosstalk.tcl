@@ -60,10 +60,19 @@ set top_spef [setting CROSSTALK_TOP_SPEF]
 set sdc_file [setting CROSSTALK_SDC]
 set environment_file [setting CROSSTALK_ENVIRONMENT]
 set inputs [list top $top_netlist top $top_spef constraints $sdc_file constraints $environment_file]
+set top_spef_early [setting CROSSTALK_TOP_SPEF_EARLY ""]
+if {$top_spef_early ne ""} {
+  lappend inputs top $top_spef_early
+}
+set part_spef_early ""
 if {$level eq "flat"} {
   set part_netlist [setting CROSSTALK_PART_NETLIST]
   set part_spef [setting CROSSTALK_PART_SPEF]
   lappend inputs partition $part_netlist partition $part_spef
+  set part_spef_early [setting CROSSTALK_PART_SPEF_EARLY ""]
+  if {$part_spef_early ne ""} {
+    lappend inputs partition $part_spef_early
+  }
 } else {
   set part_lib [setting CROSSTALK_PART_LIB]
   lappend inputs partition $part_lib
@@ -112,26 +121,30 @@ say "linked cau_top with [llength [get_cells -hierarchical *]] instances"
 
 # Read each SPEF for the late side with its couplings scaled by the late
 # factor, and for the early side by the early factor. Equal factors read once
-# for both sides.
-proc read_parasitics {file args} {
-  if {$::late_factor == $::early_factor} {
-    set readings [list [list -coupling_reduction_factor $::late_factor]]
+# for both sides. A split run gives a second file for the early side, whose
+# couplings the split has already grounded and scaled.
+proc read_parasitics {file early_file args} {
+  if {$early_file ne ""} {
+    set readings [list [list -max -coupling_reduction_factor $::late_factor] $file \
+      [list -min -coupling_reduction_factor $::early_factor] $early_file]
+  } elseif {$::late_factor == $::early_factor} {
+    set readings [list [list -coupling_reduction_factor $::late_factor] $file]
   } else {
-    set readings [list [list -max -coupling_reduction_factor $::late_factor] \
-      [list -min -coupling_reduction_factor $::early_factor]]
+    set readings [list [list -max -coupling_reduction_factor $::late_factor] $file \
+      [list -min -coupling_reduction_factor $::early_factor] $file]
   }
-  foreach options $readings {
-    if {[catch {read_spef {*}$options {*}$args $file} message]} {
-      fail "cannot read $file $args: $message"
+  foreach {options path} $readings {
+    if {[catch {read_spef {*}$options {*}$args $path} message]} {
+      fail "cannot read $path $args: $message"
     }
   }
 }
 
 set start [clock seconds]
-read_parasitics $top_spef
+read_parasitics $top_spef $top_spef_early
 if {$level eq "flat"} {
   foreach part $parts {
-    read_parasitics $part_spef -path $part
+    read_parasitics $part_spef $part_spef_early -path $part
   }
 }
 say "parasitics read in [expr {[clock seconds] - $start}] s"
@@ -185,6 +198,118 @@ if {[catch {read_sdc $environment_file} message]} {
 }
 set_propagated_clock [all_clocks]
 say "constraints $sdc_file and $environment_file"
+
+# List the nets on the clock network, as the timer traces it in this mode,
+# with the clock and tree level of each at the top alone, and stop there.
+# Flat, a top net that meets only partition pins is not found, so the top's
+# own list comes from the top alone.
+set clock_nets_file [setting CROSSTALK_CLOCK_NETS ""]
+if {$clock_nets_file ne ""} {
+  proc scope_of {name} {
+    if {[regexp {^u_part\d+/(.*)$} $name -> inner]} {
+      return [list part $inner]
+    }
+    return [list top $name]
+  }
+
+  # classify every net by its pins
+  set start [clock seconds]
+  set clock_nets [dict create]
+  foreach net [get_nets -hierarchical *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} {
+        continue
+      }
+      if {[sta::is_clock $pin]} {
+        dict set clock_nets [get_full_name $net] [list - -]
+        break
+      }
+    }
+  }
+  say "[dict size $clock_nets] clock nets found in [expr {[clock seconds] - $start}] s"
+
+  # Walk each clock's tree from its source. A net is trunk while every net
+  # above it has a single buffer load, a leaf once it drives a register,
+  # macro or partition clock pin, and a branch otherwise.
+  if {$level eq "top"} {
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set queue {}
+      foreach source [get_property $clock sources] {
+        foreach net [get_nets -quiet -of_objects $source] {
+          lappend queue $net 1
+        }
+      }
+      set seen [dict create]
+      while {[llength $queue] > 0} {
+        set queue [lassign $queue net above_trunk]
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        set children {}
+        set sinks 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if {[get_property $load is_hierarchical] || ![sta::is_clock $load]} {
+            continue
+          }
+          set outputs {}
+          foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+              lappend outputs $output
+            }
+          }
+          if {[llength $outputs] == 0} {
+            incr sinks
+            continue
+          }
+          foreach output $outputs {
+            foreach child [get_nets -quiet -of_objects $output] {
+              lappend children $child
+            }
+          }
+        }
+        if {$sinks > 0} {
+          set tree_level leaf
+        } elseif {$above_trunk} {
+          set tree_level trunk
+        } else {
+          set tree_level branch
+        }
+        set single [expr {$tree_level eq "trunk" && [llength $children] == 1}]
+        foreach child $children {
+          lappend queue $child $single
+        }
+        if {[dict exists $clock_nets $name]} {
+          lassign [dict get $clock_nets $name] clocks levels
+          if {$clocks eq "-"} {
+            dict set clock_nets $name [list $clock_name $tree_level]
+          } else {
+            dict set clock_nets $name [list "$clocks,$clock_name" "$levels,$tree_level"]
+          }
+        }
+      }
+      say "clock $clock_name: [dict size $seen] nets in its tree"
+    }
+  }
+
+  set handle [open $clock_nets_file w]
+  puts $handle "# clock nets of $run, written by scripts/crosstalk.tcl"
+  set counts [dict create top 0 part 0]
+  dict for {name entry} $clock_nets {
+    lassign [scope_of $name] scope inner
+    lassign $entry clocks tree_level
+    puts $handle "$scope\t$inner\t$clocks\t$tree_level"
+    dict incr counts $scope
+  }
+  close $handle
+  puts [format "FIGURE %s_clock_nets_top %d" $run [dict get $counts top]]
+  puts [format "FIGURE %s_clock_nets_part %d" $run [dict get $counts part]]
+  say "clock nets written to $clock_nets_file"
+  say "DONE: $run"
+  exit 0
+}
 
 # Collect the clock pin that each port budget counts from.
 set handle [open $sdc_file]
@@ -286,11 +411,11 @@ proc port_credit {path_end side} {
 # A later search can free the path ends of an earlier one, so each side is
 # searched, listed and reported before the next.
 set window [setting CROSSTALK_WINDOW 150]
-proc side_ends {path_delay} {
+proc side_ends {path_delay args} {
   set ends {}
   set path_ends [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $::window]
-  if {[llength $path_ends] == 0} {
+    -slack_max $::window {*}$args]
+  if {[llength $path_ends] == 0 && [llength $args] == 0} {
     set path_ends [find_timing_paths -path_delay $path_delay -group_path_count 200 -endpoint_path_count 1]
   }
   foreach path_end $path_ends {
@@ -307,10 +432,8 @@ proc side_ends {path_delay} {
   return [lsort -real -index 0 $ends]
 }
 
-# Give the nets of the worst path into an endpoint, each with the time from
-# its driver to the load on the path. They are read from the text report,
-# because the path points that the timer hands to Tcl after a long search
-# no longer name their pins.
+# Path details are read from the text report, because the path points that
+# the timer hands to Tcl after a long search no longer name their pins.
 proc endpoint_object {endpoint} {
   set object [get_pins -quiet $endpoint]
   if {$object eq ""} {
@@ -322,13 +445,23 @@ proc endpoint_object {endpoint} {
   return $object
 }
 
-proc path_nets {path_delay endpoint} {
+proc path_report {path_delay endpoint args} {
   sta::redirect_string_begin
-  report_checks -path_delay $path_delay -to [endpoint_object $endpoint] -format full -fields {input_pin net} -digits 2
+  report_checks -path_delay $path_delay -to [endpoint_object $endpoint] {*}$args -format full \
+    -fields {input_pin net} -digits 3
   set text [sta::redirect_string_end]
+  if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+    fail "unparsed path report into $endpoint"
+  }
+  return $text
+}
+
+# Give the nets of the worst path into an endpoint, each with the time from
+# its driver to the load on the path.
+proc path_nets {path_delay endpoint} {
   set nets {}
   set net ""
-  foreach line [split $text \n] {
+  foreach line [split [path_report $path_delay $endpoint] \n] {
     if {[regexp {^\s+(\S+) \(net\)$} $line -> name]} {
       set net $name
     } elseif {$net ne "" && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+ [\^v] \S+ \(} $line -> delay]} {
@@ -336,10 +469,138 @@ proc path_nets {path_delay endpoint} {
       set net ""
     }
   }
-  if {![regexp {slack \((MET|VIOLATED)\)} $text] || [llength $nets] == 0} {
-    fail "unparsed path report into $endpoint"
+  if {[llength $nets] == 0} {
+    fail "no nets on the path into $endpoint"
   }
   return $nets
+}
+
+# A flat path is partition-internal when every pin of its data path lies in
+# the partition of its end and each wire on it is one net of that partition.
+# A path that leaves through a partition pin and comes back is not.
+proc partition_of {name} {
+  if {[regexp {^(u_part\d+)/} $name -> part]} {
+    return $part
+  }
+  return ""
+}
+
+proc path_class {path_delay from to} {
+  set part [partition_of $to]
+  if {$part eq "" || [partition_of $from] ne $part} {
+    return barred
+  }
+  set pins {}
+  foreach line [split [path_report $path_delay $to] \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {[regexp {^\s*-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+) \(} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < 2} {
+    fail "unparsed data path into $to"
+  }
+  set last ""
+  foreach name $pins {
+    if {[partition_of $name] ne $part} {
+      return barred
+    }
+    if {$last ne "" && [string range $last 0 [string last / $last]] ne [string range $name 0 [string last / $name]]} {
+      set driver_net [get_nets -quiet -of_objects [get_pins $last]]
+      set load_net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$driver_net eq "" || $load_net eq "" || [get_full_name $driver_net] ne [get_full_name $load_net]} {
+        return barred
+      }
+    }
+    set last $name
+  }
+  return internal
+}
+
+# Split the path from a start to an end into launch clock, data and capture
+# clock, in ps, so that the readings can be compared term by term.
+proc probe {path_delay from to} {
+  set start_object [get_ports -quiet $from]
+  if {$start_object eq ""} {
+    set start_object [get_cells -quiet -of_objects [get_pins -quiet $from]]
+  }
+  if {$start_object eq ""} {
+    fail "start $from is no port or pin"
+  }
+  set path_end [lindex [find_timing_paths -path_delay $path_delay -from $start_object -to [endpoint_object $to]] 0]
+  if {$path_end eq ""} {
+    fail "no $path_delay path from $from to $to"
+  }
+  set slack [get_property $path_end slack]
+  lassign [port_credit $path_end $path_delay] credit common
+  set text [path_report $path_delay $to -from $start_object]
+  set part launch
+  set values [dict create launch_edge "" launch 0.0 external_in 0.0 first "" arrival "" capture_edge "" capture 0.0 \
+    crpr 0.0 uncertainty 0.0 library 0.0 external_out 0.0 required ""]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time]} {
+      dict set values arrival $time
+      set part capture
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+data required time} $line -> time]} {
+      dict set values required $time
+      break
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> incr time]} {
+      if {[dict get $values ${part}_edge] eq ""} {
+        dict set values ${part}_edge $time
+      }
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> incr time]} {
+      dict set values $part $incr
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+input external delay} $line -> incr time]} {
+      dict set values external_in $incr
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+output external delay} $line -> incr time]} {
+      dict set values external_out $incr
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $line -> incr time]} {
+      dict set values crpr $incr
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock uncertainty} $line -> incr time]} {
+      dict set values uncertainty $incr
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library (setup|hold) time} $line -> incr time]} {
+      dict set values library $incr
+    } elseif {$part eq "launch" && [dict get $values first] eq "" \
+      && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) [\^v] \S+ \(} $line -> incr time]} {
+      dict set values first $time
+    }
+  }
+  foreach key {launch_edge first arrival capture_edge required} {
+    if {[dict get $values $key] eq ""} {
+      fail "unparsed $key in the path report from $from to $to"
+    }
+  }
+
+  # The launch clock is what the start pin's arrival holds beyond its edge
+  # and input delay, with a clock port's latency there too.
+  dict with values {
+    set launch_clock [expr {$first - $launch_edge - $external_in}]
+    set data [expr {$arrival - $first}]
+  }
+  puts [format "PROBE %s %s %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %s %s" $::run \
+    [expr {$path_delay eq "max" ? "setup" : "hold"}] [expr {$slack + $credit}] $credit $launch_clock $data \
+    [dict get $values capture] [dict get $values crpr] [dict get $values library] [dict get $values uncertainty] \
+    $from $to]
+}
+
+set probes {}
+set probe_file [setting CROSSTALK_PROBES ""]
+if {$probe_file ne ""} {
+  set handle [open [readable $probe_file]]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || [lindex $fields 0] ni {setup hold}} {
+      fail "unparsed line of $probe_file: $line"
+    }
+    lappend probes $fields
+  }
+  close $handle
+  say "[llength $probes] paths to split into clock and data"
 }
 
 foreach side {setup hold} path_delay {max min} {
@@ -372,6 +633,80 @@ foreach side {setup hold} path_delay {max min} {
     puts [format "END %s %s %.2f %s" $run $side $adjusted $to]
   }
 
+  # Class the failing ends, and the others until the worst of each class is
+  # known. At the top alone every path has a top-level net. Flat, a barred
+  # path can hide behind a worse internal one at the same end, so the paths
+  # through the partitions' pins are searched as well.
+  set start [clock seconds]
+  set classes [dict create]
+  set worst [dict create]
+  set reports 0
+  foreach entry $ends($side) {
+    lassign $entry adjusted slack credit common from to capture
+    if {$adjusted >= 0 && [dict size $worst] == 2} {
+      break
+    }
+    if {$adjusted >= 0 && $reports >= 300} {
+      break
+    }
+    if {$level eq "top"} {
+      set class barred
+    } elseif {$adjusted >= 0 && [dict exists $worst barred] && [partition_of $to] eq ""} {
+      continue
+    } else {
+      set class [path_class $path_delay $from $to]
+      if {[partition_of $to] ne ""} {
+        incr reports
+      }
+    }
+    if {![dict exists $worst $class]} {
+      dict set worst $class $adjusted
+    }
+    dict set classes "$class $to" [list $adjusted $from]
+    if {$level eq "top" && $adjusted >= 0} {
+      break
+    }
+  }
+  if {$level eq "flat"} {
+    set through [get_pins -quiet [lmap part $parts {string cat $part /*}]]
+    set hidden 0
+    set crossing [side_ends $path_delay -through $through]
+    foreach entry $crossing {
+      lassign $entry adjusted slack credit common from to capture
+      if {[partition_of $to] eq ""} {
+        continue
+      }
+      if {![dict exists $worst barred] || $adjusted < [dict get $worst barred]} {
+        dict set worst barred $adjusted
+      }
+      if {$adjusted < 0 && ![dict exists $classes "barred $to"]} {
+        dict set classes "barred $to" [list $adjusted $from]
+        incr hidden
+      }
+    }
+    say "$side: $reports paths classed by their pins, [llength $crossing] ends reached through the partitions' pins\
+      ($hidden of them failing behind a worse internal path) in [expr {[clock seconds] - $start}] s"
+  }
+  foreach class [expr {$level eq "top" ? "barred" : "barred internal"}] {
+    set count 0
+    dict for {key value} $classes {
+      lassign $key key_class to
+      lassign $value adjusted from
+      if {$key_class eq $class && $adjusted < 0} {
+        incr count
+        puts [format "CLASS %s %s %s %.2f %s %s" $run $side $class $adjusted $from $to]
+      }
+    }
+    if {[dict exists $worst $class]} {
+      set figure [dict get $worst $class]
+    } else {
+      set figure $window
+      say "$side: no $class path under $window ps"
+    }
+    puts [format "FIGURE %s_%s_%s_worst_ps %.2f" $run $side $class $figure]
+    puts [format "FIGURE %s_%s_%s_failing %d" $run $side $class $count]
+  }
+
   # list the failing endpoints, worst first, with the nets on their paths
   set shown 0
   foreach entry $ends($side) {
@@ -380,8 +715,9 @@ foreach side {setup hold} path_delay {max min} {
       break
     }
     incr shown
-    puts [format "PATH %s %s %.2f %.2f %.2f %s %s %s" $run $side $adjusted $slack $credit $from $to \
-      [expr {$common eq "" ? "-" : $common}]]
+    set class [expr {[dict exists $classes "internal $to"] ? "internal" : "barred"}]
+    puts [format "PATH %s %s %.2f %.2f %.2f %s %s %s %s" $run $side $adjusted $slack $credit $from $to \
+      [expr {$common eq "" ? "-" : $common}] $class]
     if {$capture ne ""} {
       set pin [get_pins $capture]
       puts [format "CLOCK %s %s %s %.2f %.2f" $run $side $capture \
@@ -392,6 +728,14 @@ foreach side {setup hold} path_delay {max min} {
     }
   }
   say "$side: $failing endpoints under 0 ps, $shown of them listed"
+
+  # split the probed paths into clock and data
+  foreach entry $probes {
+    lassign $entry probe_side from to
+    if {$probe_side eq $side} {
+      probe $path_delay $from $to
+    }
+  }
 
   # the worst path, for the record
   lassign [lindex $ends($side) 0] adjusted slack credit common from to capture

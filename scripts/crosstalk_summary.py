@@ -13,13 +13,20 @@ CORNERS = ["ss", "ff"]
 READINGS = ["nominal", "estimate"]
 SIDES = ["setup", "hold"]
 FIGURE_KINDS = ["worst_ps", "failing", "total_ps"]
+CLASSES = {"top": ["barred"], "flat": ["barred", "internal"]}
+CLASS_KINDS = ["worst_ps", "failing"]
+PROBE_TERMS = ["slack", "credit", "launch", "data", "capture", "crpr", "library", "uncertainty"]
 
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
 LINE_PATTERNS = {
     "FIGURE": re.compile(rf"^FIGURE (\S+) ({NUMBER})$"),
     "ENDS": re.compile(r"^ENDS (\S+) (\S+) (\S+)$"),
     "END": re.compile(rf"^END (\S+) (setup|hold) ({NUMBER}) (\S+)$"),
-    "PATH": re.compile(rf"^PATH (\S+) (setup|hold) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+) (\S+) (\S+)$"),
+    "PATH": re.compile(rf"^PATH (\S+) (setup|hold) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+) (\S+) (\S+) "
+                       r"(barred|internal)$"),
+    "PROBE": re.compile(rf"^PROBE (\S+) (setup|hold) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER}) "
+                        rf"({NUMBER}) ({NUMBER}) (\S+) (\S+)$"),
+    "CLASS": re.compile(rf"^CLASS (\S+) (setup|hold) (barred|internal) ({NUMBER}) (\S+) (\S+)$"),
     "CLOCK": re.compile(rf"^CLOCK (\S+) (setup|hold) (\S+) ({NUMBER}) ({NUMBER})$"),
     "NET": re.compile(rf"^NET (\S+) (setup|hold) (\S+) ({NUMBER})$"),
 }
@@ -29,12 +36,29 @@ def run_name(level, mode, corner, reading):
     return f"{level}_{mode}_{corner}_{reading}"
 
 
+def fold(name):
+    """A pin name with its partition, bit indices and cell suffix folded."""
+    name = re.sub(r"^u_part\d+/", "u_partN/", name)
+    name = re.sub(r"\$_[A-Za-z0-9_]*_(?=/|$)", "", name)
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def group_of(start, end):
+    """Start register or port and end pin, folded."""
+    start = fold(start)
+    if "/" in start:
+        start = start.rsplit("/", 1)[0]
+    return start, fold(end)
+
+
 class Run:
     def __init__(self, name):
         self.name = name
         self.figures = {}
         self.ends = {side: {} for side in SIDES}
         self.paths = {side: [] for side in SIDES}
+        self.classes = {side: [] for side in SIDES}
+        self.probes = {}
         self.worst = {}
 
 
@@ -79,17 +103,40 @@ def read_run(folder, name, problems):
                 run.ends[fields[1]][fields[3]] = float(fields[2])
             elif keyword == "PATH":
                 path = {"side": fields[1], "slack": float(fields[2]), "timer": float(fields[3]),
-                        "credit": float(fields[4]), "from": fields[5], "to": fields[6], "nets": [], "clock": None}
+                        "credit": float(fields[4]), "from": fields[5], "to": fields[6], "nets": [], "clock": None,
+                        "class": fields[8]}
                 run.paths[fields[1]].append(path)
+            elif keyword == "PROBE":
+                values = [float(value) for value in fields[2:10]]
+                run.probes[(fields[1], fields[10], fields[11])] = dict(zip(PROBE_TERMS, values))
+            elif keyword == "CLASS":
+                run.classes[fields[1]].append({"class": fields[2], "slack": float(fields[3]), "from": fields[4],
+                                               "to": fields[5]})
             elif keyword == "CLOCK" and path is not None:
                 path["clock"] = (fields[2], float(fields[3]), float(fields[4]))
             elif keyword == "NET" and path is not None:
                 path["nets"].append((fields[2], float(fields[3])))
     if not done:
         problems.append(f"{name}: the log does not end its run")
-    missing = [f"{side}_{kind}" for side in SIDES for kind in FIGURE_KINDS if f"{side}_{kind}" not in run.figures]
+    wanted = [f"{side}_{kind}" for side in SIDES for kind in FIGURE_KINDS]
+    wanted += [f"{side}_{group}_{kind}" for side in SIDES for group in CLASSES[name.split("_")[0]]
+               for kind in CLASS_KINDS]
+    missing = [figure for figure in wanted if figure not in run.figures]
     if missing:
-        problems.append(f"{name}: {len(missing)} of {len(SIDES) * len(FIGURE_KINDS)} figures missing, first {missing[0]}")
+        problems.append(f"{name}: {len(missing)} of {len(wanted)} figures missing, first {missing[0]}")
+        return run
+
+    # The class lines must agree with the class figures.
+    for side in SIDES:
+        for group in CLASSES[name.split("_")[0]]:
+            ends = [entry["slack"] for entry in run.classes[side] if entry["class"] == group and entry["slack"] < 0]
+            count = int(run.figures[f"{side}_{group}_failing"])
+            worst = run.figures[f"{side}_{group}_worst_ps"]
+            if len(ends) != count:
+                problems.append(f"{name}: {count} failing {group} {side} ends counted, {len(ends)} listed")
+            elif ends and abs(min(ends) - worst) > 0.005:
+                problems.append(f"{name}: worst {group} {side} end listed at {min(ends):.2f} ps, "
+                                f"counted at {worst:.2f} ps")
     return run
 
 
@@ -164,10 +211,43 @@ def main():
                 rows.append(row)
     report += rst_table(header, rows)
 
+    # Hold every estimate run to the bar: no path with a top-level net under
+    # 0 ps. Paths wholly inside a partition are shown without one.
+    report.append("")
+    report.append("Estimate against the bar, worst slack in ps and failing ends, paths with a top-level net "
+                  "(barred) and paths wholly inside a partition (internal)")
+    report.append("")
+    header = ("mode", "corner", "level", "setup barred", "hold barred", "setup internal", "hold internal", "bar")
+    rows = []
+    bar_misses = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for level in LEVELS:
+                name = run_name(level, mode, corner, "estimate")
+                estimate = runs.get(name)
+                if estimate is None:
+                    continue
+                row = [mode, corner.upper(), level]
+                verdict = "met"
+                for group in ("barred", "internal"):
+                    for side in SIDES:
+                        worst = estimate.figures.get(f"{side}_{group}_worst_ps")
+                        count = estimate.figures.get(f"{side}_{group}_failing")
+                        if worst is None or count is None:
+                            row.append("-")
+                            continue
+                        row.append(f"{worst:+.1f} ({int(count)})")
+                        if group == "barred" and worst < 0:
+                            verdict = "missed"
+                            bar_misses.append(f"{name}: barred {side} {worst:+.2f} ps under 0 ps at {int(count)} ends")
+                row.append(verdict)
+                rows.append(row)
+    report += rst_table(header, rows) if rows else ["No estimate run to hold to the bar."]
+
     report.append("")
     report.append(f"Failing paths under the estimate, worst {arguments.shown} of each run and side, in ps")
     report.append("")
-    header = ("run", "side", "est", "x1", "from", "to", "most coupled net on the path")
+    header = ("run", "side", "class", "est", "x1", "from", "to", "most coupled net on the path")
     rows = []
     listing = []
     for name in names:
@@ -185,15 +265,62 @@ def main():
                 if coupled:
                     (capacitance, share), net, delay = max(coupled, key=lambda entry: entry[0][0])
                     worst_net = f"{net} ({capacitance:.1f} fF, {share:.0f}%)"
-                listing.append("\t".join([name, side, f"{path['slack']:.2f}", before_text, path["from"], path["to"],
-                                          worst_net]))
+                listing.append("\t".join([name, side, path["class"], f"{path['slack']:.2f}", before_text,
+                                          path["from"], path["to"], worst_net]))
                 if index < arguments.shown:
-                    rows.append([name.replace("_estimate", ""), side, f"{path['slack']:+.1f}", before_text,
-                                 path["from"], path["to"], worst_net])
+                    rows.append([name.replace("_estimate", ""), side, path["class"], f"{path['slack']:+.1f}",
+                                 before_text, path["from"], path["to"], worst_net])
     report += rst_table(header, rows) if rows else ["No path fails under the estimate."]
 
+    # Fold every failing end of every estimate run into groups by start and
+    # end, with the partition and bit indices folded.
+    ends = {}
+    for name in names:
+        if not name.endswith("_estimate") or name not in runs:
+            continue
+        nominal = runs.get(name.replace("_estimate", "_nominal"))
+        short = name[:-len("_estimate")]
+        for side in SIDES:
+            for entry in runs[name].classes[side]:
+                key = (side, entry["class"], entry["to"])
+                before = nominal.ends[side].get(entry["to"]) if nominal else None
+                record = ends.setdefault(key, {"slack": entry["slack"], "from": entry["from"], "run": short,
+                                               "nominal": before, "runs": {}})
+                record["runs"][short] = min(entry["slack"], record["runs"].get(short, entry["slack"]))
+                if entry["slack"] < record["slack"]:
+                    record.update({"slack": entry["slack"], "from": entry["from"], "run": short, "nominal": before})
+    groups = {}
+    for (side, group, end), record in ends.items():
+        start, folded_end = group_of(record["from"], end)
+        entry = groups.setdefault((side, group, start, folded_end), {"ends": 0, "worst": None, "runs": collections.Counter()})
+        entry["ends"] += 1
+        if entry["worst"] is None or record["slack"] < entry["worst"][0]:
+            entry["worst"] = (record["slack"], record["nominal"], record["run"], record["from"], end)
+        for short in record["runs"]:
+            entry["runs"][short] += 1
+
+    with open(os.path.join(arguments.folder, "failing_endpoints.tsv"), "w") as handle:
+        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tfrom\tto\tgroup_from\tgroup_to\truns\n")
+        for (side, group, end), record in sorted(ends.items(), key=lambda item: (item[0][0], item[1]["slack"])):
+            start, folded_end = group_of(record["from"], end)
+            before = f"{record['nominal']:.2f}" if record["nominal"] is not None else ">150"
+            runs_text = " ".join(f"{short}:{slack:.2f}" for short, slack in sorted(record["runs"].items()))
+            handle.write(f"{side}\t{group}\t{record['slack']:.2f}\t{before}\t{record['run']}\t{record['from']}\t{end}\t"
+                         f"{start}\t{folded_end}\t{runs_text}\n")
+    with open(os.path.join(arguments.folder, "failing_groups.tsv"), "w") as handle:
+        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tends\tfrom\tto\tfailing_ends_by_run\n")
+        for (side, group, start, folded_end), entry in sorted(groups.items(),
+                                                             key=lambda item: (item[0][0], item[1]["worst"][0])):
+            slack, before, short, _, _ = entry["worst"]
+            before_text = f"{before:.2f}" if before is not None else ">150"
+            runs_text = " ".join(f"{short}:{count}" for short, count in sorted(entry["runs"].items()))
+            handle.write(f"{side}\t{group}\t{slack:.2f}\t{before_text}\t{short}\t{entry['ends']}\t{start}\t{folded_end}\t"
+                         f"{runs_text}\n")
+    report.append("")
+    report.append(f"{len(ends)} failing ends in {len(groups)} groups, in failing_endpoints.tsv and failing_groups.tsv")
+
     with open(os.path.join(arguments.folder, "failing_paths.tsv"), "w") as handle:
-        handle.write("run\tside\testimate_ps\tnominal_ps\tfrom\tto\tmost_coupled_net\n")
+        handle.write("run\tside\tclass\testimate_ps\tnominal_ps\tfrom\tto\tmost_coupled_net\n")
         for line in listing:
             handle.write(line + "\n")
     with open(os.path.join(arguments.folder, "summary.rst"), "w") as handle:
@@ -205,8 +332,13 @@ def main():
             print(f"crosstalk: problem: {problem}")
         print(f"crosstalk: FAIL: {len(problems)} problem(s) in {len(names)} runs")
         sys.exit(1)
-    failing = sum(1 for line in listing)
-    print(f"crosstalk: PASS: {len(runs)} runs complete, {failing} failing paths listed under the estimate")
+    for miss in bar_misses:
+        print(f"crosstalk: bar missed: {miss}")
+    if bar_misses:
+        print(f"crosstalk: FAIL: {len(bar_misses)} run sides under the bar of 0 ps on paths with a top-level net")
+        sys.exit(1)
+    print(f"crosstalk: PASS: {len(runs)} runs complete, every path with a top-level net at 0 ps or more under "
+          f"the estimate, {len(listing)} failing paths listed")
 
 
 def rst_table(header, rows):
