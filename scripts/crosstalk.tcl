@@ -491,6 +491,7 @@ proc path_class {path_delay from to} {
     return barred
   }
   set pins {}
+  incr ::reports
   foreach line [split [path_report $path_delay $to] \n] {
     if {[string match "*data arrival time*" $line]} {
       break
@@ -640,13 +641,13 @@ foreach side {setup hold} path_delay {max min} {
   set start [clock seconds]
   set classes [dict create]
   set worst [dict create]
-  set reports 0
+  set ::reports 0
   foreach entry $ends($side) {
     lassign $entry adjusted slack credit common from to capture
     if {$adjusted >= 0 && [dict size $worst] == 2} {
       break
     }
-    if {$adjusted >= 0 && $reports >= 300} {
+    if {$adjusted >= 0 && $::reports >= 300} {
       break
     }
     if {$level eq "top"} {
@@ -655,9 +656,6 @@ foreach side {setup hold} path_delay {max min} {
       continue
     } else {
       set class [path_class $path_delay $from $to]
-      if {[partition_of $to] ne ""} {
-        incr reports
-      }
     }
     if {![dict exists $worst $class]} {
       dict set worst $class $adjusted
@@ -684,7 +682,7 @@ foreach side {setup hold} path_delay {max min} {
         incr hidden
       }
     }
-    say "$side: $reports paths classed by their pins, [llength $crossing] ends reached through the partitions' pins\
+    say "$side: $::reports paths classed by their pins, [llength $crossing] ends reached through the partitions' pins\
       ($hidden of them failing behind a worse internal path) in [expr {[clock seconds] - $start}] s"
   }
   foreach class [expr {$level eq "top" ? "barred" : "barred internal"}] {

@@ -6,7 +6,7 @@ import collections
 import os
 import sys
 
-from crosstalk_summary import SIDES, group_of, read_run, rst_table
+from crosstalk_summary import SIDES, group_of, named_group, read_run, rst_table
 
 LEVELS = ["top", "flat"]
 READINGS = ["nominal", "clock", "data", "estimate"]
@@ -150,8 +150,17 @@ def main():
             readings = {reading: runs.get(f"{level}_{case}_{reading}") for reading in READINGS}
             if any(run is None for run in readings.values()):
                 continue
+            reference = references.get(f"{level}_{case}_estimate")
+            classes = {}
+            if reference is not None:
+                for side in SIDES:
+                    for path in reference.paths[side]:
+                        classes[(side, path["from"], path["to"])] = path["class"]
             for key, nominal in readings["nominal"].probes.items():
                 side, start, end = key
+                if key not in classes:
+                    problems.append(f"{level}_{case}: the path from {start} to {end} is not among the estimate's")
+                    continue
                 if not all(key in run.probes for run in readings.values()):
                     problems.append(f"{level}_{case}: the path from {start} to {end} is not probed in every reading")
                     continue
@@ -162,18 +171,18 @@ def main():
                 clock_loss, _ = losses(side, nominal, readings["clock"].probes[key])
                 data_loss, _ = losses(side, nominal, readings["data"].probes[key])
                 estimate = readings["estimate"].probes[key]["slack"]
-                groups[(side,) + group_of(start, end)].append(
+                groups[(side, classes[key], named_group(side, *group_of(start, end)))].append(
                     (estimate, nominal["slack"], total, parts, clock_loss, data_loss, f"{level} {case}", start, end))
     rows = []
     table = []
     for key, entries in sorted(groups.items(), key=lambda item: (item[0][0], min(entry[0] for entry in item[1]))):
-        side, start, end = key
+        side, group_class, name = key
         worst = min(entries, key=lambda entry: entry[0])
-        estimate, nominal, total, parts, clock_loss, data_loss, run, _, _ = worst
+        estimate, nominal, total, parts, clock_loss, data_loss, run, _, end = worst
         count = len(entries)
         mean_clock = sum(entry[4] for entry in entries) / count
         mean_data = sum(entry[5] for entry in entries) / count
-        rows.append([side, start, end, run.replace("_", " "), f"{estimate:+.1f}", f"{nominal:+.1f}", f"{total:.1f}",
+        rows.append([side, group_class, name, end, run.replace("_", " "), f"{estimate:+.1f}", f"{nominal:+.1f}", f"{total:.1f}",
                      f"{parts['launch']:.1f}", f"{parts['capture']:.1f}", f"{parts['crpr']:.1f}", f"{parts['data']:.1f}",
                      f"{clock_loss:.1f}", f"{data_loss:.1f}", f"{mean_clock:.1f} / {mean_data:.1f}", count])
         table.append("\t".join(str(cell) for cell in rows[-1]))
@@ -181,7 +190,7 @@ def main():
     report.append("Loss of the worst probed path of each group in ps, by term (estimate against nominal), and "
                   "from the split runs (clock nets alone, data nets alone), with the group's mean of the latter")
     report.append("")
-    header = ("side", "from", "to", "run", "est", "x1", "loss", "launch", "capture", "crpr", "data", "clock only",
+    header = ("side", "class", "group", "worst end", "run", "est", "x1", "loss", "launch", "capture", "crpr", "data", "clock only",
               "data only", "mean clock / data", "paths")
     report += rst_table(header, rows) if rows else ["No path was probed."]
     with open(os.path.join(arguments.split, "group_losses.tsv"), "w") as handle:

@@ -51,6 +51,35 @@ def group_of(start, end):
     return start, fold(end)
 
 
+# Named groups of failing paths, by side, folded start and folded end. The
+# first that matches names the path, and others keep their folded names.
+NAMED_GROUPS = [
+    ("scan hops", None, None, r"/SI$"),
+    ("spine weights into the partitions", "setup", r"^u_spine\..*out_weight", r"^u_partN/(left_weight_q|in_weight)"),
+    ("spine costs into the partitions", "setup", r"^u_spine\..*out_cost", r"^u_partN/(cost_q|in_cost)"),
+    ("core reset into the partitions", "setup", r"^u_core_reset_sync\.", r"^u_partN/"),
+    ("pass_active into the affinity FIFO read pointers", "setup", r"^u_pass_ctrl\.pass_active", r"^u_aff_fifo\.read_"),
+    ("partition lockup latches to scan_out", "setup", r"^u_partN/scan_lockup", r"scan_out"),
+    ("partition outputs into the gather", "hold", r"^u_partN/", r"^u_gather\."),
+    ("affinity stream into the affinity FIFO", "hold", r"^aff_(data|valid)", r"^u_aff_fifo\."),
+    ("partition BIST flags into the BIST controller", "hold", r"^u_partN/", r"^u_mbist\."),
+    ("AHB-Lite inputs and fabric reset", "hold", r"^(h[a-z]+|rst_fabric_n)(\[|$)", None),
+    ("affinity SRAM pins", "hold", None, r"^u_aff_buffer\.g_bank\[\*\]\.u_sram/"),
+]
+
+
+def named_group(side, start, end):
+    for name, group_side, start_pattern, end_pattern in NAMED_GROUPS:
+        if group_side not in (None, side):
+            continue
+        if start_pattern and not re.search(start_pattern, start):
+            continue
+        if end_pattern and not re.search(end_pattern, end):
+            continue
+        return name
+    return f"{start} to {end}"
+
+
 class Run:
     def __init__(self, name):
         self.name = name
@@ -235,6 +264,7 @@ def main():
                         count = estimate.figures.get(f"{side}_{group}_failing")
                         if worst is None or count is None:
                             row.append("-")
+                            verdict = "unknown" if group == "barred" else verdict
                             continue
                         row.append(f"{worst:+.1f} ({int(count)})")
                         if group == "barred" and worst < 0:
@@ -291,8 +321,8 @@ def main():
                     record.update({"slack": entry["slack"], "from": entry["from"], "run": short, "nominal": before})
     groups = {}
     for (side, group, end), record in ends.items():
-        start, folded_end = group_of(record["from"], end)
-        entry = groups.setdefault((side, group, start, folded_end), {"ends": 0, "worst": None, "runs": collections.Counter()})
+        name = named_group(side, *group_of(record["from"], end))
+        entry = groups.setdefault((side, group, name), {"ends": 0, "worst": None, "runs": collections.Counter()})
         entry["ends"] += 1
         if entry["worst"] is None or record["slack"] < entry["worst"][0]:
             entry["worst"] = (record["slack"], record["nominal"], record["run"], record["from"], end)
@@ -300,21 +330,21 @@ def main():
             entry["runs"][short] += 1
 
     with open(os.path.join(arguments.folder, "failing_endpoints.tsv"), "w") as handle:
-        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tfrom\tto\tgroup_from\tgroup_to\truns\n")
+        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tfrom\tto\tgroup\truns\n")
         for (side, group, end), record in sorted(ends.items(), key=lambda item: (item[0][0], item[1]["slack"])):
-            start, folded_end = group_of(record["from"], end)
+            name = named_group(side, *group_of(record["from"], end))
             before = f"{record['nominal']:.2f}" if record["nominal"] is not None else ">150"
             runs_text = " ".join(f"{short}:{slack:.2f}" for short, slack in sorted(record["runs"].items()))
             handle.write(f"{side}\t{group}\t{record['slack']:.2f}\t{before}\t{record['run']}\t{record['from']}\t{end}\t"
-                         f"{start}\t{folded_end}\t{runs_text}\n")
+                         f"{name}\t{runs_text}\n")
     with open(os.path.join(arguments.folder, "failing_groups.tsv"), "w") as handle:
-        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tends\tfrom\tto\tfailing_ends_by_run\n")
-        for (side, group, start, folded_end), entry in sorted(groups.items(),
-                                                             key=lambda item: (item[0][0], item[1]["worst"][0])):
-            slack, before, short, _, _ = entry["worst"]
+        handle.write("side\tclass\tgroup\tworst_ps\tnominal_ps\tworst_run\tends\tworst_from\tworst_to\t"
+                     "failing_ends_by_run\n")
+        for (side, group, name), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[1]["worst"][0])):
+            slack, before, short, start, end = entry["worst"]
             before_text = f"{before:.2f}" if before is not None else ">150"
             runs_text = " ".join(f"{short}:{count}" for short, count in sorted(entry["runs"].items()))
-            handle.write(f"{side}\t{group}\t{slack:.2f}\t{before_text}\t{short}\t{entry['ends']}\t{start}\t{folded_end}\t"
+            handle.write(f"{side}\t{group}\t{name}\t{slack:.2f}\t{before_text}\t{short}\t{entry['ends']}\t{start}\t{end}\t"
                          f"{runs_text}\n")
     report.append("")
     report.append(f"{len(ends)} failing ends in {len(groups)} groups, in failing_endpoints.tsv and failing_groups.tsv")
