@@ -201,6 +201,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--runs", nargs="*", help="run names; every level, mode, corner and reading by default")
     parser.add_argument("--shown", type=int, default=10, help="failing paths shown for each run and side")
+    parser.add_argument("--window", type=float, default=150.0, help="the scripts' window, in ps")
     arguments = parser.parse_args()
 
     problems = []
@@ -266,7 +267,8 @@ def main():
                             row.append("-")
                             verdict = "unknown" if group == "barred" else verdict
                             continue
-                        row.append(f"{worst:+.1f} ({int(count)})")
+                        shown = f"> +{arguments.window:.0f}" if worst >= arguments.window else f"{worst:+.1f}"
+                        row.append(f"{shown} ({int(count)})")
                         if group == "barred" and worst < 0:
                             verdict = "missed"
                             bar_misses.append(f"{name}: barred {side} {worst:+.2f} ps under 0 ps at {int(count)} ends")
@@ -330,14 +332,15 @@ def main():
             entry["runs"][short] += 1
 
     with open(os.path.join(arguments.folder, "failing_endpoints.tsv"), "w") as handle:
-        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tfrom\tto\tgroup\truns\n")
+        handle.write("# failing ends of the crosstalk estimate, written by scripts/crosstalk_summary.py (make crosstalk)\n")
+        handle.write("side\tclass\tworst_ps\tnominal_ps\tworst_run\tfailing_runs\tfrom\tto\tgroup\n")
         for (side, group, end), record in sorted(ends.items(), key=lambda item: (item[0][0], item[1]["slack"])):
             name = named_group(side, *group_of(record["from"], end))
             before = f"{record['nominal']:.2f}" if record["nominal"] is not None else ">150"
-            runs_text = " ".join(f"{short}:{slack:.2f}" for short, slack in sorted(record["runs"].items()))
-            handle.write(f"{side}\t{group}\t{record['slack']:.2f}\t{before}\t{record['run']}\t{record['from']}\t{end}\t"
-                         f"{name}\t{runs_text}\n")
+            handle.write(f"{side}\t{group}\t{record['slack']:.2f}\t{before}\t{record['run']}\t{len(record['runs'])}\t"
+                         f"{record['from']}\t{end}\t{name}\n")
     with open(os.path.join(arguments.folder, "failing_groups.tsv"), "w") as handle:
+        handle.write("# failing groups of the crosstalk estimate, written by scripts/crosstalk_summary.py (make crosstalk)\n")
         handle.write("side\tclass\tgroup\tworst_ps\tnominal_ps\tworst_run\tends\tworst_from\tworst_to\t"
                      "failing_ends_by_run\n")
         for (side, group, name), entry in sorted(groups.items(), key=lambda item: (item[0][0], item[1]["worst"][0])):
