@@ -179,28 +179,47 @@ crosstalk_case = mkdir -p $(CHECKS_DIR)/crosstalk_cases; log=$(CHECKS_DIR)/cross
   else echo "crosstalk_cases: FAIL: $(1) ended with exit $$status, wanted $(3) and a line '$(4)'"; cat $$log; exit 1; fi
 
 # $(call crosstalk_summary_case,NAME,CHANGE,PATTERN,SAYING) copies the good
-# run log of tests/cases, changes it, and wants the summary to fail on it.
+# run log of tests/cases, a flat nominal run, as the nominal and estimate
+# runs, changes them, and wants the summary to fail with the pattern, or to
+# pass when there is none.
 crosstalk_summary_case = folder=$(CHECKS_DIR)/crosstalk_cases/$(1); rm -rf $$folder; mkdir -p $$folder; \
-  cp tests/cases/crosstalk_run.log $$folder/top_func_ss_estimate.log; echo 0 > $$folder/top_func_ss_estimate.status; \
-  cp tests/cases/crosstalk_run.log $$folder/top_func_ss_nominal.log; echo 0 > $$folder/top_func_ss_nominal.status; \
-  sed -i 's/top_func_ss_estimate/top_func_ss_nominal/' $$folder/top_func_ss_nominal.log; \
+  cp tests/cases/crosstalk_run.log $$folder/flat_func_ss_nominal.log; echo 0 > $$folder/flat_func_ss_nominal.status; \
+  sed 's/flat_func_ss_nominal/flat_func_ss_estimate/' tests/cases/crosstalk_run.log > $$folder/flat_func_ss_estimate.log; \
+  echo 0 > $$folder/flat_func_ss_estimate.status; \
   for table in top_SS part_SS top_FF part_FF; do printf 'net\ttotal_ff\tcoupling_ff\tshare_pct\n' > $$folder/coupling_$${table}_nets.tsv; done; \
   $(2); \
-  $(call crosstalk_case,$(1),python3 scripts/crosstalk_summary.py $$folder --runs top_func_ss_nominal top_func_ss_estimate,$(if $(3),1,0),$(or $(3),PASS: 2 runs),$(4))
+  $(call crosstalk_case,$(1),python3 scripts/crosstalk_summary.py $$folder --runs flat_func_ss_nominal flat_func_ss_estimate,$(if $(3),1,0),$(or $(3),PASS: 2 runs),$(4))
+
+# $(call crosstalk_class_edit,SIDE,CLASS,SLACK) puts one failing end of a
+# class into the estimate's log, with its figures
+crosstalk_class_edit = sed -i -e 's/^\(FIGURE flat_func_ss_estimate_$(1)_$(2)_worst_ps\) .*/\1 $(3)/' \
+  -e 's/^\(FIGURE flat_func_ss_estimate_$(1)_$(2)_failing\) .*/\1 1/' \
+  -e '/^crosstalk: DONE/i CLASS flat_func_ss_estimate $(1) $(2) $(3) u_part1/cost_q[5]$$_DFF_P_/QN u_part1/g_lane[1].u_lane.partial[0][9]$$_DFF_P_/D' \
+  $$folder/flat_func_ss_estimate.log
 
 # A SPEF without coupling must fail the first step rather than give no
 # coupling, and so must one whose couplings stand under one net only. The
 # summary passes the good runs and fails them once they have crashed, timed
-# out, lost a figure or their log, or left a line that does not parse.
+# out, lost a figure or their log, or left a line that does not parse. It
+# fails a barred path under 0 ps and passes an internal one, and fails a
+# class figure that its list of ends does not bear out. The split fails a
+# SPEF without couplings and a clock net that the SPEF lacks.
 crosstalk_cases:
 	@$(call crosstalk_case,crosstalk_coupled,python3 scripts/crosstalk_spef.py tests/cases/crosstalk_coupled.spef --label case,0,FIGURE case_coupling_ff 3.0,the coupled nets passed)
 	@$(call crosstalk_case,crosstalk_no_coupling,python3 scripts/crosstalk_spef.py tests/cases/crosstalk_no_coupling.spef --label case,1,FAIL: case: no coupling capacitance,the SPEF without coupling failed as it must)
 	@$(call crosstalk_case,crosstalk_one_sided,python3 scripts/crosstalk_spef.py tests/cases/crosstalk_one_sided.spef --label case,1,FAIL: case: 1 coupling pairs are listed under one of their nets only,the one-sided coupling failed as it must)
 	@$(call crosstalk_case,crosstalk_missing_spef,python3 scripts/crosstalk_spef.py tests/cases/crosstalk_missing.spef --label case,1,FAIL: cannot read,the missing SPEF failed as it must)
 	@$(call crosstalk_summary_case,crosstalk_summary_good,true,,the good runs passed)
-	@$(call crosstalk_summary_case,crosstalk_summary_crash,echo 139 > $$folder/top_func_ss_estimate.status,crashed with signal 11,the crash failed as it must)
-	@$(call crosstalk_summary_case,crosstalk_summary_timeout,echo 124 > $$folder/top_func_ss_estimate.status,timed out,the time-out failed as it must)
-	@$(call crosstalk_summary_case,crosstalk_summary_figure,sed -i '/^FIGURE top_func_ss_estimate_hold_worst_ps/d' $$folder/top_func_ss_estimate.log,1 of 6 figures missing,the lost figure failed as it must)
-	@$(call crosstalk_summary_case,crosstalk_summary_unparsed,sed -i 's/^FIGURE top_func_ss_estimate_setup_worst_ps .*/& ps/' $$folder/top_func_ss_estimate.log,unparsed line,the unparsed line failed as it must)
-	@$(call crosstalk_summary_case,crosstalk_summary_unfinished,sed -i '/^crosstalk: DONE/d' $$folder/top_func_ss_estimate.log,does not end its run,the unfinished log failed as it must)
-	@$(call crosstalk_summary_case,crosstalk_summary_log,rm $$folder/top_func_ss_estimate.log,no log,the missing log failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_crash,echo 139 > $$folder/flat_func_ss_estimate.status,crashed with signal 11,the crash failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_timeout,echo 124 > $$folder/flat_func_ss_estimate.status,timed out,the time-out failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_figure,sed -i '/^FIGURE flat_func_ss_estimate_hold_worst_ps/d' $$folder/flat_func_ss_estimate.log,1 of 14 figures missing,the lost figure failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_unparsed,sed -i 's/^FIGURE flat_func_ss_estimate_setup_worst_ps .*/& ps/' $$folder/flat_func_ss_estimate.log,unparsed line,the unparsed line failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_unfinished,sed -i '/^crosstalk: DONE/d' $$folder/flat_func_ss_estimate.log,does not end its run,the unfinished log failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_log,rm $$folder/flat_func_ss_estimate.log,no log,the missing log failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_barred,$(call crosstalk_class_edit,setup,barred,-5.00),bar missed: flat_func_ss_estimate: barred setup -5.00 ps,the barred path under 0 ps failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_barred_hold,$(call crosstalk_class_edit,hold,barred,-0.01),bar missed: flat_func_ss_estimate: barred hold -0.01 ps,the barred hold path under 0 ps failed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_internal,$(call crosstalk_class_edit,setup,internal,-5.00),,the internal path under 0 ps passed as it must)
+	@$(call crosstalk_summary_case,crosstalk_summary_unlisted,sed -i 's/^\(FIGURE flat_func_ss_estimate_hold_barred_failing\) .*/\1 1/' $$folder/flat_func_ss_estimate.log,1 failing barred hold ends counted,the unlisted barred end failed as it must)
+	@$(call crosstalk_case,crosstalk_split_coupled,python3 scripts/crosstalk_split.py tests/cases/crosstalk_coupled.spef --scope top --clock-nets tests/cases/crosstalk_clock_nets.tsv --late $(CHECKS_DIR)/crosstalk_cases/split_late.spef --early $(CHECKS_DIR)/crosstalk_cases/split_early.spef --clock-late 2 --clock-early 0 --data-late 1 --data-early 1 --label case,0,FIGURE case_late_ff 6.000,the clock net split as it must)
+	@$(call crosstalk_case,crosstalk_split_no_coupling,python3 scripts/crosstalk_split.py tests/cases/crosstalk_no_coupling.spef --scope top --clock-nets tests/cases/crosstalk_clock_nets.tsv --late $(CHECKS_DIR)/crosstalk_cases/split_late.spef --early $(CHECKS_DIR)/crosstalk_cases/split_early.spef --clock-late 2 --clock-early 0 --data-late 2 --data-early 0 --label case,1,FAIL: case: no coupling capacitance,the SPEF without coupling failed the split as it must)
+	@$(call crosstalk_case,crosstalk_split_unknown_clock,python3 scripts/crosstalk_split.py tests/cases/crosstalk_coupled.spef --scope top --clock-nets tests/cases/crosstalk_clock_nets_unknown.tsv --late $(CHECKS_DIR)/crosstalk_cases/split_late.spef --early $(CHECKS_DIR)/crosstalk_cases/split_early.spef --clock-late 2 --clock-early 0 --data-late 1 --data-early 1 --label case,1,FAIL: case: 1 clock nets are not in the SPEF,the unknown clock net failed as it must)
