@@ -52,19 +52,23 @@ def group_of(start, end):
 
 
 # Named groups of failing paths, by side, folded start and folded end. The
-# first that matches names the path, and others keep their folded names.
+# first that matches names the path, and others keep their folded names. At
+# the top alone a partition's pin folds to u_partN.
 NAMED_GROUPS = [
     ("scan hops", None, None, r"/SI$"),
     ("spine weights into the partitions", "setup", r"^u_spine\..*out_weight", r"^u_partN/(left_weight_q|in_weight)"),
     ("spine costs into the partitions", "setup", r"^u_spine\..*out_cost", r"^u_partN/(cost_q|in_cost)"),
     ("core reset into the partitions", "setup", r"^u_core_reset_sync\.", r"^u_partN/"),
     ("pass_active into the affinity FIFO read pointers", "setup", r"^u_pass_ctrl\.pass_active", r"^u_aff_fifo\.read_"),
-    ("partition lockup latches to scan_out", "setup", r"^u_partN/scan_lockup", r"scan_out"),
-    ("partition outputs into the gather", "hold", r"^u_partN/", r"^u_gather\."),
+    ("partition lockup latches to scan_out", "setup", r"^u_partN(/scan_lockup|$)", r"^scan_out"),
+    ("partition outputs into the gather", "hold", r"^u_partN(/|$)", r"^u_gather\."),
     ("affinity stream into the affinity FIFO", "hold", r"^aff_(data|valid)", r"^u_aff_fifo\."),
-    ("partition BIST flags into the BIST controller", "hold", r"^u_partN/", r"^u_mbist\."),
+    ("partition BIST flags into the BIST controller", "hold", r"^u_partN(/|$)", r"^u_mbist\."),
     ("AHB-Lite inputs and fabric reset", "hold", r"^(h[a-z]+|rst_fabric_n)(\[|$)", None),
-    ("affinity SRAM pins", "hold", None, r"^u_aff_buffer\.g_bank\[\*\]\.u_sram/"),
+    ("affinity SRAM pins", "hold", None, r"^u_aff_buffer\.g_bank\[\*\]\.u_sram\."),
+    ("status link into the register slave", "hold", r"^u_status_link\.", r"^u_ahb_regs\."),
+    ("register slave into the pass control", "hold", r"^u_ahb_regs\.", r"^u_pass_ctrl\."),
+    ("gather stages", "hold", r"^u_gather\.", r"^u_gather\."),
 ]
 
 
