@@ -39,11 +39,13 @@ capture  FF      flat   +452.7    +419.2     -33.6   +5.3     -27.9     -33.2   
 =======  ======  =====  ========  =========  ======  =======  ========  ======  ===========
 
 The figures above were made again by ``make crosstalk CROSSTALK_THREADS=2
-CROSSTALK_JOBS=2`` at 319bc9b (the scripts of crosstalk-3, summary at
-8add715) on the same layout. The top's SPEF was extracted by ``signoff run
+CROSSTALK_JOBS=2`` at 319bc9b (the scripts of crosstalk-3, summary again at
+25aa4e0) on the same layout. The top's SPEF was extracted by ``signoff run
 signoff/cau_top_eco.toml --only parasitics`` into a folder of its own, from
 the same ``layout/final.odb`` and rules as the sign-off run (37,040,839
-bytes, md5 14944b0f). Every worst figure and failing count above is that
+bytes). It equals the SPEF of the top's sign-off run in
+``build/signoff-runs/top/parasitics`` line for line, except for its
+``*DATE`` line. Every worst figure and failing count above is that
 run's, and its list of failing paths again holds 2,618 rows. The 32
 sessions took 3 min 35 s with two threads each, two at a time.
 
@@ -77,48 +79,35 @@ worst est  x1      ends  class     group                                        
 -9.2       +26.9   12    internal  u_partN/cost_q[*] to u_partN/g_lane[*].u_lane.g_partial[*].self_product[*]/D                u_part1/g_lane[5].u_lane.g_partial[0].self_product[19]/D    f m SS: flat 12
 -6.2       +28.0   4     internal  u_partN/u_row_buffer.above[*] to u_partN/g_lane[*].u_lane.g_partial[*].upleft_product[*]/D  u_part2/g_lane[6].u_lane.g_partial[1].upleft_product[19]/D  f m SS: flat 4
 =========  ======  ====  ========  ==========================================================================================  ==========================================================  =================================================
-
 Hold fails in every mode:
 
-=========  =====  ====  ========  =====================================================================================  =================================================  =============================================================================
-worst est  x1     ends  class     group                                                                                  worst end                                          failing ends (f m s c = func mbist shift capture)
-=========  =====  ====  ========  =====================================================================================  =================================================  =============================================================================
--34.3      +36.7  428   barred    partition outputs into the gather                                                      u_gather.g_slice[0].first_cost_slice[121]/D        f m SS: top 5, flat 242; f m FF: top 378, flat 428
--29.9      +40.8  40    barred    scan hops                                                                              u_gather.g_slice[0].first_cost_slice[3]/SI         f m s c SS: top 12, flat 12; f m FF: top 39, flat 39; s c FF: top 40, flat 40
--27.9      +20.2  389   barred    affinity stream into the affinity FIFO                                                 u_aff_fifo.g_entry[1].entry_data[32]/D             s c SS: top 41, flat 41; s c FF: top 389, flat 389
--22.6      +12.9  14    barred    partition BIST flags into the BIST controller                                          u_mbist.fail_all[10]/D                             f m FF: top 11, flat 14; f m SS: flat 7
--22.4      +7.5   1     barred    u_status_link.status_done to u_ahb_regs.busy/D                                         u_ahb_regs.busy/D                                  s c SS: top 1, flat 1; s c FF: top 1, flat 1
--20.3      +16.4  36    barred    AHB-Lite inputs and fabric reset                                                       fabric_cross_rst_n/D                               s c SS: top 5, flat 5; s FF: top 35, flat 35; c FF: top 36, flat 36
--20.1      +19.4  2     barred    u_aff_buffer.read_address[*] to u_aff_buffer.g_bank[*].u_sram.u_macro/ce_in            u_aff_buffer.g_bank[4].u_sram.u_macro/ce_in        f m c FF: top 2, flat 2
--19.8      +8.0   21    barred    u_status_link.status_underrun_count[*] to u_ahb_regs.underrun_count[*]/D               u_ahb_regs.underrun_count[4]/D                     s c SS: top 6, flat 6; s c FF: top 21, flat 21
--18.1      +12.3  12    barred    u_aff_buffer.write_address[*] to u_aff_buffer.g_bank[*].u_sram.u_macro/addr_in[*]      u_aff_buffer.g_bank[3].u_sram.u_macro/addr_in[4]   f m s c FF: top 12, flat 12
--16.0      +10.9  1     barred    u_status_link.acknowledge to u_status_link.u_acknowledge_sync.sync_stage1/D            u_status_link.u_acknowledge_sync.sync_stage1/D     s c FF: top 1, flat 1
--13.0      +10.4  1     barred    u_spine.spine_line_start to u_spine.out_line_start/D                                   u_spine.out_line_start/D                           f m s c SS: top 1, flat 1; f m s c FF: top 1, flat 1
--12.7      +14.9  1     barred    u_status_link.status_line0_ready to u_ahb_regs.line0_ready/D                           u_ahb_regs.line0_ready/D                           s c FF: top 1, flat 1
--11.7      +12.4  1     barred    u_status_link.status_dropped to u_ahb_regs.dropped/D                                   u_ahb_regs.dropped/D                               s c FF: top 1, flat 1
--11.3      +22.4  3     barred    u_aff_buffer.read_address[*] to u_aff_buffer.g_bank[*].u_sram.u_macro/addr_in[*]       u_aff_buffer.g_bank[3].u_sram.u_macro/addr_in[3]   f m s c FF: top 3, flat 3
--10.6      +15.9  96    barred    u_gather.g_slice[*].first_cost_slice[*] to u_gather.g_slice[*].second_cost_slice[*]/D  u_gather.g_slice[3].second_cost_slice[63]/D        f m s c SS: top 7, flat 7; f m s c FF: top 96, flat 96
--10.5      +12.8  1     barred    u_spine.spine_first_line to u_spine.out_first_line/D                                   u_spine.out_first_line/D                           f m s c SS: top 1, flat 1; f m s c FF: top 1, flat 1
--10.5      +47.3  5     barred    u_ahb_regs.length_last[*] to u_pass_ctrl.length_last[*]/D                              u_pass_ctrl.length_last[0]/D                       s c FF: top 5, flat 5
--10.4      +12.3  4     barred    u_aff_fifo.read_gray[*] to u_aff_fifo.u_read_sync.sync_stage1[*]/D                     u_aff_fifo.u_read_sync.sync_stage1[3]/D            s c FF: top 4, flat 4
--10.2      +15.4  1     barred    u_status_link.status_underrun to u_ahb_regs.underrun/D                                 u_ahb_regs.underrun/D                              s c FF: top 1, flat 1
--9.9       +22.5  35    barred    u_aff_fifo.g_entry[*].entry_data[*] to u_aff_buffer.head_data[*]/D                     u_aff_buffer.head_data[14]/D                       s c FF: top 35, flat 35
--9.6       +6.8   84    internal  scan hops                                                                              u_part2/g_lane[6].u_lane.g_partial[0].base[20]/SI  f m s c SS: flat 12; f m s c FF: flat 84
--9.5       +20.4  2     barred    u_mbist.bist_addr[*] to u_aff_buffer.g_bank[*].u_sram.u_macro/addr_in[*]               u_aff_buffer.g_bank[1].u_sram.u_macro/addr_in[2]   f m s c FF: top 2, flat 2
--7.6       +54.7  4     barred    u_ahb_regs.count_last[*] to u_pass_ctrl.count_last[*]/D                                u_pass_ctrl.count_last[1]/D                        s c FF: top 4, flat 4
--7.4       +16.6  1     barred    u_status_link.request to u_status_link.u_request_sync.sync_stage1/D                    u_status_link.u_request_sync.sync_stage1/D         s c FF: top 1, flat 1
--5.5       +9.9   55    barred    u_gather.g_slice[*].second_cost_slice[*] to u_gather.g_slice[*].agg_data_slice[*]/D    u_gather.g_slice[2].agg_data_slice[31]/D           f m s c FF: top 55, flat 55
--4.3       +17.7  4     barred    u_aff_fifo.write_gray[*] to u_aff_fifo.u_write_sync.sync_stage1[*]/D                   u_aff_fifo.u_write_sync.sync_stage1[1]/D           s c FF: top 4, flat 4
--4.2       +20.1  1     barred    u_ahb_regs.start_toggle to u_pass_ctrl.u_start_sync.sync_stage1/D                      u_pass_ctrl.u_start_sync.sync_stage1/D             s c FF: top 1, flat 1
--3.8       +10.6  32    internal  u_partN/left_weight_q[*] to u_partN/left_weight_product[*]/D                           u_part1/left_weight_product[11]/D                  f m s c FF: flat 32
--2.1       +44.5  2     barred    u_aff_buffer.write_address[*] to u_aff_buffer.g_bank[*].u_sram.u_macro/we_in           u_aff_buffer.g_bank[4].u_sram.u_macro/we_in        f m s c FF: top 2, flat 2
--1.9       +19.4  1     barred    u_mbist.operation to u_mbist.bist_we/D                                                 u_mbist.bist_we/D                                  f m s c FF: top 1, flat 1
--1.3       +41.6  1     barred    cost_data[*] to u_spine.g_input[*].input_cost_slice[*]/D                               u_spine.g_input[3].input_cost_slice[125]/D         s c FF: top 1, flat 1
--0.7       +18.4  1     barred    u_normalizer.step_valid[*] to u_normalizer.step_valid[*]/D                             u_normalizer.step_valid[4]/D                       f m s c FF: top 1, flat 1
--0.4       +54.6  1     barred    u_mbist.bist_en_part[*] to u_partN/bist_en_q/D                                         u_part2/bist_en_q/D                                f m FF: flat 1
--0.1       +26.1  4     internal  u_partN/g_lane[*].u_lane.partial[*][*] to u_partN/g_lane[*].u_lane.loop_partial[*]/D   u_part1/g_lane[5].u_lane.loop_partial[12]/D        f m s c FF: flat 4
-=========  =====  ====  ========  =====================================================================================  =================================================  =============================================================================
-
+=========  =====  ====  ========  ====================================================================================  =================================================  =============================================================================
+worst est  x1     ends  class     group                                                                                 worst end                                          failing ends (f m s c = func mbist shift capture)
+=========  =====  ====  ========  ====================================================================================  =================================================  =============================================================================
+-34.3      +36.7  428   barred    partition outputs into the gather                                                     u_gather.g_slice[0].first_cost_slice[121]/D        f m SS: top 5, flat 242; f m FF: top 378, flat 428
+-29.9      +40.8  40    barred    scan hops                                                                             u_gather.g_slice[0].first_cost_slice[3]/SI         f m s c SS: top 12, flat 12; f m FF: top 39, flat 39; s c FF: top 40, flat 40
+-27.9      +20.2  389   barred    affinity stream into the affinity FIFO                                                u_aff_fifo.g_entry[1].entry_data[32]/D             s c SS: top 41, flat 41; s c FF: top 389, flat 389
+-22.6      +12.9  14    barred    partition BIST flags into the BIST controller                                         u_mbist.fail_all[10]/D                             f m FF: top 11, flat 14; f m SS: flat 7
+-22.4      +7.5   25    barred    status link into the register slave                                                   u_ahb_regs.busy/D                                  s c SS: top 7, flat 7; s c FF: top 25, flat 25
+-20.3      +16.4  36    barred    AHB-Lite inputs and fabric reset                                                      fabric_cross_rst_n/D                               s c SS: top 5, flat 5; s FF: top 35, flat 35; c FF: top 36, flat 36
+-20.1      +19.4  21    barred    affinity SRAM pins                                                                    u_aff_buffer.g_bank[4].u_sram.u_macro/ce_in        f m c FF: top 21, flat 21; s FF: top 19, flat 19
+-16.0      +10.9  1     barred    u_status_link.acknowledge to u_status_link.u_acknowledge_sync.sync_stage1/D           u_status_link.u_acknowledge_sync.sync_stage1/D     s c FF: top 1, flat 1
+-13.0      +10.4  1     barred    u_spine.spine_line_start to u_spine.out_line_start/D                                  u_spine.out_line_start/D                           f m s c SS: top 1, flat 1; f m s c FF: top 1, flat 1
+-10.6      +15.9  151   barred    gather stages                                                                         u_gather.g_slice[3].second_cost_slice[63]/D        f m s c SS: top 7, flat 7; f m s c FF: top 151, flat 151
+-10.5      +12.8  1     barred    u_spine.spine_first_line to u_spine.out_first_line/D                                  u_spine.out_first_line/D                           f m s c SS: top 1, flat 1; f m s c FF: top 1, flat 1
+-10.5      +47.3  10    barred    register slave into the pass control                                                  u_pass_ctrl.length_last[0]/D                       s c FF: top 10, flat 10
+-10.4      +12.3  4     barred    u_aff_fifo.read_gray[*] to u_aff_fifo.u_read_sync.sync_stage1[*]/D                    u_aff_fifo.u_read_sync.sync_stage1[3]/D            s c FF: top 4, flat 4
+-9.9       +22.5  35    barred    u_aff_fifo.g_entry[*].entry_data[*] to u_aff_buffer.head_data[*]/D                    u_aff_buffer.head_data[14]/D                       s c FF: top 35, flat 35
+-9.6       +6.8   84    internal  scan hops                                                                             u_part2/g_lane[6].u_lane.g_partial[0].base[20]/SI  f m s c SS: flat 12; f m s c FF: flat 84
+-7.4       +16.6  1     barred    u_status_link.request to u_status_link.u_request_sync.sync_stage1/D                   u_status_link.u_request_sync.sync_stage1/D         s c FF: top 1, flat 1
+-4.3       +17.7  4     barred    u_aff_fifo.write_gray[*] to u_aff_fifo.u_write_sync.sync_stage1[*]/D                  u_aff_fifo.u_write_sync.sync_stage1[1]/D           s c FF: top 4, flat 4
+-3.8       +10.6  32    internal  u_partN/left_weight_q[*] to u_partN/left_weight_product[*]/D                          u_part1/left_weight_product[11]/D                  f m s c FF: flat 32
+-1.9       +19.4  1     barred    u_mbist.operation to u_mbist.bist_we/D                                                u_mbist.bist_we/D                                  f m s c FF: top 1, flat 1
+-1.3       +41.6  1     barred    cost_data[*] to u_spine.g_input[*].input_cost_slice[*]/D                              u_spine.g_input[3].input_cost_slice[125]/D         s c FF: top 1, flat 1
+-0.7       +18.4  1     barred    u_normalizer.step_valid[*] to u_normalizer.step_valid[*]/D                            u_normalizer.step_valid[4]/D                       f m s c FF: top 1, flat 1
+-0.4       +54.6  1     barred    u_mbist.bist_en_part[*] to u_partN/bist_en_q/D                                        u_part2/bist_en_q/D                                f m FF: flat 1
+-0.1       +26.1  4     internal  u_partN/g_lane[*].u_lane.partial[*][*] to u_partN/g_lane[*].u_lane.loop_partial[*]/D  u_part1/g_lane[5].u_lane.loop_partial[12]/D        f m s c FF: flat 4
+=========  =====  ====  ========  ====================================================================================  =================================================  =============================================================================
 
 The worst setup path, flat in func at SS, is two hops of the spine's
 weight bus. The launch clock reaches ``u_spine.out_weight[22]`` at
