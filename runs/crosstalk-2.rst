@@ -79,6 +79,7 @@ worst est  x1      ends  class     group                                        
 -9.2       +26.9   12    internal  u_partN/cost_q[*] to u_partN/g_lane[*].u_lane.g_partial[*].self_product[*]/D                u_part1/g_lane[5].u_lane.g_partial[0].self_product[19]/D    f m SS: flat 12
 -6.2       +28.0   4     internal  u_partN/u_row_buffer.above[*] to u_partN/g_lane[*].u_lane.g_partial[*].upleft_product[*]/D  u_part2/g_lane[6].u_lane.g_partial[1].upleft_product[19]/D  f m SS: flat 4
 =========  ======  ====  ========  ==========================================================================================  ==========================================================  =================================================
+
 Hold fails in every mode:
 
 =========  =====  ====  ========  ====================================================================================  =================================================  =============================================================================
