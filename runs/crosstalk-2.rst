@@ -39,15 +39,15 @@ capture  FF      flat   +452.7    +419.2     -33.6   +5.3     -27.9     -33.2   
 =======  ======  =====  ========  =========  ======  =======  ========  ======  ===========
 
 The figures above were made again by ``make crosstalk CROSSTALK_THREADS=2
-CROSSTALK_JOBS=2`` at 319bc9b (the scripts of crosstalk-3, summary again at
-25aa4e0) on the same layout. The top's SPEF was extracted by ``signoff run
-signoff/cau_top_eco.toml --only parasitics`` into a folder of its own, from
-the same ``layout/final.odb`` and rules as the sign-off run (37,040,839
-bytes). It equals the SPEF of the top's sign-off run in
-``build/signoff-runs/top/parasitics`` line for line, except for its
-``*DATE`` line. Every worst figure and failing count above is that
-run's, and its list of failing paths again holds 2,618 rows. The 32
-sessions took 3 min 35 s with two threads each, two at a time.
+CROSSTALK_JOBS=2`` at a52c3d3 (the scripts of crosstalk-3) on the same
+layout (DEF md5 71127050) and the top's sign-off extraction in
+``build/signoff-runs/top/parasitics``. Every worst figure and failing count
+above is that run's, and its list of failing paths again holds 2,618 rows.
+The 32 sessions took 3 min 18 s with two threads each, two at a time. An
+earlier run at 319bc9b on an extraction of its own, by ``signoff run
+signoff/cau_top_eco.toml --only parasitics`` from the same database, gave
+the same summary and lists. That SPEF equals the sign-off's except for its
+``*DATE`` line.
 
 Failing paths
 -------------

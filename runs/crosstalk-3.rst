@@ -14,12 +14,12 @@ What was run
 ------------
 
 ``make crosstalk_split CROSSTALK_THREADS=2 CROSSTALK_JOBS=2`` ran at
-319bc9b after ``make crosstalk`` (crosstalk-2), on the 1.4 top
+a52c3d3 after ``make crosstalk`` (crosstalk-2), on the 1.4 top
 (``build/cau_top/eco_rev2``), its sign-off extraction and the partition of
-release 1.2. Its summary was written again at 25aa4e0, which names more of
-the groups. The target took 4 min 15 s: six sessions that list the clock
+release 1.2. The target took 4 min 14 s: six sessions that list the clock
 nets, 25 pairs of SPEF copies and 25 timing sessions, two at a time with
-two threads each.
+two threads each. A first run at 319bc9b on an extraction of its own
+(crosstalk-2) gave the same tables.
 
 Method
 ------
