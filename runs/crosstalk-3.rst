@@ -28,9 +28,10 @@ The timer's ``read_spef -coupling_reduction_factor`` scales every coupling
 alike, so it cannot scale clock nets alone. ``scripts/crosstalk_split.py``
 therefore writes a late and an early copy of each SPEF. In each copy, every
 coupling entry becomes a grounded capacitor on the node of the net that
-lists it, times the factor of that net's class, which is what the timer
-does with a coupling on each side. The copies are read with factor 1 by
-``read_spef -max`` and ``read_spef -min``.
+lists it, times the factor of that net's class. The timer treats each side
+of a coupling in the same way when it grounds couplings by a factor. The
+copies are read with factor 1 by ``read_spef -max`` and ``read_spef
+-min``.
 
 The class comes from the timer. A first session in each mode reads the
 hand-off constraints and lists every net with a pin on the clock network
