@@ -57,6 +57,10 @@ FLAT_TIMING_EXE = $(PNR_EXE) -no_init -no_splash -threads $(FLAT_TIMING_THREADS)
 # The crosstalk estimate runs in the router's timer too, like flat timing.
 CROSSTALK_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_THREADS) -exit
 
+# The glitch estimate's timer sessions run in the router's timer, one thread
+# each unless the check pins another count.
+GLITCH_EXE = $(PNR_EXE) -no_init -no_splash -threads $(GLITCH_THREADS) -exit
+
 # The clock report runs in the router's timer as well.
 CLOCK_REPORT_EXE = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
 
