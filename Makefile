@@ -12,7 +12,7 @@ include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk 
   scripts/clock_report.mk
 include scripts/handoff.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk \
-  scripts/capture_sim.mk scripts/frozen_pins.mk scripts/repair_plan.mk scripts/crosstalk.mk
+  scripts/capture_sim.mk scripts/frozen_pins.mk scripts/repair_plan.mk scripts/crosstalk.mk scripts/glitch.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs

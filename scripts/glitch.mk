@@ -1,0 +1,114 @@
+# Crosstalk glitch estimate on quiet nets
+
+# Layouts, parasitics and constraints. The defaults are those of the
+# signed-off top and partition.
+GLITCH_TOP ?= $(TOP_FINAL)
+GLITCH_PART ?= $(PART_FINAL)
+GLITCH_TOP_SPEF_DIR ?= $(SIGNOFF_OUT)/top/parasitics
+GLITCH_PART_SPEF_DIR ?= $(SIGNOFF_OUT)/part/parasitics
+GLITCH_SDC_DIR ?= $(HANDOFF_TOP)
+GLITCH_ENVIRONMENT ?= constraints/cau_top/environment.sdc
+GLITCH_THREADS ?= 1
+GLITCH_JOBS ?= 2
+GLITCH_TIMEOUT ?= 1800
+
+# Peak limit in percent of VDD, and the driver that the sign-off puts on
+# every port
+GLITCH_BAR ?= 25
+GLITCH_PORT_DRIVER ?= BUFx4_ASAP7_75t_R
+
+GLITCH_DIR = $(CHECKS_DIR)/glitch
+GLITCH_LEVELS = part flat
+GLITCH_MODES = func shift
+GLITCH_CORNERS = ss ff
+GLITCH_RUNS = $(foreach level,$(GLITCH_LEVELS),$(foreach mode,$(GLITCH_MODES),$(foreach corner,$(GLITCH_CORNERS), \
+  glitch_$(level)_$(mode)_$(corner))))
+
+.PHONY: glitch glitch_cases glitch_part glitch_flat $(GLITCH_RUNS)
+
+# The partition alone is timed with its own constraints, and the top with
+# the partitions' netlists and parasitics in place.
+glitch_sdc = $(if $(filter part,$(1)),constraints/cau_part/$(2).sdc, \
+  $(GLITCH_SDC_DIR)/cau_top_$(2)_$(if $(filter ss,$(3)),slow,fast).sdc $(GLITCH_ENVIRONMENT))
+glitch_reset_ports = $(if $(filter part,$(1)),rst_n,rst_core_n rst_fabric_n trst_n)
+glitch_tap_ports = $(if $(filter part,$(1)),,tck tms tdi trst_n)
+
+# One timer session a level, mode and corner. The old log and status go
+# first, so that a stopped run leaves nothing that could pass for its result.
+$(GLITCH_RUNS): glitch_%:
+	@mkdir -p $(GLITCH_DIR)
+	@rm -f $(GLITCH_DIR)/$*.log $(GLITCH_DIR)/$*.status
+	@echo "glitch: $* started"
+	@level=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); corner=$(word 3,$(subst _, ,$*)); \
+	GLITCH_RUN=$* GLITCH_LEVEL=$$level GLITCH_MODE=$$mode GLITCH_CORNER=$$corner \
+	GLITCH_TOP_NETLIST=$(GLITCH_TOP)/6_final.v GLITCH_TOP_SPEF=$(GLITCH_TOP_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef \
+	GLITCH_PART_NETLIST=$(GLITCH_PART)/6_final.v GLITCH_PART_SPEF=$(GLITCH_PART_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef \
+	GLITCH_SDC="$(strip $(call glitch_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*))))" \
+	GLITCH_RESET_PORTS="$(call glitch_reset_ports,$(word 1,$(subst _, ,$*)))" GLITCH_TEST_PORTS="test_mode scan_en" \
+	GLITCH_TAP_PORTS="$(call glitch_tap_ports,$(word 1,$(subst _, ,$*)))" \
+	  timeout -k 30 $(GLITCH_TIMEOUT) $(GLITCH_EXE) scripts/glitch.tcl > $(GLITCH_DIR)/$*.log 2>&1; \
+	echo $$? > $(GLITCH_DIR)/$*.status; \
+	grep -E '^glitch: ' $(GLITCH_DIR)/$*.log | grep -vE ' bytes$$' | sed 's/^glitch: /glitch: $*: /'; \
+	echo "glitch: $* ended with exit $$(cat $(GLITCH_DIR)/$*.status)"
+
+# the estimate of one level from its sessions
+glitch_estimate = python3 scripts/glitch.py $(GLITCH_DIR) --level $(1) --bar $(GLITCH_BAR) \
+  --port-driver $(GLITCH_PORT_DRIVER) \
+  --part-spef ss=$(GLITCH_PART_SPEF_DIR)/SS.spef ff=$(GLITCH_PART_SPEF_DIR)/FF.spef \
+  $(if $(filter flat,$(1)),--top-spef ss=$(GLITCH_TOP_SPEF_DIR)/SS.spef ff=$(GLITCH_TOP_SPEF_DIR)/FF.spef)
+
+glitch_part:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(GLITCH_JOBS) $(filter glitch_part_%,$(GLITCH_RUNS))
+	scripts/run_check glitch_part $(call glitch_estimate,part)
+
+glitch_flat:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(GLITCH_JOBS) $(filter glitch_flat_%,$(GLITCH_RUNS))
+	scripts/run_check glitch_flat $(call glitch_estimate,flat)
+
+# Both levels run, and either one failing fails the check.
+glitch:
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) glitch_part || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) glitch_flat || status=1; \
+	echo "glitch: $$(cat $(CHECKS_DIR)/glitch_part/verdict.txt 2>/dev/null || echo 'glitch_part: no verdict')"; \
+	echo "glitch: $$(cat $(CHECKS_DIR)/glitch_flat/verdict.txt 2>/dev/null || echo 'glitch_flat: no verdict')"; \
+	exit $$status
+
+# Bad cases on copies of the partition's SS parasitics and its sessions.
+# net337, a scan_en net at 23% of VDD, gets its ground capacitance as
+# coupling to net53, whose driver switches in 5 ps.
+GLITCH_CASE_VICTIM ?= net337
+GLITCH_CASE_NEIGHBOUR ?= net53
+GLITCH_CASES_DIR = $(CHECKS_DIR)/glitch_cases
+GLITCH_CASE_SPEF = $(GLITCH_PART_SPEF_DIR)/SS.spef
+comma := ,
+
+# $(call glitch_case,NAME,PREPARE,SPEF,PATTERN,SAYING) copies the sessions,
+# prepares the case and wants the estimate to fail with a line of the pattern
+glitch_case = folder=$(GLITCH_CASES_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
+  cp $(GLITCH_DIR)/part_func_ss.log $(GLITCH_DIR)/part_func_ss.status $(GLITCH_DIR)/part_shift_ss.log \
+    $(GLITCH_DIR)/part_shift_ss.status $$folder/; \
+  $(2); \
+  python3 scripts/glitch.py $$folder --level part --corners ss --bar $(GLITCH_BAR) --port-driver $(GLITCH_PORT_DRIVER) \
+    --part-spef ss=$(3) > $$folder/case.log 2>&1; status=$$?; \
+  if [ $$status -eq 1 ] && grep -qE '$(4)' $$folder/case.log; then echo "glitch_cases: $(1): $(5)"; \
+  else echo "glitch_cases: FAIL: $(1) ended with exit $$status, wanted 1 and a line '$(4)'"; tail -20 $$folder/case.log; exit 1; fi
+
+glitch_cases:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(GLITCH_JOBS) glitch_part_func_ss glitch_part_shift_ss
+	@$(call glitch_case,coupling,python3 scripts/glitch_case.py $(GLITCH_PART_SPEF_DIR)/SS.spef $$folder/SS.spef \
+	  --victim $(GLITCH_CASE_VICTIM) --neighbour $(GLITCH_CASE_NEIGHBOUR),$$folder/SS.spef,FAIL: $(GLITCH_CASE_VICTIM) test,\
+the ground moved into coupling failed as it must)
+	@$(call glitch_case,missing_spef,true,$$folder/SS.spef,FAIL: cannot read,the missing SPEF failed as it must)
+	@$(call glitch_case,unparsed_spef,sed '0$(comma)/^\*CAP/s//*CAP\nstray words in a capacitor list/' \
+	  $(GLITCH_PART_SPEF_DIR)/SS.spef > $$folder/SS.spef,$$folder/SS.spef,unparsed line: stray words,\
+the unparsed SPEF line failed as it must)
+	@$(call glitch_case,unparsed_log,sed -i '0$(comma)/^DRIVER /s/$$/ ps/' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
+unparsed line: DRIVER,the unparsed session line failed as it must)
+	@$(call glitch_case,missing_slew,sed -i 's/^DRIVER input53\/Y \(\S*\) X .*/DRIVER input53\/Y \1 X - -/' \
+	  $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),the timer gives no slew at input53/Y,the missing slew failed as it must)
+	@$(call glitch_case,missing_driver,sed -i '/^DRIVER input53\/Y /d' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
+the timer gives no figure for its driver input53/Y,the missing driver failed as it must)
+	@$(call glitch_case,unfinished,sed -i '/^glitch: DONE/d' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
+does not end its run,the unfinished session failed as it must)
+	@$(call glitch_case,crash,echo 139 > $$folder/part_func_ss.status,$(GLITCH_CASE_SPEF),crashed with signal 11,\
+the crashed session failed as it must)

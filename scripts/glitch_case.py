@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# Bad SPEF for the glitch estimate
+
+import argparse
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy a SPEF with one net's ground capacitance moved into "
+                                                 "coupling to a neighbour, keeping the net's total")
+    parser.add_argument("spef")
+    parser.add_argument("out")
+    parser.add_argument("--victim", required=True)
+    parser.add_argument("--neighbour", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.spef) as handle:
+        lines = handle.readlines()
+
+    # find the nets' names in the map
+    tokens = {arguments.victim: arguments.victim, arguments.neighbour: arguments.neighbour}
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0].startswith("*") and words[1] in tokens:
+            tokens[words[1]] = words[0]
+        if line.startswith("*D_NET"):
+            break
+    victim = tokens[arguments.victim]
+    neighbour = tokens[arguments.neighbour]
+
+    # first pass: the victim's ground capacitors and a node of each net
+    ground = 0.0
+    nodes = {}
+    net = None
+    section = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "*D_NET":
+            net = words[1]
+            section = None
+        elif words[0] in ("*CONN", "*CAP", "*RES", "*END"):
+            section = words[0]
+        elif section == "*CAP" and net in (victim, neighbour):
+            nodes.setdefault(net, words[1])
+            if net == victim and len(words) == 3:
+                ground += float(words[2])
+    if victim not in nodes or neighbour not in nodes:
+        print(f"glitch_case: FAIL: {arguments.victim} or {arguments.neighbour} has no capacitor in {arguments.spef}")
+        sys.exit(1)
+    if ground <= 0.0:
+        print(f"glitch_case: FAIL: {arguments.victim} has no ground capacitance to move")
+        sys.exit(1)
+
+    # Second pass: drop the victim's ground capacitors, couple their sum to
+    # the neighbour under both nets, and add it to the neighbour's total.
+    written = []
+    net = None
+    section = None
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "*D_NET":
+            net = words[1]
+            section = None
+            if net == neighbour:
+                line = f"*D_NET {net} {float(words[2]) + ground:.6g}\n"
+        elif words and words[0] in ("*CONN", "*CAP", "*RES", "*END"):
+            if section == "*CAP" and net == victim:
+                written.append(f"900001 {nodes[victim]} {nodes[neighbour]} {ground:.6g}\n")
+            if section == "*CAP" and net == neighbour:
+                written.append(f"900002 {nodes[neighbour]} {nodes[victim]} {ground:.6g}\n")
+            section = words[0]
+        elif section == "*CAP" and net == victim and len(words) == 3:
+            continue
+        written.append(line)
+    with open(arguments.out, "w") as handle:
+        handle.writelines(written)
+    print(f"glitch_case: {arguments.victim}: {ground:.6g} of ground, in the SPEF's unit, moved into coupling "
+          f"to {arguments.neighbour} in {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
