@@ -310,7 +310,8 @@ class Library:
 
     def resistance(self, name, pin, state):
         """kOhm: the slope of the output transition against load at the fastest input, over the
-        last two loads, divided by the log of the threshold ratio. The weakest arc is taken."""
+        last two loads, divided by the log of the threshold ratio. The weakest arc is taken. A
+        cell with no timing at all (a tie cell) gives None."""
         pins = self.cell(name)
         if pin not in pins:
             raise GlitchError(f"cell {name} has no output {pin}")
@@ -326,7 +327,7 @@ class Library:
                 slope = (row[-1] - row[-2]) / (loads[-1] - loads[-2])
                 value = slope / ratio
                 worst = value if worst is None else max(worst, value)
-        if worst is None:
+        if worst is None and any(pins[pin][edge] for edge in ("rise", "fall")):
             raise GlitchError(f"cell {name} pin {pin}: no {'/'.join(edges)} transition table")
         return worst
 
@@ -446,6 +447,11 @@ def estimate(layout, library, session, victim, port_driver):
     else:
         output = pin.rsplit("/", 1)[1]
     hold = library.resistance(cell, output, state)
+    if hold is None:
+        return {"net": name, "class": kind, "driver": pin, "cell": cell, "state": state, "hold_kohm": None,
+                "wire_kohm": None, "wire_ff": wire, "pin_ff": load_ff, "coupling_ff": coupled,
+                "share_pct": 100.0 * coupled / wire if wire > 0 else 0.0, "aggressors": [], "quiet": 0,
+                "peak_pct": None, "segments": len(segments)}
     ends = layout.receivers(segments)
     wire_resistance = path_resistance(layout.scopes, segments, pin, ends) / 1000.0 if ends else 0.0
     tau = (hold + wire_resistance) * total
@@ -503,7 +509,9 @@ def main():
         say(f"FAIL: {error}")
         sys.exit(1)
     if failing:
-        say(f"FAIL: {len(failing)} nets of {arguments.level} above {arguments.bar:.0f}% of VDD")
+        unknown = sum(1 for row in failing if "not estimated" in row)
+        say(f"FAIL: {arguments.level}: {len(failing) - unknown} nets above {arguments.bar:.0f}% of VDD, "
+            f"{unknown} not estimated")
         for row in failing:
             say(f"FAIL: {row}")
         sys.exit(1)
@@ -558,18 +566,17 @@ def run(arguments):
         for victim in victims.values():
             rows.append(estimate(layout, library, func, victim, arguments.port_driver))
         results[corner] = {row["driver"]: row for row in rows}
-        worst = max(rows, key=lambda row: row["peak_pct"])
+        worst = max((row for row in rows if row["peak_pct"] is not None), key=peak_of)
         say(f"{arguments.level} {corner}: {len(rows)} nets, worst {worst['peak_pct']:.1f}% of VDD on "
             f"{worst['net']} ({worst['class']})")
 
     # the worse corner of each net
     table = []
     for pin in results[arguments.corners[0]]:
-        rows = [results[corner][pin] for corner in arguments.corners if pin in results[corner]]
-        worst_corner = max(zip(arguments.corners, rows), key=lambda pair: pair[1]["peak_pct"])
-        table.append((worst_corner[0], worst_corner[1], {c: results[c][pin] for c in arguments.corners
-                                                         if pin in results[c]}))
-    table.sort(key=lambda entry: -entry[1]["peak_pct"])
+        by_corner = {corner: results[corner][pin] for corner in arguments.corners if pin in results[corner]}
+        corner, row = max(by_corner.items(), key=lambda pair: peak_of(pair[1]))
+        table.append((corner, row, by_corner))
+    table.sort(key=lambda entry: -peak_of(entry[1]))
     path = os.path.join(arguments.folder, f"{arguments.level}_nets.tsv")
     with open(path, "w") as handle:
         columns = ["net", "class", "driver", "cell", "state", "segments", "wire_ff", "pin_ff", "coupling_ff",
@@ -584,10 +591,10 @@ def run(arguments):
                       f"{row['share_pct']:.1f}"]
             for name in arguments.corners:
                 entry = by_corner.get(name)
-                fields += [f"{entry['hold_kohm']:.3f}", f"{entry['wire_kohm']:.3f}", f"{entry['peak_pct']:.2f}"]
+                fields += [figure(entry["hold_kohm"], 3), figure(entry["wire_kohm"], 3), figure(entry["peak_pct"], 2)]
             shown = "; ".join(f"{net} {value:.3f} fF {slew:.1f} ps" for _, net, value, slew in
                               row["aggressors"][:3])
-            fields += [corner.upper(), f"{row['peak_pct']:.2f}", str(len(row["aggressors"])), str(row["quiet"]),
+            fields += [corner.upper(), figure(row["peak_pct"], 2), str(len(row["aggressors"])), str(row["quiet"]),
                        shown or "-"]
             handle.write("\t".join(fields) + "\n")
     say(f"{path}: {len(table)} nets")
@@ -595,13 +602,29 @@ def run(arguments):
     # worst of each class
     for kind in CLASSES:
         entries = [entry for entry in table if entry[1]["class"] == kind]
-        above = sum(1 for entry in entries if entry[1]["peak_pct"] > arguments.bar)
+        above = sum(1 for entry in entries if peak_of(entry[1]) > arguments.bar)
         say(f"{arguments.level} {kind}: {len(entries)} nets, {above} above {arguments.bar:.0f}% of VDD")
-        for corner, row, _ in entries[:arguments.shown]:
+        for corner, row, _ in [entry for entry in entries if entry[1]["peak_pct"] is not None][:arguments.shown]:
             print(f"WORST {arguments.level} {kind} {row['net']} {row['peak_pct']:.2f}% {corner.upper()} "
                   f"share {row['share_pct']:.1f}% hold {row['cell']} {row['hold_kohm']:.2f} kOhm", flush=True)
-    return [f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}"
-            for corner, row, _ in table if row["peak_pct"] > arguments.bar]
+
+    # A net whose driver has no timing table cannot be estimated, and so it
+    # fails rather than pass unseen.
+    failing = []
+    for corner, row, _ in table:
+        if row["peak_pct"] is None:
+            failing.append(f"{row['net']} {row['class']} not estimated: {row['cell']} has no timing table")
+        elif row["peak_pct"] > arguments.bar:
+            failing.append(f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}")
+    return failing
+
+
+def peak_of(row):
+    return math.inf if row["peak_pct"] is None else row["peak_pct"]
+
+
+def figure(value, digits):
+    return "-" if value is None else f"{value:.{digits}f}"
 
 
 if __name__ == "__main__":
