@@ -34,7 +34,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'check_placed_*' -x 'spare_cells_*' -x 'dead_gates_*' -x 'mask_diff_*' -x 'timing_model_small' -x 'crosstalk_*' \
+	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'check_placed_*' -x 'spare_cells_*' -x 'dead_gates_*' -x 'mask_diff_*' -x 'timing_model_small' -x 'crosstalk_*' -x 'glitch_*' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -62,7 +62,7 @@ early: early-part early-top
 own-checks: reset_check reset_check_eco reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
   capture_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
-  check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases
+  check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases glitch_small_cases
 
 # the checks that run on every landing
 ci: model-test cases-check bench coverage mutants bench-eco coverage-eco mutants-eco ci-part early own-checks

@@ -24,7 +24,7 @@ GLITCH_CORNERS = ss ff
 GLITCH_RUNS = $(foreach level,$(GLITCH_LEVELS),$(foreach mode,$(GLITCH_MODES),$(foreach corner,$(GLITCH_CORNERS), \
   glitch_$(level)_$(mode)_$(corner))))
 
-.PHONY: glitch glitch_cases glitch_part glitch_flat $(GLITCH_RUNS)
+.PHONY: glitch glitch_cases glitch_small_cases glitch_part glitch_flat $(GLITCH_RUNS)
 
 # The partition alone is timed with its own constraints, and the top with
 # the partitions' netlists and parasitics in place.
@@ -82,33 +82,57 @@ GLITCH_CASES_DIR = $(CHECKS_DIR)/glitch_cases
 GLITCH_CASE_SPEF = $(GLITCH_PART_SPEF_DIR)/SS.spef
 comma := ,
 
-# $(call glitch_case,NAME,PREPARE,SPEF,PATTERN,SAYING) copies the sessions,
-# prepares the case and wants the estimate to fail with a line of the pattern
-glitch_case = folder=$(GLITCH_CASES_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; \
-  cp $(GLITCH_DIR)/part_func_ss.log $(GLITCH_DIR)/part_func_ss.status $(GLITCH_DIR)/part_shift_ss.log \
-    $(GLITCH_DIR)/part_shift_ss.status $$folder/; \
-  $(2); \
+# $(call glitch_case,NAME,SESSIONS,PREPARE,SPEF,STATUS,PATTERN,SAYING) copies
+# the sessions, prepares the case and wants the estimate's exit status and a
+# line of the pattern
+glitch_case = folder=$(GLITCH_CASES_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; $(2); $(3); \
   python3 scripts/glitch.py $$folder --level part --corners ss --bar $(GLITCH_BAR) --port-driver $(GLITCH_PORT_DRIVER) \
-    --part-spef ss=$(3) > $$folder/case.log 2>&1; status=$$?; \
-  if [ $$status -eq 1 ] && grep -qE '$(4)' $$folder/case.log; then echo "glitch_cases: $(1): $(5)"; \
-  else echo "glitch_cases: FAIL: $(1) ended with exit $$status, wanted 1 and a line '$(4)'"; tail -20 $$folder/case.log; exit 1; fi
+    --part-spef ss=$(strip $(4)) > $$folder/case.log 2>&1; status=$$?; \
+  if [ $$status -eq $(strip $(5)) ] && grep -qE '$(strip $(6))' $$folder/case.log; then \
+    echo "glitch_cases: $(1): $(strip $(7))"; \
+  else echo "glitch_cases: FAIL: $(1) ended with exit $$status, wanted $(strip $(5)) and a line '$(strip $(6))'"; \
+    tail -20 $$folder/case.log; exit 1; fi
+glitch_build_sessions = cp $(GLITCH_DIR)/part_func_ss.log $(GLITCH_DIR)/part_func_ss.status \
+  $(GLITCH_DIR)/part_shift_ss.log $(GLITCH_DIR)/part_shift_ss.status $$folder/
+glitch_small_sessions = cp tests/cases/glitch_small_func.log $$folder/part_func_ss.log; \
+  cp tests/cases/glitch_small_shift.log $$folder/part_shift_ss.log; \
+  echo 0 > $$folder/part_func_ss.status; echo 0 > $$folder/part_shift_ss.status
 
 glitch_cases:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(GLITCH_JOBS) glitch_part_func_ss glitch_part_shift_ss
-	@$(call glitch_case,coupling,python3 scripts/glitch_case.py $(GLITCH_PART_SPEF_DIR)/SS.spef $$folder/SS.spef \
-	  --victim $(GLITCH_CASE_VICTIM) --neighbour $(GLITCH_CASE_NEIGHBOUR),$$folder/SS.spef,FAIL: $(GLITCH_CASE_VICTIM) test,\
+	@$(call glitch_case,coupling,$(glitch_build_sessions),python3 scripts/glitch_case.py $(GLITCH_CASE_SPEF) \
+$$folder/SS.spef --victim $(GLITCH_CASE_VICTIM) --neighbour $(GLITCH_CASE_NEIGHBOUR),$$folder/SS.spef,1,\
+FAIL: $(GLITCH_CASE_VICTIM) test,the ground moved into coupling failed as it must)
+	@$(call glitch_case,missing_spef,$(glitch_build_sessions),true,$$folder/SS.spef,1,FAIL: cannot read,\
+the missing SPEF failed as it must)
+	@$(call glitch_case,unparsed_spef,$(glitch_build_sessions),sed '0$(comma)/^\*CAP/s//*CAP\nstray words in a capacitor list/' \
+$(GLITCH_CASE_SPEF) > $$folder/SS.spef,$$folder/SS.spef,1,unparsed line: stray words,the unparsed SPEF line failed as it must)
+	@$(call glitch_case,unparsed_log,$(glitch_build_sessions),sed -i '0$(comma)/^DRIVER /s/$$/ ps/' $$folder/part_func_ss.log,\
+$(GLITCH_CASE_SPEF),1,unparsed line: DRIVER,the unparsed session line failed as it must)
+	@$(call glitch_case,missing_slew,$(glitch_build_sessions),sed -i 's/^DRIVER input53\/Y \(\S*\) X .*/DRIVER input53\/Y \1 X - -/' \
+$$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),1,the timer gives no slew at input53/Y,the missing slew failed as it must)
+	@$(call glitch_case,missing_driver,$(glitch_build_sessions),sed -i '/^DRIVER input53\/Y /d' $$folder/part_func_ss.log,\
+$(GLITCH_CASE_SPEF),1,the timer gives no figure for its driver input53/Y,the missing driver failed as it must)
+	@$(call glitch_case,unfinished,$(glitch_build_sessions),sed -i '/^glitch: DONE/d' $$folder/part_func_ss.log,\
+$(GLITCH_CASE_SPEF),1,does not end its run,the unfinished session failed as it must)
+	@$(call glitch_case,crash,$(glitch_build_sessions),echo 139 > $$folder/part_func_ss.status,$(GLITCH_CASE_SPEF),1,\
+crashed with signal 11,the crashed session failed as it must)
+
+# The same cases on a hand-written net of the kit's cells with two
+# neighbours, which need no build. clk_leaf is at 19% of VDD, and 44% once
+# its ground is coupled to data_a, whose driver switches in 10 ps.
+GLITCH_SMALL_SPEF = tests/cases/glitch_small.spef
+
+glitch_small_cases:
+	@$(call glitch_case,small_good,$(glitch_small_sessions),true,$(GLITCH_SMALL_SPEF),0,PASS: part,the small net passed)
+	@$(call glitch_case,small_coupling,$(glitch_small_sessions),python3 scripts/glitch_case.py $(GLITCH_SMALL_SPEF) \
+$$folder/SS.spef --victim clk_leaf --neighbour data_a,$$folder/SS.spef,1,FAIL: clk_leaf clock,\
 the ground moved into coupling failed as it must)
-	@$(call glitch_case,missing_spef,true,$$folder/SS.spef,FAIL: cannot read,the missing SPEF failed as it must)
-	@$(call glitch_case,unparsed_spef,sed '0$(comma)/^\*CAP/s//*CAP\nstray words in a capacitor list/' \
-	  $(GLITCH_PART_SPEF_DIR)/SS.spef > $$folder/SS.spef,$$folder/SS.spef,unparsed line: stray words,\
-the unparsed SPEF line failed as it must)
-	@$(call glitch_case,unparsed_log,sed -i '0$(comma)/^DRIVER /s/$$/ ps/' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
-unparsed line: DRIVER,the unparsed session line failed as it must)
-	@$(call glitch_case,missing_slew,sed -i 's/^DRIVER input53\/Y \(\S*\) X .*/DRIVER input53\/Y \1 X - -/' \
-	  $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),the timer gives no slew at input53/Y,the missing slew failed as it must)
-	@$(call glitch_case,missing_driver,sed -i '/^DRIVER input53\/Y /d' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
-the timer gives no figure for its driver input53/Y,the missing driver failed as it must)
-	@$(call glitch_case,unfinished,sed -i '/^glitch: DONE/d' $$folder/part_func_ss.log,$(GLITCH_CASE_SPEF),\
-does not end its run,the unfinished session failed as it must)
-	@$(call glitch_case,crash,echo 139 > $$folder/part_func_ss.status,$(GLITCH_CASE_SPEF),crashed with signal 11,\
-the crashed session failed as it must)
+	@$(call glitch_case,small_missing_spef,$(glitch_small_sessions),true,$$folder/SS.spef,1,FAIL: cannot read,\
+the missing SPEF failed as it must)
+	@$(call glitch_case,small_unparsed_spef,$(glitch_small_sessions),sed '0$(comma)/^\*CAP/s//*CAP\nstray words in a capacitor list/' \
+$(GLITCH_SMALL_SPEF) > $$folder/SS.spef,$$folder/SS.spef,1,unparsed line: stray words,the unparsed SPEF line failed as it must)
+	@$(call glitch_case,small_missing_slew,$(glitch_small_sessions),sed -i 's/^DRIVER driver_a\/Y \(\S*\) X .*/DRIVER driver_a\/Y \1 X - -/' \
+$$folder/part_func_ss.log,$(GLITCH_SMALL_SPEF),1,the timer gives no slew at driver_a/Y,the missing slew failed as it must)
+	@$(call glitch_case,small_unfinished,$(glitch_small_sessions),sed -i '/^glitch: DONE/d' $$folder/part_func_ss.log,\
+$(GLITCH_SMALL_SPEF),1,does not end its run,the unfinished session failed as it must)

@@ -582,7 +582,7 @@ def run(arguments):
         columns = ["net", "class", "driver", "cell", "state", "segments", "wire_ff", "pin_ff", "coupling_ff",
                    "share_pct"]
         for corner in arguments.corners:
-            columns += [f"hold_kohm_{corner}", f"wire_kohm_{corner}", f"peak_pct_{corner}"]
+            columns += [f"share_pct_{corner}", f"hold_kohm_{corner}", f"wire_kohm_{corner}", f"peak_pct_{corner}"]
         columns += ["worst_corner", "peak_pct", "aggressors", "quiet_aggressors", "worst_aggressors"]
         handle.write("\t".join(columns) + "\n")
         for corner, row, by_corner in table:
@@ -591,7 +591,8 @@ def run(arguments):
                       f"{row['share_pct']:.1f}"]
             for name in arguments.corners:
                 entry = by_corner.get(name)
-                fields += [figure(entry["hold_kohm"], 3), figure(entry["wire_kohm"], 3), figure(entry["peak_pct"], 2)]
+                fields += [f"{entry['share_pct']:.1f}", figure(entry["hold_kohm"], 3), figure(entry["wire_kohm"], 3),
+                           figure(entry["peak_pct"], 2)]
             shown = "; ".join(f"{net} {value:.3f} fF {slew:.1f} ps" for _, net, value, slew in
                               row["aggressors"][:3])
             fields += [corner.upper(), figure(row["peak_pct"], 2), str(len(row["aggressors"])), str(row["quiet"]),
