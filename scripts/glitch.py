@@ -447,14 +447,12 @@ def estimate(layout, library, session, victim, port_driver):
     else:
         output = pin.rsplit("/", 1)[1]
     hold = library.resistance(cell, output, state)
-    if hold is None:
-        return {"net": name, "class": kind, "driver": pin, "cell": cell, "state": state, "hold_kohm": None,
-                "wire_kohm": None, "wire_ff": wire, "pin_ff": load_ff, "coupling_ff": coupled,
-                "share_pct": 100.0 * coupled / wire if wire > 0 else 0.0, "aggressors": [], "quiet": 0,
-                "peak_pct": None, "segments": len(segments)}
     ends = layout.receivers(segments)
     wire_resistance = path_resistance(layout.scopes, segments, pin, ends) / 1000.0 if ends else 0.0
-    tau = (hold + wire_resistance) * total
+
+    # A tie cell has no timing table. Its net is given the bound of a
+    # driver that does not hold at all, where each aggressor brings Cc/Ctotal.
+    tau = math.inf if hold is None else (hold + wire_resistance) * total
 
     # aggressors, summed as if they switched together
     peak = 0.0
@@ -476,7 +474,10 @@ def estimate(layout, library, session, victim, port_driver):
         slew = min(slews)
         ramp = max(slew / library.span, 1e-3)
         share = value / total
-        part = share * (tau / ramp) * (1.0 - math.exp(-ramp / tau)) if tau > 0 else share
+        if math.isinf(tau):
+            part = share
+        else:
+            part = share * (tau / ramp) * (1.0 - math.exp(-ramp / tau)) if tau > 0 else 0.0
         peak += part
         aggressors.append((part, f"{s}{other}", value, slew))
     aggressors.sort(reverse=True)
@@ -509,9 +510,7 @@ def main():
         say(f"FAIL: {error}")
         sys.exit(1)
     if failing:
-        unknown = sum(1 for row in failing if "not estimated" in row)
-        say(f"FAIL: {arguments.level}: {len(failing) - unknown} nets above {arguments.bar:.0f}% of VDD, "
-            f"{unknown} not estimated")
+        say(f"FAIL: {arguments.level}: {len(failing)} nets above {arguments.bar:.0f}% of VDD")
         for row in failing:
             say(f"FAIL: {row}")
         sys.exit(1)
@@ -566,7 +565,7 @@ def run(arguments):
         for victim in victims.values():
             rows.append(estimate(layout, library, func, victim, arguments.port_driver))
         results[corner] = {row["driver"]: row for row in rows}
-        worst = max((row for row in rows if row["peak_pct"] is not None), key=peak_of)
+        worst = max(rows, key=peak_of)
         say(f"{arguments.level} {corner}: {len(rows)} nets, worst {worst['peak_pct']:.1f}% of VDD on "
             f"{worst['net']} ({worst['class']})")
 
@@ -605,23 +604,20 @@ def run(arguments):
         entries = [entry for entry in table if entry[1]["class"] == kind]
         above = sum(1 for entry in entries if peak_of(entry[1]) > arguments.bar)
         say(f"{arguments.level} {kind}: {len(entries)} nets, {above} above {arguments.bar:.0f}% of VDD")
-        for corner, row, _ in [entry for entry in entries if entry[1]["peak_pct"] is not None][:arguments.shown]:
+        for corner, row, _ in entries[:arguments.shown]:
             print(f"WORST {arguments.level} {kind} {row['net']} {row['peak_pct']:.2f}% {corner.upper()} "
-                  f"share {row['share_pct']:.1f}% hold {row['cell']} {row['hold_kohm']:.2f} kOhm", flush=True)
+                  f"share {row['share_pct']:.1f}% hold {row['cell']} {figure(row['hold_kohm'], 2)} kOhm", flush=True)
 
-    # A net whose driver has no timing table cannot be estimated, and so it
-    # fails rather than pass unseen.
-    failing = []
-    for corner, row, _ in table:
-        if row["peak_pct"] is None:
-            failing.append(f"{row['net']} {row['class']} not estimated: {row['cell']} has no timing table")
-        elif row["peak_pct"] > arguments.bar:
-            failing.append(f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}")
-    return failing
+    bounded = [row["net"] for _, row, _ in table if row["hold_kohm"] is None]
+    if bounded:
+        say(f"{arguments.level}: {len(bounded)} nets driven by cells without timing tables, given the bound "
+            f"of an open driver: {' '.join(bounded)}")
+    return [f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}"
+            for corner, row, _ in table if row["peak_pct"] > arguments.bar]
 
 
 def peak_of(row):
-    return math.inf if row["peak_pct"] is None else row["peak_pct"]
+    return row["peak_pct"]
 
 
 def figure(value, digits):
