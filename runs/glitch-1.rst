@@ -14,16 +14,18 @@ when one exceeds 25% of VDD. The requirements set no bar on crosstalk. The
 Running it
 ----------
 
-``make glitch`` runs the partition alone (``glitch_part``) and the top
-with the four partitions' netlists and parasitics in place
-(``glitch_flat``). Each level has four sessions of the router's timer, in
+You run ``make glitch``, which estimates the partition alone
+(``glitch_part``) and the top with the four partitions' netlists and
+parasitics in place (``glitch_flat``). Each level has four sessions of the router's timer, in
 func and shift at SS and FF, one thread each and two at a time. Each
 session lists every driver of its level with its slews and value, and
 every victim net with its class and the level that it holds. Then
 ``scripts/glitch.py`` reads the sign-off's SPEF and the Liberty of each
 corner, writes every victim net to ``build/checks/glitch/LEVEL_nets.tsv``,
 prints the worst nets of each class and exits 1 with the failing nets
-listed. ``make glitch_cases`` shows the estimate failing on its bad cases.
+listed. ``make glitch_cases`` shows the estimate failing on its bad cases
+on the build, and ``make glitch_small_cases`` (part of ``make ci``) does
+the same on a hand-written net in ``tests/cases``.
 
 The inputs are those of the signed-off release 1.4: the partition in
 ``build/cau_part/eco_scan_en`` (release 1.2, DEF md5 6418092c) with the
@@ -118,8 +120,8 @@ It leaves these out:
   once and copies the file to each corner (the two files are equal).
 * Clock nets of shift only (the scan clocks) are estimated against
   aggressors with func's slews.
-* A net whose driver has no timing table (a tie cell) cannot be
-  estimated, and it fails the check as such.
+* A net whose driver has no timing table (a tie cell) gets the bound of
+  a driver that does not hold at all, Cc/Ctotal for each aggressor.
 
 In the partition alone every port is driven at its pin by the sign-off's
 port driver, so a port's stub inside the partition stands alone. At the
@@ -128,35 +130,108 @@ top the same stub is joined to the top's net and its real driver.
 Results
 -------
 
-Partition alone, ``make glitch_part`` at this commit, 45 s for the four
-sessions and the estimate. One net of 304 is above the bar.
+``make glitch`` ran at 83aa399 on the 1.4 top (``build/cau_top/eco_rev2``,
+DEF md5 71127050) with the top sign-off's extraction (``SS.spef`` and
+``FF.spef`` equal, md5 f9d9532e) and the partition's. It took 188 s: 45 s
+for the partition alone and 143 s flat, each with four sessions of one
+thread, two at a time. Both levels fail:
 
-=====  =====  ===================  ====================  ========  ==========================================  ======  ======
-net    class  driver               Rhold SS / FF (kOhm)  coupling  worst aggressors (Cc, slew at FF)           peak    corner
-=====  =====  ===================  ====================  ========  ==========================================  ======  ======
-rst_n  reset  port, BUFx4_ASAP7_   1.63 / 0.70           64.5%     in_first_line 0.72 fF 13.3 ps,              39.2%   FF
-              75t_R                                                in_valid 0.81 fF 26.6 ps,
-                                                                   net1000 0.97 fF 40.8 ps
-=====  =====  ===================  ====================  ========  ==========================================  ======  ======
+.. code-block:: text
 
-rst_n runs 13.5 fF and 2.4 kOhm of wire inside the partition from its pin
-to its input buffer, beside the pixel inputs. The worst nets of each class
-under the bar:
+   glitch: FAIL: part: 1 nets above 25% of VDD
+   glitch: FAIL: flat: 26 nets above 25% of VDD
+   glitch: flat: 4 nets driven by cells without timing tables, given the bound of an open driver: net30 net20 net32 net33
 
-=====  =====  =======================  ==================  ========  ======  ======
-class  nets   net                      driver              coupling  peak    corner
-=====  =====  =======================  ==================  ========  ======  ======
-clock  150    clknet_3_5__f_clk        BUFx4_ASAP7_75t_L   44.7%     17.0%   SS
-              clknet_3_2__f_clk        BUFx4_ASAP7_75t_L   38.1%     16.0%   SS
-              clknet_2_2__f__03022_    BUFx12_ASAP7_75t_L  56.2%     15.5%   FF
-reset  5      net481                   INVx2_ASAP7_75t_R   39.1%     4.1%    SS
-              net201                   BUFx4_ASAP7_75t_R   41.5%     1.4%    SS
-test   149    net337                   INVx2_ASAP7_75t_R   58.1%     23.0%   FF
-              net473                   INVx1_ASAP7_75t_SL  61.0%     22.0%   SS
-              net3011                  BUFx2_ASAP7_75t_R   55.6%     20.9%   SS
-=====  =====  =======================  ==================  ========  ======  ======
+=========  =====  =====  =====  =====  ===  =====  ==================
+level      nets   clock  reset  test   tap  above  worst
+=========  =====  =====  =====  =====  ===  =====  ==================
+partition  304    150    5      149    0    1      39.2% (rst_n, FF)
+flat       2,387  1,206  83     1,092  6    26     43.0% (net3876, FF)
+=========  =====  =====  =====  =====  ===  =====  ==================
 
-The top was not yet run.
+Flat, 1,183 of the nets are the top's own and 1,204 are the four
+partitions' (596 clock, 16 reset and 592 test). Every net above the bar
+is the top's. The worst inside a partition is the scan_en net net337 at
+22.3% (u_part3, FF), which is the net that stands at 23.0% in the
+partition alone.
+
+Nets above 25% of VDD, flat, worst first. Rhold and the peak are those of
+the worse corner, and the coupling share is of the net's wire
+capacitance.
+
+================  =====  ==================  ============  ========  ==========================================================  =====  ======
+net               class  driver              Rhold (kOhm)  coupling  worst aggressors (Cc, slew)                                 peak   corner
+================  =====  ==================  ============  ========  ==========================================================  =====  ======
+net3876           reset  BUFx5_ASAP7_75t_R   0.57          56.8%     net3870 1.4 fF 50 ps, u_part2/net1000 1.0 fF 41 ps          43.0%  FF
+net8649           test   BUFx2_ASAP7_75t_R   1.13          58.1%     net6181 11.1 fF 27 ps, net5507 0.7 fF 32 ps                 42.5%  FF
+tms               tap    BUFx4_ASAP7_75t_R   0.70          55.8%     net1969 10.6 fF 18 ps, net5351 0.2 fF 21 ps                 42.4%  FF
+net3875           reset  BUFx5_ASAP7_75t_R   0.57          54.6%     u_part3/net1000 1.0 fF 41 ps, u_part1/net1000 1.0 fF 41 ps  40.8%  FF
+net3913           reset  BUFx2_ASAP7_75t_R   1.36          66.0%     _08030_ 4.6 fF 20 ps, _08006_ 1.7 fF 21 ps                  40.5%  FF
+net1463           test   INVx2_ASAP7_75t_R   1.35          64.0%     _06953_ 1.6 fF 18 ps, _06979_ 0.8 fF 15 ps                  38.2%  FF
+net1464           test   INVx4_ASAP7_75t_R   0.70          74.9%     net6221 10.5 fF 55 ps, net4059 3.7 fF 44 ps                 37.6%  FF
+_07837_           reset  AO22x2_ASAP7_75t_R  1.36          76.7%     _07994_ 3.0 fF 40 ps, net5605 1.8 fF 46 ps                  36.3%  FF
+net3907           test   INVx4_ASAP7_75t_R   0.70          59.3%     net4545 10.5 fF 38 ps, net2339 0.1 fF 42 ps                 33.8%  FF
+net8652           test   BUFx2_ASAP7_75t_R   1.13          57.3%     net4537 3.8 fF 23 ps, net4534 3.7 fF 39 ps                  33.1%  FF
+net1248           test   INVx4_ASAP7_75t_R   0.58          74.5%     net4451 3.2 fF 56 ps, net4519 2.8 fF 63 ps                  30.9%  FF
+net1919           test   BUFx3_ASAP7_75t_R   0.75          67.0%     _07444_ 2.1 fF 13 ps, _07445_ 0.8 fF 11 ps                  30.9%  FF
+net1246           test   INVx4_ASAP7_75t_R   0.58          72.1%     _13691_ 3.9 fF 54 ps, net4457 2.0 fF 56 ps                  29.8%  FF
+net1230           test   INVx4_ASAP7_75t_R   0.70          73.1%     net4476 2.3 fF 75 ps, agg_data[467] 1.4 fF 39 ps            28.6%  FF
+clknet_0__07524_  clock  BUFx12_ASAP7_75t_L  0.25          41.6%     net4553 3.6 fF 11 ps, net4551 3.5 fF 31 ps                  28.6%  FF
+net2002           tap    INVx2_ASAP7_75t_R   3.22          76.1%     _07199_ 2.1 fF 14 ps, _09827_ 1.0 fF 96 ps                  28.3%  SS
+net1206           test   INVx2_ASAP7_75t_R   1.12          74.3%     _06792_ 1.8 fF 50 ps, _06834_ 0.8 fF 37 ps                  28.1%  FF
+net3780           test   INVx1_ASAP7_75t_R   2.21          70.4%     agg_data[329] 1.2 fF 57 ps, net4494 0.9 fF 62 ps            28.0%  FF
+net5570           tap    BUFx3_ASAP7_75t_R   0.92          60.4%     net4150 1.6 fF 62 ps, net2922 1.1 fF 39 ps                  28.0%  FF
+net5994           test   INVx4_ASAP7_75t_R   0.70          60.6%     net2362 10.7 fF 51 ps, net4106 0.2 fF 55 ps                 27.9%  FF
+net2128           reset  BUFx4_ASAP7_75t_R   0.70          62.0%     net2383 1.7 fF 48 ps, net4726 0.9 fF 41 ps                  27.4%  FF
+net1236           test   INVx4_ASAP7_75t_R   0.58          74.0%     agg_data[463] 2.4 fF 58 ps, agg_data[472] 1.6 fF 37 ps      27.4%  FF
+_06531_           reset  SDFHx2_ASAP7_75t_L  1.01          72.3%     _07013_ 0.9 fF 29 ps, _07012_ 0.9 fF 36 ps                  26.8%  FF
+net4589           reset  INVx4_ASAP7_75t_R   0.58          57.9%     net4067 10.6 fF 56 ps, net6221 0.1 fF 55 ps                 26.3%  FF
+net1394           test   BUFx3_ASAP7_75t_R   0.75          66.5%     net2141 5.9 fF 49 ps, net6223 1.6 fF 64 ps                  25.8%  FF
+net1269           test   BUFx5_ASAP7_75t_R   0.47          43.0%     _12082_ 4.5 fF 38 ps, _11990_ 2.2 fF 37 ps                  25.2%  FF
+================  =====  ==================  ============  ========  ==========================================================  =====  ======
+
+The reset nets above the bar run from rst_core_n through the
+synchronizer u_core_reset_sync to the partitions. net3913 is rst_core_n
+after its input buffer into the first stage and the bypass multiplexer,
+_06531_ the second stage's output, _07837_ the bypass output core_rst_n,
+and net3876 and net3875 the two BUFx5 branches that each carry it 34 fF
+over the band into two partitions' rst_n, the partitions' own 13.5 fF
+stubs included. net2128 and net4589 are further reset branches at the
+top. The test nets are branches of the scan_en tree to the scan flops and
+clock gates of the gather and the affinity buffer, driven by repeaters
+from INVx1 to BUFx5. Five of the nets (net8649, net1464, net3907, net5994
+and the reset branch net4589) each run beside one neighbour with 10 to
+11 fF of coupling, and tms couples 10.6 fF to net1969. The one clock net, clknet_0__07524_, is the root of a BUFx12
+tree with 37 fF of wire.
+
+In the partition alone, rst_n reaches 39.2% at FF (Rhold 0.70 kOhm for
+the port driver, 64.5% coupling, in_first_line 0.72 fF at 13 ps and
+in_valid 0.81 fF at 27 ps). Flat, the same stub is part of net3876 and
+net3875 above.
+
+The worst nets of each class under the bar, flat:
+
+=====  ================================  ==================  ========  =====  ======
+class  net                               driver              coupling  peak   corner
+=====  ================================  ==================  ========  =====  ======
+clock  clknet_0__07503_                  BUFx12_ASAP7_75t_L  39.6%     20.0%  FF
+clock  clknet_4_5__f__08229_             BUFx12_ASAP7_75t_L  38.1%     16.2%  FF
+clock  u_part2/clknet_2_2__f__03022_     BUFx12_ASAP7_75t_L  56.2%     15.4%  FF
+reset  net5826                           BUFx3_ASAP7_75t_R   60.0%     22.5%  FF
+reset  net2129                           INVx3_ASAP7_75t_R   75.2%     21.1%  FF
+reset  rst_fabric_n                      BUFx4_ASAP7_75t_R   59.2%     20.2%  FF
+test   net3898                           INVx2_ASAP7_75t_R   70.2%     24.6%  FF
+test   net1525                           BUFx2_ASAP7_75t_R   76.5%     24.4%  FF
+test   net1425                           BUFx3_ASAP7_75t_R   62.3%     24.4%  FF
+tap    net3920                           INVx1_ASAP7_75t_R   43.6%     9.3%   SS
+tap    tdi                               BUFx4_ASAP7_75t_R   10.3%     6.2%   FF
+=====  ================================  ==================  ========  =====  ======
+
+The four tie nets are the TIEHIx1 outputs on the preset pins of the TAP's
+asynchronous flops. They are given the bound of an open driver, the sum
+of Cc/Ctotal, which is 1.5% on net30 and 0 on the other three.
+
+Every net above the bar but net2002 peaks at FF.
 
 Bad cases
 ---------

@@ -40,3 +40,4 @@ eco-rev2-1,cau_top,872423b,metal-only ECO of revision 2 on the routed 1.3 top: 0
 crosstalk-2,cau_top,872423b,coupling estimate (2x late and 0x early) on the 1.4 top at the top alone and flat in every mode at SS and FF: the same worst figures as on the 1.3 top,-0.1147 (est),-,-0.0343 (est),-,-,3713,crosstalk-2.rst
 bench-rev2-1,cau_top,1be3b74,testbench patch of revision 2 on the patched RTL: 22 of 22 runs pass; coverage 701 of 701 lines and 307 of 307 branches; mutants 30 of 30 and 20 of 20; the patched bench fails 6 of 12 runs on the released RTL,-,-,-,-,-,-,bench-rev2-1.rst
 release-5,both,872423b,clean clone: make signoff --release (partition PASS 31; top PASS 32 on the 1.4 ECO; every project check passes),0.0296/0.0543,0.000,0.0053/0.0085,0,0,3713,release-5.rst
+glitch-1,both,83aa399,crosstalk glitch estimate on clock reset test and TAP nets of the 1.4 partition and top against 25% of VDD: 1 partition net (rst_n 39.2%) and 26 top nets above (worst net3876 43.0% at FF); every bad case fails,-,-,-,-,-,-,glitch-1.rst
