@@ -132,9 +132,9 @@ Results
 
 ``make glitch`` ran at 83aa399 on the 1.4 top (``build/cau_top/eco_rev2``,
 DEF md5 71127050) with the top sign-off's extraction (``SS.spef`` and
-``FF.spef`` equal, md5 f9d9532e) and the partition's. It took 188 s: 45 s
-for the partition alone and 143 s flat, each with four sessions of one
-thread, two at a time. Both levels fail:
+``FF.spef`` equal, md5 f9d9532e) and the partition's. It took 188 s for
+both levels, each with four sessions of one thread, two at a time. Both
+levels fail:
 
 .. code-block:: text
 
@@ -238,7 +238,7 @@ Bad cases
 
 ``make glitch_cases`` runs the partition's sessions at SS and then the
 estimate on changed copies. Each must fail with its own message, and each
-did:
+did at 795e0ec (55 s with the small cases below):
 
 ==============  ====================================================================
 case            change
@@ -254,3 +254,22 @@ missing_driver  the DRIVER line of that aggressor taken out
 unfinished      a session's log without its closing line
 crash           a session's exit status of 139
 ==============  ====================================================================
+
+``make glitch_small_cases`` needs no build. Its net clk_leaf
+(``tests/cases/glitch_small.spef``, written by hand, with the session
+lines ``glitch_small_func.log`` and ``glitch_small_shift.log``) is held by
+a BUFx4_ASAP7_75t_R against two neighbours and passes at 19.1% of VDD.
+With its 2 fF of ground coupled to data_a, whose driver switches in
+10 ps, it fails at 44.3%, which a hand calculation by the formula above
+gives too. The missing SPEF, the unparsed SPEF line, the missing slew and
+the unfinished session fail there as well.
+
+What stays open
+---------------
+
+* Both levels fail the bar, so the check is not in ``make final-checks``.
+  The ECO of release 1.5 is to bring the 27 nets under it.
+* The peak is checked against a flat 25% and not against the receivers'
+  noise immunity, and no glitch is simulated.
+* The scan clocks are victims in shift only, and their aggressors'
+  slews are those of func.
