@@ -15,7 +15,6 @@ import liberty_tables  # noqa: E402
 UNITS_FF = {"FF": 1.0, "PF": 1e3, "NF": 1e6, "UF": 1e9}
 UNITS_OHM = {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 CLASSES = ["clock", "reset", "test", "tap"]
-STATES = {"high", "low", "both"}
 PARTS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 LIBRARY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
                   ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]

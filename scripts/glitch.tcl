@@ -140,7 +140,6 @@ foreach file $sdc_files {
 set_propagated_clock [all_clocks]
 # time once, so that every slew is current
 report_checks -path_delay max -format end -digits 1
-set scene [sta::cmd_scene]
 
 # Collect every driver: leaf outputs and the top's input ports. Each one
 # stands for its net, across partition pins too.
