@@ -8,3 +8,7 @@ ECO_NET_LAYERS_HOOK = $(abspath tools/eco_net_layers.tcl)
 # crosstalk terms through the hook.
 CROSSTALK_WINDOWED_EXE = $(PNR_EXE) -no_init -no_splash -threads $(CROSSTALK_WINDOWED_THREADS) -exit
 CROSSTALK_TERMS = $(TOOLS_DIR)/crosstalk_terms.tcl
+
+# The glitch estimate's timer sessions run in the router's timer, one thread
+# each unless the check pins another count.
+GLITCH_EXE = $(PNR_EXE) -no_init -no_splash -threads $(GLITCH_THREADS) -exit
