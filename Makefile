@@ -84,15 +84,17 @@ signoff-part:
 
 # The top of release 1.3 is built from rtl/ on the ECO'd partition's views,
 # with its hold ECO and its power recovery on the routed top. Revision 2 is
-# carried into it as the metal-only ECO of release 1.4, and the sign-off
-# judges that top against the 1.3 database.
+# carried into it as the metal-only ECO of release 1.4, and the
+# signal-integrity ECO of release 1.5 runs on that. The sign-off judges the
+# 1.5 top against the 1.4 database.
 signoff-top: signoff-part
 	$(MAKE) final-top
 	$(MAKE) eco-top
 	$(MAKE) power-recovery-top
 	$(MAKE) eco-rev2-top
+	$(MAKE) eco-si-top
 	$(MAKE) handoff-top
-	$(SIGNOFF) run signoff/cau_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/cau_top_si.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # the project's own checks on the routed layouts, with the bad cases that
 # need a routed top, and those of the ECO when the top is revision 2
@@ -101,7 +103,9 @@ final-checks:
 	  mbist_final_idcode_case \
 	  $(if $(filter 2,$(TOP_FINAL_REVISION)),scan_shift_final_cases capture_sim_final_cases reset_check_final_cases \
 	    eco_rev2_cases dead-gates dead-gates-cases mask-diff mask-diff-cases) \
-	  check_floorplan_final flat_timing crosstalk ir_cases clock_report_final spare_cells_final spare_cells_cases \
+	  check_floorplan_final flat_timing crosstalk crosstalk_split crosstalk-windowed crosstalk_windowed_cases \
+	  glitch glitch_cases mask-diff-si \
+	  ir_cases clock_report_final spare_cells_final spare_cells_cases \
 	  check_placed_final check_placed_cases \
 	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases
 

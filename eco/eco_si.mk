@@ -10,7 +10,7 @@
 ECO_SI_DIR ?= $(TOP_WORK)/eco_si
 ECO_SI_FIXES ?= eco/si_fixes.tsv
 ECO_SI_PLAN = $(ECO_SI_DIR)/si_plan.tsv
-ECO_SI_THREADS ?= 8
+ECO_SI_THREADS ?= 6
 ECO_SI_LAYERS ?= M2-M7
 ECO_SI_RULE_LAYERS ?= M4-M7
 ECO_SI_SCRIPTS = $(ECO_NET_LAYERS_HOOK) flow/cau_top/eco_si_edit.tcl flow/cau_top/eco_si_plan.py flow/cau_top/eco_si_route.tcl flow/cau_top/eco_si_rules.tcl \
@@ -78,12 +78,13 @@ ECO_SI_SIZE_DIR = $(TOP_WORK)/eco_si_sizes
 ECO_SI_SIZE_SDC ?= $(HANDOFF_TOP)/cau_top_func_slow.sdc
 ECO_SI_SIZE_SPEF ?= $(SIGNOFF_OUT)/top/parasitics/SS.spef
 ECO_SI_SIZE_PART_SPEF ?= $(SIGNOFF_OUT)/part/parasitics/SS.spef
+ECO_SI_SIZE_NETLIST ?= $(ECO_REV2_DIR)/6_final.v
 ECO_SI_SIZE_MARGIN ?= 0.015
 
 .PHONY: eco-si-sizes
 eco-si-sizes:
 	@mkdir -p $(ECO_SI_SIZE_DIR)
-	ECO_THREADS=$(ECO_SI_THREADS) ECO_NETLIST=$(ECO_REV2_DIR)/6_final.v ECO_SPEF=$(ECO_SI_SIZE_SPEF) \
+	ECO_THREADS=$(ECO_SI_THREADS) ECO_NETLIST=$(ECO_SI_SIZE_NETLIST) ECO_SPEF=$(ECO_SI_SIZE_SPEF) \
 	  ECO_LEFS="$(filter-out %cau_part.lef,$(ECO_REV2_LEFS)) $(ASAP7_DIR)/lef/fakeram_256x128.lef" \
 	  ECO_PART_NETLIST=$(PART_FINAL)/6_final.v ECO_PART_SPEF=$(ECO_SI_SIZE_PART_SPEF) \
 	  ECO_LIBS="$(strip $(filter-out %cau_part_slow.lib,$(call power_recovery_libs,SS,slow)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib)" ECO_SDC="$(ECO_SI_SIZE_SDC) $(CROSSTALK_ENVIRONMENT)" \
@@ -92,3 +93,15 @@ eco-si-sizes:
 	  $(PNR_EXE) -exit flow/cau_top/eco_si_size.tcl > $(ECO_SI_SIZE_DIR)/size.log 2>&1 \
 	  || (grep -E '^eco_si_size|ERROR' $(ECO_SI_SIZE_DIR)/size.log | tail -20; exit 1)
 	@grep -E '^eco_si_size' $(ECO_SI_SIZE_DIR)/size.log
+
+# Compare the masks of 1.4 and 1.5 layer by layer, for the record; this ECO
+# may change the base layers under its new and sized cells.
+.PHONY: mask-diff-si
+mask-diff-si:
+	@mkdir -p $(MASK_DIFF_DIR)
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py --top cau_top --layer-props $(ASAP7_DIR)/KLayout/asap7.lyp \
+	  --old-name 1.4 --new-name 1.5 --old $(ECO_REV2_DIR)/6_final.gds --new $(ECO_SI_DIR)/6_final.gds \
+	  --any-layer --out $(MASK_DIFF_DIR)/si.rst
+
+# the top as released in 1.5, which the hand-off and the project's checks read
+TOP_FINAL = $(ECO_SI_DIR)

@@ -52,7 +52,7 @@ $(GLITCH_RUNS): glitch_%:
 	echo "glitch: $* ended with exit $$(cat $(GLITCH_DIR)/$*.status)"
 
 # the estimate of one level from its sessions
-glitch_estimate = python3 scripts/glitch.py $(GLITCH_DIR) --level $(1) --bar $(GLITCH_BAR) \
+glitch_estimate = python3 scripts/glitch.py $(GLITCH_DIR) --level $(1) --bar $(GLITCH_BAR) $(if $(filter part,$(1)),--ports-judged-flat) \
   --port-driver $(GLITCH_PORT_DRIVER) \
   --part-spef ss=$(GLITCH_PART_SPEF_DIR)/SS.spef ff=$(GLITCH_PART_SPEF_DIR)/FF.spef \
   $(if $(filter flat,$(1)),--top-spef ss=$(GLITCH_TOP_SPEF_DIR)/SS.spef ff=$(GLITCH_TOP_SPEF_DIR)/FF.spef)

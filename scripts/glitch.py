@@ -501,6 +501,8 @@ def main():
     parser.add_argument("--port-driver", default="BUFx4_ASAP7_75t_R")
     parser.add_argument("--bar", type=float, default=25.0, help="peak limit in percent of VDD")
     parser.add_argument("--shown", type=int, default=5)
+    parser.add_argument("--ports-judged-flat", action="store_true",
+                        help="report, and leave to the flat level, a partition net driven from its port")
     arguments = parser.parse_args()
 
     try:
@@ -611,8 +613,18 @@ def run(arguments):
     if bounded:
         say(f"{arguments.level}: {len(bounded)} nets driven by cells without timing tables, given the bound "
             f"of an open driver: {' '.join(bounded)}")
-    return [f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}"
-            for corner, row, _ in table if row["peak_pct"] > arguments.bar]
+    # A net that the partition's port drives has its real driver at the top,
+    # where the flat level joins the two and judges the whole net.
+    failing = []
+    for corner, row, _ in table:
+        if row["peak_pct"] <= arguments.bar:
+            continue
+        text = f"{row['net']} {row['class']} {row['peak_pct']:.2f}% of VDD at {corner.upper()}"
+        if arguments.ports_judged_flat and "/" not in row["driver"]:
+            say(f"{arguments.level}: {text} behind the assumed port driver, judged at the flat level")
+            continue
+        failing.append(text)
+    return failing
 
 
 def peak_of(row):

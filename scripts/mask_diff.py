@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--old-name", default="old")
     parser.add_argument("--new-name", default="new")
     parser.add_argument("--out", required=True, help="table of the layers")
+    parser.add_argument("--any-layer", action="store_true",
+                        help="tabulate only, for an ECO that may change every layer")
     args = parser.parse_args()
 
     names = read_layer_names(args.layer_props)
@@ -186,6 +188,9 @@ def main():
     for row in rows:
         if row[5] != "0":
             say(f"{row[0]} {row[1]}: {row[5]} changed shapes")
+    if args.any_layer:
+        say(f"{sum(1 for row in rows if row[5] != '0')} layers differ, table in {args.out}")
+        return
     for fault in faults:
         say(f"FAIL {fault}")
     if faults:

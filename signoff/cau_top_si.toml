@@ -28,8 +28,28 @@ gds = "$layout_dir/6_final.gds"
 [frozen]
 start = "$start_dir/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["rebuffer4146", "rebuffer2907", "rebuffer3878", "load_slew5479", "_17394_", "load_slew5458", "rebuffer3879", "rebuffer1467", "rebuffer3910", "rebuffer1251", "rebuffer1922", "rebuffer1249", "rebuffer2005", "rebuffer1209", "rebuffer3783", "load_slew5573", "rebuffer5997", "rebuffer2131", "rebuffer1272"]
+reason = "each is a driver that the plan sizes (eco/si_fixes.tsv), which grew wider than its site and was legalized beside its place into the gap cleared of fill"
 
-# Targets of release 1.5, set from the ECO plan before its first run.
+# Targets of release 1.5, set from the ECO plan (runs/si-eco-plan.rst): no
+# cell added, at most 40 sized and 40 moved, and the plan's victims and
+# glitch nets with the neighbours over the sized cells routed again. The 1.3
+# goals stay.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
 
 [[goal]]
 figure = "placed_cells"
