@@ -8,7 +8,9 @@ covers it. Runs of the testbench are named by their plusargs. Rows R13 to
 R16 come from a second reading of the plan, rows R17 to R19 from the
 hand-off of release 1.1, and rows R20 to R29 from the new top layout of
 release 1.3. Rows R25 to R29 are the review of that layout's work order
-(its items W1 to W5).
+(its items W1 to W5). Rows R36 to R40 are the review of the
+signal-integrity ECO's work order (its items S1 to S5), and R41 to R43 come
+from that ECO's runs.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +347,74 @@ release 1.3. Rows R25 to R29 are the review of that layout's work order
        pruned end lands at a neighbour's corner is routed again whole, on
        M1 to M4 alone.
      - eco-rev2-plan and eco-rev2-1
+   * - R36
+     - The windowed estimate's bad case multiplied one victim's coupling,
+       which the timer counts as grounded load, so the path failed under
+       the plain reading as well, and the case passed whether or not the
+       windows worked (S1).
+     - high
+     - The bad case moves part of the victim's ground capacitance into
+       coupling with each net's total kept, and a second case moves the
+       aggressor's window away. Both show that the router's terms do not
+       read the couplings, so the check fails and is pending as a tool row.
+     - crosstalk-windowed-1 (make crosstalk_windowed_cases)
+   * - R37
+     - The router's sign-off aim brings a data factor, a stacked-input term
+       and no credit between unlike edges that cost about 40 ps on the
+       partition's lane paths with no coupling at all (S2).
+     - high
+     - Fitted terms off and crosstalk terms on. With the terms off the
+       run reproduced crosstalk-2's 1x column to 0.01 ps before any
+       windowed figure was read.
+     - crosstalk-windowed-1 (calibration table)
+   * - R38
+     - The clock_tree key compares cells, places and sinks, not wires, and
+       placement was not kept, so a wider-spacing reroute could push clock
+       trunks while the frozen check passed (S3).
+     - medium
+     - The stage's sign-off keeps placement with the 19 moved sized cells
+       under except. Clock nets are held as special wiring while the stage
+       routes, and the stage fails unless every net outside the plan,
+       the 599 clock nets among them, equals the 1.4 DEF.
+     - si-eco-1 (the wiring comparison of make eco-si-top) and the
+       stage's sign-off in release-6
+   * - R39
+     - The crosstalk and glitch bars are the project's own checks, which
+       the sign-off never sees, so a missed bar cannot give SIGNOFF OPEN
+       with exit 0 (S4).
+     - medium
+     - A missed bar keeps failing and printing its figure in make
+       signoff, stands in signoff/pending under its own key, and the
+       release record names it. The windowed estimate fails as a tool row.
+     - release-6 and signoff/pending
+   * - R40
+     - The router's cures against switching neighbours are one
+       design-wide switch that cost 9,771 buffers on the 1.2 top, over the
+       placed-cell and hold-cell budgets (S5).
+     - medium
+     - They stay off. The ECO sizes drivers and spaces victims on named
+       nets only, and adds no cell.
+     - si-eco-plan and si-eco-1
+   * - R41
+     - The 1.4 coupling record stopped at its failing-path table, and its
+       endpoint counts were the 1.3 run's.
+     - low
+     - crosstalk-2 was completed from the 1.4 run, with the failing ends
+       in runs/crosstalk-2-failing.tsv, before the ECO.
+     - crosstalk-2
+   * - R42
+     - Whole clock trees routed again under the wider-spacing rule halve
+       their coupling but move the branches' latencies, and 1x hold fell
+       to -19.0 ps (M2 to M7) and -6.8 ps (M4 to M7) flat at FF.
+     - high
+     - The clock nets keep their 1.4 wiring, and hold under the estimate
+       stays open.
+     - si-eco-1, attempts 2a and 2b
+   * - R43
+     - Victims routed again under the rule on M2 to M7 fell onto M2, and
+       a sized driver that could not fit beside its place was legalized
+       34 um away, each making its path slower than before.
+     - medium
+     - Victims are held to M4 to M7, and sizes that move a cell far are
+       taken back (rebuffer3878 kept at BUFx6f).
+     - si-eco-1, attempts 1a and 3c

@@ -639,44 +639,64 @@ as every chain flop does, so scan_out[0] now comes out inverted.
 ``build/cau_top/eco_rev2/scan_chains.tsv`` is the chain file of the 1.4
 top.
 
-Crosstalk estimate
-------------------
+Signal integrity
+----------------
 
 The block was routed without the router's repair against switching
-neighbours, and its sign-off times no crosstalk. The extraction gives
-56% of the top's wire capacitance and 61% of the cost and agg buses' as
-coupling to other nets, so ``make crosstalk`` estimates what that
-coupling can cost. It times the top alone and flat, in every mode at SS
-and FF, once with the coupling grounded at 1x as the sign-off reads it
-and once with each coupling capacitor counted twice for late arrivals and
-not at all for early ones. The record "crosstalk-1" in ``runs/`` gives
-the method and every figure.
+neighbours, and its sign-off times no crosstalk. The extraction gives 57%
+of the top's data wire capacitance and 24% of its clock wire capacitance
+as coupling to other nets. Release 1.5 is the 1.4 top after a
+signal-integrity ECO that sizes 30 drivers in place and routes 47 victims
+again under the rule SI_2S, which the DEF carries in its NONDEFAULTRULES
+section: the layer's own width, twice its spacing, on M1 to M7, with the
+victims kept on M4 to M7. No cell is added and no clock net changes.
+Every layer may change under the sized cells, M1 to M7 on the rerouted
+nets; ``make mask-diff-si`` tabulates the 1.4 and 1.5 GDS layer by layer.
 
-On the release 1.3 layout the estimate gives these worst slacks, flat,
-and the 1.4 layout gives the same figures (the record "crosstalk-2"):
+Three estimates are made by ``make final-checks``:
 
-======== ============ ============ ============ ============
-mode     setup, SS    hold, SS     setup, FF    hold, FF
-======== ============ ============ ============ ============
-func     -114.7 ps    -29.9 ps     +190.6 ps    -34.3 ps
-shift    +168.0 ps    -29.9 ps     +419.2 ps    -33.3 ps
-======== ============ ============ ============ ============
+============== ============================================ ======================
+estimate       what it does                                 bar
+============== ============================================ ======================
+coupling,      the sign-off's SPEF read with each coupling  every path with a top
+2x/0x          capacitor twice for late arrivals and not    net at least 0 ps, SS
+(``make        at all for early ones, top alone and flat,   and FF, every mode;
+crosstalk``)   every mode at SS and FF; ``make              paths inside a
+               crosstalk_split`` scales clock and data      partition reported
+               nets apart
+windowed       the router's own crosstalk terms, aggressors every path at least
+(``make        counted where their windows meet the         0 ps, top, partition
+crosstalk-     victim's                                     and flat
+windowed``)
+glitch         peak on the clock, reset, test and TAP nets  25% of VDD
+(``make        by charge sharing against the holding
+glitch``)      driver, every aggressor switching together
+============== ============================================ ======================
 
-mbist equals func and capture equals shift. At 1x the same runs give at
-least +26.9 ps of setup and +5.3 ps of hold. Setup fails on long wires
-from the spine's weight and cost registers into the partitions, and hold
-fails mostly where the agg bus returns from the partitions into the
-gather and at the affinity and AHB-Lite inputs.
+On release 1.5 all three fail their bars (signoff/pending):
 
-Note that this is an estimate and not a bound. A factor of 0 to 2 holds
-for neighbours with slews comparable to the victim's, and every neighbour
-is taken to switch at the worst moment. The requirements set no limit on
-crosstalk, so the failing paths are listed as open items and not as
-sign-off failures. If your flow times crosstalk, time the block flat with
-its own extraction, which carries the coupling capacitors. To repeat the
-estimate on a later layout, set ``CROSSTALK_TOP`` and the SPEF and
-constraint folders (``CROSSTALK_TOP_SPEF_DIR``, ``CROSSTALK_PART_SPEF_DIR``
-and ``CROSSTALK_SDC_DIR``).
+* Under the 2x/0x estimate, hold fails on every mode and corner, worst
+  -35.7 ps flat in func at FF, because the loss is on the clock trees
+  (crosstalk-3), which the ECO left alone once routing them again moved
+  their latencies. Setup fails on seven ends, worst -19.7 ps from
+  u_part3's lockup latch to ``scan_out[7]``, against -114.7 ps on 1.4.
+* The windowed estimate cannot be made: the router's terms give the same
+  slack with every coupling of the read SPEF grounded.
+* Six nets peak above 25% of VDD, worst 44.6% on the core reset's two
+  branches into the partitions' ``rst_n``, whose 13.5 fF stub inside the
+  partition sets the peak.
+
+Note that each is an estimate and not a bound. The 2x/0x factors assume
+neighbours with slews comparable to the victim's that switch at the worst
+moment, and they also slow the capture clock on the late side, which
+flatters setup. The glitch estimate sums every aggressor in one direction
+and charges the whole net through the resistance to its farthest
+receiver, and it leaves out the receiver's noise immunity. If your flow
+times crosstalk, time the block flat with its own extraction, which
+carries the coupling capacitors. The records "crosstalk-2",
+"crosstalk-3", "crosstalk-windowed-1", "glitch-1" and "si-eco-1" in
+``runs/`` give the methods and figures. To repeat an estimate on a later
+layout, set ``CROSSTALK_TOP`` or ``GLITCH_TOP`` and the SPEF folders.
 
 Known limits
 ------------
