@@ -144,8 +144,12 @@ bumps: $(TOP_WORK)/bump_sources.toml
 # marked. Marking needs the viewer's own session.
 PICTURE_MARK_LIST = build/eco_rev2_cells.txt
 PICTURE_ECO_AREA = 168 236 196 252
+# A third picture marks the cells that the release 1.5 ECO sizes and the
+# nets that it routes again.
+PICTURE_SI_CELLS = build/eco_si_cells.txt
+PICTURE_SI_NETS = build/eco_si_nets.txt
 
-picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def eco/rev2_map.tsv
+picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def eco/rev2_map.tsv $(ECO_SI_DIR)/route_nets_final.tsv
 	grep -v '^#' eco/rev2_map.tsv | tail -n +2 | cut -f1 | sort -u > $(PICTURE_MARK_LIST)
 	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef \
 	  PICTURE_OUT=$(abspath doc/images/cau_top_layout.png) PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
@@ -153,6 +157,12 @@ picture: $(TOP_FINAL)/6_final.def $(PART_FINAL)/6_final.def eco/rev2_map.tsv
 	PICTURE_DEF=$(TOP_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef PICTURE_MARK=$(PICTURE_MARK_LIST) \
 	  PICTURE_AREA="$(PICTURE_ECO_AREA)" PICTURE_TOP_LAYER=M1 \
 	  PICTURE_OUT=$(abspath doc/images/cau_top_eco_rev2.png) PICTURE_RESOLUTION=0.02 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/layout_picture.tcl
+	tail -n +2 $(ECO_SI_DIR)/moved.tsv | cut -f1 > $(PICTURE_SI_CELLS)
+	tail -n +2 $(ECO_SI_DIR)/route_nets_final.tsv | cut -f1 > $(PICTURE_SI_NETS)
+	PICTURE_DEF=$(ECO_SI_DIR)/6_final.def PICTURE_PART_LEF=$(PART_FINAL)/cau_part.lef PICTURE_MARK=$(PICTURE_SI_CELLS) \
+	  PICTURE_MARK_NETS=$(PICTURE_SI_NETS) PICTURE_AREA="0 0 340.384 249" \
+	  PICTURE_OUT=$(abspath doc/images/cau_top_eco_si.png) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init scripts/layout_picture.tcl
 	PICTURE_DEF=$(PART_FINAL)/6_final.def PICTURE_OUT=$(abspath doc/images/cau_part_layout.png) \
 	  PICTURE_RESOLUTION=0.15 PICTURE_TOP_LAYER=M3 \

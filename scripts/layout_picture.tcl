@@ -43,6 +43,19 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
   puts "layout_picture: marked $marked instances"
 }
 
+# mark the nets of a list, such as those that an ECO routes again
+if {[info exists ::env(PICTURE_MARK_NETS)] && $::env(PICTURE_MARK_NETS) ne ""} {
+  set marked 0
+  foreach name [split [string trim [read [open $::env(PICTURE_MARK_NETS)]]] "\n"] {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "layout_picture: no net $name to mark"
+    }
+    gui::select Net $name "" false 0
+    incr marked
+  }
+  puts "layout_picture: marked $marked nets"
+}
+
 # show only an area when one is given, in microns
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
   lappend options -area $::env(PICTURE_AREA)
