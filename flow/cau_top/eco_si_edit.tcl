@@ -243,9 +243,12 @@ foreach name $free {
 close $report
 check_placement -verbose
 
-# refill the gaps with the stage's fill cells
+# refill the gaps with the stage's fill cells, and tie every new supply pin
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # write the edited layout and the nets to route
 set route_nets [lsort -unique $route_nets]
