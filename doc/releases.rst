@@ -21,12 +21,48 @@ release commit    revision change                                         record
 1.3     565949e   1        a new layout of the top on the 1.2 partition   release-4
 1.4     872423b   2        revision 2 of the register slave and the TAP,  release-5
                            as a metal-only ECO on the 1.3 top
+1.5     95dd85a   2        a signal-integrity ECO on the 1.4 top, open    release-6
+                           on its crosstalk and glitch bars
 ======= ========= ======== ============================================== ============
 
 The record column names the run record of each release's clean-clone
 run. The revision is the one that the ID register and the TAP's IDCODE
 report, and the "Cost-aggregation unit interface" lists how the revisions
 differ under Revisions.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1.4 top after a signal-integrity ECO
+(``make eco-si-top``, eco/si_fixes.tsv). Its diagnosis (crosstalk-3)
+found setup lost on long data wires behind small repeaters and hold lost
+on the clock trees. The stage sizes 30 drivers in place, 9 on the failing
+setup paths and 21 that hold glitch victims, and routes 47 victims again
+under SI_2S (twice the spacing) on M4 to M7, in a session that holds every
+other net. It adds no cell and leaves every clock net as 1.4 routed it.
+The plan is runs/si-eco-plan.rst and its attempts si-eco-1. Release 1.5
+misses three of the project's own bars, which stand in signoff/pending:
+hold under the coupling estimate, the windowed estimate, which the
+router's timer cannot make, and six glitch victims.
+
+=================================== ===================== =====================
+figure                              1.4 top               1.5 top
+=================================== ===================== =====================
+cells added, resized, moved                               0, 30, 19
+nets routed again, with the rule                          169, 47
+clock nets routed again                                   0
+estimate, setup flat, func SS       -114.7 ps (111 ends)  -19.7 ps (99 ends,
+                                                          92 inside partitions)
+estimate, setup top, func SS        -53.2 ps              -8.2 ps
+estimate, hold flat, func FF        -34.3 ps (778 ends)   -35.7 ps (913 ends)
+estimate, hold top, func FF         -27.8 ps              -25.6 ps
+windowed estimate                   not made              not made
+glitch, nets above 25% of VDD       26, worst 43.0%       6, worst 44.6%
+RELEASE6_TABLE
+=================================== ===================== =====================
+
+The estimates of both columns were read on the sign-off's extraction of
+each layout (si-eco-1).
 
 Release 1.4
 -----------

@@ -11,26 +11,28 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: release 1.4, revision 2 of the register slave and the TAP, as a metal-only ECO on the
-release 1.3 top.** A START that would be refused now completes with OKAY and sets STATUS bit 5,
-REFUSED, and ID and IDCODE carry the new revision (doc/interface.rst, section Revisions). The change
-was built from 15 of the top's 235 spare cells, with every cell and all fill where 1.3 placed them,
-and only M1 to M4 with V1 to V3 changed (runs/eco-rev2-plan.rst, runs/eco-rev2-1.rst). The partition
-is that of release 1.2 in all four instances. On the working build at commit 872423b the
-partition gave SIGNOFF PASS (31 checks) and the top SIGNOFF PASS (31 checks), and every project
-check passed. A clean clone of 872423b with an
-empty build folder and the locked limits beside it ran `make signoff SIGNOFF_ARGS=--release` to exit
-status 0 in 5,651 s: SIGNOFF PASS for the partition (31 checks) and the top (32 checks), every
-project check passing, and every layout equal to the working build's (runs/release-5.rst). Earlier releases are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df)
-and 1.3 (565949e), each described in doc/releases.rst. What is still open is listed at the end.
-Each figure below names the run that made it and that run's commit.
+**Status: release 1.5, a signal-integrity ECO on the release 1.4 top, not signed off on its
+crosstalk and glitch bars.** The ECO sizes 30 drivers in place and routes 47 victims again under a
+rule of twice the spacing on M4 to M7, with no cell added and every clock net as 1.4 routed it
+(runs/si-eco-plan.rst, runs/si-eco-1.rst). Under the coupling estimate (couplings twice on the late
+side and not at all on the early side) the top's setup failures fell from -114.7 ps to -19.7 ps on
+seven ends, but hold still fails (-35.7 ps), because its loss is on the clock trees, and six nets
+still peak above 25% of VDD in the glitch estimate. The router's own windowed crosstalk terms cannot
+read the extraction's couplings. These three checks fail in `make signoff` and stand in
+signoff/pending. The partition is that of release 1.2 in all four instances, and the register slave
+and the TAP are revision 2 (doc/interface.rst, section Revisions). RELEASE6_SUMMARY Earlier releases
+are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df), 1.3 (565949e) and 1.4 (872423b), each described in
+doc/releases.rst. What is still open is listed at the end. Each figure below names the run that
+made it and that run's commit.
+
+![Release 1.5: the cells that the signal-integrity ECO sizes and the nets that it routes again, marked](doc/images/cau_top_eco_si.png)
 
 ## Targets and results
 
 | target | limit | partition | top | run @ commit |
 |---|---|---|---|---|
-| metal-only ECO on the 1.3 top | no cell added, removed, moved or resized; at most 43 nets wired again (goals) | | 0, 0, 0, 0; 42 nets | release-5 @ 872423b |
-| masks that change | base layers, M5 to M9 and V4 to V8 unchanged (frozen) | | M1 to M4 and V1 to V3 only, 2,045 shapes | release-5 @ 872423b (mask-diff) |
+| signal-integrity ECO on the 1.4 top | no cell added, at most 40 sized and 40 moved, at most 250 nets routed again (goals); every clock net as 1.4 | | 0 added, 30 sized, 19 moved; 169 nets, 0 clock nets | si-eco-1 @ 95dd85a |
+| masks that change | any layer (recorded only) | | base layers under the sized cells, M1 to M7 (make mask-diff-si) | si-eco-1 @ 95dd85a |
 | setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.3 ps | release-5 @ 872423b |
 | hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.5 ps | release-5 @ 872423b |
 | flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-5 @ 872423b |
@@ -61,7 +63,9 @@ Each figure below names the run that made it and that run's commit.
 | power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-5 @ 872423b |
 | cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | release-5 @ 872423b (size) |
 | DRC, LVS | no marker | pass | pass | release-5 @ 872423b |
-| crosstalk, estimate (coupling 2x late, 0x early) | no bar | | flat setup -114.7 ps (func, SS), hold -34.3 ps (func, FF) | crosstalk-2 @ 872423b |
+| crosstalk, 2x late and 0x early, every path with a top-level net | setup and hold >= 0 ps, four modes at SS and FF, top and flat | | setup -19.7 ps (7 ends, func SS, flat; was -114.7), hold -35.7 ps (func FF, flat; was -34.3): fails, pending | si-eco-1 @ 95dd85a |
+| crosstalk, windowed, every path | >= 0 ps, top, partition and flat | not made | not made: the router's terms ignore the SPEF's couplings (tool row, pending) | crosstalk-windowed-1 @ 324282c |
+| glitch, clock, reset, test and TAP nets | <= 25% of VDD | under 25% in the partition with the top's drivers | 6 nets above, worst 44.6% (was 26 nets, 43.0%): fails, pending | si-eco-1 @ 95dd85a |
 
 ## Using it
 
@@ -79,7 +83,9 @@ signed off.
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
 | `make eco-rev2-top` | the release 1.4 metal-only ECO on the routed 1.3 top, from eco/rev2_map.tsv, into build/cau_top/eco_rev2 |
 | `make bench-eco`, `make coverage-eco`, `make mutants-eco` | the patched testbench, its coverage and mutants on the patched RTL |
-| `make mask-diff`, `make crosstalk` | the 1.3 and 1.4 GDS compared layer by layer, and the coupling estimate |
+| `make eco-si-top`, `make eco-si-sizes` | the release 1.5 signal-integrity ECO on the 1.4 top from eco/si_fixes.tsv, into build/cau_top/eco_si, and the driver sizes that the coupling estimate asks for |
+| `make crosstalk`, `make crosstalk_split`, `make crosstalk-windowed`, `make glitch` | the 2x/0x coupling estimate with its bar, its clock and data split, the windowed estimate and the glitch estimate |
+| `make mask-diff`, `make mask-diff-si` | the 1.3 and 1.4 GDS compared layer by layer, and 1.4 against 1.5 for the record |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
 | `make final-checks` | the project's own checks on the signed-off layouts, the scan shift and capture simulations among them |
 | `make bench`, `make picture` | the testbench on the RTL at both levels, and the layout pictures |
@@ -92,19 +98,25 @@ against 1.2 and its cell counts.
 
 ## Open items and weaknesses
 
-* Crosstalk is estimated, not signed off: the requirements set no bar, the router's cures against
-  switching neighbours are off, and the sign-off times no coupling. With the coupling counted twice
-  for late arrivals and not at all for early ones, the 1.4 top fails, flat (runs/crosstalk-2.rst,
-  the full list in build/checks/crosstalk/failing_paths.tsv):
-  setup in func and mbist at SS, from u_spine's out_weight and out_cost slices into the partitions'
-  left_weight_q and cost_q (-114.7 and -105.7 ps), from u_core_reset_sync into the row buffers'
-  read_next (-62.1 ps), from u_pass_ctrl.pass_active into u_aff_fifo's read pointers (-53.2 ps),
-  from u_part3's lockup latches to scan_out[4] and [7] (-26.7 and -3.6 ps) and in 92 lane product
-  paths inside the partitions (-11.5 to -6.2 ps); hold from the partitions' out_cost into u_gather
-  (-34.3 ps, func and mbist), from aff_data into u_aff_fifo (-27.9 ps, shift and capture at FF),
-  from the partitions' bist_fail into u_mbist (-22.6 ps), on scan hops into u_gather, u_spine and
-  u_normalizer (-29.9 ps), at the AHB-Lite inputs and rst_fabric_n (-21.2 to -12.7 ps) and at the
-  affinity SRAMs' address and enable pins (-20.1 ps). The figure is an estimate, not a bound.
+* Crosstalk is estimated, not signed off, and release 1.5 misses the project's crosstalk and
+  glitch bars (signoff/pending). Under the 2x/0x estimate, hold fails in every mode and corner,
+  worst -35.7 ps flat (func, FF), from the partitions' out_cost into u_gather, on scan hops, at the
+  affinity and AHB-Lite inputs and at the affinity SRAMs' pins. crosstalk-3 puts that loss on the
+  clock trees, and routing the top's clock nets again under the wider spacing moved their latencies
+  and broke 1x hold (-19.0 and -6.8 ps), so they keep their 1.4 wiring. Setup fails on seven ends:
+  u_part3's lockup latches to scan_out[7] and [4] (-19.7 and -11.2 ps, behind the partition's
+  DLLx1) and u_aff_buffer.upper_valid into u_normalizer.magnitude_tag (-8.2 ps). The lane paths
+  inside the partitions (-11.5 ps) have no bar and were not changed (runs/si-eco-1.rst).
+* The windowed estimate (`make crosstalk-windowed`) fails as a tool row: the router's crosstalk
+  terms give the same slack with every coupling of the read SPEF grounded, and with the coupling
+  terms on they also raise the hold requirement of port-fed registers (runs/crosstalk-windowed-1.rst).
+* Six nets peak above 25% of VDD in the glitch estimate: the core reset's branches into the
+  partitions' rst_n (44.6%, set by the partition's own 13.5 fF stub, which a partition ECO would
+  have to space), two scan_en branches (27.3% and 26.3%), a reset branch (25.6%) and a gather clock
+  root (25.3%). The estimate sums every aggressor at once and leaves out the receivers' noise
+  immunity (runs/glitch-1.rst).
+* The signal-integrity ECO's record was written after its attempts had run, not before. The stage
+  routes the neighbours whose M1 and M2 wiring lies over a sized cell again whole (94 nets).
 * The ECO's scratch routing excuses, before the splice, the router's markers between a branch and
   the net that it joins and at the line ends that an anchor cuts into a held wire. The sign-off's
   routing and DRC checks of the spliced layout are what judge them. The scratch session needed M1
@@ -112,12 +124,12 @@ against 1.2 and its cell counts.
   M4 (runs/eco-rev2-1.rst).
 * The 1.4 LEF has the same pins, shapes and obstructions as the 1.3 LEF, with the pins in another
   order, since the ECO's database is read back from its DEF.
-* The patched bench's mutants (`make mutants-eco`) are drawn over every module. The draws over the
-  two changed modules alone (27 and 28 of 30, 19 and 20 of 20) were run with a configuration that
-  is not committed, since the sign-off does not let the top be left out (runs/bench-rev2-1.rst).
-* The capture simulation holds rst_fabric_n high, so REFUSED's reset is checked by the reset check
-  alone. The ECO's bench patch checks one pass-end race on three of eight pass ends, which a
-  timing change could move (runs/bench-rev2-1.rst).
+* The changed-module mutant draws of the patched bench run from a committed configuration
+  (`make mutants-eco-changed`, 10 minutes, outside the sign-off): 28 of 30 and 19 of 20, and 27 of
+  30 and 20 of 20 with seed 2. The capture simulation holds rst_fabric_n high, so REFUSED's reset is
+  checked by the reset check alone. The bench patch's pass-end check now runs each pass end twice
+  from one clock phase and needs exactly one STATUS read with BUSY 0 in each pair, shown on the RTL
+  only (runs/bench-rev2-2.rst).
 * The scan_en multicycle in capture rests on the scan protocol's dead cycles. The capture simulation
   asserts them for its own program and checks the captured values, but it runs without delays, so it
   checks function and the stagger order, not timing. The SRAMs' read words and the off-chain flops
