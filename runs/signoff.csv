@@ -64,3 +64,20 @@ cau_top_eco,setup_slack_ns,0.054273
 cau_top_eco,synth_cells,16070
 cau_top_eco,timed_endpoints,66075
 cau_top_eco,wire_length_um,378976
+cau_top_si,bench_cycles,40973
+cau_top_si,bench_latency_cycles,14
+cau_top_si,bench_mpixels_per_s,450
+cau_top_si,cell_area_um2,3714.39
+cau_top_si,core_area_um2,83461.5
+cau_top_si,die_area_um2,84755.6
+cau_top_si,excepted_endpoints,14792
+cau_top_si,exceptions,30
+cau_top_si,hold_slack_ns,0.008634
+cau_top_si,max_delays_ns,13.1111
+cau_top_si,multicycles,3
+cau_top_si,period_ns,1.1111
+cau_top_si,power_mw,196.488
+cau_top_si,setup_slack_ns,0.054178
+cau_top_si,synth_cells,16070
+cau_top_si,timed_endpoints,66075
+cau_top_si,wire_length_um,379385
