@@ -678,7 +678,7 @@ On release 1.5 all three fail their bars (signoff/pending):
 * Under the 2x/0x estimate, hold fails on every mode and corner, worst
   -35.7 ps flat in func at FF, because the loss is on the clock trees
   (crosstalk-3), which the ECO left alone once routing them again moved
-  their latencies. Setup fails on seven ends, worst -19.7 ps from
+  their latencies. Setup fails on eight ends, worst -26.1 ps from
   u_part3's lockup latch to ``scan_out[7]``, against -114.7 ps on 1.4.
 * The windowed estimate cannot be made: the router's terms give the same
   slack with every coupling of the read SPEF grounded.

@@ -51,18 +51,20 @@ figure                              1.4 top               1.5 top
 cells added, resized, moved                               0, 30, 19
 nets routed again, with the rule                          169, 47
 clock nets routed again                                   0
-estimate, setup flat, func SS       -114.7 ps (111 ends)  -19.7 ps (99 ends,
+estimate, setup flat, func SS       -114.7 ps (111 ends)  -26.1 ps (100 ends,
                                                           92 inside partitions)
-estimate, setup top, func SS        -53.2 ps              -8.2 ps
+estimate, setup top, func SS        -53.2 ps              -9.9 ps
 estimate, hold flat, func FF        -34.3 ps (778 ends)   -35.7 ps (913 ends)
-estimate, hold top, func FF         -27.8 ps              -25.6 ps
+estimate, hold top, func FF         -27.8 ps              -25.7 ps
 windowed estimate                   not made              not made
 glitch, nets above 25% of VDD       26, worst 43.0%       6, worst 44.6%
-RELEASE6_TABLE
+setup at SS / hold at FF, top       +54.3 / +8.5 ps       +54.2 / +8.6 ps
+power, workload at TT               196.49 mW             196.49 mW
+cell area, top                      3,712.7 um2           3,714.4 um2
 =================================== ===================== =====================
 
 The estimates of both columns were read on the sign-off's extraction of
-each layout (si-eco-1).
+each layout, for 1.5 by make final-checks at 95dd85a (checks-si-1).
 
 Release 1.4
 -----------

@@ -45,3 +45,5 @@ crosstalk-windowed-1,cau_top,324282c,windowed crosstalk estimate with the router
 crosstalk-3,cau_top,a52c3d3,clock and data split of the coupling estimate on the 1.4 top (func at SS and FF and shift at FF; top and flat): setup is lost on the data nets and hold mostly on the clock nets; the new bar (0 ps on every path with a top-level net) is missed in all 16 estimate runs,-0.1147 (est),-,-0.0343 (est),-,-,3713,crosstalk-3.rst
 glitch-1,both,83aa399,crosstalk glitch estimate on clock reset test and TAP nets of the 1.4 partition and top against 25% of VDD: 1 partition net (rst_n 39.2%) and 26 top nets above (worst net3876 43.0% at FF); every bad case fails,-,-,-,-,-,-,glitch-1.rst
 si-eco-1,cau_top,95dd85a,signal-integrity ECO on the 1.4 top in nine measured attempts: 30 drivers sized and 47 victims spaced on M4 to M7; under the 2x/0x estimate setup -114.7 to -19.7 ps flat and hold -34.3 to -35.7 ps; glitch nets above 25% of VDD 26 to 6,-,-,-,-,-,-,si-eco-1.rst
+checks-si-1,cau_top,95dd85a,1.5 top on the working build: SIGNOFF PASS with --record; final-checks pass but for crosstalk (setup -26.1 and hold -35.7 ps flat) and the windowed and glitch estimates (6 nets above 25%),0.0542,-,0.0086,-,pass,3714,checks-si-1.rst
+release-6,both,4c6f902,clean clone from 95dd85a: make signoff --release not finished at the session end; partition PASS 31; top: 23 checks passed and none failed so far; every DEF equal to the working build,-,-,-,-,-,-,release-6.rst

@@ -79,8 +79,12 @@ nets routed again              169 (47 with the rule, 94 neighbours)
 clock nets routed again        0 (599 equal to the 1.4 DEF)
 =============================  =====================================
 
-Under the estimate the top's own paths now fail setup only on seven ends,
-all in func and mbist at SS, flat:
+On the final stage as attempt 3d measured it, the top's own paths fail
+setup under the estimate on seven ends, all in func and mbist at SS, flat.
+The stage was run once more after a fix that ties the supply pins of its
+new fill cells (95dd85a), with the same cells and routed nets, and make
+final-checks on that build reads the lockup latch paths at -26.1 and
+-17.6 ps (eight ends, checks-si-1):
 
 =======  ============================================================  ===============================
 slack    path                                                          cause

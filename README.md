@@ -15,15 +15,19 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 crosstalk and glitch bars.** The ECO sizes 30 drivers in place and routes 47 victims again under a
 rule of twice the spacing on M4 to M7, with no cell added and every clock net as 1.4 routed it
 (runs/si-eco-plan.rst, runs/si-eco-1.rst). Under the coupling estimate (couplings twice on the late
-side and not at all on the early side) the top's setup failures fell from -114.7 ps to -19.7 ps on
-seven ends, but hold still fails (-35.7 ps), because its loss is on the clock trees, and six nets
+side and not at all on the early side) the top's setup failures fell from -114.7 ps to -26.1 ps on
+eight ends, but hold still fails (-35.7 ps), because its loss is on the clock trees, and six nets
 still peak above 25% of VDD in the glitch estimate. The router's own windowed crosstalk terms cannot
 read the extraction's couplings. These three checks fail in `make signoff` and stand in
 signoff/pending. The partition is that of release 1.2 in all four instances, and the register slave
-and the TAP are revision 2 (doc/interface.rst, section Revisions). RELEASE6_SUMMARY Earlier releases
+and the TAP are revision 2 (doc/interface.rst, section Revisions). On the working build of 95dd85a the partition and the 1.5 top
+gave SIGNOFF PASS (31 checks each, the top with its record written, runs/checks-si-1.rst). A clean-clone release run with the
+release bars had passed the partition and 23 of the top's checks, with every layout equal to the
+working build's, when the session ended (runs/release-6.rst). Earlier releases
 are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df), 1.3 (565949e) and 1.4 (872423b), each described in
 doc/releases.rst. What is still open is listed at the end. Each figure below names the run that
-made it and that run's commit.
+made it and that run's commit. Rows that cite release-5 give the 1.4 top's figures and were not
+measured again on 1.5, whose cells, clock tree and pins only differ by the 30 sized drivers.
 
 ![Release 1.5: the cells that the signal-integrity ECO sizes and the nets that it routes again, marked](doc/images/cau_top_eco_si.png)
 
@@ -33,8 +37,8 @@ made it and that run's commit.
 |---|---|---|---|---|
 | signal-integrity ECO on the 1.4 top | no cell added, at most 40 sized and 40 moved, at most 250 nets routed again (goals); every clock net as 1.4 | | 0 added, 30 sized, 19 moved; 169 nets, 0 clock nets | si-eco-1 @ 95dd85a |
 | masks that change | any layer (recorded only) | | base layers under the sized cells, M1 to M7 (make mask-diff-si) | si-eco-1 @ 95dd85a |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.3 ps | release-5 @ 872423b |
-| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.5 ps | release-5 @ 872423b |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.2 ps | checks-si-1 @ 95dd85a |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.6 ps | checks-si-1 @ 95dd85a |
 | flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-5 @ 872423b |
 | agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.2 ps and +19.3 ps (agg_data[182]) | release-5 @ 872423b |
 | scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | release-5 @ 872423b |
@@ -49,7 +53,7 @@ made it and that run's commit.
 | shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | release-5 @ 872423b |
 | partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-5 @ 872423b |
 | top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-5 @ 872423b |
-| top cell area | <= 4,300 um2 (goal) | | 3,713 um2 | release-5 @ 872423b |
+| top cell area | <= 4,300 um2 (goal) | | 3,714 um2 | checks-si-1 @ 95dd85a |
 | repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | release-5 @ 872423b (census) |
 | hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-5 @ 872423b |
 | spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | release-5 @ 872423b (census) |
@@ -63,9 +67,9 @@ made it and that run's commit.
 | power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-5 @ 872423b |
 | cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | release-5 @ 872423b (size) |
 | DRC, LVS | no marker | pass | pass | release-5 @ 872423b |
-| crosstalk, 2x late and 0x early, every path with a top-level net | setup and hold >= 0 ps, four modes at SS and FF, top and flat | | setup -19.7 ps (7 ends, func SS, flat; was -114.7), hold -35.7 ps (func FF, flat; was -34.3): fails, pending | si-eco-1 @ 95dd85a |
+| crosstalk, 2x late and 0x early, every path with a top-level net | setup and hold >= 0 ps, four modes at SS and FF, top and flat | | setup -26.1 ps (8 ends, func SS, flat; was -114.7), hold -35.7 ps (func FF, flat; was -34.3): fails, pending | checks-si-1 @ 95dd85a |
 | crosstalk, windowed, every path | >= 0 ps, top, partition and flat | not made | not made: the router's terms ignore the SPEF's couplings (tool row, pending) | crosstalk-windowed-1 @ 324282c |
-| glitch, clock, reset, test and TAP nets | <= 25% of VDD | under 25% in the partition with the top's drivers | 6 nets above, worst 44.6% (was 26 nets, 43.0%): fails, pending | si-eco-1 @ 95dd85a |
+| glitch, clock, reset, test and TAP nets | <= 25% of VDD | under 25% in the partition with the top's drivers | 6 nets above, worst 44.6% (was 26 nets, 43.0%): fails, pending | checks-si-1 @ 95dd85a |
 
 ## Using it
 
@@ -103,8 +107,8 @@ against 1.2 and its cell counts.
   worst -35.7 ps flat (func, FF), from the partitions' out_cost into u_gather, on scan hops, at the
   affinity and AHB-Lite inputs and at the affinity SRAMs' pins. crosstalk-3 puts that loss on the
   clock trees, and routing the top's clock nets again under the wider spacing moved their latencies
-  and broke 1x hold (-19.0 and -6.8 ps), so they keep their 1.4 wiring. Setup fails on seven ends:
-  u_part3's lockup latches to scan_out[7] and [4] (-19.7 and -11.2 ps, behind the partition's
+  and broke 1x hold (-19.0 and -6.8 ps), so they keep their 1.4 wiring. Setup fails on eight ends:
+  u_part3's lockup latches to scan_out[7] and [4] (-26.1 and -17.6 ps, behind the partition's
   DLLx1) and u_aff_buffer.upper_valid into u_normalizer.magnitude_tag (-8.2 ps). The lane paths
   inside the partitions (-11.5 ps) have no bar and were not changed (runs/si-eco-1.rst).
 * The windowed estimate (`make crosstalk-windowed`) fails as a tool row: the router's crosstalk
