@@ -9,7 +9,7 @@ R16 come from a second reading of the plan, rows R17 to R19 from the
 hand-off of release 1.1, and rows R20 to R29 from the new top layout of
 release 1.3. Rows R25 to R29 are the review of that layout's work order
 (its items W1 to W5). Rows R36 to R40 are the review of the
-signal-integrity ECO's work order (its items S1 to S5), and R41 to R43 come
+signal-integrity ECO's work order (its items S1 to S5), and R41 to R46 come
 from that ECO's runs.
 
 .. list-table::
@@ -418,3 +418,32 @@ from that ECO's runs.
      - Victims are held to M4 to M7, and sizes that move a cell far are
        taken back (rebuffer3878 kept at BUFx6f).
      - si-eco-1, attempts 1a and 3c
+   * - R44
+     - Nets that the stage routes again without the rule (nets of sized
+       drivers and neighbours over sized cells) can come back with more
+       coupling: 50 of 122 gained over 0.5 fF, and the lockup latch path
+       to scan_out[7], which met the estimate in 1.4, fails by -26.1 ps.
+     - medium
+     - Open. The rule on all of them (3f) or on net6045 alone (3g) did
+       not help; the stage does not compare a rerouted net's coupling
+       with 1.4. Listed in the README.
+     - si-eco-1 (section Nets routed again without the rule), release-7
+   * - R45
+     - The clock nets keep their 1.4 wiring, but the nets routed again
+       now run beside some of them: the clock nets' coupling rose from
+       528 to 566 fF, and hold under the estimate fails on more ends in
+       groups the plan did not touch (func FF flat 658 to 794).
+     - medium
+     - Open. Keeping the routed nets one more spacing off the held clock
+       wiring (3h) cured part of it (-31.8 ps, 657 ends) and is not in
+       release 1.5; it needs its own sign-off and release run.
+     - si-eco-1, attempt 3h; release-7
+   * - R46
+     - The whole unit's reference register for the agg_data output hold
+       is the register nearest the mean clock arrival, and the ECO moved
+       it from a partition flop to a top flop: the same path reads
+       +19.3 ps on 1.4 and +36.6 ps on 1.5.
+     - low
+     - Both figures keep the +10 ps bar. The choice of register was not
+       made steadier; the change is recorded.
+     - release-7

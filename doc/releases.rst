@@ -21,7 +21,7 @@ release commit    revision change                                         record
 1.3     565949e   1        a new layout of the top on the 1.2 partition   release-4
 1.4     872423b   2        revision 2 of the register slave and the TAP,  release-5
                            as a metal-only ECO on the 1.3 top
-1.5     95dd85a   2        a signal-integrity ECO on the 1.4 top, open    release-6
+1.5     dc4e979   2        a signal-integrity ECO on the 1.4 top, open    release-7
                            on its crosstalk and glitch bars
 ======= ========= ======== ============================================== ============
 
@@ -54,7 +54,7 @@ clock nets routed again                                   0
 estimate, setup flat, func SS       -114.7 ps (111 ends)  -26.1 ps (100 ends,
                                                           92 inside partitions)
 estimate, setup top, func SS        -53.2 ps              -9.9 ps
-estimate, hold flat, func FF        -34.3 ps (778 ends)   -35.7 ps (913 ends)
+estimate, hold flat, func FF        -34.3 ps (778 ends)   -35.7 ps (914 ends)
 estimate, hold top, func FF         -27.8 ps              -25.7 ps
 windowed estimate                   not made              not made
 glitch, nets above 25% of VDD       26, worst 43.0%       6, worst 44.6%
@@ -64,7 +64,27 @@ cell area, top                      3,712.7 um2           3,714.4 um2
 =================================== ===================== =====================
 
 The estimates of both columns were read on the sign-off's extraction of
-each layout, for 1.5 by make final-checks at 95dd85a (checks-si-1).
+each layout, for 1.5 by make final-checks at 95dd85a (checks-si-1) and
+again in the release run.
+
+A clean clone of dc4e979, which holds the layout of 95dd85a, with an
+empty build folder and the locked limits beside it, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 3 h 34 min (run release-7): SIGNOFF PASS
+for the partition (31 checks) and the top (32 checks), every layout equal
+to the working build's, and every project check passing but the
+crosstalk estimate, the windowed estimate with its bad cases and the
+glitch estimate, which signoff/pending lists. It exits with status 2 on
+those alone. release-7 holds the before and after table by mode and
+corner. An earlier clean-clone run (release-6, from 95dd85a) ended with
+the session before the top's sign-off had finished.
+
+Two side effects of the ECO are open (doc/design_review.rst, R44 and
+R45): the lockup latch path to scan_out[7] met the estimate in 1.4 and
+fails in 1.5, and hold under the estimate fails on more ends, because
+nets that the stage routes again came back beside switching neighbours
+and beside clock nets. A later attempt that keeps the routed nets one
+more spacing off the clock wiring (si-eco-1, attempt 3h) improved every
+estimate figure but setup at the top alone, and is not in 1.5.
 
 Release 1.4
 -----------

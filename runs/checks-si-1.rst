@@ -40,5 +40,12 @@ at the top (func, SS), and hold -35.7 ps flat and -25.7 ps at the top
 (func, FF). Six nets peak above 25% of VDD, worst 44.6%.
 
 The drop cases, the clock report, the spare and placed checks and the
-hand-off checks were still running when this record was written, and
-their results are not recorded here.
+hand-off checks were still running when this record was first written.
+They were run again in a later session on the same working build, with
+the same layouts, and passed: 18 drops within each level's limits
+(functional case 1.392% of VDD at the top and 0.324% in the partition),
+the clock report at SS and FF in func and shift, all 220 spare and tie
+cells in place, the placed check, the hand-off constraints (12 mode and
+corner pairs within 1.0 ps) and the 18 timing models, each with its bad
+cases failing as they must. The clean-clone run release-7 ran them all
+once more.

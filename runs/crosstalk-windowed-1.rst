@@ -259,3 +259,25 @@ What failed and what stays open
 * The top's SPEF is the sign-off's parasitics step run alone on the same
   layout. It equals the file of the top's whole sign-off run but for the
   ``*DATE`` line, and the 2x/0x figures made with it equal crosstalk-2's.
+
+Tried again on the 1.5 top
+--------------------------
+
+Both targets have since joined ``make final-checks``. The clean-clone
+release run of 1.5 (release-7, at dc4e979, with the router at the
+version that tools/README.rst names) ran them again on the 1.5 top
+(DEF md5 32605957) and the sign-off's own extraction of it. Nothing
+changed in the outcome:
+
+.. code-block:: text
+
+   crosstalk_windowed: problem: top_func_ss: with every coupling capacitor grounded the terms give the same slack at all 14366 endpoints compared, so they do not time the SPEF's coupling
+   crosstalk_windowed: FAIL: 24 problem(s) and 26 run sides under 0 ps in 24 runs; the terms are blind to coupling in 24 runs
+   crosstalk_windowed_cases: FAIL: coupled: the moved coupling left the path at 6.91 ps with the terms on (6.93 ps as extracted) and 71.80 ps off, so the terms did not see it
+   crosstalk_windowed_cases: FAIL: quiet: with the aggressor quiet the path has 7.39 ps against 6.91 ps coupled, so the case shows no loss that the window removes
+
+The router's own help was read again for another way in. Its extraction
+hands results to the timer without a list of couplings
+(``extract_parasitics -for_timing``), and ``read_spef
+-keep_capacitive_coupling`` keeps the pairs for reports only, so the
+tool row in signoff/pending stands.

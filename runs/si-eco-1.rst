@@ -75,7 +75,8 @@ cells resized                  30 (9 for setup, 21 holding drivers)
 cells moved                    19, each a sized cell, by 0.05 to 1.7 um
 fill and decap cells cleared   231, 45 of them not refilled
 nets with SI_2S                47, on M4 to M7
-nets routed again              169 (47 with the rule, 94 neighbours)
+nets routed again              169 (47 with the rule, 27 more nets of
+                               the sized cells, 95 neighbours)
 clock nets routed again        0 (599 equal to the 1.4 DEF)
 =============================  =====================================
 
@@ -114,11 +115,104 @@ net5826           reset  25.6%         not in the first list; it rose from 22.5%
 clknet_0__07524_  clock  25.3%         kept its wiring; spacing its aggressors took it from 28.6%
 ================  =====  ============  =========================================================
 
+Nets routed again without the rule
+----------------------------------
+
+In 1.4 the lockup latch path to scan_out[7] met the estimate (it is not
+among crosstalk-2's failing ends), and in 1.5 it fails by -26.1 ps. The
+estimate's own breakdown of that path (flat, func, SS) puts 20.8 ps of its
+loss on net6045 and 20.4 ps on net5476. Neither has the rule: net6045 is a
+net of a sized driver and net5476 a neighbour whose M1 or M2 wiring lay
+over a sized cell, so the stage routed both again at the plain spacing.
+Their coupling in the sign-off's extraction (SS) rose from 4.47 to 8.66 fF
+and from 4.25 to 7.45 fF. Over all 169 nets that the stage routes:
+
+=====================  ====  ================  ================  =================
+nets                   nets  coupling, 1.4     coupling, 1.5     more / less than
+                             (fF)              (fF)              0.5 fF changed
+=====================  ====  ================  ================  =================
+with SI_2S             47    489.7             239.2             4 / 41
+without a rule         122   691.2             767.5             50 / 19
+=====================  ====  ================  ================  =================
+
+A net that is routed again at the plain spacing can thus come back with
+more coupling than 1.4 gave it, and the stage does not check for that.
+
+The same holds for the clock nets, whose own wiring the stage keeps: the
+nets routed again now run beside some of them. Over the 495 clock nets that the
+top's extraction (SS) names (488 clknet_* nets and the seven clock
+ports' nets), coupling rose from 528.0 to 566.4 fF, most on
+roots and leaves of the gather and affinity trees (clknet_leaf_1__08521_
+from 3.77 to 7.26 fF, clknet_0__07526_ from 4.92 to 7.72 fF). Under the
+estimate a capture clock's coupling counts twice, so hold lost ends in
+groups that the plan did not touch (failing ends over all runs, 1.4 to
+1.5): the gather stages 151 to 262, the affinity stream into the FIFO 389
+to 448, the FIFO into head_data 35 to 64. The scan hops went from 124 to
+84. Holding the clock nets' wiring keeps their latencies at 1x, but not
+their neighbours.
+
+Three more attempts followed, on the same sizes and nets and measured
+the same way, after the clean-clone release run of 1.5 had started
+(release-7):
+
+======= ===================================================== ======== ======== ======== ========
+attempt change                                                setup    setup    hold     hold
+                                                              est flat est top  est flat est top
+                                                              func SS  func SS  func FF  func FF
+======= ===================================================== ======== ======== ======== ========
+3f      3d with SI_2S on all 169 nets routed again, the 122   -86.9    -31.8    -32.6    -25.6
+        without a plan rule on M2 to M7
+3g      3d with SI_2S on net6045 as well (M4 to M7)           -23.2    -9.3     -35.1    -25.7
+3h      3d with the held clock wiring on M3 to M7 grown by    -19.4    -12.7    -31.8    -20.8
+        one spacing in the scratch session
+======= ===================================================== ======== ======== ======== ========
+
+3f made the core reset's branches into the partitions fail by -86.9 ps;
+their nets were among those routed under the rule, and their new routes
+were not followed. 3g halved net6045's coupling (4.40 fF) but lengthened
+it (12.96 fF in all), and scan_out[7] stayed at -23.2 ps; it left
+net5476, which carries the other 20.4 ps of the loss, as it was. Neither
+changes a bar: setup and hold under the estimate still fail.
+
+3h keeps every net that the stage routes one more spacing away from the
+clock wiring: in the scratch session only, each held clock shape on M3
+to M7 was made one layer spacing wider on every side (12,809 shapes), so
+that the spliced wiring keeps twice the spacing to the real shapes. The
+grown shapes overlap their own neighbours, and the router marked 13,616
+violations between held shapes alone, which the attempt left out of the
+stage's count; none touched a routed net, the 599 clock nets kept their
+1.4 wiring, and no other net changed. Against 3d, 3h gains on every
+figure but setup at the top alone (-12.7 against -9.9 ps, on
+upper_valid into magnitude_tag):
+
+==============================================  ============  ============
+figure (estimate unless 1x)                     3d            3h
+==============================================  ============  ============
+setup flat, func SS (failing ends)              -26.1 (100)   -19.4 (104)
+hold flat, func FF (failing ends)               -35.7 (914)   -31.8 (777)
+hold top, func FF (failing ends)                -25.6 (724)   -20.8 (601)
+hold flat, shift FF                             -30.7         -30.6
+glitch, nets above 25% of VDD                   6             3
+setup top at SS / hold top at FF, 1x            +53.7 / +7.8  +53.8 / +7.1
+hold flat at FF, 1x                             +5.3          +5.3
+==============================================  ============  ============
+
+The 1x figures are the estimate's nominal reading, not a sign-off. 3h
+still misses every bar that 3d misses. The glitch nets left are the two
+reset branches into the partitions' rst_n (44.6% and 44.4%) and net8652
+(26.9%). It would need its own sign-off, views and release run, which did
+not fit in the session that measured it, so 3d stays the release. The
+scan_out[7] failure that the stage brought in is listed as a weakness in
+the README. 3h is the first change for a further ECO, with the markers on
+held shapes checked by a rule of their own rather than left out. The
+layouts of 3f to 3h were made outside the build (build folders of their
+own) and are not kept.
+
 Not run here
 ------------
 
 The stage was judged on the sign-off's extraction by the project's
 estimates only. Its own sign-off, the project's checks and the hand-off
-views run in the release run (runs/release-6.rst). The partition was not
+views run in the release runs (runs/release-6.rst, runs/release-7.rst). The partition was not
 changed, so nothing in it was fixed: its rst_n stub and its lane paths
 (-11.5 ps under the estimate, no bar) stay as in 1.2.

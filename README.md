@@ -11,23 +11,24 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 
 ![Signed-off top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_layout.png)
 
-**Status: release 1.5, a signal-integrity ECO on the release 1.4 top, not signed off on its
-crosstalk and glitch bars.** The ECO sizes 30 drivers in place and routes 47 victims again under a
-rule of twice the spacing on M4 to M7, with no cell added and every clock net as 1.4 routed it
-(runs/si-eco-plan.rst, runs/si-eco-1.rst). Under the coupling estimate (couplings twice on the late
-side and not at all on the early side) the top's setup failures fell from -114.7 ps to -26.1 ps on
-eight ends, but hold still fails (-35.7 ps), because its loss is on the clock trees, and six nets
-still peak above 25% of VDD in the glitch estimate. The router's own windowed crosstalk terms cannot
-read the extraction's couplings. These three checks fail in `make signoff` and stand in
-signoff/pending. The partition is that of release 1.2 in all four instances, and the register slave
-and the TAP are revision 2 (doc/interface.rst, section Revisions). On the working build of 95dd85a the partition and the 1.5 top
-gave SIGNOFF PASS (31 checks each, the top with its record written, runs/checks-si-1.rst). A clean-clone release run with the
-release bars had passed the partition and 23 of the top's checks, with every layout equal to the
-working build's, when the session ended (runs/release-6.rst). Earlier releases
-are 1.0 (726835d), 1.1 (db56286), 1.2 (32354df), 1.3 (565949e) and 1.4 (872423b), each described in
+**Status: release 1.5 (dc4e979), a signal-integrity ECO on the release 1.4 top, signed off by the
+sign-off command at both levels but not on the project's crosstalk and glitch bars.** The ECO sizes
+30 drivers in place and routes 47 victims again under a rule of twice the spacing on M4 to M7, with
+no cell added and every clock net as 1.4 routed it (runs/si-eco-plan.rst, runs/si-eco-1.rst). Under
+the coupling estimate (couplings twice on the late side and not at all on the early side) the top's
+setup failures fell from -114.7 ps to -26.1 ps on eight ends, but hold still fails (-35.7 ps),
+because its loss is on the clock trees, and six nets still peak above 25% of VDD in the glitch
+estimate. The router's own windowed crosstalk terms cannot read the extraction's couplings. A clean
+clone of dc4e979 ran `make signoff SIGNOFF_ARGS=--release` in 3 h 34 min (runs/release-7.rst):
+SIGNOFF PASS for the partition (31 checks) and the top (32 checks), every layout equal to the
+working build's, and every project check passing but the crosstalk estimate, the windowed estimate
+with its bad cases and the glitch estimate, which stand in signoff/pending. The run exits non-zero
+on those alone. The commit holds the layout of 95dd85a; later commits change records and
+documents only. The partition is that of release 1.2 in all four instances, and the register slave
+and the TAP are revision 2 (doc/interface.rst, section Revisions). Earlier releases are 1.0
+(726835d), 1.1 (db56286), 1.2 (32354df), 1.3 (565949e) and 1.4 (872423b), each described in
 doc/releases.rst. What is still open is listed at the end. Each figure below names the run that
-made it and that run's commit. Rows that cite release-5 give the 1.4 top's figures and were not
-measured again on 1.5, whose cells, clock tree and pins only differ by the 30 sized drivers.
+made it and that run's commit.
 
 ![Release 1.5: the cells that the signal-integrity ECO sizes and the nets that it routes again, marked](doc/images/cau_top_eco_si.png)
 
@@ -37,39 +38,39 @@ measured again on 1.5, whose cells, clock tree and pins only differ by the 30 si
 |---|---|---|---|---|
 | signal-integrity ECO on the 1.4 top | no cell added, at most 40 sized and 40 moved, at most 250 nets routed again (goals); every clock net as 1.4 | | 0 added, 30 sized, 19 moved; 169 nets, 0 clock nets | si-eco-1 @ 95dd85a |
 | masks that change | any layer (recorded only) | | base layers under the sized cells, M1 to M7 (make mask-diff-si) | si-eco-1 @ 95dd85a |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.2 ps | checks-si-1 @ 95dd85a |
-| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.6 ps | checks-si-1 @ 95dd85a |
-| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-5 @ 872423b |
-| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +38.2 ps and +19.3 ps (agg_data[182]) | release-5 @ 872423b |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.03 ns (u_part3, FF) to 11.26 ns (u_part0, SS) | release-5 @ 872423b |
-| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-5 @ 872423b |
-| scan shift through every chain, staggered clocks | every chain | | 8 chains of 1,996 to 2,000 flops; the top's segments 810, 810, 809, 810, 809, 810, 809, 810 | release-5 @ 872423b |
-| capture cycle, captured bits equal to the reference | every bit | | 63,908 of 63,908 | release-5 @ 872423b |
-| reset check, four states | no control output unknown | | pass, REFUSED known after each reset | release-5 @ 872423b |
-| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-5 @ 872423b (bench) |
-| latency | <= 16 cycles | | 14 cycles | release-5 @ 872423b (bench) |
-| core-domain skew, func, flat | <= 100 ps | | whole unit: 48.6 ps (SS), 31.1 ps (FF) | release-5 @ 872423b |
-| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 48.6 ps (scan_clk_top, SS) | release-5 @ 872423b |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.84 ns (SS), 1.91 ns (FF) | release-5 @ 872423b |
-| partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-5 @ 872423b |
-| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-5 @ 872423b |
-| top cell area | <= 4,300 um2 (goal) | | 3,714 um2 | checks-si-1 @ 95dd85a |
-| repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | release-5 @ 872423b (census) |
-| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-5 @ 872423b |
-| spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | release-5 @ 872423b (census) |
-| SLVT share | <= 35% of cells | 8.69% | 0.19% | release-5 @ 872423b |
-| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-5 @ 872423b |
-| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | release-5 @ 872423b (frozen) |
-| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | release-5 @ 872423b (floorplan) |
-| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.72% | release-5 @ 872423b |
-| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.392% (VDD), sum 1.716% | release-5 @ 872423b |
-| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD, shift_part0) | 0.453% (VSS), sum 0.456% (shift_top) | release-5 @ 872423b |
-| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-5 @ 872423b |
-| cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | release-5 @ 872423b (size) |
-| DRC, LVS | no marker | pass | pass | release-5 @ 872423b |
-| crosstalk, 2x late and 0x early, every path with a top-level net | setup and hold >= 0 ps, four modes at SS and FF, top and flat | | setup -26.1 ps (8 ends, func SS, flat; was -114.7), hold -35.7 ps (func FF, flat; was -34.3): fails, pending | checks-si-1 @ 95dd85a |
-| crosstalk, windowed, every path | >= 0 ps, top, partition and flat | not made | not made: the router's terms ignore the SPEF's couplings (tool row, pending) | crosstalk-windowed-1 @ 324282c |
-| glitch, clock, reset, test and TAP nets | <= 25% of VDD | under 25% in the partition with the top's drivers | 6 nets above, worst 44.6% (was 26 nets, 43.0%): fails, pending | checks-si-1 @ 95dd85a |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps kept) | +29.6 ps | +54.2 ps | release-7 @ dc4e979 |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps kept) | +5.3 ps | +8.6 ps | release-7 @ dc4e979 |
+| flat timing, four modes at SS and FF, hand-off constraints | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | whole unit: setup +26.9 ps (func, SS), hold +5.3 ps (FF); no port-to-port path | release-7 @ dc4e979 |
+| agg_data output hold at FF, flat | >= +10 ps from the top's reference register and from the whole unit's | | +42.1 ps and +36.6 ps (agg_data[182]; see open items) | release-7 @ dc4e979 |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.01 ns (u_part3, FF) to 11.20 ns (u_part0, SS) | release-7 @ dc4e979 |
+| timing models against the routed block, every port, three corners | hold within 5 ps, setup within 5 ps and 1% | func, shift and capture pass | func, shift and capture pass | release-7 @ dc4e979 |
+| scan shift through every chain, staggered clocks | every chain | | 8 chains of 1,996 to 2,000 flops; the top's segments 810, 810, 809, 810, 809, 810, 809, 810 | release-7 @ dc4e979 |
+| capture cycle, captured bits equal to the reference | every bit | | 63,908 of 63,908 | release-7 @ dc4e979 |
+| reset check, four states | no control output unknown | | pass, REFUSED known after each reset | release-7 @ dc4e979 |
+| throughput | >= 409.6 Mpixel/s | | 450.0 Mpixel/s | release-7 @ dc4e979 (bench) |
+| latency | <= 16 cycles | | 14 cycles | release-7 @ dc4e979 (bench) |
+| core-domain skew, func, flat | <= 100 ps | | whole unit: 47.7 ps (SS), 30.3 ps (FF) | release-7 @ dc4e979 |
+| skew within each shift group, flat | <= 100 ps | at most 26.0 ps | 47.7 ps (scan_clk_top, SS) | release-7 @ dc4e979 |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.85 ns (SS), 1.91 ns (FF) | release-7 @ dc4e979 |
+| partition insertion at SS | <= 250 ps | 153 to 207 ps | | release-7 @ dc4e979 |
+| top standard cells, spares included | <= 27,000 (goal) | | 22,693 | release-7 @ dc4e979 |
+| top cell area | <= 4,300 um2 (goal) | | 3,714 um2 | release-7 @ dc4e979 |
+| repair cells at the top, by the net each drives | <= 7,000 | | 3,691 | release-7 @ dc4e979 (census) |
+| hold cells (every cell inserted for hold) | < 10% of cell area; top at most 2,000 and 4% | 1,470, 4.03% | 1,725, 3.34% | release-7 @ dc4e979 |
+| spare cells at the top | about 1% of its cells | | 220 left of 235 (15 used by revision 2) | release-7 @ dc4e979 (census) |
+| SLVT share | <= 35% of cells | 8.69% | 0.19% | release-7 @ dc4e979 |
+| partition utilization (core outside the macros) | 53% +- 0.5 | 52.9% | | release-7 @ dc4e979 |
+| outline | 13,650 / 85,100 um2 | 153.684 x 88.56 um (13,610 um2) | 340.384 x 249 um (84,756 um2, 1.37:1), pins as release 1.2 | release-7 @ dc4e979 (frozen) |
+| top channels | <= 12 um | | 11.0 um across, 10.94 um up and down | release-7 @ dc4e979 (floorplan) |
+| static drop, sign-off (1.0x workload) | 0.5% / 2.5% | 0.236% | 1.72% | release-7 @ dc4e979 |
+| static drop, functional case (1.25x peak), top + partition | 2.5% + 0.5% = 3% per rail | 0.324% (VDD) | 1.392% (VDD), sum 1.716% | release-7 @ dc4e979 |
+| static drop, five shift cases, worst | 2.5% + 0.5% = 3% per rail | 0.174% (VDD, shift_part0) | 0.453% (VSS), sum 0.456% (shift_top) | release-7 @ dc4e979 |
+| power, workload at TT | <= 199.0 mW (goal) | 40.0 mW | 196.5 mW (all levels) | release-7 @ dc4e979 |
+| cells | 50,000 / 34,000 | 16,941 | 16,070 of its own, synthesized | release-7 @ dc4e979 (size) |
+| DRC, LVS | no marker | pass | pass | release-7 @ dc4e979 |
+| crosstalk, 2x late and 0x early, every path with a top-level net | setup and hold >= 0 ps, four modes at SS and FF, top and flat | | setup -26.1 ps (8 ends, func SS, flat; was -114.7), hold -35.7 ps (func FF, flat; was -34.3): fails, pending | release-7 @ dc4e979 |
+| crosstalk, windowed, every path | >= 0 ps, top, partition and flat | not made | not made: the router's terms ignore the SPEF's couplings (tool row, pending; tried again on 1.5) | crosstalk-windowed-1 @ 324282c, release-7 @ dc4e979 |
+| glitch, clock, reset, test and TAP nets | <= 25% of VDD | under 25% in the partition with the top's drivers | 6 nets above, worst 44.6% (was 26 nets, 43.0%): fails, pending | release-7 @ dc4e979 |
 
 ## Using it
 
@@ -111,6 +112,14 @@ against 1.2 and its cell counts.
   u_part3's lockup latches to scan_out[7] and [4] (-26.1 and -17.6 ps, behind the partition's
   DLLx1) and u_aff_buffer.upper_valid into u_normalizer.magnitude_tag (-8.2 ps). The lane paths
   inside the partitions (-11.5 ps) have no bar and were not changed (runs/si-eco-1.rst).
+* The ECO made two things worse under the estimate. The scan_out[7] path met it in 1.4 and fails in
+  1.5, because two nets that the stage routes again without the rule (net6045, net5476) came back
+  with about 4 fF more coupling each; of the 122 nets so routed, 50 gained coupling. And the clock
+  nets, which keep their wiring, gained new neighbours (coupling 528 to 566 fF), so hold fails on
+  more ends (func FF flat: 658 to 794 barred). An attempt made after the release run had started
+  (3h: the routed nets kept one more spacing off the held clock wiring) read setup -19.4 ps, hold
+  -31.8 ps on 657 ends and 3 glitch nets, and is not in release 1.5, since it needs its own sign-off
+  and release run (runs/si-eco-1.rst, doc/design_review.rst R44 and R45).
 * The windowed estimate (`make crosstalk-windowed`) fails as a tool row: the router's crosstalk
   terms give the same slack with every coupling of the read SPEF grounded, and with the coupling
   terms on they also raise the hold requirement of port-fed registers (runs/crosstalk-windowed-1.rst).
@@ -120,7 +129,7 @@ against 1.2 and its cell counts.
   root (25.3%). The estimate sums every aggressor at once and leaves out the receivers' noise
   immunity (runs/glitch-1.rst).
 * The signal-integrity ECO's record was written after its attempts had run, not before. The stage
-  routes the neighbours whose M1 and M2 wiring lies over a sized cell again whole (94 nets).
+  routes the neighbours whose M1 and M2 wiring lies over a sized cell again whole (95 nets).
 * The ECO's scratch routing excuses, before the splice, the router's markers between a branch and
   the net that it joins and at the line ends that an anchor cuts into a held wire. The sign-off's
   routing and DRC checks of the spliced layout are what judge them. The scratch session needed M1
@@ -143,8 +152,8 @@ against 1.2 and its cell counts.
 * The partition's scan_en budget (1.0 to 12.0 ns) was set on the top's tree of release 1.1. The 1.3
   tree reaches the partition pins between 1.03 and 11.26 ns as the partitions' constraints count it,
   at SS and FF (flat timing in release-4), and 7.0 ns of setup slack remains inside the partition
-  (runs/models-2.rst). The early end is met with 29 ps to spare (1,029 ps at u_part3, FF), as in
-  release 1.2, and the tester's 1 ns minimum sets it.
+  (runs/models-2.rst). The early end is met with 13 ps to spare on the 1.5 top (1,013 ps at u_part3,
+  FF; 1,029 ps in 1.4 and 1.2, release-7), and the tester's 1 ns minimum sets it.
 * The models' setup arc of scan_en from tck subtracts the block's tck latency, which the block's
   bound ignores, so it reads about 170 ps looser than that bound, against 8.86 ns of slack. The
   hand-off drops only the setup and hold tables that the block does not time, not delay arcs
@@ -171,9 +180,12 @@ against 1.2 and its cell counts.
   gates, and write_pending stuck at 1 in the row buffer (two draws). Each differs from the design
   only while scan_en is high in a mission mode, which the specification excludes
   (runs/mutants-1.rst). The mutants check passes its bars at 93% and 90%.
-* The top's clock report (`make clock_report_final`) gives 75.8 ps of core skew at SS where the flat
-  timing gives 48.6 ps, because it takes the latest late arrival less the earliest early one over
+* The top's clock report (`make clock_report_final`) gives 69.6 ps of core skew at SS where the flat
+  timing gives 47.7 ps (release-7), because it takes the latest late arrival less the earliest early one over
   the lockup latches and SRAMs too (runs/models-1.rst). The flat timing judges the skew target.
+* The agg_data output hold from the whole unit's reference reads +36.6 ps on 1.5 and +19.3 ps on
+  1.4 on the same path, because that reference is the register nearest the mean clock arrival, and
+  the ECO moved it from a partition flop to a top flop (runs/release-7.rst, R46).
 * The SRAMs have a typical timing view only, derated by 10%, and the drop figures rest on the
   specification's estimated SRAM powers, so figures built on either are estimates. The sign-off's
   DRC samples a share of each die's windows.
