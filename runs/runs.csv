@@ -49,3 +49,4 @@ checks-si-1,cau_top,95dd85a,1.5 top on the working build: SIGNOFF PASS with --re
 release-6,both,4c6f902,clean clone from 95dd85a: make signoff --release not finished at the session end; partition PASS 31; top: 23 checks passed and none failed so far; every DEF equal to the working build,-,-,-,-,-,-,release-6.rst
 si-eco-1 (3f-3h),cau_top,dc4e979,three further measured attempts outside the build: the rule on all 169 routed nets (setup -86.9 ps flat); the rule on net6045 (-23.2 ps); routed nets kept one more spacing off the held clock wiring (setup -19.4 and hold -31.8 ps flat; 3 glitch nets); none adopted in 1.5,-,-,-,-,-,-,si-eco-1.rst
 release-7,both,dc4e979,clean clone: make signoff --release exit 2 after 12850 s; SIGNOFF PASS partition 31 and top 32; every project check passes but crosstalk; crosstalk_windowed and its cases; glitch (all in signoff/pending); every DEF equal to the working build,0.0542,-,0.0086,-,pass,3714,release-7.rst
+ci-7,both,4a3830f,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1230 s,-,-,-,-,-,-,release-7.rst
