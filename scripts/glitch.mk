@@ -17,6 +17,10 @@ GLITCH_TIMEOUT ?= 1800
 GLITCH_BAR ?= 25
 GLITCH_PORT_DRIVER ?= BUFx4_ASAP7_75t_R
 
+# Least share in percent of the estimated nets with any coupling. The sign-off
+# extractions couple over 98% of them, so a lower share means lost couplings.
+GLITCH_MIN_COUPLED ?= 50
+
 GLITCH_DIR = $(CHECKS_DIR)/glitch
 GLITCH_LEVELS = part flat
 GLITCH_MODES = func shift
@@ -53,7 +57,7 @@ $(GLITCH_RUNS): glitch_%:
 
 # the estimate of one level from its sessions
 glitch_estimate = python3 scripts/glitch.py $(GLITCH_DIR) --level $(1) --bar $(GLITCH_BAR) $(if $(filter part,$(1)),--ports-judged-flat) \
-  --port-driver $(GLITCH_PORT_DRIVER) \
+  --port-driver $(GLITCH_PORT_DRIVER) --min-coupled $(GLITCH_MIN_COUPLED) \
   --part-spef ss=$(GLITCH_PART_SPEF_DIR)/SS.spef ff=$(GLITCH_PART_SPEF_DIR)/FF.spef \
   $(if $(filter flat,$(1)),--top-spef ss=$(GLITCH_TOP_SPEF_DIR)/SS.spef ff=$(GLITCH_TOP_SPEF_DIR)/FF.spef)
 
@@ -87,7 +91,7 @@ comma := ,
 # line of the pattern
 glitch_case = folder=$(GLITCH_CASES_DIR)/$(1); rm -rf $$folder; mkdir -p $$folder; $(2); $(3); \
   python3 scripts/glitch.py $$folder --level part --corners ss --bar $(GLITCH_BAR) --port-driver $(GLITCH_PORT_DRIVER) \
-    --part-spef ss=$(strip $(4)) > $$folder/case.log 2>&1; status=$$?; \
+    --min-coupled $(GLITCH_MIN_COUPLED) --part-spef ss=$(strip $(4)) > $$folder/case.log 2>&1; status=$$?; \
   if [ $$status -eq $(strip $(5)) ] && grep -qE '$(strip $(6))' $$folder/case.log; then \
     echo "glitch_cases: $(1): $(strip $(7))"; \
   else echo "glitch_cases: FAIL: $(1) ended with exit $$status, wanted $(strip $(5)) and a line '$(strip $(6))'"; \
@@ -117,6 +121,11 @@ $(GLITCH_CASE_SPEF),1,the timer gives no figure for its driver input53/Y,the mis
 $(GLITCH_CASE_SPEF),1,does not end its run,the unfinished session failed as it must)
 	@$(call glitch_case,crash,$(glitch_build_sessions),echo 139 > $$folder/part_func_ss.status,$(GLITCH_CASE_SPEF),1,\
 crashed with signal 11,the crashed session failed as it must)
+	@$(call glitch_case,no_coupling,$(glitch_build_sessions),python3 scripts/glitch_case.py $(GLITCH_CASE_SPEF) \
+$$folder/SS.spef --ground-couplings,$$folder/SS.spef,1,holds no coupling capacitor,the SPEF without couplings failed as it must)
+	@$(call glitch_case,sparse_coupling,$(glitch_build_sessions),python3 scripts/glitch_case.py $(GLITCH_CASE_SPEF) \
+$$folder/SS.spef --ground-couplings --keep $(GLITCH_CASE_NEIGHBOUR),$$folder/SS.spef,1,estimated nets have any coupling,\
+the SPEF with the couplings of $(GLITCH_CASE_NEIGHBOUR) alone failed as it must)
 
 # The same cases on a hand-written net of the kit's cells with two
 # neighbours, which need no build. clk_leaf is at 19% of VDD, and 44% once
@@ -136,3 +145,5 @@ $(GLITCH_SMALL_SPEF) > $$folder/SS.spef,$$folder/SS.spef,1,unparsed line: stray 
 $$folder/part_func_ss.log,$(GLITCH_SMALL_SPEF),1,the timer gives no slew at driver_a/Y,the missing slew failed as it must)
 	@$(call glitch_case,small_unfinished,$(glitch_small_sessions),sed -i '/^glitch: DONE/d' $$folder/part_func_ss.log,\
 $(GLITCH_SMALL_SPEF),1,does not end its run,the unfinished session failed as it must)
+	@$(call glitch_case,small_no_coupling,$(glitch_small_sessions),python3 scripts/glitch_case.py $(GLITCH_SMALL_SPEF) \
+$$folder/SS.spef --ground-couplings,$$folder/SS.spef,1,holds no coupling capacitor,the SPEF without couplings failed as it must)

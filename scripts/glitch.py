@@ -501,6 +501,8 @@ def main():
     parser.add_argument("--port-driver", default="BUFx4_ASAP7_75t_R")
     parser.add_argument("--bar", type=float, default=25.0, help="peak limit in percent of VDD")
     parser.add_argument("--shown", type=int, default=5)
+    parser.add_argument("--min-coupled", type=float, default=50.0,
+                        help="least share in percent of the estimated nets that must have any coupling")
     parser.add_argument("--ports-judged-flat", action="store_true",
                         help="report, and leave to the flat level, a partition net driven from its port")
     arguments = parser.parse_args()
@@ -557,6 +559,10 @@ def run(arguments):
                 spef = spefs[path]
                 say(f"{path}: {len(spef.total)} nets, {sum(spef.ground.values()):.1f} fF to ground, "
                     f"{sum(v for c in spef.couplings.values() for _, _, v in c):.1f} fF coupling")
+
+                # An extraction written without couplings would read 0% on every net.
+                if not any(spef.couplings.values()):
+                    raise GlitchError(f"{path} holds no coupling capacitor, so every peak would read 0%")
         part = spefs[part_paths[corner]]
         top = spefs[top_paths[corner]] if arguments.level == "flat" else None
         layout = Layout(arguments.level, part, top)
@@ -566,6 +572,11 @@ def run(arguments):
         for victim in victims.values():
             rows.append(estimate(layout, library, func, victim, arguments.port_driver))
         results[corner] = {row["driver"]: row for row in rows}
+        coupled = sum(1 for row in rows if row["coupling_ff"] > 0.0)
+        say(f"{arguments.level} {corner}: {coupled} of {len(rows)} nets have coupling")
+        if 100.0 * coupled < arguments.min_coupled * len(rows):
+            raise GlitchError(f"{arguments.level} {corner}: only {coupled} of the {len(rows)} estimated nets have "
+                              f"any coupling, under {arguments.min_coupled:g}%, so the SPEF has lost couplings")
         worst = max(rows, key=peak_of)
         say(f"{arguments.level} {corner}: {len(rows)} nets, worst {worst['peak_pct']:.1f}% of VDD on "
             f"{worst['net']} ({worst['class']})")

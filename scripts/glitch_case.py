@@ -7,15 +7,25 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description="copy a SPEF with one net's ground capacitance moved into "
-                                                 "coupling to a neighbour, keeping the net's total")
+                                                 "coupling to a neighbour, or with its couplings grounded, "
+                                                 "keeping every net's total")
     parser.add_argument("spef")
     parser.add_argument("out")
-    parser.add_argument("--victim", required=True)
-    parser.add_argument("--neighbour", required=True)
+    parser.add_argument("--victim")
+    parser.add_argument("--neighbour")
+    parser.add_argument("--ground-couplings", action="store_true",
+                        help="turn every coupling capacitor into ground capacitance of its own net instead")
+    parser.add_argument("--keep", help="with --ground-couplings, a net whose couplings stay")
     arguments = parser.parse_args()
 
     with open(arguments.spef) as handle:
         lines = handle.readlines()
+
+    if arguments.ground_couplings:
+        ground_couplings(arguments, lines)
+        return
+    if not arguments.victim or not arguments.neighbour:
+        parser.error("--victim and --neighbour are needed unless --ground-couplings is given")
 
     # find the nets' names in the map
     tokens = {arguments.victim: arguments.victim, arguments.neighbour: arguments.neighbour}
@@ -78,6 +88,48 @@ def main():
         handle.writelines(written)
     print(f"glitch_case: {arguments.victim}: {ground:.6g} of ground, in the SPEF's unit, moved into coupling "
           f"to {arguments.neighbour} in {arguments.out}")
+
+
+def ground_couplings(arguments, lines):
+    """Each net lists its own side of a coupling, so grounding that side at
+    the net's node keeps every net's total."""
+    keep = None
+    if arguments.keep:
+        keep = arguments.keep
+        for line in lines:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("*") and words[1].replace("\\", "") == arguments.keep:
+                keep = words[0]
+            if line.startswith("*D_NET"):
+                break
+    written = []
+    net = None
+    section = None
+    grounded = 0
+    kept = 0
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "*D_NET":
+            net = words[1]
+            section = None
+        elif words and words[0] in ("*CONN", "*CAP", "*RES", "*INDUC", "*END"):
+            section = words[0]
+        elif section == "*CAP" and len(words) == 4:
+            ends = [node.rsplit(":", 1)[0] for node in words[1:3]]
+            if keep is not None and keep in ends:
+                kept += 1
+            else:
+                own = words[2] if ends[1] == net and ends[0] != net else words[1]
+                line = f"{words[0]} {own} {words[3]}\n"
+                grounded += 1
+        written.append(line)
+    if grounded == 0:
+        print(f"glitch_case: FAIL: {arguments.spef} has no coupling capacitor to ground")
+        sys.exit(1)
+    with open(arguments.out, "w") as handle:
+        handle.writelines(written)
+    print(f"glitch_case: {grounded} coupling capacitors turned into ground capacitance in {arguments.out}"
+          + (f", {kept} of {arguments.keep} kept" if keep is not None else ""))
 
 
 if __name__ == "__main__":
