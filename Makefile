@@ -5,17 +5,19 @@ SHELL := /bin/bash
 
 include flow/cau_part/Makefile.part.mk
 include eco/eco.mk
+include eco/part_rst.mk
 include flow/cau_top/Makefile.top.mk
 include eco/eco_top.mk
 include tools/checks.mk
 include eco/eco_si.mk
+include flow/cau_top_16/Makefile.top16.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
   scripts/clock_report.mk
 include scripts/handoff.mk
 include scripts/mbist_final.mk scripts/flat_timing.mk scripts/ir_cases.mk scripts/check_floorplan.mk \
   scripts/capture_sim.mk scripts/frozen_pins.mk scripts/repair_plan.mk scripts/crosstalk.mk \
-  scripts/crosstalk_windowed.mk scripts/glitch.mk
+  scripts/crosstalk_windowed.mk scripts/glitch.mk scripts/rule_check.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff-runs
@@ -37,7 +39,7 @@ cases-check:
 	@mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x 'floorplan_*' -x 'cell_shares_*' -x 'cell_census_*' -x 'clock_report_*' -x 'reset_check_*' \
-	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'check_placed_*' -x 'spare_cells_*' -x 'dead_gates_*' -x 'mask_diff_*' -x 'timing_model_small' -x 'crosstalk_*' -x 'glitch_*' \
+	  -x 'scan_shift_*' -x 'capture_sim_*' -x 'mbist_final_*' -x 'flat_timing_*' -x 'ir_cases_*' -x 'check_floorplan_*' -x 'check_placed_*' -x 'spare_cells_*' -x 'dead_gates_*' -x 'mask_diff_*' -x 'timing_model_small' -x 'crosstalk_*' -x 'glitch_*' -x 'rule_check_*' \
 	  build/cases tests/cases | head -20; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -65,7 +67,8 @@ early: early-part early-top
 own-checks: reset_check reset_check_eco reset_check_cases cell_shares_cases cell_census_cases clock_report_cases scan_shift_sim_cases \
   capture_sim_cases \
   mbist_final_cases flat_timing_cases ir_cases_cases check_floorplan_cases \
-  check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases glitch_small_cases
+  check_timing_model_small_cases check_handoff_sdc_small_cases crosstalk_cases glitch_small_cases \
+  rule_check_small_cases
 
 # the checks that run on every landing
 ci: model-test cases-check bench coverage mutants bench-eco coverage-eco mutants-eco ci-part early own-checks
@@ -95,6 +98,48 @@ signoff-top: signoff-part
 	$(MAKE) eco-si-top
 	$(MAKE) handoff-top
 	$(SIGNOFF) run signoff/cau_top_si.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+
+# Release 1.6: the partition is rebuilt from rtl/ through its scan_en ECO of
+# release 1.2 and the rst_n ECO of release 1.6, and the 1.6 top is built
+# from the synthesis of revision 2 on its views, with its hold ECO. Both
+# levels keep their hand-off in build/handoff-1.6 and their committed views
+# in views/1.6, so that the earlier configurations still check theirs.
+RELEASE16_VARS = TOP_FINAL=$(TOP16_FINAL) PART_FINAL=$(PART_RST_DIR) PART_VIEWS=$(PART_RST_DIR) \
+  HANDOFF_DIR=build/handoff-1.6 VIEWS_DIR=views/1.6 TOP_SPARE_LIST=$(TOP16_SPARE_LIST) \
+  HANDOFF_TOP_LAYOUT=$(TOP16_FINAL) HANDOFF_PART_LAYOUT=$(PART_RST_DIR)
+
+.PHONY: signoff-part-16 signoff-top-16 final-checks-16
+
+signoff-part-16:
+	$(MAKE) route-part
+	$(MAKE) abstract-part
+	$(MAKE) eco-scan-en-part
+	$(MAKE) eco-rst-part
+	$(MAKE) handoff-part $(RELEASE16_VARS)
+	$(SIGNOFF) run signoff/cau_part_rst.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/part
+
+signoff-top-16: signoff-part-16
+	$(MAKE) final-top-16
+	$(MAKE) eco-top-16
+	$(MAKE) handoff-top $(RELEASE16_VARS)
+	$(SIGNOFF) run signoff/cau_top_16.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+
+# The project's checks on the 1.6 layouts. Revision 2 is synthesized into
+# this top, so no spare carries logic: the spare, placement, census and
+# share checks take it as revision 1 does, and the bad cases that need the
+# metal-only ECO of release 1.4 belong to releases 1.4 and 1.5.
+final-checks-16:
+	$(MAKE) -k $(RELEASE16_VARS) TOP_FINAL_REVISION=2 CAPTURE_SIM_RENAME= \
+	  scan_shift_final capture_sim_final mbist_final reset_check_final mbist_final_idcode_case \
+	  check_floorplan_final flat_timing crosstalk crosstalk_split crosstalk-windowed crosstalk_windowed_cases \
+	  glitch glitch_cases rule_check rule_check_cases ir_cases clock_report_final \
+	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases; \
+	status=$$?; \
+	$(MAKE) -k $(RELEASE16_VARS) TOP_FINAL_REVISION=1 CELL_CENSUS_TOP_NETLISTS=$(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  CELL_SHARES_TOP_NETLIST=$(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  cell_shares_final cell_census_final spare_cells_final spare_cells_cases check_placed_final check_placed_cases \
+	  || status=1; \
+	exit $$status
 
 # the project's own checks on the routed layouts, with the bad cases that
 # need a routed top, and those of the ECO when the top is revision 2
@@ -127,8 +172,8 @@ clock_report_final:
 	  CLOCK_REPORT_EXTRA_LEFS=$(PART_FINAL)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_FINAL)/cau_part_slow.lib \
 	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_FINAL)/cau_part_fast.lib
 
-signoff: signoff-top
-	$(MAKE) final-checks
+signoff: signoff-top-16
+	$(MAKE) final-checks-16
 
 clean:
 	rm -rf build/synth build/cau_part build/cau_top build/handoff $(SIGNOFF_OUT)
