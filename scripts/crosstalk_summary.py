@@ -143,7 +143,9 @@ def read_run(folder, name, problems):
                 values = [float(value) for value in fields[2:10]]
                 run.probes[(fields[1], fields[10], fields[11])] = dict(zip(PROBE_TERMS, values))
             elif keyword == "CLASS":
-                run.classes[fields[1]].append({"class": fields[2], "slack": float(fields[3]), "from": fields[4],
+                # An end that fails by under 0.005 ps is printed as -0.00.
+                run.classes[fields[1]].append({"class": fields[2], "slack": float(fields[3]),
+                                               "failing": fields[3].startswith("-"), "from": fields[4],
                                                "to": fields[5]})
             elif keyword == "CLOCK" and path is not None:
                 path["clock"] = (fields[2], float(fields[3]), float(fields[4]))
@@ -162,7 +164,7 @@ def read_run(folder, name, problems):
     # The class lines must agree with the class figures.
     for side in SIDES:
         for group in CLASSES[name.split("_")[0]]:
-            ends = [entry["slack"] for entry in run.classes[side] if entry["class"] == group and entry["slack"] < 0]
+            ends = [entry["slack"] for entry in run.classes[side] if entry["class"] == group and entry["failing"]]
             count = int(run.figures[f"{side}_{group}_failing"])
             worst = run.figures[f"{side}_{group}_worst_ps"]
             if len(ends) != count:
