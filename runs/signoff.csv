@@ -30,6 +30,22 @@ cau_part_eco,setup_slack_ns,0.029631
 cau_part_eco,synth_cells,16941
 cau_part_eco,timed_endpoints,24778
 cau_part_eco,wire_length_um,144637
+cau_part_rst,bench_cycles,40973
+cau_part_rst,bench_latency_cycles,14
+cau_part_rst,bench_mpixels_per_s,450
+cau_part_rst,cell_area_um2,2913.35
+cau_part_rst,core_area_um2,4689.98
+cau_part_rst,die_area_um2,13610.3
+cau_part_rst,excepted_endpoints,4776
+cau_part_rst,exceptions,4
+cau_part_rst,hold_slack_ns,0.005295
+cau_part_rst,multicycles,3
+cau_part_rst,period_ns,1.1111
+cau_part_rst,power_mw,39.9899
+cau_part_rst,setup_slack_ns,0.029634
+cau_part_rst,synth_cells,16941
+cau_part_rst,timed_endpoints,24778
+cau_part_rst,wire_length_um,144644
 cau_top,bench_cycles,40973
 cau_top,bench_latency_cycles,14
 cau_top,bench_mpixels_per_s,450
@@ -47,6 +63,23 @@ cau_top,setup_slack_ns,0.054273
 cau_top,synth_cells,15998
 cau_top,timed_endpoints,66071
 cau_top,wire_length_um,378781
+cau_top_16,bench_cycles,40973
+cau_top_16,bench_latency_cycles,14
+cau_top_16,bench_mpixels_per_s,450
+cau_top_16,cell_area_um2,3837.82
+cau_top_16,core_area_um2,83461.5
+cau_top_16,die_area_um2,84755.6
+cau_top_16,excepted_endpoints,14792
+cau_top_16,exceptions,30
+cau_top_16,hold_slack_ns,0.008957
+cau_top_16,max_delays_ns,13.1111
+cau_top_16,multicycles,3
+cau_top_16,period_ns,1.1111
+cau_top_16,power_mw,196.832
+cau_top_16,setup_slack_ns,0.123238
+cau_top_16,synth_cells,16070
+cau_top_16,timed_endpoints,66080
+cau_top_16,wire_length_um,388674
 cau_top_eco,bench_cycles,40973
 cau_top_eco,bench_latency_cycles,14
 cau_top_eco,bench_mpixels_per_s,450

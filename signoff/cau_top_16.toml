@@ -109,7 +109,7 @@ lef = "build/cau_part/eco_rst_n/cau_part.lef"
 gds = "build/cau_part/eco_rst_n/6_final.gds"
 lib = { slow = "build/cau_part/eco_rst_n/cau_part_slow.lib", typical = "build/cau_part/eco_rst_n/cau_part_typical.lib", fast = "build/cau_part/eco_rst_n/cau_part_fast.lib" }
 # the partition's own whole run, as make signoff-part-16 writes it
-report = "build/signoff-runs/part-rst/report.json"
+report = "build/signoff-runs/part/report.json"
 
 # core reset
 [[crossing]]
