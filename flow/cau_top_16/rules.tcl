@@ -225,25 +225,10 @@ proc select_reset {ports} {
   return $reset
 }
 
-# A net that reaches a partition pin
-proc block_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc select_nets {selectors} {
   set nets {}
-  set skip_block 0
   foreach selector $selectors {
     switch -glob -- $selector {
-      !block {
-        set skip_block 1
-        continue
-      }
       clock_tree {set found [select_clock 0]}
       clock_leaf {set found [select_clock 1]}
       reset:* {set found [select_reset [string range $selector 6 end]]}
@@ -260,9 +245,6 @@ proc select_nets {selectors} {
       default {error "rules: unknown selector $selector"}
     }
     set nets [dict merge $nets $found]
-  }
-  if {$skip_block} {
-    set nets [dict filter $nets script {name net} {expr {![block_net $net]}}]
   }
   return $nets
 }
