@@ -10,7 +10,8 @@ hand-off of release 1.1, and rows R20 to R29 from the new top layout of
 release 1.3. Rows R25 to R29 are the review of that layout's work order
 (its items W1 to W5). Rows R36 to R40 are the review of the
 signal-integrity ECO's work order (its items S1 to S5), and R41 to R46 come
-from that ECO's runs.
+from that ECO's runs. Rows R47 to R51 are the review of the work order of
+release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +448,100 @@ from that ECO's runs.
      - Both figures keep the +10 ps bar. The choice of register was not
        made steadier; the change is recorded.
      - release-7
+   * - R47
+     - The estimate's hold bar cannot close by the clock rule alone, and
+       the gather inputs, affinity stream and SRAM pins lose as much on
+       data as on the clock; a +5 ps hold margin in the repair took
+       10,255 hold cells against bars of 2,000 and 27,000 placed cells
+       (T1).
+     - high
+     - The plan budgets each hold group before any layout run and says
+       that the estimate's hold bar stays open: closing it would take
+       about 2,000 more hold cells. The hold repair keeps the 1.3 margins.
+     - si-layout-plan (Hold budget); checks-16-1 (-33.0 ps flat, 1,717
+       hold cells)
+   * - R48
+     - The tree builder gives no rule where fixed wires leave no room, the
+       global router can drop a rule and leave it bound, and in 1.5 4 of
+       47 ruled nets came back with more coupling (T2).
+     - high
+     - The plan counts tracks by region; the rule check fails on a rule
+       given up in the logs, a planned net without its rule, off its
+       layers or written mostly as taper, and a ruled net above its
+       class's coupling share, each with a bad case.
+     - rule_check and rule_check_cases in final-checks-16; checks-16-1
+   * - R49
+     - Parasitics estimated before detailed routing hold no couplings, so
+       the estimates cannot judge placement or global route, and the
+       glitch estimate reads 0% on such a SPEF and passes (T3).
+     - medium
+     - The rules were judged at global route by overflow and 1x timing,
+       and by the estimates on extracted, routed layouts only. The glitch
+       estimate fails on a SPEF without couplings.
+     - top-layout-2; glitch_cases and glitch_small_cases (no_coupling)
+   * - R50
+     - Stronger, spaced scan_en drivers make scan_en earlier at FF,
+       against the partition's 1.0 ns budget (T4).
+     - medium
+     - The plan predicted the window. The 1.6 top reaches the u_part*
+       pins between 1.08 ns (u_part3, FF) and 11.80 ns (u_part0, SS),
+       with no delay cell needed.
+     - flat_timing in checks-16-1
+   * - R51
+     - The partition ECO changes rst_n's pin capacitance by far more than
+       the views' 1% tolerance, so the earlier configurations that check
+       the committed views would fail (T5).
+     - medium
+     - Release 1.6 has its own committed views (views/1.6) and hand-off
+       folder (build/handoff-1.6) for both levels, so the 1.2 and 1.5
+       configurations still check their own.
+     - doc/releases.rst; the 1.6 sign-off's rebuilt check
+   * - R52
+     - The plan's count of free tracks took M2 and M4 over the SRAM row as
+       free, but the SRAMs block M1 to M4 and the partitions M1 to M6, so
+       M6 is the only layer along the band there. A rule of twice the
+       spacing on the buses made global routing give up 1,403 rules.
+     - high
+     - The buses keep a driver floor without a rule, and every net over
+       40 um gets a floor. Setup under the estimate closes without the
+       bus rules.
+     - top-layout-2 (runs a to g)
+   * - R53
+     - The work order says that no net of the 1.4 top carries a rule, but
+       the tree builder gave its default rule (twice the spacing) to 240
+       of its 599 clock nets, whose coupling share (24.8%) was the same as
+       the unruled ones' (26.0%).
+     - low
+     - Recorded in the plan. The 1.6 tree is built without the builder's
+       rule and takes the plan's rules level by level.
+     - si-layout-plan (Starting point)
+   * - R54
+     - The global router counts twice and three times a layer's spacing
+       as the same two tracks, so a plan that prices a rule by its spacing
+       overstates the cost of three times.
+     - low
+     - The trunk and branch nets take three times the spacing.
+     - top-layout-2 (runs i and j)
+   * - R55
+     - The estimate's figures move by 10 to 20 ps between layouts that
+       differ in a few dozen nets, because the tree, the repairs and the
+       hold cells change after each table change.
+     - medium
+     - Only effects that held across several runs were taken, and the
+       record names the single placement that every run shared.
+     - top-layout-2
+   * - R56
+     - The router wrote two scan_en nets under SIG_S2 wholly as taper,
+       without a message that it gave the rule up, and one of them is the
+       worst glitch net (34.9%).
+     - medium
+     - Open. The rule check fails on them; a scripted ECO on the routed
+       top would route them again.
+     - checks-16-1; rule-check and glitch in signoff/pending
+   * - R57
+     - The crosstalk summary read an end printed at -0.00 ps as met, so
+       the split's shift run at FF counted 302 failing ends and listed
+       301, and failed on its own consistency check.
+     - low
+     - The sign of the printed slack decides.
+     - crosstalk_split in checks-16-1

@@ -731,3 +731,61 @@ Known limits
 * The README lists the sign-off's open items, and its targets table gives
   every figure that depends on the final layout, such as slacks, skew and
   drop.
+
+Release 1.6
+-----------
+
+A 1.6 part reads the same ID (0x43415502) and IDCODE (0x1CA00001) as a
+1.5 part: both are revision 2, and 1.6 changes the layout only. Its
+outline, pins and pin order are those of every top since release 1.2, so
+it drops into the same floorplan. Its views are committed in
+``views/1.6/cau_top`` and ``views/1.6/cau_part`` and built in
+``build/handoff-1.6`` (``make handoff`` and ``make views`` with
+``HANDOFF_DIR=build/handoff-1.6 VIEWS_DIR=views/1.6``, as ``make signoff``
+runs them). The views of releases 1.2 to 1.5 stay in ``views/cau_top`` and
+``views/cau_part``. The partition's rst_n pin now loads its input buffer
+alone: about 1 fF in its Liberty views, against 15 fF before.
+
+Routing rules. The top's nets carry these non-default rules, each a
+multiple of the layer's own spacing at its own width, on M2 to M7, and the
+nets under a rule are held to M4 to M7 beyond pin access:
+
+=========  =======  ===============================================
+rule       spacing  nets
+=========  =======  ===============================================
+CLK_S3     3x       clock trunk and branch nets
+CLK_S2     2x       clock nets at register, SRAM, partition and
+                    clock gate clock pins
+QUIET_S3   3x       the reset tree (from rst_core_n, rst_fabric_n
+                    and trst_n), the reset and scan_en branches into
+                    the partitions
+SIG_S2     2x       scan_en nets over 60 um, test_mode, the TAP
+                    inputs and the lockup latches to scan_out
+=========  =======  ===============================================
+
+The buses into and out of the partitions carry no rule, because M6 is the
+only layer that runs along the band over the SRAM row and could not hold
+them at wider spacing. Their drivers, and those of every other net over
+40 um, are at least BUFx4 or INVx3. The class table is
+flow/cau_top_16/rule_classes.tsv.
+
+Clock structure. clk_core enters on the west edge and passes its root
+buffers to the shift-group clock multiplexers, the partitions' delay pads
+and each group's tree. The top's core registers are clocked about 613 ps
+after the port at SS, to match the partitions' registers, which see their
+clock pin at about 430 ps and their own tree of 150 to 206 ps behind it.
+The worst launch path has 16 cells, of which the multiplexer and the clock
+gates are function and the rest the tree and its balancing delay
+(runs/si-layout-plan.rst).
+
+What the estimates leave out. The coupling estimate (couplings twice on
+the late side and not at all on the early side) times no windows, slews
+of neighbours or logic correlation, and the router's windowed terms do
+not read the extraction's couplings, so no windowed figure is given. The
+glitch estimate sums every aggressor at once, charges the whole net
+through the resistance to its farthest receiver and leaves out the
+receivers' noise immunity. Under the estimate, hold of the 1.6 top fails
+by up to 33 ps flat at FF, mostly on the partitions' cost outputs into the
+gather and at the affinity SRAMs' pins, and four scan_en branches peak at
+26 to 35% of VDD (signoff/pending). If your flow times crosstalk, these
+are the paths to look at first.

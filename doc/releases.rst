@@ -23,12 +23,62 @@ release commit    revision change                                         record
                            as a metal-only ECO on the 1.3 top
 1.5     dc4e979   2        a signal-integrity ECO on the 1.4 top, open    release-7
                            on its crosstalk and glitch bars
+1.6     not yet   2        the top laid out again for coupling, and the   checks-16-1
+                           partition's rst_n by layout ECO; signed off    (working
+                           on the working build only                      build)
 ======= ========= ======== ============================================== ============
 
 The record column names the run record of each release's clean-clone
 run. The revision is the one that the ID register and the TAP's IDCODE
 report, and the "Cost-aggregation unit interface" lists how the revisions
 differ under Revisions.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the top out again from the synthesis of revision 2
+(``make final-top-16`` and its hold ECO, ``make eco-top-16``) on the
+partition of a new layout ECO (``make eco-rst-part``), which moves rst_n's
+input buffer from 73 um up the core to the pin. Its plan, committed before
+any layout run, is runs/si-layout-plan.rst. The top's clock trunk and
+branch nets take three times the spacing and its leaves twice, from the
+clock tree stage on; the reset tree and the reset and scan_en branches
+into the partitions take three times, and every planned class and every
+net over 40 um has a driver floor. The buses carry no rule, because the
+band over the SRAM row has only M6 along it (runs/top-layout-2.rst).
+
+1.6 has its own committed views (views/1.6) and hand-off folder
+(build/handoff-1.6) for both levels, so the 1.2 to 1.5 configurations on
+main still check their own committed views against their own rebuilds.
+``make signoff`` at the tip builds release 1.6 only, and releases 1.0 to
+1.5 are rebuilt from their own release commits. The 1.3 to 1.5 top stages
+and their configurations stay on main unchanged.
+
+Figures of the working build (runs/checks-16-1.rst), against release 1.5
+(runs/release-7.rst):
+
+=================================== ===================== =====================
+figure                              1.5 top               1.6 top
+=================================== ===================== =====================
+estimate, setup flat, func SS       -26.1 ps (8 barred)   met on every barred end
+estimate, setup top, func SS        -9.9 ps               +0.00 ps (a lockup
+                                                          latch that borrows),
+                                                          then +35.6 ps
+estimate, hold flat, func FF        -35.7 ps (794 barred) -33.0 ps (595 barred)
+estimate, hold top, func FF         -25.6 ps              -28.0 ps
+glitch, nets above 25% of VDD       6, worst 44.6%        4, worst 34.9%
+glitch, partition alone             39.2% (rst_n)         20.7% (net201)
+windowed estimate                   not made              not made
+setup at SS / hold at FF, top       +54.2 / +8.6 ps       +123.2 / +9.0 ps
+setup / hold, flat, four modes      +26.9 / +5.3 ps       +26.8 / +5.3 ps
+agg_data output hold, both refs     +42.1 / +36.6 ps      +40.0 / +42.1 ps
+scan_en at u_part* pins             1.01 to 11.20 ns      1.08 to 11.80 ns
+placed cells, top                   22,693                23,581
+hold cells, top (share of area)     1,725 (3.34%)         1,717 (3.21%)
+repair cells, top                   3,691                 4,448
+cell area, top                      3,714 um2             3,838 um2
+power, workload at TT               196.49 mW             196.83 mW
+=================================== ===================== =====================
 
 Release 1.5
 -----------

@@ -50,3 +50,8 @@ release-6,both,4c6f902,clean clone from 95dd85a: make signoff --release not fini
 si-eco-1 (3f-3h),cau_top,dc4e979,three further measured attempts outside the build: the rule on all 169 routed nets (setup -86.9 ps flat); the rule on net6045 (-23.2 ps); routed nets kept one more spacing off the held clock wiring (setup -19.4 and hold -31.8 ps flat; 3 glitch nets); none adopted in 1.5,-,-,-,-,-,-,si-eco-1.rst
 release-7,both,dc4e979,clean clone: make signoff --release exit 2 after 12850 s; SIGNOFF PASS partition 31 and top 32; every project check passes but crosstalk; crosstalk_windowed and its cases; glitch (all in signoff/pending); every DEF equal to the working build,0.0542,-,0.0086,-,pass,3714,release-7.rst
 ci-7,both,4a3830f,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1230 s,-,-,-,-,-,-,release-7.rst
+part-rst-1,cau_part,6dfd286,rst_n ECO: input201 moved to the pin; net201 under SI_2S on M4 and M5; partition glitch 39.2% to 20.7%; first release sign-off failed on nets_rerouted (17 against 10); rebuilt and record,0.0296,-,0.0053,-,pass,2913,part-rst-1.rst
+top-layout-2 (a-g),cau_top,6dfd286,bus rules overflow the band over the SRAM row: 1403 rules given up (a); a layer range or fewer nets still 500 to 1433 (b to f); clock rules alone 585 left (c); floors alone route (g),-,-,-,0 to 1403 rules given up,-,-,top-layout-2.rst
+top-layout-2 (g-q),cau_top,6dfd286,clock rules and floors under the estimate: hold flat -48.7 (g) to -31.4 (i); setup met with floors (g p q); long-net floor cures upper_valid (p); p's table taken,-,-,-,21 to 1385 at the end of global routing,pass,-,top-layout-2.rst
+checks-16-1,both,7269f8f,working build of 1.6: SIGNOFF PASS with --release at both levels (partition 31; top 32); estimate setup met; hold -33.0 ps flat; 4 glitch nets; rule check 19 faults; windowed tool row,0.1232,-,0.0090,-,pass,3838,checks-16-1.rst
+ci-8,both,838efe8,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1335 s,-,-,-,-,-,-,checks-16-1.rst

@@ -1,0 +1,87 @@
+Open items and weaknesses
+=========================
+
+This list goes with the README's status. It names what release 1.6 leaves
+open on its working build, and the weaknesses of the checks and the
+layouts that a user of the block should know. Each item names the record
+with its detail.
+
+Release 1.6
+-----------
+
+* Release 1.6 is signed off on the working build only. The clean-clone
+  run of ``make signoff SIGNOFF_ARGS=--release`` at one commit, with an
+  empty build folder and the limits beside it, has not been made, so 1.6
+  is not released (runs/checks-16-1.rst gives the chain's stage times).
+* Hold under the coupling estimate (couplings twice on the late side and
+  not at all on the early side) fails in every mode and corner, worst
+  -33.0 ps flat at FF on 595 ends, mostly the partitions' out_cost into
+  u_gather, the affinity SRAMs' pins and the BIST flags. Setup under the
+  estimate is met on every path with a top-level net. The plan showed
+  beforehand that the kept hold-cell bars leave no room to close hold,
+  and the clock rules took the loss from -48.7 to about -31 ps
+  (runs/si-layout-plan.rst, runs/top-layout-2.rst).
+* Four scan_en branches of the top peak at 25.8 to 34.9% of VDD in the
+  glitch estimate. The worst, net1851, is under SIG_S2 in name only: the
+  router wrote all of its 97 um as taper and printed no message that it
+  gave the rule up. The other three are under 60 um, so they carry no
+  rule, and run beside the agg_data outputs.
+* The routing rule check fails on 19 faults: 13 clock nets, two reset
+  nets and two scan_en nets above their class's coupling share (worst
+  0.59 against 0.45), and two scan_en nets written wholly as taper. The
+  clock classes hold 21.6% (trunk and branch) and 25.0% (leaves) of their
+  wire as coupling in mean, against about 25% in 1.5.
+* The buses into and out of the partitions carry no rule, against the
+  plan, since M6 is the only layer along the band over the SRAM row and
+  global routing gave up 1,403 rules with them. They and every net over
+  40 um have a driver floor instead (runs/top-layout-2.rst).
+* The estimates move by 10 to 20 ps between layouts that differ in a few
+  dozen nets, and every choice of the class table was made on one
+  placement. shift and capture were read under the estimate on the 1.6
+  build alone, not on the runs that chose the table.
+* The windowed estimate stays a tool row: on the 1.6 top the router's
+  crosstalk terms are again blind to the extraction's couplings, and the
+  two cases that need them (coupled, quiet) fail
+  (runs/crosstalk-windowed-1.rst).
+* The bad cases that edit REFUSED's spare cells (the scan multiplexer's
+  selects swapped, its reset term cut, its register's name) belong to the
+  metal-only ECO of releases 1.4 and 1.5. On the 1.6 top, whose revision
+  2 is synthesized, the scan shift, capture and reset checks are shown to
+  fail by their small cases in ``make own-checks`` only. The spare,
+  placed, census and share checks take the 1.6 top as a top with no spare
+  in use.
+* scan_en reaches the partitions' pins between 1.08 ns (u_part3, FF) and
+  11.80 ns (u_part0, SS), within the 1.0 to 12.0 ns budget. The late end
+  has 200 ps to spare, where 1.5 had 800 ps.
+
+Carried over from earlier releases
+----------------------------------
+
+* The scan_en multicycle in capture rests on the scan protocol's dead
+  cycles. The capture simulation asserts them for its own program and
+  checks the captured values, but runs without delays
+  (runs/capture-sim-1.rst). The chain hops into the partitions have a
+  multicycle of two core cycles in func and mbist, proved false there by
+  the equivalence with scan_en at 0.
+* The models' setup arc of scan_en from tck subtracts the block's tck
+  latency, so it reads about 170 ps looser than the block's bound, against
+  8.86 ns of slack. The timing model check does not compare tck's
+  negative-unate clock tree arcs or the pulse-width and period arcs
+  (runs/models-1.rst, runs/models-2.rst).
+* Hold margins inside the partition are the 10 ps uncertainty plus
+  +5.3 ps, set by scan-data hops from the free to the gated branch of its
+  tree. Flat, the worst hold is that of the partition.
+* The partition keeps four mutants that its bench does not catch, each of
+  which differs from the design only while scan_en is high in a mission
+  mode (runs/mutants-1.rst).
+* The top's clock report gives more core skew than the flat timing,
+  because it takes the latest late arrival less the earliest early one
+  over the lockup latches and SRAMs too. The flat timing judges the skew
+  target.
+* The SRAMs have a typical timing view only, derated by 10%, and the drop
+  figures rest on the specification's estimated SRAM powers. The
+  sign-off's DRC samples a share of each die's windows.
+* The partition's rst_n net201 was checked under its rule by its
+  extracted coupling share only; the router wrote 1 um of it as taper at
+  its pins (runs/part-rst-1.rst).
+* No locked limit was found to misstate the requirements.
