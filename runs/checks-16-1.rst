@@ -203,7 +203,12 @@ Final DEF md5: partition 34190286, top after its hold ECO 28428f13. A
 later make in the working build ran the top again from its clock tree
 stage with the scripts of 838efe8, whose rule selection drops a filter
 that no row uses, and the sign-off's export of the new DEF has the same
-md5 (28428f13) as that of the runs above.
+md5 (28428f13) as that of the runs above, and the hand-off views that it
+wrote again are byte-equal to those committed in views/1.6.
+
+The clock report (``make clock_report_final``) reads 88.3 ps of core skew
+at SS at the top (69.6 ps in 1.5), under its 100 ps limit, where the flat
+timing that judges the skew target reads 54.5 ps (47.7 ps in 1.5).
 
 What was not checked
 --------------------
