@@ -34,16 +34,15 @@ threads (GDS and three view sessions included).
    eco_rst_n: cleared 68 fill and decap cells around the pin
    eco_rst_n: moved input201 to 84.024 2.160 um, 2.821 um from the pin
    eco_rst_n: removed the wiring of 3 nets: rst_n net201 net170
-   [INFO DRT-0199]   Number of violations = 31.
-   [INFO DRT-0199]   Number of violations = 0.
-   [WARNING DRT-9860] 1 net(s) miss the layers or lengths of set_net_routing (first: net201); report_net_routing lists them.
    eco_rst_n: net201 keeps rule SI_2S
    eco_rst_n: rst_n after: 4.2 um (M2 0.0, M3 0.8, M4 2.0, M5 1.4)
    eco_rst_n: net201 after: 86.2 um (M2 0.0, M3 0.1, M4 8.4, M5 77.6)
 
 input201 stands 1 um left of input_scan_en, the nearest free room in
-that row. net201 leaves M4 and M5 only for 0.1 um of M3 at its pins, which
-is what DRT-9860 reports. report_net_routing was not run to confirm it.
+that row. The detailed router cleared 31 spacing faults in its first
+iteration and ended with none. It reported net201 outside its layer range,
+which the route shows as 0.1 um of M3 at its pins; the router's own
+listing of such nets was not run to confirm it.
 The abstract LEF equals 1.2's but for its header line.
 
 Results
