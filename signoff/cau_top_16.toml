@@ -119,6 +119,13 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_core_n steady around every scan clock edge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["fabric_cross_rst_n*", "u_aff_fifo.aff_ready*"]
+modes = ["func", "mbist"]
+reason = "an outside pin, taken at the next clk_fabric edge so that the fabric side stops accepting before the core side enters reset; an edge that meets the fall resolves within the cycle, the pin stays low for at least 16 core cycles, and the release comes through u_core_ready_sync"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func", "mbist"]
@@ -189,9 +196,9 @@ reason = "BIST done, running and fail bits, which hold steady while the BIST is 
 # test reset
 [[crossing]]
 scheme = "synchroniser"
-from = ["trst_n"]
+from = ["u_tap.tap_rst_n*"]
 to = ["u_mbist.u_trst_sync.*"]
-reason = "an outside pin, copied into the core to stop a running BIST"
+reason = "the TAP's Test-Logic-Reset register, low after trst_n or five tck cycles with TMS high, copied into the core to stop a running BIST"
 
 [[crossing]]
 scheme = "other"

@@ -10,10 +10,11 @@ set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_outside -max $tap_budget [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap_outside -min 0 [get_ports {tdo tdo_en}]
 
-# trst_n clears the TAP asynchronously and reaches the BIST controller through
-# the synchronizer u_mbist.u_trst_sync. It is launched at the mean tck arrival
-# with no delay, so that the synchronizer's first stage is a timed endpoint and
-# the TAP keeps its removal checks like any clocked port.
+# trst_n clears the TAP asynchronously. The TAP's Test-Logic-Reset register
+# then stops the BIST through the synchronizer u_mbist.u_trst_sync, a crossing
+# from tck that the modes bound. trst_n is launched at the mean tck arrival
+# with no delay, so that the TAP keeps its removal checks like any clocked
+# port.
 set_input_delay {*}$tap_outside 0 [get_ports trst_n]
 # Bound the asynchronous reset by one core period, as the crossings are.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports trst_n]

@@ -72,7 +72,10 @@ set_multicycle_path -hold 1 -through [get_pins u_part*/scan_in*]
 # no delay, so that the first stage is a timed endpoint and keeps a hold check
 # like any clocked port.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
-# Bound the asynchronous reset by one core period, as the crossings are.
+# Bound the asynchronous reset by one core period, as the crossings are. The
+# bound also covers the fabric side's crossing reset and aff_ready, which take
+# the pin at the next clk_fabric edge. Their hold falls with the other
+# crossings into the fabric side below.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_core_n]
 
 # core and fabric crossings

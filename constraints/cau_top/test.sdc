@@ -62,9 +62,10 @@ source $constraints/jtag.sdc
 
 # core reset
 # test_mode bypasses the reset synchronizer, so rst_core_n reaches the core
-# registers of the top and of every partition. The tester changes it only with
-# the top scan clock's edge, so it is launched at that clock's mean arrival
-# with no delay and keeps its hold checks.
+# registers of the top and of every partition, besides the fabric side's
+# crossing reset and aff_ready, which take it directly. The tester changes it
+# only with the top scan clock's edge, so it is launched at that clock's mean
+# arrival with no delay and keeps its hold checks.
 set_input_delay {*}$top_outside 0 [get_ports rst_core_n]
 # Bound the reset by the 2 ns step to u_part0, the first group to take it after
 # the top scan edge. One core period, as in the mission modes, would time a
