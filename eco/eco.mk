@@ -69,9 +69,15 @@ $(ECO_SRC)/rtl/files.f: $(call stamp,eco-src,eco/eco.mk $(RTL_FILES) $(RTL_FILE_
 	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
 
 # synthesize the patched top with the partition as a black box
+# The copy is made again for a bench patch too, so the synthesis is keyed to
+# the RTL and to the patches that touch it (those not named *_tb.patch), and
+# waits for the copy without depending on its date.
+ECO_RTL_PATCHES = $(filter-out %_tb.patch,$(ECO_PATCHES))
+
 synth-eco: $(SYNTH_HOME)/cau_top_eco/cau_top.v
 
-$(SYNTH_HOME)/cau_top_eco/cau_top.v: $(ECO_SRC)/rtl/files.f $(call stamp,synth-eco,$(TOP_SDC_FILES) tools/synth.tcl)
+$(SYNTH_HOME)/cau_top_eco/cau_top.v: $(call stamp,synth-eco,$(RTL_FILES) $(RTL_FILE_LIST) $(ECO_RTL_PATCHES) \
+  $(TOP_SDC_FILES) tools/synth.tcl) | $(ECO_SRC)/rtl/files.f
 	@mkdir -p $(SYNTH_HOME)/cau_top_eco
 	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top_eco,$(ECO_SRC)/rtl/files.f)
 
