@@ -254,7 +254,53 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
    endtask
  
    // switch between the mission and scan clocks while every clock is low
-@@ -2475,6 +2680,7 @@
+@@ -2443,6 +2648,14 @@
+     ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_0011);
+     ahb_execute();
+ 
++    // Start a pass for the core reset to end. Its line length is the WIDTH
++    // written above, which the reset must keep.
++    note("a pass started in test_mode, taken by the core side");
++    pass_prepare(32'h123, 16, 0);
++    pass_configure();
++    pass_start();
++    wait_fabric(8);
++
+     note("rst_core_n in test_mode");
+     @(posedge clk_fabric);
+     #(SKEW);
+@@ -2457,8 +2670,29 @@
+     ahb_execute();
+     #(SKEW);
+     rst_core_n = 1'b1;
++    fab_running = 1'b0;
+     wait_status(STATUS_CORE_READY, 1'b1, 20, "CORE_READY after rst_core_n in test_mode");
+-    ahb_check(REG_WIDTH, 32'h0000_0123);
++    ahb_list.delete();
++    ahb_add(1'b0, REG_WIDTH, 0, 1'b0, 1'b1, 32'h0000_0123);
++    ahb_add(1'b0, REG_STATUS, 0, 1'b0, 1'b1, 32'h0000_0010, 32'h0000_001F);
++    ahb_execute();
++
++    // Offer the beat on a scan_clk_top edge and watch only the top group.
++    // The partitions' clocks trail it by 2 to 8 ns, so outputs are not timed
++    // as in the mission modes.
++    note("a cost beat after the reset: no pass armed on the core side, so it is dropped");
++    @(posedge clk_fabric);
++    #(SKEW);
++    cost_valid = 1'b1;
++    cost_data = random_costs();
++    @(posedge clk_fabric);
++    #(SKEW);
++    cost_valid = 1'b0;
++    wait_status(STATUS_DROPPED, 1'b1, 10, "STATUS.DROPPED for a cost beat after rst_core_n in test_mode");
++
++    // keep the agg_valid monitor running for a latency
++    wait_fabric(LATENCY);
++    ahb_check(REG_STATUS, 32'h0000_0014, 32'h0000_001F);
+ 
+     note("back to the mission clocks, with every reset");
+     switch_clocks(1'b0);
+@@ -2475,6 +2709,7 @@
    task automatic test_mbist();
      logic [63:0] value;
      logic [31:0] status;
@@ -262,7 +308,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      logic out;
      note("IDCODE after reset, BYPASS");
      tap_idle(2);
-@@ -2615,6 +2821,59 @@
+@@ -2615,6 +2850,59 @@
  
      note("a pass after BIST");
      random_pass(16, 16, 0);
