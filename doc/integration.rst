@@ -362,9 +362,9 @@ trst_n           TAP, MBIST_CTRL          10 ns                 asynchronous, wo
 
 The two functional resets may be released in either order. Every
 structure between the core and fabric domains stays in reset until both
-are released, and STATUS.CORE_READY rises about 3 core and 3 fabric
-cycles after the later one. A reset of either domain alone ends a running
-pass, as the specification describes under Resets.
+are released, and STATUS.CORE_READY rises after the later one within the
+bound that the specification gives under Resets. A reset of either domain
+alone ends a running pass, as the specification describes there.
 
 To bring the block up and run a pass:
 
@@ -383,7 +383,9 @@ To bring the block up and run a pass:
    beats.
 6. Wait for STATUS.LINE0_READY, then send the cost beats, at most one
    every two clk_core cycles, and keep the affinity stream at least a line
-   ahead. Each beat leaves on agg_data 14 clk_core cycles later.
+   ahead. Each beat leaves on agg_data 14 clk_core cycles later. An
+   affinity stream kept a line ahead is always in time, so no pixel uses
+   the default weights.
 7. The pass ends when STATUS.BUSY clears. UNDERRUN_COUNT then holds the
    number of pixels that used the default weights, and STATUS.DROPPED
    shows whether a cost beat was dropped.
@@ -412,14 +414,15 @@ those of u_partk. To run the test:
    the SRAM ports from the datapath and overwrites their contents.
 2. Load IR 1000 and shift 0x3F into MBIST_CTRL (start with all five
    groups). The run starts on Update-DR.
-3. Load IR 1001 and read MBIST_STATUS until done is 1. A run of all five
-   groups takes about 12,900 clk_core cycles (14.3 us).
+3. Load IR 1001 and read MBIST_STATUS until done is 1. A run takes 2,570
+   clk_core cycles for each enabled group after the start reaches
+   clk_core, 12,850 (14.3 us) for all five.
 4. Read bits 24:0. A 1 marks a failing SRAM.
 
 The fail bits stay until the next start, or until an Update-DR of
-MBIST_CTRL with clear results set. An Update-DR with start or clear
-results while the BIST runs is ignored. trst_n stops a running test
-within 6 clk_core cycles, with clk_core running.
+MBIST_CTRL with clear results set. An Update-DR while the BIST runs
+starts and clears nothing. Test-Logic-Reset, by trst_n or by TMS, stops a
+running test within 6 clk_core cycles, with clk_core running.
 
 Scan test
 ---------
@@ -723,10 +726,10 @@ Known limits
 * The stagger leaves 500 ps of each 2 ns step for insertion differences,
   skew and OCV.
 * When a pixel's weights are used cannot be fixed to the cycle, because
-  the affinities cross from clk_fabric. Weights accepted at least 71 ns
-  (64 core cycles) before the pixel's cost beat are always used.
-* A START or affinity beat accepted in the few cycles while a reset
-  crosses to the other domain is lost with the pass.
+  the affinities cross from clk_fabric. Weights accepted at least 64 core
+  cycles (71.1 ns) before the pixel's cost beat are always used.
+* A START or affinity beat taken at the clk_fabric edge that first
+  samples either reset low is lost with the pass.
 * agg_data is not specified before the first beat after reset.
 * The README lists the sign-off's open items, and its targets table gives
   every figure that depends on the final layout, such as slacks, skew and

@@ -58,9 +58,10 @@ specification).
   clk_core cycles later.
 * A beat in the cycle right after an accepted beat is dropped and sets
   STATUS.DROPPED. So is a beat while no pass is armed: before the START
-  snapshot has reached the core side, and after the pass's last beat.
+  snapshot has reached the core side, which it does before LINE0_READY
+  sets, and after the pass's last beat.
 * A beat while the core side is in reset is ignored, with no flag. The
-  core side is in reset while rst_core_n is low, for two cycles after it
+  core side is in reset while rst_core_n is low, for three cycles after it
   rises, and while the cross-domain logic is held by rst_fabric_n.
 * agg_data holds the last beat's value between beats.
 
@@ -81,19 +82,18 @@ aff_ready is high only while all of these hold:
 * a pass is running on the fabric side (STATUS.BUSY = 1);
 * fewer than N*ceil(L/2) beats of this pass have been taken;
 * the affinity FIFO has room;
-* no clk_fabric edge since the START has sampled rst_fabric_n low, and
-  the core side is out of reset.
+* no clk_fabric edge since the START has sampled rst_fabric_n or
+  rst_core_n low, and the core side is out of reset.
 
 aff_ready is the output of a clk_fabric register and does not wait for
 aff_valid. After power-up it is unknown until the first clk_fabric edge
 with rst_fabric_n low. It rises at the earliest in the cycle after the data phase of
 the accepted START write. It falls at the first clk_fabric edge that
-samples rst_fabric_n low, and stays low while rst_fabric_n is low and
-after it rises, until the data phase of the next accepted START. A beat
-offered in the cycle in which rst_fabric_n falls, while aff_ready is still
-high, is taken at that edge and lost with the pass. After rst_core_n falls
-aff_ready stays high for at most 6 more fabric cycles, while the reset
-crosses, and a beat taken then is lost with the pass too.
+samples rst_fabric_n or rst_core_n low, and stays low while the reset is
+low and after it rises, until the data phase of the next accepted START.
+A beat offered in the cycle in which either reset falls, while aff_ready
+is still high, is taken at that edge and lost with the pass. The core
+side enters reset only after that edge (specification, section Resets).
 
 Registers
 ---------
@@ -139,8 +139,11 @@ REFUSED         a START was refused since the flag was last cleared by a W1C wri
 
 DROPPED and UNDERRUN are reported by the core side over a handshake, so
 they appear some cycles after the event (at most 40 core cycles plus 10
-fabric cycles). UNDERRUN_COUNT follows the pass in the same way, and is
-final when BUSY clears. UNDERRUN_COUNT is cleared when START is accepted.
+fabric cycles). LINE0_READY sets within the same bound after the last
+beat of line 0 is taken, and BUSY clears within it after the pass ends.
+UNDERRUN_COUNT follows the pass in the same way. It is final when BUSY
+clears, and DROPPED and UNDERRUN then include every event of the pass.
+UNDERRUN_COUNT is cleared when START is accepted.
 
 Starting a pass
 ~~~~~~~~~~~~~~~
@@ -204,23 +207,25 @@ cost beat while the core side is in reset      ignored, no flag
 affinity beat offered before START or after    not taken (aff_ready low)
 the pass's last affinity beat
 affinity beat offered in the cycle in which    taken at the edge that samples the reset, then
-rst_fabric_n falls, with aff_ready high        lost with the pass; aff_ready low from that edge
+rst_fabric_n or rst_core_n falls, with         lost with the pass; aff_ready low from that edge
+aff_ready high
 affinity beat of a pixel whose cost beat has   taken and discarded
 already used the defaults
 rst_core_n alone during a pass                 the pass ends: BUSY clears, the FIFO empties, no
                                                more output; WIDTH, HEIGHT, DIRECTION and
                                                REFUSED keep their values, LINE0_READY,
                                                DROPPED, UNDERRUN and UNDERRUN_COUNT clear
-START during rst_core_n alone                  accepted and lost with the pass while the reset
-                                               crosses (CORE_READY still 1), then OKAY with
-                                               REFUSED set once CORE_READY = 0
+START during rst_core_n alone                  OKAY, REFUSED set, no pass, once a clk_fabric
+                                               edge has sampled the pin low (CORE_READY = 0);
+                                               a START whose data phase ends at that edge is
+                                               accepted and lost with the pass
 rst_fabric_n alone during a pass               the pass ends on the core side too; registers
                                                return to their reset values, REFUSED = 0
 AHB transfer in the first cycle after          taken normally
 rst_fabric_n rises
 START with its address phase in the first      OKAY, REFUSED set, no pass (CORE_READY is still
 cycle after rst_fabric_n rises                 0)
-cost beat in the first cycle after the core    ignored (the core side is still in reset for two
+cost beat in the first cycle after the core    ignored (the core side is still in reset for three
 reset ends                                     cycles), then dropped with DROPPED until a START
 ============================================== ==================================================
 
@@ -228,18 +233,20 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1. trst_n resets it asynchronously to
-Test-Logic-Reset, which selects IDCODE. TDO changes on the falling edge
-of tck, and tdo_en is high while TDO drives.
+Test-Logic-Reset, as do five tck cycles with TMS high. Test-Logic-Reset
+selects IDCODE. TDO changes on the falling edge of tck, and tdo_en is
+high while TDO drives.
 
 ========== ============== ======= ==========================================================
 IR code    register       bits    contents
 ========== ============== ======= ==========================================================
 0001       IDCODE         32      0x1CA00001 (version field 1)
 1000       MBIST_CTRL     8       bit 0 start, bits 5:1 group enable (bit 1 the top, bits 2
-                                  to 5 u_part0 to u_part3), bit 6 clear results; reset 0
+                                  to 5 u_part0 to u_part3), bit 6 clear results; reset 0;
+                                  Capture-DR loads its value
 1001       MBIST_STATUS   32      bits 24:0 fail bit of each macro (0 to 4 the top's, 5+5k
-                                  to 9+5k those of u_partk), bit 25 done, bit 26 running;
-                                  read only
+                                  to 9+5k those of u_partk), bit 25 done, bit 26 running,
+                                  bits 31:27 read 0; read only
 1111       BYPASS         1       
 others     BYPASS         1       
 ========== ============== ======= ==========================================================
@@ -248,14 +255,17 @@ The IR is 4 bits and captures 0001. BIST starts on Update-DR of
 MBIST_CTRL with start = 1 and at least one group enabled. It tests the
 enabled groups in order, and sets done when the last one ends. The fail
 bits stay until the next start, or until an Update-DR with clear results
-= 1. A full run of all five groups takes about 12,900 core cycles (five
-groups of ten 256-word passes). An Update-DR with start or clear results
-while BIST runs is ignored.
+= 1, which also clears done. A run takes 2,570 core cycles for each
+enabled group after the start reaches clk_core, 12,850 for all five. An
+Update-DR while BIST runs starts and clears nothing, though MBIST_CTRL
+takes the new value. rst_core_n stops a run and clears the fail bits,
+done and running.
 
-trst_n stops a running BIST, clears MBIST_CTRL, done and running, and
-returns the TAP to Test-Logic-Reset, with or without tck running. The fail
-bits found so far stay until the next start. clk_core must run for the
-stop to take effect, which takes at most 6 core cycles.
+Test-Logic-Reset stops a running BIST and clears MBIST_CTRL, done and
+running, whether trst_n or TMS puts the TAP there. trst_n does so with or
+without tck running. The fail bits found so far stay until the next
+start. clk_core must run for the stop to take effect, which takes at most
+6 core cycles.
 
 Revisions
 ---------
@@ -266,7 +276,7 @@ The ID register and the TAP's IDCODE tell the revisions apart.
 revision  releases        ID          IDCODE
 ========= =============== =========== ===========
 1         1.0 to 1.3      0x43415501  0x0CA00001
-2         1.4             0x43415502  0x1CA00001
+2         1.4 and later   0x43415502  0x1CA00001
 ========= =============== =========== ===========
 
 Revision 2 is a metal-only ECO of the release 1.3 layout. Revision 1

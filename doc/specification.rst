@@ -195,8 +195,8 @@ when it arrives, so a late line stays aligned.
 When a pixel's weights are used cannot be fixed to the cycle, because the
 affinities cross from clk_fabric. The guarantee is:
 
-* if the affinity beat of pixel p was accepted at least 71 ns (64 core
-  cycles) before p's cost beat was sampled, its weights are used;
+* if the affinity beat of pixel p was accepted at least 64 core cycles
+  (71.1 ns) before p's cost beat was sampled, its weights are used;
 * if the affinity beat was not accepted before p's cost beat was sampled,
   the defaults are used;
 * in between either may happen.
@@ -211,9 +211,8 @@ UNDERRUN_COUNT counts exactly the pixels that used the defaults.
 After a stall of the affinity source, the unit takes the late beats at one
 a fabric cycle, two pixels each, and discards those of pixels that have
 passed. That is about twice the cost stream's pixel rate, so the
-affinities catch up with the cost stream at a rate the source sets. Within
-two lines of the point where they catch up, every pixel uses its own
-weights again.
+affinities catch up with the cost stream at a rate the source sets. Each
+pixel's weights are then used as the guarantee above says.
 STATUS.LINE0_READY shows when the first line of the pass is in the
 buffer. The SoC starts the cost stream after it and keeps the affinity
 stream at least one line ahead. The affinity stream accepts only the
@@ -278,24 +277,27 @@ reset            domain                           behaviour                     
 ================ ================================ ===================================== ===================
 rst_core_n       clk_core: datapath, partitions,  both edges pass through a two-stage   16 clk_core cycles
                  BIST engine                      synchronizer (bypassed in test_mode);
-                                                  registers use it synchronously
+                                                  registers use it synchronously; the
+                                                  fabric side also samples the pin
 rst_fabric_n     clk_fabric: AHB-Lite registers,  released synchronously by the SoC,    8 clk_fabric cycles
                  affinity FIFO write side         used directly, synchronously
 trst_n           TAP, MBIST_CTRL                  asynchronous, works with tck stopped  10 ns
 ================ ================================ ===================================== ===================
 
-A register of the core domain sees rst_core_n two cycles after the pin,
-at both edges. This costs nothing, because the registers need a clock
-edge to reset anyway, and it keeps the assertion timed. The minimum
-lengths cover each reset's synchronizers and the crossing into the
-other domain: 16 core cycles of rst_core_n reach the fabric side as at
-least 6 fabric cycles, and 8 fabric cycles of rst_fabric_n reach the core
-side as at least 12 core cycles.
+The partitions' registers see rst_core_n two cycles after the pin, and
+the top's crossing logic three cycles after it, at both edges. This costs
+nothing, because the registers need a clock edge to reset anyway, and it
+keeps the assertion timed. The minimum lengths cover each reset's
+synchronizers and the crossing into the other domain: 16 core cycles of
+rst_core_n hold the fabric side in reset for at least 8 fabric cycles,
+and 8 fabric cycles of rst_fabric_n reach the core side as at least 12
+core cycles.
 
 Every structure that spans clk_core and clk_fabric (the affinity FIFO,
 the START snapshot, the status handshake and BUSY) is held in reset while
 either domain's reset is asserted, and is released only after both. Each
-domain takes the other's reset through a synchronizer for this. A reset
+domain takes the other's reset through a synchronizer for this, and the
+fabric side also samples rst_core_n at every clk_fabric edge. A reset
 of one domain alone therefore ends any pass and empties the FIFO on both
 sides. WIDTH, HEIGHT, DIRECTION and STATUS.REFUSED belong to the fabric
 domain and keep their values through a core reset. Only rst_fabric_n and
@@ -303,19 +305,26 @@ a W1C write clear REFUSED, so a START refused during a core reset is
 recorded too. DROPPED, UNDERRUN, LINE0_READY and UNDERRUN_COUNT come over
 the status handshake and are cleared by either reset. aff_ready stays
 low, and every START is refused, until both sides are out of reset
-(STATUS.CORE_READY = 1). The core side leaves reset first, and
-CORE_READY rises about 3 core and 3 fabric cycles after the later reset
-is released.
+(STATUS.CORE_READY = 1). The core side leaves reset first.
 
-A reset takes a few cycles to reach the other domain. A START or an
-affinity beat accepted in that window (about 3 core and 3 fabric cycles)
-is lost with the pass, and so are beats already in the pipeline when the
-reset reaches the core side. The testbench checks only the state after
-such a reset, and a full pass after it.
+A reset reaches the other domain at most 4 core and 4 fabric cycles
+after the pin. Within that bound CORE_READY rises after the later
+release, the core side enters reset after rst_fabric_n falls, and
+CORE_READY falls and BUSY, LINE0_READY, DROPPED, UNDERRUN and
+UNDERRUN_COUNT clear after rst_core_n falls.
 
-trst_n returns the TAP to Test-Logic-Reset and clears MBIST_CTRL, and a
-synchronized copy of it stops a running BIST on clk_core. The BIST
-results are cleared at the next start.
+The fabric side stops accepting at the first clk_fabric edge that
+samples rst_core_n low, before the core side's crossing logic enters
+reset three clk_core cycles after the pin. From that edge on aff_ready is
+low and every START is refused. An affinity beat taken at that edge, or
+a START whose data phase ends there, is lost with the pass, and so are
+beats already in the pipeline when the reset reaches the core side. An
+edge that meets the fall of the pin may take it one edge later, which
+still comes before the core side's reset.
+
+Test-Logic-Reset, entered by trst_n or by five tck cycles with TMS high,
+clears MBIST_CTRL and stops a running BIST on clk_core through a
+synchronizer. The BIST results are cleared at the next start.
 
 Test
 ----
