@@ -75,6 +75,11 @@ ci: model-test cases-check bench coverage mutants bench-eco coverage-eco mutants
 
 # rebuild every level to GDS, then run the whole sign-off and the project's
 # checks on the routed layouts
+# The chains of releases 1.3 to 1.5 below (signoff-part, signoff-top,
+# final-checks and their ECO stages) stay for the record. Run them at commit
+# dc4e979 (release 1.5, runs/release-7.rst): later commits carry the reset
+# repairs in revision 2's sources (eco/resets.patch), which the metal-only
+# ECO of release 1.4 does not hold.
 # The partition is rebuilt from rtl/, and the scan_en buffer ECO of release
 # 1.2 runs on it; the sign-off judges the ECO'd partition against the routed
 # database.
