@@ -270,6 +270,18 @@ foreach side {setup hold} {
   }
 }
 
+# list the ends under each bar, for an ECO
+foreach side {setup hold} path_delay {max min} {
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $bar($side) -sort_by_slack] {
+    if {$listed == 2000} break
+    puts [format "UNDER %s_%s_%s %.2f %s" $mode $corner $side [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+    incr listed
+  }
+}
+
 # port-to-port paths, each a failure
 foreach side {setup hold} {
   if {$ports($side) eq {}} {
