@@ -545,3 +545,31 @@ release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
      - low
      - The sign of the printed slack decides.
      - crosstalk_split in checks-16-1
+   * - R58
+     - rst_core_n falls between clk_core edges; a START whose data phase
+       ends 4.5 to 8.5 ns later, and an affinity beat at up to 10.5 ns,
+       are still taken, although the pass control and the FIFO reader
+       have been in reset since the third clk_core edge. The START reads
+       back OKAY, BUSY 1 and REFUSED 0 and is lost.
+     - high
+     - The fabric crossing register and aff_ready take rst_core_n at the
+       next clk_fabric edge, before the core side enters reset, and leave
+       reset through the synchronizer as before.
+     - reset runs of the bench; reset-repair-1
+   * - R59
+     - Five tck cycles with TMS high put the TAP in Test-Logic-Reset with
+       a BIST running; the run goes on, holds the affinity SRAMs, and a
+       pass started then uses the default weights.
+     - high
+     - A TAP register low in Test-Logic-Reset stops the BIST through the
+       synchronizer and clears MBIST_CTRL as trst_n does.
+     - mbist run of the bench; reset-repair-1
+   * - R60
+     - The top laid out again for the two repairs, with the 1.6 scripts,
+       misses the flat hold bar on 219 ends, scan_en's window at u_part3
+       and the hold-cell bar, which the 1.6 layout meets, because the
+       placement moved with the netlist.
+     - high
+     - Open. The repaired top is not released; a functional ECO of the
+       repairs on the 1.6 layout would keep its margins.
+     - reset-repair-1

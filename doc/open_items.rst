@@ -1,18 +1,42 @@
 Open items and weaknesses
 =========================
 
-This list goes with the README's status. It names what release 1.6 leaves
-open on its working build, and the weaknesses of the checks and the
-layouts that a user of the block should know. Each item names the record
-with its detail.
+This list goes with the README's status. It names what release 1.6 and
+the repaired top on main leave open, and the weaknesses of the checks and
+the layouts that a user of the block should know. Each item names the
+record with its detail.
+
+Repaired top on main
+--------------------
+
+* The top laid out again on the repaired synthesis passes the sign-off
+  with the release bars, but not the project's flat timing: 219 of its
+  own ends sit under the +4.8 ps hold bar in shift and capture at FF
+  (worst -0.64 ps, cost_data[110] into u_spine), and scan_en reaches
+  u_part3 0.78 ns (SS) and 0.87 ns (FF) after its edge, against 1.0 ns.
+  It also has 2,075 hold cells against the bar of 2,000, 8 glitch nets
+  and a worse coupling estimate (setup -49.1 ps on 5 barred ends, hold
+  -55.6 ps in shift at FF). Release 1.6 meets the first three. Padding
+  the ends on this layout would take about 240 more hold cells, past the
+  2,000-cell and the 4% bars; a functional ECO of the repairs on the 1.6
+  layout was not made (runs/reset-repair-1.rst).
+* The fabric side takes rst_core_n at a clk_fabric edge with no
+  synchronizer, so an edge that meets the pin's fall can go metastable.
+  It resolves within the cycle, and the fabric side then stops at that
+  edge or the next, still before the core side's reset; the sign-off
+  lists the crossing as scheme other, which it takes on the reason alone.
+* A START whose data phase ends at the first clk_fabric edge that samples
+  either reset low is accepted and lost, and reads back REFUSED 0. Read
+  CORE_READY and BUSY besides REFUSED after a START near a reset.
+* A TMS reset clears done as trst_n does, so done 0 with no fail bits does
+  not tell a stopped run from one that never started.
+* The bench's START check during a core reset places the data phase 4.5
+  to 8.5 ns after the fall, which is after the fourth clk_core edge only
+  at the 900 MHz that every bench run uses.
 
 Release 1.6
 -----------
 
-* Release 1.6 is signed off on the working build only. The clean-clone
-  run of ``make signoff SIGNOFF_ARGS=--release`` at one commit, with an
-  empty build folder and the limits beside it, has not been made, so 1.6
-  is not released (runs/checks-16-1.rst gives the chain's stage times).
 * Hold under the coupling estimate (couplings twice on the late side and
   not at all on the early side) fails in every mode and corner, worst
   -33.0 ps flat at FF on 595 ends, mostly the partitions' out_cost into
@@ -42,7 +66,8 @@ Release 1.6
 * The windowed estimate stays a tool row: on the 1.6 top the router's
   crosstalk terms are again blind to the extraction's couplings, and the
   two cases that need them (coupled, quiet) fail
-  (runs/crosstalk-windowed-1.rst).
+  (runs/crosstalk-windowed-1.rst). It was tried again in release-8 and on
+  the repaired top, with the same result in 24 runs each.
 * The bad cases that edit REFUSED's spare cells (the scan multiplexer's
   selects swapped, its reset term cut, its register's name) belong to the
   metal-only ECO of releases 1.4 and 1.5. On the 1.6 top, whose revision

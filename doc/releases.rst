@@ -23,15 +23,36 @@ release commit    revision change                                         record
                            as a metal-only ECO on the 1.3 top
 1.5     dc4e979   2        a signal-integrity ECO on the 1.4 top, open    release-7
                            on its crosstalk and glitch bars
-1.6     not yet   2        the top laid out again for coupling, and the   checks-16-1
-                           partition's rst_n by layout ECO; signed off    (working
-                           on the working build only                      build)
+1.6     cac3016   2        the top laid out again for coupling, and the   release-8
+                           partition's rst_n by layout ECO
+next    not yet   2        two reset repairs in revision 2, and the top   reset-repair-1
+                           laid out again on them by the 1.6 stage;       (working
+                           open on the project's flat checks              build)
 ======= ========= ======== ============================================== ============
 
 The record column names the run record of each release's clean-clone
 run. The revision is the one that the ID register and the TAP's IDCODE
 report, and the "Cost-aggregation unit interface" lists how the revisions
 differ under Revisions.
+
+Reset repairs after release 1.6
+-------------------------------
+
+The commits after release 1.6 repair two faults of revision 2 in the top
+(eco/resets.patch) and lay the top out again on the repaired synthesis
+with the 1.6 top stage, on the 1.6 partition (runs/reset-repair-1.rst).
+ID and IDCODE stay those of revision 2. The new layout passes the
+sign-off with the release bars on the working build, but it misses the
+project's flat hold bar, scan_en's window at u_part3 and the hold-cell
+bar, which 1.6 meets, so it is not released. A 1.6 part differs from the
+interface specification in two ways:
+
+* The fabric side stops accepting only when the core side's crossing
+  reset has crossed back, two to three clk_fabric cycles after the core
+  side is in reset. A START or an affinity beat in that window is taken
+  and lost, and the START reads back OKAY with REFUSED 0.
+* Test-Logic-Reset entered by TMS resets only the IR. A running BIST goes
+  on, holding the affinity SRAMs, and MBIST_CTRL keeps its value.
 
 Release 1.6
 -----------
@@ -50,11 +71,12 @@ band over the SRAM row has only M6 along it (runs/top-layout-2.rst).
 1.6 has its own committed views (views/1.6) and hand-off folder
 (build/handoff-1.6) for both levels, so the 1.2 to 1.5 configurations on
 main still check their own committed views against their own rebuilds.
-``make signoff`` at the tip builds release 1.6 only, and releases 1.0 to
-1.5 are rebuilt from their own release commits. The 1.3 to 1.5 top stages
+``make signoff`` at the release commit builds release 1.6 only, and
+releases 1.0 to 1.5 are rebuilt from their own release commits. The 1.3 to 1.5 top stages
 and their configurations stay on main unchanged.
 
-Figures of the working build (runs/checks-16-1.rst), against release 1.5
+Figures of the release run (runs/release-8.rst), which equal those of
+the working build (runs/checks-16-1.rst), against release 1.5
 (runs/release-7.rst):
 
 =================================== ===================== =====================

@@ -55,3 +55,6 @@ top-layout-2 (a-g),cau_top,6dfd286,bus rules overflow the band over the SRAM row
 top-layout-2 (g-q),cau_top,6dfd286,clock rules and floors under the estimate: hold flat -48.7 (g) to -31.4 (i); setup met with floors (g p q); long-net floor cures upper_valid (p); p's table taken,-,-,-,21 to 1385 at the end of global routing,pass,-,top-layout-2.rst
 checks-16-1,both,7269f8f,working build of 1.6: SIGNOFF PASS with --release at both levels (partition 31; top 32); estimate setup met; hold -33.0 ps flat; 4 glitch nets; rule check 19 faults; windowed tool row,0.1232,-,0.0090,-,pass,3838,checks-16-1.rst
 ci-8,both,838efe8,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1335 s,-,-,-,-,-,-,checks-16-1.rst
+release-8,both,cac3016,clean-clone release run of 1.6: SIGNOFF PASS with --release at both levels (partition 31; top 32); final-checks-16 fails only on the four pending keys; every DEF equal to the working build's,0.1232,-,0.0090,-,pass,3838,release-8.rst
+reset-repair-1,cau_top,42bc00c,repaired revision 2 laid out again by the 1.6 top stage: sign-off passes with --release (record written again); flat hold -0.64 ps (219 ends under 4.8 ps); scan_en at u_part3 0.78 ns; 2075 hold cells; estimate setup -49.1 ps,0.1176,-,0.0090,-,pass,3871,reset-repair-1.rst
+ci-9,both,1877f99,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1212 s,-,-,-,-,-,-,reset-repair-1.rst

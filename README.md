@@ -11,44 +11,51 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 
 ![The 1.6 top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_16_layout.png)
 
-**Status: release 1.5 (dc4e979) is the latest release. Release 1.6 is built and signed off on the
-working build, and its clean-clone release run has not been made yet, so it is not released.**
-Release 1.6 lays the top out again from the synthesis of revision 2, with the clock trees, the reset
-and scan_en branches and the long nets planned for coupling from the clock tree stage on
-(runs/si-layout-plan.rst, runs/top-layout-2.rst), on a partition whose rst_n input buffer a layout
-ECO moved to its pin (runs/part-rst-1.rst). On the working build, SIGNOFF PASS with `--release` at
-both levels is recorded in runs/checks-16-1.rst, with every project check but four: hold under the
-coupling estimate, four glitch nets, the routing rule check and the windowed estimate's tool row,
-which stand in signoff/pending. 1.6 closes setup under the estimate (every path with a top-level net
-meets it, against -26.1 ps in 1.5), the partition's glitch bar and the core reset's branches (44.6% to
-8.5% of VDD), and it does not close hold under the estimate (-33.0 ps flat, was -35.7 ps) or the
-glitch bar at the top. Releases 1.0 (726835d), 1.1 (db56286), 1.2 (32354df), 1.3 (565949e), 1.4
-(872423b) and 1.5 (dc4e979) are described in doc/releases.rst, each rebuilt from its own commit. The
-figures below are those of the 1.6 layouts of 7269f8f, each with the run that made it.
+**Status: release 1.6 (cac3016) is the latest release**, made from a clean clone with SIGNOFF PASS
+under the release bars at both levels (runs/release-8.rst). It lays the top out again for coupling on
+a partition whose rst_n buffer a layout ECO moved to its pin, and it misses four of the project's own
+bars, which stand in signoff/pending: hold under the coupling estimate, four glitch nets, the routing
+rule check and the windowed estimate's tool row.
+
+**The commits after 1.6 repair two reset faults of revision 2 in the top, and their layout is not
+closed.** The fabric side now stops taking STARTs and affinity beats at the first clk_fabric edge
+that samples rst_core_n low, before the core side's crossing logic enters reset, and Test-Logic-Reset
+entered by TMS stops a running BIST and clears MBIST_CTRL as trst_n does (eco/resets.patch; the bench's
+new checks in eco/resets_tb.patch fail on the sources before the repair). `make signoff` lays the top
+out again on the repaired synthesis with the 1.6 top stage, on the unchanged 1.6 partition. On the
+working build both levels pass the sign-off with `--release`, but the new top misses the project's
+flat hold bar (-0.64 ps, 219 ends under +4.8 ps in shift and capture at FF), scan_en's window at
+u_part3 (0.78 ns against 1.0 ns) and the 2,000 hold-cell bar (2,075), and its coupling estimate and
+glitch figures are worse than 1.6's (runs/reset-repair-1.rst). It is not released. Releases 1.0 to 1.6
+are described in doc/releases.rst, each rebuilt from its own commit.
 
 ## Targets and results
 
-| target | limit | partition | top | run |
+The main column gives the working build of the repaired top (the layout of 429c270's sources, its
+views at 42bc00c and its sign-off records at 8a04f88, runs/reset-repair-1.rst); the 1.6 column gives
+release-8.
+
+| target | limit | partition | top, main | top, release 1.6 |
 |---|---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS | pass (31 checks) | pass (32 checks) | checks-16-1 |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +123.2 ps | checks-16-1 |
-| hold at FF and SS, every mode | >= 0 (top: +5 ps) | +5.3 ps | +9.0 ps | checks-16-1 |
-| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps, hold +5.3 ps (both inside a partition) | checks-16-1 |
-| agg_data output hold at FF, flat | >= +10 ps, both references | | +40.0 and +42.1 ps | checks-16-1 |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.08 ns (u_part3, FF) to 11.80 ns (u_part0, SS) | checks-16-1 |
-| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup met (worst 0.00 ps, a lockup latch that borrows); hold -33.0 ps flat (func FF, 595 ends): open | checks-16-1 |
-| glitch, clock, reset, test and TAP nets | <= 25% of VDD | pass (worst 20.7%, net201) | 4 scan_en nets above, worst 34.9%: open | checks-16-1 |
-| routing rules as planned | no rule given up, every planned net ruled, coupling share within its class | | 19 faults: open | checks-16-1 |
-| windowed estimate | >= 0 ps | not made | not made: tool row | checks-16-1 |
-| scan shift, capture, MBIST from the TAP, reset check | every chain, every bit, no unknown control | | 8 chains of 1,996 to 2,000 flops; 63,908 bits; pass; pass | checks-16-1 |
-| throughput, latency | >= 409.6 Mpixel/s, <= 16 cycles | | 450.0 Mpixel/s, 14 cycles | checks-16-1 (bench) |
-| core skew, shift-group skew, flat | <= 100 ps | | 54.5 ps (SS), 48.8 ps (scan_clk_top, SS) | checks-16-1 |
-| shift-edge separation at the flops | >= 1.5 ns | | 1.83 ns (SS) | checks-16-1 |
-| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 23,581; 3,838 um2; 196.83 mW (all levels) | checks-16-1 |
-| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,448; 1,717, 3.21% | checks-16-1 (census) |
-| spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.96% SLVT | checks-16-1 (census) |
-| partition utilization | 53% +- 0.5 | 52.9% | | checks-16-1 |
-| outline, pins | as release 1.2 | unchanged LEF | frozen against the 1.2 pin DEF | checks-16-1 |
+| sign-off, release bars | SIGNOFF PASS | pass (31 checks) | pass (32 checks) | pass (32 checks) |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +117.6 ps | +123.2 ps |
+| hold at FF and SS, every mode | >= 0 (top: +5 ps) | +5.3 ps | +9.0 ps | +9.0 ps |
+| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps; hold -0.64 ps, 219 ends under the bar: open | setup +26.8 ps, hold +5.3 ps |
+| agg_data output hold at FF, flat | >= +10 ps, both references | | +36.1 and +20.2 ps | +40.0 and +42.1 ps |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 0.78 ns (u_part3, SS): open; latest 11.23 ns | 1.08 to 11.80 ns |
+| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup -49.1 ps (func SS, 5 ends); hold -55.6 ps (shift FF), -30.5 ps (func FF): open | setup met; hold -33.0 ps (func FF): open |
+| glitch, clock, reset, test and TAP nets | <= 25% of VDD | pass (worst 20.7%) | 8 nets above, worst 42.7%: open | 4 nets above, worst 34.9%: open |
+| routing rules as planned | no rule given up, every planned net ruled, coupling share within its class | | 19 faults: open | 19 faults: open |
+| windowed estimate | >= 0 ps | not made | not made: tool row | not made: tool row |
+| scan shift, capture, MBIST from the TAP, reset check | every chain, every bit, no unknown control | | 8 chains of 1,996 to 2,000 flops; 63,908 bits; pass; pass | the same |
+| throughput, latency | >= 409.6 Mpixel/s, <= 16 cycles | | 450.0 Mpixel/s, 14 cycles (bench) | the same |
+| core skew, shift-group skew, flat | <= 100 ps | | 49.0 ps (SS), 43.6 ps (scan_clk_top, SS) | 54.5 ps, 48.8 ps |
+| shift-edge separation at the flops | >= 1.5 ns | | 1.83 ns (SS) | 1.83 ns |
+| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 23,952; 3,871 um2; 196.73 mW | 23,581; 3,838 um2; 196.83 mW |
+| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,522; 2,075 (over the bar), 3.70%: open | 4,448; 1,717, 3.21% |
+| spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.98% SLVT | 235; 0.96% |
+| partition utilization | 53% +- 0.5 | 52.9% | | |
+| outline, pins | as release 1.2 | unchanged LEF | frozen against the 1.2 pin DEF, LEF unchanged | the same |
 
 ## Using it
 
@@ -63,7 +70,7 @@ signed off.
 |---|---|
 | `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
 | `make route-part`, `make eco-scan-en-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, the release 1.2 ECO stage on the routed partition with its views and GDS, on which the top is placed, and the top's hold ECO and power recovery stages on its routed database |
-| `make signoff` | release 1.6: both levels from a clean checkout to GDS, the partition's two ECO stages, the 1.6 top with its hold ECO, their hand-off in build/handoff-1.6, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-16`) |
+| `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 with its hold ECO, their hand-off in build/handoff-1.6, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-16`) |
 | `make eco-rst-part`, `make final-top-16`, `make eco-top-16` | the partition's rst_n ECO, the 1.6 top to GDS, and its hold ECO |
 | `make rule_check`, `make picture-16` | the routing rule check on the 1.6 top, and its layout pictures |
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
@@ -76,6 +83,11 @@ signed off.
 | `make final-checks` | the project's checks on the 1.5 layouts (`make final-checks-16` for 1.6) |
 | `make bench`, `make picture` | the testbench on the RTL at both levels, and the layout pictures |
 
+The 1.3 to 1.5 targets above (`make final-top`, `make eco-top`, `make power-recovery-top`,
+`make eco-rev2-top`, `make eco-si-top`, `make mask-diff`, `make mask-diff-si`, `make final-checks`)
+stay for the record and run at dc4e979 (release 1.5, runs/release-7.rst). Since revision 2's sources
+hold the reset repairs, the metal-only ECO of release 1.4 no longer matches them at later commits.
+
 `build/` holds every result and is not committed. Each stage is keyed to the content of its inputs
 (runs/stamps-1.rst), so a new checkout over a kept build folder reruns only what changed. doc/ holds
 the specification, the interface, the integration notes with the hand-off views, power integrity,
@@ -86,15 +98,16 @@ against 1.2 and its cell counts.
 
 The detail of each is in doc/open_items.rst.
 
-* Release 1.6 is signed off on the working build, and its clean-clone release run has not been made.
-* Hold under the coupling estimate fails by up to 33.0 ps flat at FF, which the plan showed the kept
-  hold-cell bars cannot close.
-* Four scan_en branches peak above 25% of VDD (worst 34.9%), one of them a ruled net that the router
-  wrote wholly as taper.
-* The routing rule check fails on 17 ruled nets above their class's coupling share and on two nets
-  written as taper.
+* The repaired top (main) misses the flat hold bar on 219 of its own ends in shift and capture at FF
+  (worst -0.64 ps), scan_en's earliest arrival at u_part3 (0.78 ns against 1.0 ns) and the 2,000
+  hold-cell bar (2,075). Release 1.6 meets all three.
+* Hold under the coupling estimate fails in both layouts (1.6: -33.0 ps flat at FF; main: -55.6 ps),
+  and main also misses setup under it (-49.1 ps on 5 ends).
+* Glitch: 4 scan_en nets above 25% of VDD in 1.6 (worst 34.9%), 8 nets in main (worst 42.7%, two
+  of them clock nets).
+* The routing rule check fails with 19 faults in both layouts.
 * The buses carry a driver floor without a rule, since the band over the SRAM row has one layer along
-  it, and the estimates move by 10 to 20 ps between layouts.
+  it, and the estimates move by 10 to 20 ps or more between layouts.
 * The windowed estimate cannot be made: the router's crosstalk terms do not read the extraction's
   couplings (tool row).
 * The sign-off holds nets under a rule to the LEF's spacing only, so the rule check and the
