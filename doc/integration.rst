@@ -663,17 +663,17 @@ estimate       what it does                                 bar
 ============== ============================================ ======================
 coupling,      the sign-off's SPEF read with each coupling  every path with a top
 2x/0x          capacitor twice for late arrivals and not    net at least 0 ps, SS
-(``make        at all for early ones, top alone and flat,   and FF, every mode;
-crosstalk``)   every mode at SS and FF; ``make              paths inside a
-               crosstalk_split`` scales clock and data      partition reported
+(make          at all for early ones, top alone and flat,   and FF, every mode;
+crosstalk)     every mode at SS and FF; make                paths inside a
+               crosstalk_split scales clock and data        partition reported
                nets apart
 windowed       the router's own crosstalk terms, aggressors every path at least
-(``make        counted where their windows meet the         0 ps, top, partition
+(make          counted where their windows meet the         0 ps, top, partition
 crosstalk-     victim's                                     and flat
-windowed``)
+windowed)
 glitch         peak on the clock, reset, test and TAP nets  25% of VDD
-(``make        by charge sharing against the holding
-glitch``)      driver, every aggressor switching together
+(make          by charge sharing against the holding
+glitch)        driver, every aggressor switching together
 ============== ============================================ ======================
 
 On release 1.5 all three fail their bars (signoff/pending):

@@ -1,5 +1,5 @@
 reset-repair-1: two reset faults of revision 2, repaired and laid out again
-=========================================================================
+===========================================================================
 
 Two faults of the top were found against the requirements and IEEE
 1149.1, both in the top alone. This records their cause, the repair, the
@@ -97,7 +97,10 @@ threads (``make eco-top-16``, 5 min 30 s), and its hand-off
 (``make handoff-top`` with the 1.6 variables) took 24 min. The
 partition's layouts and views came out byte-equal to the committed ones,
 and so did the top's LEF. The top's Liberty views and its spare list are
-written again (42bc00c).
+written again (42bc00c). A clean clone of f03307f, started as a release
+run and stopped during the top's hand-off once the project's checks had
+failed on the working build, built the same top (6_final.def md5
+6fb71743745038ac42ec2c992f812abe after the hold ECO).
 
 The same scripts on a netlist that differs by a few cells placed the top
 differently, and the project's checks judge the new layout worse than
