@@ -126,6 +126,7 @@ signoff-part-16:
 signoff-top-16: signoff-part-16
 	$(MAKE) final-top-16
 	$(MAKE) eco-top-16
+	$(MAKE) eco-flat-top-16
 	$(MAKE) handoff-top $(RELEASE16_VARS)
 	$(SIGNOFF) run signoff/cau_top_16.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 

@@ -270,11 +270,15 @@ foreach side {setup hold} {
   }
 }
 
-# list the ends under each bar, for an ECO
+# list the ends under each bar, or under the bar and a margin, for an ECO
+set list_margin 0
+if {[info exists ::env(FLAT_TIMING_LIST_MARGIN)] && $::env(FLAT_TIMING_LIST_MARGIN) ne ""} {
+  set list_margin $::env(FLAT_TIMING_LIST_MARGIN)
+}
 foreach side {setup hold} path_delay {max min} {
   set listed 0
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max $bar($side) -sort_by_slack] {
+      -slack_max [expr {$bar($side) + $list_margin}] -sort_by_slack] {
     if {$listed == 2000} break
     puts [format "UNDER %s_%s_%s %.2f %s" $mode $corner $side [get_property $path_end slack] \
       [get_full_name [get_property $path_end endpoint]]]

@@ -12,7 +12,8 @@ related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", 
 
 [vars]
 synth_dir = "build/synth/cau_top_eco"
-layout_dir = "build/cau_top_16/eco_hold"
+# after the second hold ECO, which works from the flat timing
+layout_dir = "build/cau_top_16/eco_flat"
 # make handoff's folder for release 1.6 (HANDOFF_DIR)
 handoff_dir = "build/handoff-1.6"
 

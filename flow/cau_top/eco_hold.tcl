@@ -144,9 +144,13 @@ if {[llength $repairs] == 0} {
     lappend round_list [list $iterm $slack $scene [expr {$line_target - $slack}]]
   }
   set repaired 0
+  set max_rounds 4
+  if {[info exists ::env(ECO_MAX_ROUNDS)]} {
+    set max_rounds $::env(ECO_MAX_ROUNDS)
+  }
   for {set round 1} {[llength $round_list] > 0} {incr round} {
-    if {$round > 4} {
-      error "[llength $round_list] ends still under their target after 4 rounds"
+    if {$round > $max_rounds} {
+      error "[llength $round_list] ends still under their target after $max_rounds rounds"
     }
     foreach entry $round_list {
       lassign $entry iterm slack scene needed

@@ -75,8 +75,9 @@ $(TOP16_RESULTS)/6_final.gds $(TOP16_RESULTS)/6_final.odb &: $(TOP16_RESULTS)/5_
 TOP16_ECO_DIR = $(TOP16_WORK)/eco_hold
 TOP16_ECO_TIMING = $(abspath $(SIGNOFF_OUT)/top-16-pre-eco)
 TOP16_ECO_LIBS = $(filter-out %/cau_part_fast.lib,$(ECO_FAST_LIBS)) $(TOP16_PART_VIEWS)/cau_part_fast.lib
-# the top as signed off
-TOP16_FINAL = $(TOP16_ECO_DIR)
+# the top as signed off, after the second hold ECO below
+TOP16_FLAT_DIR = $(TOP16_WORK)/eco_flat
+TOP16_FINAL = $(TOP16_FLAT_DIR)
 
 .PHONY: eco-top-16
 
@@ -111,6 +112,54 @@ $(TOP16_ECO_DIR)/6_final.gds: $(TOP16_ECO_DIR)/6_final.odb
 	@mkdir -p $(TOP16_ECO_DIR)/objects $(TOP16_ECO_DIR)/logs $(TOP16_ECO_DIR)/reports
 	$(TOP16_FLOW) RESULTS_DIR=$(TOP16_ECO_DIR) OBJECTS_DIR=$(TOP16_ECO_DIR)/objects LOG_DIR=$(TOP16_ECO_DIR)/logs \
 	  REPORTS_DIR=$(TOP16_ECO_DIR)/reports do-gds
+
+# Second hold ECO, from the flat timing
+# The top's sign-off times the ends behind its inputs against the register
+# nearest the mean clock arrival, while the flat timing counts the ports from
+# the hand-off's reference register and sees their capture clock up to
+# about 9 ps later. The ends that the flat timing of the hold ECO's layout
+# finds under its bar, and a scan_en branch that reaches a partition before
+# its window, get delay cells in the same way, timed in capture. The list is
+# committed; make flat-ends-16 writes it again, from make flat_timing on the
+# hold ECO's layout, its hand-off and its sign-off's parasitics.
+TOP16_FLAT_ENDS = flow/cau_top_16/flat_ends.tsv
+TOP16_FLAT_MAX_STAGES ?= 28
+# A shared input net with eight loads can need a round for each of them.
+TOP16_FLAT_MAX_ROUNDS ?= 10
+
+.PHONY: eco-flat-top-16 flat-ends-16
+
+eco-flat-top-16: $(TOP16_FLAT_DIR)/6_final.gds
+
+flat-ends-16:
+	-$(MAKE) flat_timing TOP_FINAL=$(TOP16_ECO_DIR) PART_FINAL=$(PART_RST_DIR) PART_VIEWS=$(PART_RST_DIR) \
+	  HANDOFF_DIR=build/handoff-1.6
+	python3 flow/cau_top_16/flat_ends.py $(CHECKS_DIR)/flat_timing --hold-margin 1.0 --scan-en-margin 60 \
+	  --source "the hold ECO of the 1.6 top stage (make flat_timing on $(TOP16_ECO_DIR), by make flat-ends-16)" \
+	  --out $(TOP16_FLAT_ENDS)
+
+$(TOP16_FLAT_DIR)/6_final.odb $(TOP16_FLAT_DIR)/6_final.v &: $(TOP16_ECO_DIR)/6_final.odb \
+  $(call stamp,eco-flat-16,flow/cau_top/eco_hold.tcl $(TOP16_FLAT_ENDS) $(dir $(TOP_SDC))capture.sdc \
+  flow/cau_top/settings.mk)
+	@mkdir -p $(TOP16_FLAT_DIR)
+	grep -v '^#' $(TOP16_FLAT_ENDS) > $(TOP16_FLAT_DIR)/flat_ends.tsv
+	cp $(TOP16_ECO_DIR)/6_final.sdc $(TOP16_FLAT_DIR)/6_final.sdc
+	ECO_DIR=$(TOP16_FLAT_DIR) ECO_DB_IN=$(TOP16_ECO_DIR)/6_final.odb ECO_SPEF=$(abspath $(TOP16_ECO_DIR))/6_final.spef \
+	  ECO_THREADS=$(ECO_THREADS) ECO_LIBS="$(strip $(TOP16_ECO_LIBS))" ECO_SDC=$(abspath $(dir $(TOP_SDC))capture.sdc) \
+	  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_MAX_STAGES=$(TOP16_FLAT_MAX_STAGES) ECO_MAX_ROUNDS=$(TOP16_FLAT_MAX_ROUNDS) \
+	  ECO_HOLD_LIST=$(TOP16_FLAT_DIR)/flat_ends.tsv ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" ECO_RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  ECO_SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(TOP16_FLAT_DIR) \
+	  $(PNR_EXE) -exit flow/cau_top/eco_hold.tcl > $(TOP16_FLAT_DIR)/eco_hold.log 2>&1 \
+	  || (tail -30 $(TOP16_FLAT_DIR)/eco_hold.log; exit 1)
+	@grep -E '^(eco_hold|FIGURE)' $(TOP16_FLAT_DIR)/eco_hold.log
+	cp $(TOP16_ECO_DIR)/scan_chains.tsv $(TOP16_FLAT_DIR)/scan_chains.tsv
+
+$(TOP16_FLAT_DIR)/6_final.gds: $(TOP16_FLAT_DIR)/6_final.odb
+	@test -f $(TOP16_PART_VIEWS)/6_final.gds || { echo "eco-flat-top-16: $(TOP16_PART_VIEWS)/6_final.gds is missing"; exit 1; }
+	@mkdir -p $(TOP16_FLAT_DIR)/objects $(TOP16_FLAT_DIR)/logs $(TOP16_FLAT_DIR)/reports
+	$(TOP16_FLOW) RESULTS_DIR=$(TOP16_FLAT_DIR) OBJECTS_DIR=$(TOP16_FLAT_DIR)/objects LOG_DIR=$(TOP16_FLAT_DIR)/logs \
+	  REPORTS_DIR=$(TOP16_FLAT_DIR)/reports do-gds
 
 # Committed list of the 1.6 top's spares as the layout placed them. Revision
 # 2 is synthesized into this top, so no spare is used.
