@@ -570,6 +570,8 @@ release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
        and the hold-cell bar, which the 1.6 layout meets, because the
        placement moved with the netlist.
      - high
-     - Open. The repaired top is not released; a functional ECO of the
-       repairs on the 1.6 layout would keep its margins.
+     - A second hold ECO from the flat timing's list closes the flat
+       timing with 339 more hold cells. The hold-cell bars stay open, so
+       the repaired top is not released; a functional ECO of the repairs
+       on the 1.6 layout would keep its margins.
      - reset-repair-1

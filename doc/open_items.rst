@@ -10,16 +10,16 @@ Repaired top on main
 --------------------
 
 * The top laid out again on the repaired synthesis passes the sign-off
-  with the release bars, but not the project's flat timing: 219 of its
-  own ends sit under the +4.8 ps hold bar in shift and capture at FF
-  (worst -0.64 ps, cost_data[110] into u_spine), and scan_en reaches
-  u_part3 0.78 ns (SS) and 0.87 ns (FF) after its edge, against 1.0 ns.
-  It also has 2,075 hold cells against the bar of 2,000, 8 glitch nets
-  and a worse coupling estimate (setup -49.1 ps on 5 barred ends, hold
-  -55.6 ps in shift at FF). Release 1.6 meets the first three. Padding
-  the ends on this layout would take about 240 more hold cells, past the
-  2,000-cell and the 4% bars; a functional ECO of the repairs on the 1.6
-  layout was not made (runs/reset-repair-1.rst).
+  with the release bars, and, after a second hold ECO from the flat
+  timing's list of ends (make eco-flat-top-16), the flat timing as well,
+  whose worst hold sits exactly at its +4.8 ps bar in shift and capture
+  at FF. The new placement needed more hold cells than 1.6's: 2,075 after
+  the first hold ECO and 2,414 (4.18% of cell area) after the second,
+  against the project's bars of 2,000 and 4%; the requirement's 10% holds.
+  Its coupling estimate (setup -49.2 ps on 5 barred ends, hold -55.6 ps in
+  shift at FF) and glitch (8 nets, worst 42.7%) are worse than 1.6's.
+  A functional ECO of the repairs on the 1.6 layout, which would keep its
+  margins, was not made (runs/reset-repair-1.rst).
 * The fabric side takes rst_core_n at a clk_fabric edge with no
   synchronizer, so an edge that meets the pin's fall can go metastable.
   It resolves within the cycle, and the fabric side then stops at that

@@ -26,8 +26,8 @@ release commit    revision change                                         record
 1.6     cac3016   2        the top laid out again for coupling, and the   release-8
                            partition's rst_n by layout ECO
 next    not yet   2        two reset repairs in revision 2, and the top   reset-repair-1
-                           laid out again on them by the 1.6 stage;       (working
-                           open on the project's flat checks              build)
+                           laid out again on them by the 1.6 stage with   (working
+                           a second hold ECO; over the hold-cell bars     build)
 ======= ========= ======== ============================================== ============
 
 The record column names the run record of each release's clean-clone
@@ -42,9 +42,10 @@ The commits after release 1.6 repair two faults of revision 2 in the top
 (eco/resets.patch) and lay the top out again on the repaired synthesis
 with the 1.6 top stage, on the 1.6 partition (runs/reset-repair-1.rst).
 ID and IDCODE stay those of revision 2. The new layout passes the
-sign-off with the release bars on the working build, but it misses the
-project's flat hold bar, scan_en's window at u_part3 and the hold-cell
-bar, which 1.6 meets, so it is not released. A 1.6 part differs from the
+sign-off with the release bars on the working build, and the flat timing
+after a second hold ECO (``make eco-flat-top-16``), but it carries 2,414
+hold cells against the project's bars of 2,000 and 4% of cell area, which
+1.6 meets, so it is not released. A 1.6 part differs from the
 interface specification in two ways:
 
 * The fabric side stops accepting only when the core side's crossing

@@ -4,7 +4,8 @@ reset-repair-1: two reset faults of revision 2, repaired and laid out again
 Two faults of the top were found against the requirements and IEEE
 1149.1, both in the top alone. This records their cause, the repair, the
 tests that show both, and the top laid out again on the repaired
-synthesis by the 1.6 top stage, on the unchanged 1.6 partition.
+synthesis by the 1.6 top stage, on the unchanged 1.6 partition, with a
+second hold ECO from the flat timing.
 
 Causes
 ------
@@ -104,33 +105,35 @@ failed on the working build, built the same top (6_final.def md5
 
 The same scripts on a netlist that differs by a few cells placed the top
 differently, and the project's checks judge the new layout worse than
-1.6's in several places (table below, 1.6 from runs/release-8.rst).
+1.6's in several places (table below, 1.6 from runs/release-8.rst; the
+last column is the second hold ECO's, described below).
 
-========================================== ================= =================
-figure                                     1.6 top           repaired top
-========================================== ================= =================
-setup at SS, sign-off                      +123.2 ps         +117.6 ps
-hold at FF, sign-off                       +9.0 ps           +9.0 ps
-placed cells                               23,581            23,952
-cell area                                  3,837.8 um2       3,870.6 um2
-power, workload at TT                      196.83 mW         196.73 mW
-static drop, VDD                           1.72%             1.72%
-excepted endpoints                         14,792            14,808
-hold cells (share of cell area)            1,717 (3.21%)     2,075 (3.70%)
-repair cells                               4,448             4,522
-flat setup / hold, four modes              +26.8 / +5.3 ps   +26.8 / -0.64 ps
-flat ends under the 4.8 ps hold bar        none              219 (shift and
-                                                             capture at FF)
-scan_en at u_part3, earliest, capture      1.08 ns (FF)      0.78 ns (SS),
-                                                             0.87 ns (FF)
-agg_data output hold, both references      +40.0 / +42.1 ps  +36.1 / +20.2 ps
-core skew, flat, func SS                   54.5 ps           49.0 ps
-estimate, setup barred, flat func SS       +0.0 ps           -49.1 ps
-estimate, hold, flat func FF               -33.0 ps          -30.5 ps
-estimate, hold, flat shift FF              -28.0 ps          -55.6 ps
-glitch, nets above 25% of VDD              4, worst 34.9%    8, worst 42.7%
-routing rule check                         19 faults         19 faults
-========================================== ================= =================
+============================================ ================= ================= =================
+figure                                       1.6 top           repaired top,     after the second
+                                                               hold ECO          hold ECO
+============================================ ================= ================= =================
+setup at SS, sign-off                        +123.2 ps         +117.6 ps         +117.5 ps
+hold at FF, sign-off                         +9.0 ps           +9.0 ps           +9.0 ps
+placed cells                                 23,581            23,952            24,291
+cell area                                    3,837.8 um2       3,870.6 um2       3,890.4 um2
+power, workload at TT                        196.83 mW         196.73 mW         196.75 mW
+static drop, VDD                             1.72%             1.72%             1.72%
+excepted endpoints                           14,792            14,808            14,808
+hold cells (share of cell area)              1,717 (3.21%)     2,075 (3.70%)     2,414 (4.18%)
+repair cells                                 4,448             4,522             4,522
+flat setup / hold, four modes                +26.8 / +5.3 ps   +26.8 / -0.64 ps  +26.8 / +4.80 ps
+flat ends under the 4.8 ps hold bar          none              219 (shift and    none
+                                                               capture at FF)
+scan_en at u_part3, earliest, capture        1.08 ns (FF)      0.78 ns (SS),     1.16 ns (FF),
+                                                               0.87 ns (FF)      1.38 ns (SS)
+agg_data output hold, both references        +40.0 / +42.1 ps  +36.1 / +20.2 ps  +36.1 / +20.2 ps
+core skew, flat, func SS                     54.5 ps           49.0 ps           49.0 ps
+estimate, setup barred, flat func SS         +0.0 ps           -49.1 ps          -49.2 ps
+estimate, hold, flat func FF                 -33.0 ps          -30.5 ps          -30.5 ps
+estimate, hold, flat shift FF                -28.0 ps          -55.6 ps          -55.6 ps
+glitch, nets above 25% of VDD                4, worst 34.9%    8, worst 42.7%    8, worst 42.7%
+routing rule check                           19 faults         19 faults         19 faults
+============================================ ================= ================= =================
 
 The flat hold misses are the top's own ends behind the inputs (cost_data
 into u_spine, aff_data into the FIFO words, hwdata into the register
@@ -191,18 +194,79 @@ MBIST from the TAP, the reset check, the floorplan, IR cases, the clock
 report, the hand-off constraints, the 18 timing models, the spares and
 the placed checks pass, and their bad cases fail as they must.
 
+Second hold ECO from the flat timing
+------------------------------------
+
+The flat misses sit on the top's own cells, so an ECO on the routed top
+can reach them. ``make eco-flat-top-16`` (d96e6df) runs the hold ECO
+script again on the hold ECO's database, timed in capture at FF, from a
+committed list that flow/cau_top_16/flat_ends.py writes from make
+flat_timing on the hold ECO's layout (``make flat-ends-16``): 229 ends
+under the bar plus 0.1 ps to repair to 5.8 ps, 1,721 ends up to 19.8 ps
+above the bar to watch, and u_part3's scan_en pin to repair to 60 ps
+inside its window.
+
+A first try repaired only the 219 ends under the bar and left 20 others
+under it, since a delay chain takes load off a shared input net (aff_data
+feeds eight FIFO words) and speeds up its other loads. A second try with
+the watched ends, held to 0.3 ps above the bar, stopped after the
+script's four rounds with 5 ends still under their target. With the
+watched ends held to 0.1 ps above the bar and ten rounds allowed
+(ECO_MAX_ROUNDS), the stage ended after five:
+
+.. code-block:: text
+
+   eco_hold: round 1: 46 ends fell under their target
+   eco_hold: round 2: 26 ends fell under their target
+   eco_hold: round 3: 12 ends fell under their target
+   eco_hold: round 4: 1 ends fell under their target
+   eco_hold: round 5: 0 ends fell under their target
+   eco_hold: inserted 339 HB1xp67_ASAP7_75t_R cells in 314 repairs
+
+26 of the cells delay scan_en's branch into u_part3 by 290.7 ps at FF.
+The hold ECO's own layout came out unchanged (md5 6fb71743) with the
+script's new round setting. Read on the stage's own extraction, the flat
+timing passed in all eight runs (hold +5.31 ps inside a partition,
+scan_en at u_part3 1.165 ns at FF and 1.396 ns at SS).
+
+After the second hold ECO
+------------------------
+
+The hand-off was written again (views at 837b8b9) and the top's whole
+run with ``--release`` passed, its record within 2% of the rows of
+8a04f88:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=3890.4 ... power_mw=196.75 period_ns=1.1111 setup_slack_ns=0.11751 hold_slack_ns=0.009003 ...
+   SIGNOFF PASS cau_top_16: 32 passed; not applicable: antenna, faults
+
+make final-checks-16 on this layout (with the sign-off's parasitics):
+
+.. code-block:: text
+
+   flat_timing: PASS: 8 runs, setup and hold slack within their bars, agg output hold at FF within its bar
+     under both references, no port-to-port path, scan_en timed into every group and within its window at
+     every partition pin in capture, skew, insertion and shift-edge separation within limits
+   crosstalk: FAIL: 20 run sides under the bar of 0 ps on paths with a top-level net
+   glitch: FAIL: flat: 8 nets above 25% of VDD
+   rule_check: FAIL: 19 faults (1 def, 18 spef)
+   cell_shares: FAIL: hold buffers take 4.18% of cell area, over the 4% bar
+   cell_census: FAIL: 2414 hold cells over the bar of 2000
+
+The flat hold is +4.80 ps in shift and capture at FF, at its bar.
+
 What is open
 ------------
 
-The repaired RTL is tested and its layout passes the sign-off, but the
-layout does not close the project's flat timing or its hold-cell bar, and
-its coupling estimate is worse than 1.6's. Padding the 219 ends and
-scan_en's branch by an ECO on this layout would take about 240 more hold
-cells, past both the 2,000-cell and the 4% bar. A functional ECO of the
-two repairs on the released 1.6 layout, in the manner of release 1.4,
-would keep 1.6's margins and was not made in this run. Release 1.6 stays
-the latest release.
-
+The repaired RTL is tested, and its layout passes the sign-off and the
+flat timing, but it carries 2,414 hold cells against the project's bars
+of 2,000 and 4% of cell area (the requirement's 10% holds), and its
+coupling estimate and glitch figures are worse than 1.6's. A functional
+ECO of the two repairs on the released 1.6 layout, in the manner of
+release 1.4, would keep 1.6's margins and was not made in this run.
+Release 1.6 stays the latest release.
 
 CI
 --

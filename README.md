@@ -17,33 +17,34 @@ a partition whose rst_n buffer a layout ECO moved to its pin, and it misses four
 bars, which stand in signoff/pending: hold under the coupling estimate, four glitch nets, the routing
 rule check and the windowed estimate's tool row.
 
-**The commits after 1.6 repair two reset faults of revision 2 in the top, and their layout is not
-closed.** The fabric side now stops taking STARTs and affinity beats at the first clk_fabric edge
-that samples rst_core_n low, before the core side's crossing logic enters reset, and Test-Logic-Reset
-entered by TMS stops a running BIST and clears MBIST_CTRL as trst_n does (eco/resets.patch; the bench's
-new checks in eco/resets_tb.patch fail on the sources before the repair). `make signoff` lays the top
-out again on the repaired synthesis with the 1.6 top stage, on the unchanged 1.6 partition. On the
-working build both levels pass the sign-off with `--release`, but the new top misses the project's
-flat hold bar (-0.64 ps, 219 ends under +4.8 ps in shift and capture at FF), scan_en's window at
-u_part3 (0.78 ns against 1.0 ns) and the 2,000 hold-cell bar (2,075), and its coupling estimate and
-glitch figures are worse than 1.6's (runs/reset-repair-1.rst). It is not released. Releases 1.0 to 1.6
-are described in doc/releases.rst, each rebuilt from its own commit.
+**The commits after 1.6 repair two reset faults of revision 2 in the top. Their layout passes the
+sign-off and the flat timing but misses the project's hold-cell bars, and it is not released.** The
+fabric side now stops taking STARTs and affinity beats at the first clk_fabric edge that samples
+rst_core_n low, before the core side's crossing logic enters reset, and Test-Logic-Reset entered by
+TMS stops a running BIST and clears MBIST_CTRL as trst_n does (eco/resets.patch; the bench's new
+checks in eco/resets_tb.patch fail on the sources before the repair). `make signoff` lays the top out
+again on the repaired synthesis with the 1.6 top stage, on the unchanged 1.6 partition, and a second
+hold ECO (`make eco-flat-top-16`) repairs the ends that the flat timing finds under its bar. On the
+working build both levels pass the sign-off with `--release` and the flat timing passes, but the top
+carries 2,414 hold cells (4.18% of its cell area) against the project's bars of 2,000 and 4% (the
+requirement is under 10%), and its coupling estimate and glitch figures are worse than 1.6's
+(runs/reset-repair-1.rst). Releases 1.0 to 1.6 are described in doc/releases.rst, each rebuilt from
+its own commit.
 
 ## Targets and results
 
-The main column gives the working build of the repaired top (the layout of 429c270's sources, its
-views at 42bc00c and its sign-off records at 8a04f88, runs/reset-repair-1.rst); the 1.6 column gives
-release-8.
+The main column gives the working build of the repaired top after its second hold ECO (d96e6df, views
+at 837b8b9, runs/reset-repair-1.rst); the 1.6 column gives release-8.
 
 | target | limit | partition | top, main | top, release 1.6 |
 |---|---|---|---|---|
 | sign-off, release bars | SIGNOFF PASS | pass (31 checks) | pass (32 checks) | pass (32 checks) |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +117.6 ps | +123.2 ps |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +117.5 ps | +123.2 ps |
 | hold at FF and SS, every mode | >= 0 (top: +5 ps) | +5.3 ps | +9.0 ps | +9.0 ps |
-| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps; hold -0.64 ps, 219 ends under the bar: open | setup +26.8 ps, hold +5.3 ps |
+| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps, hold +4.80 ps (shift and capture at FF) | setup +26.8 ps, hold +5.3 ps |
 | agg_data output hold at FF, flat | >= +10 ps, both references | | +36.1 and +20.2 ps | +40.0 and +42.1 ps |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 0.78 ns (u_part3, SS): open; latest 11.23 ns | 1.08 to 11.80 ns |
-| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup -49.1 ps (func SS, 5 ends); hold -55.6 ps (shift FF), -30.5 ps (func FF): open | setup met; hold -33.0 ps (func FF): open |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.16 ns (u_part3, FF) to 11.23 ns (u_part0, SS) | 1.08 to 11.80 ns |
+| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup -49.2 ps (func SS, 5 ends); hold -55.6 ps (shift FF), -30.5 ps (func FF): open | setup met; hold -33.0 ps (func FF): open |
 | glitch, clock, reset, test and TAP nets | <= 25% of VDD | pass (worst 20.7%) | 8 nets above, worst 42.7%: open | 4 nets above, worst 34.9%: open |
 | routing rules as planned | no rule given up, every planned net ruled, coupling share within its class | | 19 faults: open | 19 faults: open |
 | windowed estimate | >= 0 ps | not made | not made: tool row | not made: tool row |
@@ -51,8 +52,8 @@ release-8.
 | throughput, latency | >= 409.6 Mpixel/s, <= 16 cycles | | 450.0 Mpixel/s, 14 cycles (bench) | the same |
 | core skew, shift-group skew, flat | <= 100 ps | | 49.0 ps (SS), 43.6 ps (scan_clk_top, SS) | 54.5 ps, 48.8 ps |
 | shift-edge separation at the flops | >= 1.5 ns | | 1.83 ns (SS) | 1.83 ns |
-| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 23,952; 3,871 um2; 196.73 mW | 23,581; 3,838 um2; 196.83 mW |
-| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,522; 2,075 (over the bar), 3.70%: open | 4,448; 1,717, 3.21% |
+| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 24,291; 3,890 um2; 196.75 mW | 23,581; 3,838 um2; 196.83 mW |
+| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,522; 2,414 and 4.18%, over both bars: open | 4,448; 1,717, 3.21% |
 | spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.98% SLVT | 235; 0.96% |
 | partition utilization | 53% +- 0.5 | 52.9% | | |
 | outline, pins | as release 1.2 | unchanged LEF | frozen against the 1.2 pin DEF, LEF unchanged | the same |
@@ -70,8 +71,8 @@ signed off.
 |---|---|
 | `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
 | `make route-part`, `make eco-scan-en-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, the release 1.2 ECO stage on the routed partition with its views and GDS, on which the top is placed, and the top's hold ECO and power recovery stages on its routed database |
-| `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 with its hold ECO, their hand-off in build/handoff-1.6, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-16`) |
-| `make eco-rst-part`, `make final-top-16`, `make eco-top-16` | the partition's rst_n ECO, the 1.6 top to GDS, and its hold ECO |
+| `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 with its two hold ECOs, their hand-off in build/handoff-1.6, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-16`) |
+| `make eco-rst-part`, `make final-top-16`, `make eco-top-16`, `make eco-flat-top-16` | the partition's rst_n ECO, the 1.6 top to GDS, its hold ECO, and its second hold ECO from the flat timing's list (flow/cau_top_16/flat_ends.tsv, which `make flat-ends-16` writes again) |
 | `make rule_check`, `make picture-16` | the routing rule check on the 1.6 top, and its layout pictures |
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
 | `make eco-rev2-top` | the release 1.4 metal-only ECO on the routed 1.3 top, from eco/rev2_map.tsv, into build/cau_top/eco_rev2 |
@@ -98,11 +99,11 @@ against 1.2 and its cell counts.
 
 The detail of each is in doc/open_items.rst.
 
-* The repaired top (main) misses the flat hold bar on 219 of its own ends in shift and capture at FF
-  (worst -0.64 ps), scan_en's earliest arrival at u_part3 (0.78 ns against 1.0 ns) and the 2,000
-  hold-cell bar (2,075). Release 1.6 meets all three.
+* The repaired top (main) carries 2,414 hold cells, 4.18% of its cell area, against the project's
+  bars of 2,000 and 4%; 339 of them come from the second hold ECO that closes the flat timing, whose
+  worst hold is now exactly at its +4.8 ps bar. Release 1.6 has 1,717 (3.21%).
 * Hold under the coupling estimate fails in both layouts (1.6: -33.0 ps flat at FF; main: -55.6 ps),
-  and main also misses setup under it (-49.1 ps on 5 ends).
+  and main also misses setup under it (-49.2 ps on 5 ends).
 * Glitch: 4 scan_en nets above 25% of VDD in 1.6 (worst 34.9%), 8 nets in main (worst 42.7%, two
   of them clock nets).
 * The routing rule check fails with 19 faults in both layouts.
