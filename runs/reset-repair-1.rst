@@ -271,7 +271,8 @@ Release 1.6 stays the latest release.
 CI
 --
 
-.ci/run in a fresh clone of 1877f99 with an empty HOME ran ``make ci``
-(model tests, both benches with coverage and mutants, the partition
-through global placement, the early checks and the project's checks on
-their bad cases) and passed in 1,212 s.
+.ci/run in a fresh clone with an empty HOME ran ``make ci`` (model
+tests, both benches with coverage and mutants, the partition through
+global placement, the early checks and the project's checks on their bad
+cases) and passed, in 1,212 s at 1877f99 and in 1,158 s at 45fe210,
+which holds the second hold ECO.

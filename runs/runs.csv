@@ -59,3 +59,4 @@ release-8,both,cac3016,clean-clone release run of 1.6: SIGNOFF PASS with --relea
 reset-repair-1,cau_top,42bc00c,repaired revision 2 laid out again by the 1.6 top stage: sign-off passes with --release (record written again); flat hold -0.64 ps (219 ends under 4.8 ps); scan_en at u_part3 0.78 ns; 2075 hold cells; estimate setup -49.1 ps,0.1176,-,0.0090,-,pass,3871,reset-repair-1.rst
 ci-9,both,1877f99,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1212 s,-,-,-,-,-,-,reset-repair-1.rst
 reset-repair-1 (flat ECO),cau_top,d96e6df,second hold ECO from the flat timing's list: 339 HB1xp67 (26 on u_part3's scan_en); sign-off passes with --release; flat timing passes (hold +4.80 ps); 2414 hold cells (4.18%) over the 2000 and 4% bars,0.1175,-,0.0090,-,pass,3890,reset-repair-1.rst
+ci-10,both,45fe210,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1158 s,-,-,-,-,-,-,reset-repair-1.rst

@@ -54,7 +54,7 @@ at 837b8b9, runs/reset-repair-1.rst); the 1.6 column gives release-8.
 | shift-edge separation at the flops | >= 1.5 ns | | 1.83 ns (SS) | 1.83 ns |
 | top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 24,291; 3,890 um2; 196.75 mW | 23,581; 3,838 um2; 196.83 mW |
 | repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,522; 2,414 and 4.18%, over both bars: open | 4,448; 1,717, 3.21% |
-| spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.98% SLVT | 235; 0.96% |
+| spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.96% SLVT | 235; 0.96% |
 | partition utilization | 53% +- 0.5 | 52.9% | | |
 | outline, pins | as release 1.2 | unchanged LEF | frozen against the 1.2 pin DEF, LEF unchanged | the same |
 
