@@ -255,7 +255,14 @@ make final-checks-16 on this layout (with the sign-off's parasitics):
    cell_shares: FAIL: hold buffers take 4.18% of cell area, over the 4% bar
    cell_census: FAIL: 2414 hold cells over the bar of 2000
 
-The flat hold is +4.80 ps in shift and capture at FF, at its bar.
+The flat hold is +4.80 ps in shift and capture at FF, at its bar. The
+run (17:12 to 18:35 UTC) failed on these make targets only: crosstalk,
+crosstalk_windowed and its cases, glitch and rule_check, which stand in
+signoff/pending, and cell_shares_final and cell_census_final on the
+hold cells. Scan shift (8 chains), capture (63,908 bits), MBIST from the
+TAP, the reset check, the floorplan, the 18 IR drops, the clock report,
+the hand-off constraints, the 18 timing models, the spares and the
+placed checks pass, and their bad cases fail as they must.
 
 What is open
 ------------
