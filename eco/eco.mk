@@ -81,6 +81,33 @@ $(SYNTH_HOME)/cau_top_eco/cau_top.v: $(call stamp,synth-eco,$(RTL_FILES) $(RTL_F
 	@mkdir -p $(SYNTH_HOME)/cau_top_eco
 	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top_eco,$(ECO_SRC)/rtl/files.f)
 
+# Revision 2 before the reset repairs, from which the 1.6 top is laid out:
+# the same copy without the reset patches, and its synthesis. The repairs
+# reach that layout as a functional ECO (eco/top_resets.mk).
+ECO16_SRC = build/eco/src-16
+ECO16_PATCHES = $(filter-out eco/resets%,$(ECO_PATCHES))
+ECO16_RTL_PATCHES = $(filter-out %_tb.patch,$(ECO16_PATCHES))
+
+.PHONY: eco-src-16 synth-16
+
+eco-src-16: $(ECO16_SRC)/rtl/files.f
+
+$(ECO16_SRC)/rtl/files.f: $(call stamp,eco-src-16,eco/eco.mk $(RTL_FILES) $(RTL_FILE_LIST) $(TB_FILES) $(ECO16_PATCHES))
+	rm -rf $(ECO16_SRC)
+	@mkdir -p $(ECO16_SRC)
+	cp -r rtl tb $(ECO16_SRC)/
+	set -e; for patch in $(ECO16_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO16_SRC) < $$patch; \
+	done
+	sed -i 's|^rtl/|$(ECO16_SRC)/rtl/|' $(ECO16_SRC)/rtl/files.f
+
+synth-16: $(SYNTH_HOME)/cau_top_16/cau_top.v
+
+$(SYNTH_HOME)/cau_top_16/cau_top.v: $(call stamp,synth-16,$(RTL_FILES) $(RTL_FILE_LIST) $(ECO16_RTL_PATCHES) \
+  $(TOP_SDC_FILES) tools/synth.tcl) | $(ECO16_SRC)/rtl/files.f
+	@mkdir -p $(SYNTH_HOME)/cau_top_16
+	$(call synthesize,cau_top,$(TOP_SDC),cau_part,$(TOP_MACRO_LIBS),$(SYNTH_HOME)/cau_top_16,$(ECO16_SRC)/rtl/files.f)
+
 # Find the endpoints whose logic the change reaches, registers by name
 ECO_CONE_LIBS = $(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(PART_VIEWS)/cau_part_slow.lib
 

@@ -3,6 +3,9 @@
 # trees, the quiet nets and the long nets planned for coupling
 # (runs/si-layout-plan.rst), on the partition of the rst_n ECO. make signoff
 # builds the partition through both of its ECOs and this top from rtl/.
+# At later commits than cac3016 (release 1.6) the sources hold the reset
+# repairs, so the 1.6 top is an inner stage: this file times it for its
+# hold ECO (make eco-top-16), and its whole sign-off runs at cac3016.
 include = ["signoff/cau_top.limits.toml", "signoff/cau_top.bumps.toml"]
 design = "eco/design.json"
 
@@ -11,9 +14,9 @@ design = "eco/design.json"
 related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
 
 [vars]
-synth_dir = "build/synth/cau_top_eco"
-# after the second hold ECO, which works from the flat timing
-layout_dir = "build/cau_top_16/eco_flat"
+# revision 2 before the reset repairs (make synth-16)
+synth_dir = "build/synth/cau_top_16"
+layout_dir = "build/cau_top_16/eco_hold"
 # make handoff's folder for release 1.6 (HANDOFF_DIR)
 handoff_dir = "build/handoff-1.6"
 
@@ -120,13 +123,6 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_core_n steady around every scan clock edge"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["fabric_cross_rst_n*", "u_aff_fifo.aff_ready*"]
-modes = ["func", "mbist"]
-reason = "an outside pin, taken at the next clk_fabric edge so that the fabric side stops accepting before the core side enters reset; an edge that meets the fall resolves within the cycle, the pin stays low for at least 16 core cycles, and the release comes through u_core_ready_sync"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func", "mbist"]
@@ -197,9 +193,9 @@ reason = "BIST done, running and fail bits, which hold steady while the BIST is 
 # test reset
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.tap_rst_n*"]
+from = ["trst_n"]
 to = ["u_mbist.u_trst_sync.*"]
-reason = "the TAP's Test-Logic-Reset register, low after trst_n or five tck cycles with TMS high, copied into the core to stop a running BIST"
+reason = "an outside pin, copied into the core to stop a running BIST"
 
 [[crossing]]
 scheme = "other"

@@ -8,7 +8,8 @@ TOP16_RESULTS = $(TOP16_WORK)/results/asap7/cau_top/base
 TOP16_REPORTS = $(TOP16_WORK)/reports/asap7/cau_top/base
 TOP16_LOGS = $(TOP16_WORK)/logs/asap7/cau_top/base
 TOP16_PART_VIEWS ?= $(PART_RST_DIR)
-TOP16_NETLIST = $(SYNTH_HOME)/cau_top_eco/cau_top.v
+# revision 2 before the reset repairs (eco/eco.mk)
+TOP16_NETLIST = $(SYNTH_HOME)/cau_top_16/cau_top.v
 
 TOP16_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/cau_top_16/config.mk) WORK_HOME=$(TOP16_WORK) \
@@ -75,9 +76,10 @@ $(TOP16_RESULTS)/6_final.gds $(TOP16_RESULTS)/6_final.odb &: $(TOP16_RESULTS)/5_
 TOP16_ECO_DIR = $(TOP16_WORK)/eco_hold
 TOP16_ECO_TIMING = $(abspath $(SIGNOFF_OUT)/top-16-pre-eco)
 TOP16_ECO_LIBS = $(filter-out %/cau_part_fast.lib,$(ECO_FAST_LIBS)) $(TOP16_PART_VIEWS)/cau_part_fast.lib
-# the top as signed off, after the second hold ECO below
+# the top of release 1.6, after its hold ECO, on which the reset repairs'
+# ECO runs (eco/top_resets.mk)
+TOP16_FINAL = $(TOP16_ECO_DIR)
 TOP16_FLAT_DIR = $(TOP16_WORK)/eco_flat
-TOP16_FINAL = $(TOP16_FLAT_DIR)
 
 .PHONY: eco-top-16
 
@@ -114,6 +116,10 @@ $(TOP16_ECO_DIR)/6_final.gds: $(TOP16_ECO_DIR)/6_final.odb
 	  REPORTS_DIR=$(TOP16_ECO_DIR)/reports do-gds
 
 # Second hold ECO, from the flat timing
+# It served the top that commits d96e6df to adaebd9 laid out again from the
+# repaired synthesis, and its list names that layout's cells: run it at
+# adaebd9. The 1.6 top that later commits build passes the flat timing
+# without it.
 # The top's sign-off times the ends behind its inputs against the register
 # nearest the mean clock arrival, while the flat timing counts the ports from
 # the hand-off's reference register and sees their capture clock up to
