@@ -11,6 +11,7 @@ include eco/eco_top.mk
 include tools/checks.mk
 include eco/eco_si.mk
 include flow/cau_top_16/Makefile.top16.mk
+include eco/top_resets.mk
 include tools/sim_hooks.mk
 include scripts/reset_check.mk scripts/scan_shift_sim.mk scripts/cell_shares.mk scripts/cell_census.mk \
   scripts/clock_report.mk
@@ -106,14 +107,18 @@ signoff-top: signoff-part
 
 # Release 1.6: the partition is rebuilt from rtl/ through its scan_en ECO of
 # release 1.2 and the rst_n ECO of release 1.6, and the 1.6 top is built
-# from the synthesis of revision 2 on its views, with its hold ECO. Both
-# levels keep their hand-off in build/handoff-1.6 and their committed views
-# in views/1.6, so that the earlier configurations still check theirs.
+# from the synthesis of revision 2 before the reset repairs on its views,
+# with its hold ECO. Both levels keep their hand-off in build/handoff-1.6 and
+# their committed views in views/1.6, so that the earlier configurations
+# still check theirs. The 1.6 top's own sign-off (signoff-top-16,
+# final-checks-16) stays for the record and runs at commit cac3016 (release
+# 1.6, runs/release-8.rst): later sources hold the reset repairs, which that
+# top carries only through the ECO below.
 RELEASE16_VARS = TOP_FINAL=$(TOP16_FINAL) PART_FINAL=$(PART_RST_DIR) PART_VIEWS=$(PART_RST_DIR) \
   HANDOFF_DIR=build/handoff-1.6 VIEWS_DIR=views/1.6 TOP_SPARE_LIST=$(TOP16_SPARE_LIST) \
   HANDOFF_TOP_LAYOUT=$(TOP16_FINAL) HANDOFF_PART_LAYOUT=$(PART_RST_DIR)
 
-.PHONY: signoff-part-16 signoff-top-16 final-checks-16
+.PHONY: signoff-part-16 signoff-top-16 final-checks-16 signoff-top-17 final-checks-17
 
 signoff-part-16:
 	$(MAKE) route-part
@@ -126,7 +131,6 @@ signoff-part-16:
 signoff-top-16: signoff-part-16
 	$(MAKE) final-top-16
 	$(MAKE) eco-top-16
-	$(MAKE) eco-flat-top-16
 	$(MAKE) handoff-top $(RELEASE16_VARS)
 	$(SIGNOFF) run signoff/cau_top_16.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
@@ -143,6 +147,38 @@ final-checks-16:
 	status=$$?; \
 	$(MAKE) -k $(RELEASE16_VARS) TOP_FINAL_REVISION=1 CELL_CENSUS_TOP_NETLISTS=$(SYNTH_HOME)/cau_top_eco/cau_top.v \
 	  CELL_SHARES_TOP_NETLIST=$(SYNTH_HOME)/cau_top_eco/cau_top.v \
+	  cell_shares_final cell_census_final spare_cells_final spare_cells_cases check_placed_final check_placed_cases \
+	  || status=1; \
+	exit $$status
+
+# Release 1.7: the reset repairs reach the routed 1.6 top as a functional
+# ECO (eco/top_resets.mk) on the same partition. The top's hand-off goes to
+# build/handoff-1.7 and its committed views to views/1.7.
+RELEASE17_VARS = TOP_FINAL=$(TOP17_FINAL) PART_FINAL=$(PART_RST_DIR) PART_VIEWS=$(PART_RST_DIR) \
+  HANDOFF_DIR=build/handoff-1.7 VIEWS_DIR=views/1.7 TOP_SPARE_LIST=$(TOP16_SPARE_LIST) \
+  HANDOFF_TOP_LAYOUT=$(TOP17_FINAL) HANDOFF_PART_LAYOUT=$(PART_RST_DIR)
+# The ECO's cells are synthesized logic of the repaired sources, so the census
+# and the shares read both syntheses.
+RELEASE17_NETLISTS = $(SYNTH_HOME)/cau_top_16/cau_top.v $(SYNTH_HOME)/cau_top_eco/cau_top.v
+
+signoff-top-17: signoff-part-16
+	$(MAKE) final-top-16
+	$(MAKE) eco-top-16
+	$(MAKE) synth-eco
+	$(MAKE) eco-resets-top
+	$(MAKE) handoff-top $(RELEASE17_VARS)
+	$(SIGNOFF) run signoff/cau_top_17.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
+
+# The project's checks on the 1.7 layouts, as on 1.6: no spare carries logic.
+final-checks-17:
+	$(MAKE) -k $(RELEASE17_VARS) TOP_FINAL_REVISION=2 CAPTURE_SIM_RENAME= \
+	  scan_shift_final capture_sim_final mbist_final reset_check_final mbist_final_idcode_case \
+	  check_floorplan_final flat_timing crosstalk crosstalk_split crosstalk-windowed crosstalk_windowed_cases \
+	  glitch glitch_cases rule_check rule_check_cases ir_cases clock_report_final \
+	  check_handoff_sdc check_timing_model check_handoff_sdc_cases check_timing_model_cases; \
+	status=$$?; \
+	$(MAKE) -k $(RELEASE17_VARS) TOP_FINAL_REVISION=1 CELL_CENSUS_TOP_NETLISTS="$(RELEASE17_NETLISTS)" \
+	  CELL_SHARES_TOP_NETLIST="$(RELEASE17_NETLISTS)" \
 	  cell_shares_final cell_census_final spare_cells_final spare_cells_cases check_placed_final check_placed_cases \
 	  || status=1; \
 	exit $$status
@@ -178,8 +214,8 @@ clock_report_final:
 	  CLOCK_REPORT_EXTRA_LEFS=$(PART_FINAL)/cau_part.lef CLOCK_REPORT_EXTRA_LIBS_SS=$(PART_FINAL)/cau_part_slow.lib \
 	  CLOCK_REPORT_EXTRA_LIBS_FF=$(PART_FINAL)/cau_part_fast.lib
 
-signoff: signoff-top-16
-	$(MAKE) final-checks-16
+signoff: signoff-top-17
+	$(MAKE) final-checks-17
 
 clean:
 	rm -rf build/synth build/cau_part build/cau_top build/handoff $(SIGNOFF_OUT)

@@ -46,6 +46,9 @@ NAME_RULES = [
     ("repair", "input port buffer", r"input\d+"),
     ("repair", "output port buffer", r"output\d+"),
     ("logic", "gate re-mapped by the setup repair", r"remap\d+"),
+    ("logic", "gate of the reset repairs' ECO",
+     r"eco_(rst_fabric_and|rst_ready_and|tap_rst_or|tap_rst_inv|tlr_and|tlr_inv|tlr_clear_\d+)"),
+    ("repair", "repeater of the reset repairs' ECO", r"eco_rst_core_buf_\d+"),
 ]
 
 # Names that claim a tree. A cell that carries one must drive a net of that

@@ -18,7 +18,7 @@ CELL_SHARES_PART = --level cau_part --scan-enable-port scan_en --netlist $(SYNTH
 CELL_SHARES_TOP_MAX_HOLD_PERCENT ?= 4
 CELL_SHARES_TOP_NETLIST ?= $(SYNTH_HOME)/cau_top/cau_top.v
 CELL_SHARES_TOP = --level cau_top --scan-enable-port scan_en --max-hold-percent $(CELL_SHARES_TOP_MAX_HOLD_PERCENT) \
-  --netlist $(CELL_SHARES_TOP_NETLIST) $(if $(filter 2,$(TOP_FINAL_REVISION)),--used-spares $(TOP_SPARE_LIST)) \
+  $(foreach netlist,$(CELL_SHARES_TOP_NETLIST),--netlist $(netlist)) $(if $(filter 2,$(TOP_FINAL_REVISION)),--used-spares $(TOP_SPARE_LIST)) \
   $(foreach sdc,$(wildcard constraints/cau_top/*.sdc),--sdc $(sdc))
 
 .PHONY: cell_shares cell_shares_final cell_shares_cases
