@@ -52,3 +52,20 @@ $(TOP17_DIR)/6_final.gds: $(TOP17_DIR)/6_final.odb
 	@mkdir -p $(TOP17_DIR)/objects $(TOP17_DIR)/logs $(TOP17_DIR)/reports
 	$(TOP16_FLOW) RESULTS_DIR=$(TOP17_DIR) OBJECTS_DIR=$(TOP17_DIR)/objects LOG_DIR=$(TOP17_DIR)/logs \
 	  REPORTS_DIR=$(TOP17_DIR)/reports do-gds
+
+# Layout pictures of the 1.7 top: the whole top, and the same with the
+# ECO's cells and new nets marked. Marking needs the viewer's own session.
+PICTURE17_CELLS = build/eco_resets_cells.txt
+PICTURE17_NETS = build/eco_resets_nets.txt
+
+.PHONY: picture-17
+picture-17: $(TOP17_FINAL)/6_final.def $(TOP17_PLAN)
+	grep -v '^#' $(TOP17_PLAN) | awk -F'\t' '$$1 == "cell" {print $$2}' > $(PICTURE17_CELLS)
+	grep -v '^#' $(TOP17_PLAN) | awk -F'\t' '$$1 == "pin" && $$4 ~ /^eco_/ {print $$4}' | sort -u > $(PICTURE17_NETS)
+	PICTURE_DEF=$(TOP17_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_RST_DIR)/cau_part.lef \
+	  PICTURE_OUT=$(abspath doc/images/cau_top_17_layout.png) PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	PICTURE_DEF=$(TOP17_FINAL)/6_final.def PICTURE_PART_LEF=$(PART_RST_DIR)/cau_part.lef \
+	  PICTURE_MARK=$(PICTURE17_CELLS) PICTURE_MARK_NETS=$(PICTURE17_NETS) PICTURE_AREA="0 0 340.384 249" \
+	  PICTURE_OUT=$(abspath doc/images/cau_top_17_eco.png) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init scripts/layout_picture.tcl
