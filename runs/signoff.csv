@@ -80,6 +80,23 @@ cau_top_16,setup_slack_ns,0.11756
 cau_top_16,synth_cells,16041
 cau_top_16,timed_endpoints,66088
 cau_top_16,wire_length_um,390758
+cau_top_17,bench_cycles,40973
+cau_top_17,bench_latency_cycles,14
+cau_top_17,bench_mpixels_per_s,450
+cau_top_17,cell_area_um2,3839.98
+cau_top_17,core_area_um2,83461.5
+cau_top_17,die_area_um2,84755.6
+cau_top_17,excepted_endpoints,14808
+cau_top_17,exceptions,30
+cau_top_17,hold_slack_ns,0.008957
+cau_top_17,max_delays_ns,13.1111
+cau_top_17,multicycles,3
+cau_top_17,period_ns,1.1111
+cau_top_17,power_mw,196.833
+cau_top_17,setup_slack_ns,0.123236
+cau_top_17,synth_cells,16041
+cau_top_17,timed_endpoints,66088
+cau_top_17,wire_length_um,389233
 cau_top_eco,bench_cycles,40973
 cau_top_eco,bench_latency_cycles,14
 cau_top_eco,bench_mpixels_per_s,450
