@@ -2,8 +2,9 @@
 # the routed 1.6 top after its hold ECO (build/cau_top_16/eco_hold).
 # Rows of kind "cell" add a cell at a place given in um or at the place of a
 # named instance; rows of kind "pin" move one pin onto a net, where "was" is
-# the net that the pin must be on before (- for a new cell's pin). A net
-# named eco_* is new. Every other net and instance is the 1.6 top's.
+# the net that the pin must be on before (- for a new cell's pin); rows of
+# kind "layers" hold a new net to layers within its class's. A net named
+# eco_* is new. Every other net and instance is the 1.6 top's.
 # The changed endpoints are those that flow/cau_top/eco_cones.py finds
 # between the synthesis of revision 2 before and after the repairs.
 kind	instance	master_or_pin	place_or_net	was
@@ -14,7 +15,9 @@ kind	instance	master_or_pin	place_or_net	was
 # SRAMs, north through the channel between u_part0 and u_part1, and into the
 # north strip. A BUFx6f (the reset class's floor) drives each leg, none
 # over 120 um; the band has rows only beside and between the SRAMs, and the
-# channel has none.
+# channel has none. The leg through the channel is held to M6 and M7: on
+# M5, which the router took first, its narrow wire's resistance left it at
+# 27.7% of VDD in the glitch estimate, against the bar of 25%.
 cell	eco_rst_core_buf_0	BUFx6f_ASAP7_75t_R	60.0 124.5	-
 cell	eco_rst_core_buf_1	BUFx6f_ASAP7_75t_R	152.0 140.0	-
 cell	eco_rst_core_buf_2	BUFx6f_ASAP7_75t_R	168.0 242.0	-
@@ -25,6 +28,7 @@ pin	eco_rst_core_buf_0	Y	eco_rst_core_1	-
 pin	eco_rst_core_buf_1	A	eco_rst_core_1	-
 pin	eco_rst_core_buf_1	Y	eco_rst_core_2	-
 pin	eco_rst_core_buf_2	A	eco_rst_core_2	-
+layers	eco_rst_core_2	M6-M7	-	-
 pin	eco_rst_core_buf_2	Y	eco_rst_core_3	-
 pin	eco_rst_fabric_and	A	_16307_	-
 pin	eco_rst_fabric_and	B	eco_rst_core_3	-

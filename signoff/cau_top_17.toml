@@ -36,11 +36,13 @@ reason = "u_tap.tap_rst_n$_DFF_PN0_ is the TAP's new Test-Logic-Reset register, 
 # Targets of release 1.7: the plan's 19 cells added, none removed, moved or
 # resized. The nets wired again were first held to 80, the stage's own 72
 # (19 new, 24 whose pins change and 29 whose M1 or M2 wiring lies over a
-# new cell) and room for neighbours; the first sign-off run of the stage's
-# layout counted 112: the 19 new nets, 49 of the 53 others that the stage
-# routes again (4 came back as they were), and 44 neighbours that the
-# detailed router moved aside, two of them clock nets (clknet_0__07512_,
-# clknet_leaf_3__07511_). The 1.6 goals stay.
+# new cell) and room for neighbours. The first sign-off run of the stage's
+# layout counted 112, 44 of them neighbours that the detailed router moved
+# aside. Its glitch estimate then put the reset leg through the channel at
+# 27.7% of VDD on M5, and holding that leg to M6 and M7 moved 12 more
+# neighbours: 124 nets, 56 of them neighbours, three of those clock nets
+# (clknet_0__07512_, clknet_leaf_3__07511_, clknet_leaf_45__08191_). The
+# 1.6 goals stay.
 [[goal]]
 figure = "cells_added"
 max = 19
@@ -59,7 +61,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 124
 
 [[goal]]
 figure = "placed_cells"

@@ -40,6 +40,7 @@ report_design_area
 # read the plan
 set cells {}
 set pins {}
+set layer_rows {}
 set handle [open $::env(ECO_PLAN)]
 set header 1
 foreach line [split [read $handle] "\n"] {
@@ -56,6 +57,7 @@ foreach line [split [read $handle] "\n"] {
   switch -- $kind {
     cell { lappend cells [list $instance $what $where] }
     pin { lappend pins [list $instance $what $where $was] }
+    layers { lappend layer_rows [list $instance $what] }
     default { eco_fail "unknown row kind $kind" }
   }
 }
@@ -218,6 +220,38 @@ if {[dict size $new_classes] > 0} {
   assign_rules $new_classes
 }
 eco_say "$ruled of [llength $new_nets] new nets fall into a class of the routing plan"
+
+# A new net may be held to layers within its class's.
+proc layer_index {layer} {
+  if {![regexp {^M(\d+)$} $layer -> index]} {
+    eco_fail "$layer is not a metal layer"
+  }
+  return $index
+}
+foreach entry $layer_rows {
+  lassign $entry net_name range
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [lsearch -exact $new_nets $net] < 0} {
+    eco_fail "layers: $net_name is not a new net of the plan"
+  }
+  set class_layers ""
+  dict for {class entry} $new_classes {
+    if {[lsearch -exact [lindex $entry 3] $net] >= 0} {
+      set class_layers [lindex $entry 1]
+    }
+  }
+  if {$class_layers eq "" || $class_layers eq "-"} {
+    eco_fail "layers: $net_name has no class with layers"
+  }
+  lassign [split $range -] low high
+  lassign [split $class_layers -] class_low class_high
+  if {[layer_index $low] < [layer_index $class_low] || [layer_index $high] > [layer_index $class_high]
+      || [layer_index $low] > [layer_index $high]} {
+    eco_fail "layers: $range for $net_name is not within its class's $class_layers"
+  }
+  eco_net_layers [list $net_name] $range
+  eco_say "$net_name held to $range, within its class's $class_layers"
+}
 
 # Route again every net whose M1 or M2 wiring lies over a new cell, since it
 # may shut in the cell's pins, and every net whose pins changed.
