@@ -66,20 +66,20 @@ cau_top,wire_length_um,378781
 cau_top_16,bench_cycles,40973
 cau_top_16,bench_latency_cycles,14
 cau_top_16,bench_mpixels_per_s,450
-cau_top_16,cell_area_um2,3870.58
+cau_top_16,cell_area_um2,3837.82
 cau_top_16,core_area_um2,83461.5
 cau_top_16,die_area_um2,84755.6
-cau_top_16,excepted_endpoints,14808
+cau_top_16,excepted_endpoints,14792
 cau_top_16,exceptions,30
-cau_top_16,hold_slack_ns,0.009003
+cau_top_16,hold_slack_ns,0.008957
 cau_top_16,max_delays_ns,13.1111
 cau_top_16,multicycles,3
 cau_top_16,period_ns,1.1111
-cau_top_16,power_mw,196.733
-cau_top_16,setup_slack_ns,0.11756
-cau_top_16,synth_cells,16041
-cau_top_16,timed_endpoints,66088
-cau_top_16,wire_length_um,390758
+cau_top_16,power_mw,196.832
+cau_top_16,setup_slack_ns,0.123238
+cau_top_16,synth_cells,16070
+cau_top_16,timed_endpoints,66080
+cau_top_16,wire_length_um,388674
 cau_top_17,bench_cycles,40973
 cau_top_17,bench_latency_cycles,14
 cau_top_17,bench_mpixels_per_s,450
@@ -93,10 +93,10 @@ cau_top_17,max_delays_ns,13.1111
 cau_top_17,multicycles,3
 cau_top_17,period_ns,1.1111
 cau_top_17,power_mw,196.833
-cau_top_17,setup_slack_ns,0.123236
+cau_top_17,setup_slack_ns,0.123235
 cau_top_17,synth_cells,16041
 cau_top_17,timed_endpoints,66088
-cau_top_17,wire_length_um,389233
+cau_top_17,wire_length_um,389235
 cau_top_eco,bench_cycles,40973
 cau_top_eco,bench_latency_cycles,14
 cau_top_eco,bench_mpixels_per_s,450
