@@ -170,8 +170,13 @@ signoff-top-17: signoff-part-16
 	$(SIGNOFF) run signoff/cau_top_17.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/top
 
 # The project's checks on the 1.7 layouts, as on 1.6: no spare carries logic.
+# The routing rule check reads the ECO's DEF, and its router log besides
+# those of the 1.6 stages.
+RELEASE17_RULE_CHECK = RULE_CHECK_DEF=$(TOP17_FINAL)/6_final.def \
+  RULE_CHECK_LOGS="$(addprefix $(TOP16_LOGS)/,4_1_cts.log 5_1_grt.log 5_2_route.log) $(TOP16_ECO_DIR)/eco_hold.log $(TOP17_DIR)/eco_resets.log"
+
 final-checks-17:
-	$(MAKE) -k $(RELEASE17_VARS) TOP_FINAL_REVISION=2 CAPTURE_SIM_RENAME= \
+	$(MAKE) -k $(RELEASE17_VARS) $(RELEASE17_RULE_CHECK) TOP_FINAL_REVISION=2 CAPTURE_SIM_RENAME= \
 	  scan_shift_final capture_sim_final mbist_final reset_check_final mbist_final_idcode_case \
 	  check_floorplan_final flat_timing crosstalk crosstalk_split crosstalk-windowed crosstalk_windowed_cases \
 	  glitch glitch_cases rule_check rule_check_cases ir_cases clock_report_final \
