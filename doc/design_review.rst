@@ -12,6 +12,8 @@ release 1.3. Rows R25 to R29 are the review of that layout's work order
 signal-integrity ECO's work order (its items S1 to S5), and R41 to R46 come
 from that ECO's runs. Rows R47 to R51 are the review of the work order of
 release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
+Rows R58 to R60 come from the reset repairs, and R61 from the runs of
+release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +572,18 @@ release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
        and the hold-cell bar, which the 1.6 layout meets, because the
        placement moved with the netlist.
      - high
-     - A second hold ECO from the flat timing's list closes the flat
-       timing with 339 more hold cells. The hold-cell bars stay open, so
-       the repaired top is not released; a functional ECO of the repairs
-       on the 1.6 layout would keep its margins.
-     - reset-repair-1
+     - The repairs reach the routed 1.6 top as a functional ECO of 19
+       cells instead (release 1.7), which keeps 1.6's placement, hold
+       cells and margins. The layout from the repaired synthesis, with a
+       second hold ECO that closed its flat timing, stays unreleased.
+     - reset-repair-1, reset-repair-2
+   * - R61
+     - The ECO's reset leg through the channel between u_part0 and
+       u_part1 (117 um, QUIET_S3) peaks at 27.7% of VDD in the glitch
+       estimate, above the 25% bar, since the router took M5, whose
+       narrow wire's resistance sets the peak; a BUFx12f driver only
+       takes it to 27.0%.
+     - medium
+     - The plan holds that leg to M6 and M7, within its class's layers,
+       and it falls under 19.1%.
+     - reset-repair-2

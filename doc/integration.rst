@@ -735,6 +735,24 @@ Known limits
   every figure that depends on the final layout, such as slacks, skew and
   drop.
 
+Release 1.7
+-----------
+
+A 1.7 part reads the same ID (0x43415502) and IDCODE (0x1CA00001) as 1.5
+and 1.6: it is revision 2 with the two reset repairs that the interface
+describes (the fabric side stops taking STARTs and affinity beats at the
+first clk_fabric edge that samples rst_core_n low, and Test-Logic-Reset
+entered by TMS stops a running BIST and clears MBIST_CTRL). It is the 1.6
+layout with a functional ECO of 19 cells, so its outline, pins, pin order
+and LEF are 1.6's, and the partition's views are 1.6's. Its views are
+committed in ``views/1.7/cau_top`` and ``views/1.7/cau_part`` and built in
+``build/handoff-1.7`` (``make handoff`` and ``make views`` with
+``HANDOFF_DIR=build/handoff-1.7 VIEWS_DIR=views/1.7``, as ``make signoff``
+runs them). The top's timing views add setup and hold arcs of rst_core_n
+against clk_fabric beside those against clk_core, since the fabric side
+now takes the pin at its next edge. The routing notes and the estimates'
+figures below hold for 1.7, whose new reset legs carry QUIET_S3.
+
 Release 1.6
 -----------
 

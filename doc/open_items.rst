@@ -1,25 +1,32 @@
 Open items and weaknesses
 =========================
 
-This list goes with the README's status. It names what release 1.6 and
-the repaired top on main leave open, and the weaknesses of the checks and
-the layouts that a user of the block should know. Each item names the
-record with its detail.
+This list goes with the README's status. It names what release 1.7
+leaves open, and the weaknesses of the checks and the layouts that a
+user of the block should know. Each item names the record with its
+detail. 1.7 is the 1.6 top with the reset repairs as a functional ECO, so
+the items of 1.6 below hold for it, with its own figures where they
+differ.
 
-Repaired top on main
---------------------
+Release 1.7
+-----------
 
-* The top laid out again on the repaired synthesis passes the sign-off
-  with the release bars, and, after a second hold ECO from the flat
-  timing's list of ends (make eco-flat-top-16), the flat timing as well,
-  whose worst hold sits exactly at its +4.8 ps bar in shift and capture
-  at FF. The new placement needed more hold cells than 1.6's: 2,075 after
-  the first hold ECO and 2,414 (4.18% of cell area) after the second,
-  against the project's bars of 2,000 and 4%; the requirement's 10% holds.
-  Its coupling estimate (setup -49.2 ps on 5 barred ends, hold -55.6 ps in
-  shift at FF) and glitch (8 nets, worst 42.7%) are worse than 1.6's.
-  A functional ECO of the repairs on the 1.6 layout, which would keep its
-  margins, was not made (runs/reset-repair-1.rst).
+* The ECO added one net above the glitch bar in its first layout: the
+  reset leg through the channel between u_part0 and u_part1 peaked at
+  27.7% of VDD on M5, and a BUFx12f driver took it to 27.0% only, since
+  the narrow wire's resistance sets it. Held to M6 and M7 it drops under
+  the five worst reset nets (19.1% and below), and the glitch estimate
+  names the same four scan_en nets as in 1.6 (runs/reset-repair-2.rst).
+* The detailed router moved 56 neighbouring nets aside, three of them
+  clock nets; the sign-off's clock, slack and skew figures are those of
+  1.6 within 0.1 ps.
+* The flat timing's agg_data output hold under the unit reference reads
+  +20.76 ps at FF, against +42.1 ps in 1.6, though no agg_data path
+  changed. The check takes the register nearest the unit's mean clock
+  arrival as that reference: a top register in 1.6
+  (u_weight_queue.g_entry[7]), a register of u_part3 in 1.7. The figure
+  thus moves with that choice by about 20 ps. The hand-off reference
+  reads +40.88 ps, and both are over the +10 ps bar.
 * The fabric side takes rst_core_n at a clk_fabric edge with no
   synchronizer, so an edge that meets the pin's fall can go metastable.
   It resolves within the cycle, and the fabric side then stops at that
@@ -33,18 +40,21 @@ Repaired top on main
 * The bench's START check during a core reset places the data phase 4.5
   to 8.5 ns after the fall, which is after the fourth clk_core edge only
   at the 900 MHz that every bench run uses.
+* The top laid out again on the repaired synthesis (commits d96e6df to
+  adaebd9) stays in the tree unreleased: it needed 2,414 hold cells
+  against the bars of 2,000 and 4% (runs/reset-repair-1.rst).
 
-Release 1.6
------------
+Release 1.6, and 1.7 with it
+----------------------------
 
 * Hold under the coupling estimate (couplings twice on the late side and
   not at all on the early side) fails in every mode and corner, worst
-  -33.0 ps flat at FF on 595 ends, mostly the partitions' out_cost into
-  u_gather, the affinity SRAMs' pins and the BIST flags. Setup under the
-  estimate is met on every path with a top-level net. The plan showed
-  beforehand that the kept hold-cell bars leave no room to close hold,
-  and the clock rules took the loss from -48.7 to about -31 ps
-  (runs/si-layout-plan.rst, runs/top-layout-2.rst).
+  -33.0 ps flat at FF on 595 ends (1.7: -33.08 ps on 596), mostly the
+  partitions' out_cost into u_gather, the affinity SRAMs' pins and the
+  BIST flags. Setup under the estimate is met on every path with a
+  top-level net. The plan showed beforehand that the kept hold-cell bars
+  leave no room to close hold, and the clock rules took the loss from
+  -48.7 to about -31 ps (runs/si-layout-plan.rst, runs/top-layout-2.rst).
 * Four scan_en branches of the top peak at 25.8 to 34.9% of VDD in the
   glitch estimate. The worst, net1851, is under SIG_S2 in name only: the
   router wrote all of its 97 um as taper and printed no message that it
@@ -66,8 +76,9 @@ Release 1.6
 * The windowed estimate stays a tool row: on the 1.6 top the router's
   crosstalk terms are again blind to the extraction's couplings, and the
   two cases that need them (coupled, quiet) fail
-  (runs/crosstalk-windowed-1.rst). It was tried again in release-8 and on
-  the repaired top, with the same result in 24 runs each.
+  (runs/crosstalk-windowed-1.rst). It was tried again in release-8, on
+  the top laid out again and on the 1.7 top, with the same result in 24
+  runs each.
 * The bad cases that edit REFUSED's spare cells (the scan multiplexer's
   selects swapped, its reset term cut, its register's name) belong to the
   metal-only ECO of releases 1.4 and 1.5. On the 1.6 top, whose revision

@@ -60,3 +60,5 @@ reset-repair-1,cau_top,42bc00c,repaired revision 2 laid out again by the 1.6 top
 ci-9,both,1877f99,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1212 s,-,-,-,-,-,-,reset-repair-1.rst
 reset-repair-1 (flat ECO),cau_top,d96e6df,second hold ECO from the flat timing's list: 339 HB1xp67 (26 on u_part3's scan_en); sign-off passes with --release; flat timing passes (hold +4.80 ps); 2414 hold cells (4.18%) over the 2000 and 4% bars,0.1175,-,0.0090,-,pass,3890,reset-repair-1.rst
 ci-10,both,45fe210,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1158 s,-,-,-,-,-,-,reset-repair-1.rst
+reset-repair-2 (first ECO),cau_top,c30083b,functional ECO of the reset repairs on the 1.6 top: 19 cells; a trial sign-off missed only its first goal of 80 nets wired again (112); with the goal at 112 SIGNOFF PASS (31 checks); glitch puts the channel leg at 27.7% on M5,0.1232,-,0.0090,-,pass,3840,reset-repair-2.rst
+reset-repair-2,cau_top,e01d387,the channel leg held to M6 and M7: SIGNOFF PASS (31 checks); 124 nets wired again; glitch back to 1.6's four nets; 1717 hold cells (3.21%),0.1232,-,0.0090,-,pass,3840,reset-repair-2.rst
