@@ -25,9 +25,8 @@ release commit    revision change                                         record
                            on its crosstalk and glitch bars
 1.6     cac3016   2        the top laid out again for coupling, and the   release-8
                            partition's rst_n by layout ECO
-next    not yet   2        two reset repairs in revision 2, and the top   reset-repair-1
-                           laid out again on them by the 1.6 stage with   (working
-                           a second hold ECO; over the hold-cell bars     build)
+1.7     049d9ae   2        the two reset repairs of revision 2, as a      release-9
+                           functional ECO on the 1.6 top
 ======= ========= ======== ============================================== ============
 
 The record column names the run record of each release's clean-clone
@@ -35,18 +34,29 @@ run. The revision is the one that the ID register and the TAP's IDCODE
 report, and the "Cost-aggregation unit interface" lists how the revisions
 differ under Revisions.
 
-Reset repairs after release 1.6
--------------------------------
+Release 1.7
+-----------
 
-The commits after release 1.6 repair two faults of revision 2 in the top
-(eco/resets.patch) and lay the top out again on the repaired synthesis
-with the 1.6 top stage, on the 1.6 partition (runs/reset-repair-1.rst).
-ID and IDCODE stay those of revision 2. The new layout passes the
-sign-off with the release bars on the working build, and the flat timing
-after a second hold ECO (``make eco-flat-top-16``), but it carries 2,414
-hold cells against the project's bars of 2,000 and 4% of cell area, which
-1.6 meets, so it is not released. A 1.6 part differs from the
-interface specification in two ways:
+Release 1.7 repairs two faults of revision 2 in the top (eco/resets.patch,
+runs/reset-repair-1.rst) and carries the repairs into the routed 1.6 top
+as a functional ECO of 19 cells (eco/resets_eco.tsv, ``make
+eco-resets-top``, runs/reset-repair-2.rst). Every 1.6 cell keeps its place,
+and the router wires again the nets whose pins changed, those over the new
+cells and the neighbours that it moved aside, 124 in all. The partition is
+1.6's. ID and IDCODE stay those of revision 2. ``make signoff`` at the
+release commit builds the 1.6 top from the synthesis of revision 2 before
+the repairs (``make synth-16``), byte-equal to release 1.6's, and the ECO
+stage on it.
+
+The commits d96e6df to adaebd9 carried the same repairs by laying the top
+out again on the repaired synthesis. That placement needed 2,414 hold cells
+(4.18% of cell area) against the project's bars of 2,000 and 4%, with a
+second hold ECO from the flat timing (``make eco-flat-top-16``, which runs
+at adaebd9), and its coupling and glitch figures were worse than 1.6's, so
+it was not released.
+
+A 1.6 part differs from the interface specification in two ways, which 1.7
+repairs:
 
 * The fabric side stops accepting only when the core side's crossing
   reset has crossed back, two to three clk_fabric cycles after the core
@@ -54,6 +64,39 @@ interface specification in two ways:
   and lost, and the START reads back OKAY with REFUSED 0.
 * Test-Logic-Reset entered by TMS resets only the IR. A running BIST goes
   on, holding the affinity SRAMs, and MBIST_CTRL keeps its value.
+
+1.7 has its own committed views (views/1.7) and hand-off folder
+(build/handoff-1.7). The top's LEF and the partition's views equal 1.6's;
+the top's timing views gain setup and hold arcs of rst_core_n against
+clk_fabric.
+
+Figures of the working build (runs/reset-repair-2.rst), whose layouts
+the release run rebuilt (runs/release-9.rst), against release 1.6
+(runs/release-8.rst):
+
+=================================== ===================== =====================
+figure                              1.6 top               1.7 top
+=================================== ===================== =====================
+cells added, moved, nets rerouted   -                     19, 0, 124
+estimate, setup flat, func SS       met on every barred   met on every barred
+                                    end                   end
+estimate, hold flat, func FF        -33.0 ps (595 barred) -33.1 ps (596 barred)
+glitch, nets above 25% of VDD       4, worst 34.9%        4, worst 34.9%
+routing rule check                  19 faults             19 faults
+windowed estimate                   not made              not made
+setup at SS / hold at FF, top       +123.2 / +9.0 ps      +123.2 / +9.0 ps
+setup / hold, flat, four modes      +26.8 / +5.3 ps       +26.8 / +5.3 ps
+agg_data output hold, both refs     +40.0 / +42.1 ps      +40.9 / +20.8 ps
+scan_en at u_part* pins             1.08 to 11.80 ns      1.08 to 11.80 ns
+placed cells, top                   23,581                23,600
+hold cells, top (share of area)     1,717 (3.21%)         1,717 (3.21%)
+repair cells, top                   4,448                 4,451
+cell area, top                      3,838 um2             3,840 um2
+power, workload at TT               196.83 mW             196.83 mW
+=================================== ===================== =====================
+
+The agg_data figure under the unit reference moved with the register that
+the flat timing takes as that reference (doc/open_items.rst).
 
 Release 1.6
 -----------

@@ -62,3 +62,5 @@ reset-repair-1 (flat ECO),cau_top,d96e6df,second hold ECO from the flat timing's
 ci-10,both,45fe210,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 1158 s,-,-,-,-,-,-,reset-repair-1.rst
 reset-repair-2 (first ECO),cau_top,c30083b,functional ECO of the reset repairs on the 1.6 top: 19 cells; a trial sign-off missed only its first goal of 80 nets wired again (112); with the goal at 112 SIGNOFF PASS (31 checks); glitch puts the channel leg at 27.7% on M5,0.1232,-,0.0090,-,pass,3840,reset-repair-2.rst
 reset-repair-2,cau_top,e01d387,the channel leg held to M6 and M7: SIGNOFF PASS (31 checks); 124 nets wired again; glitch back to 1.6's four nets; 1717 hold cells (3.21%),0.1232,-,0.0090,-,pass,3840,reset-repair-2.rst
+release-9,both,049d9ae,clean clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS cau_part_rst (31) and cau_top_17 (32); final-checks-17 fails only on the four pending keys; every DEF equals the working build's,0.1232,-,0.0090,-,pass,3840,release-9.rst
+ci-11,both,049d9ae,.ci/run in a fresh clone with an empty HOME: make ci passed (exit 0) in 659 s,-,-,-,-,-,-,release-9.rst

@@ -9,54 +9,48 @@ each) stand around a band of top logic (`cau_top`) that holds the input spine, t
 (five 256x64 SRAMs) and normalizer, the output gather, the AHB-Lite registers, the memory BIST
 controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clocks.
 
-![The 1.6 top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_16_layout.png)
+![The 1.7 top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_17_layout.png)
 
-**Status: release 1.6 (cac3016) is the latest release**, made from a clean clone with SIGNOFF PASS
-under the release bars at both levels (runs/release-8.rst). It lays the top out again for coupling on
-a partition whose rst_n buffer a layout ECO moved to its pin, and it misses four of the project's own
-bars, which stand in signoff/pending: hold under the coupling estimate, four glitch nets, the routing
-rule check and the windowed estimate's tool row.
+**Status: release 1.7 (049d9ae) is the latest release**, made from a clean clone with SIGNOFF PASS
+under the release bars at both levels (runs/release-9.rst). It repairs two reset faults of revision
+2 in the top and carries the repairs into the routed 1.6 top as a functional ECO of 19 cells
+(eco/resets_eco.tsv, runs/reset-repair-2.rst): the fabric side now stops taking STARTs and affinity
+beats at the first clk_fabric edge that samples rst_core_n low, before the core side's crossing
+logic enters reset, and Test-Logic-Reset entered by TMS stops a running BIST and clears MBIST_CTRL
+as trst_n does. Every 1.6 cell keeps its place, so the top keeps 1.6's margins and hold cells. It
+misses the same four of the project's own bars as 1.6, which stand in signoff/pending: hold under
+the coupling estimate, four glitch nets, the routing rule check and the windowed estimate's tool
+row. Releases 1.0 to 1.7 are described in doc/releases.rst, each rebuilt from its own commit.
 
-**The commits after 1.6 repair two reset faults of revision 2 in the top. Their layout passes the
-sign-off and the flat timing but misses the project's hold-cell bars, and it is not released.** The
-fabric side now stops taking STARTs and affinity beats at the first clk_fabric edge that samples
-rst_core_n low, before the core side's crossing logic enters reset, and Test-Logic-Reset entered by
-TMS stops a running BIST and clears MBIST_CTRL as trst_n does (eco/resets.patch; the bench's new
-checks in eco/resets_tb.patch fail on the sources before the repair). `make signoff` lays the top out
-again on the repaired synthesis with the 1.6 top stage, on the unchanged 1.6 partition, and a second
-hold ECO (`make eco-flat-top-16`) repairs the ends that the flat timing finds under its bar. On the
-working build both levels pass the sign-off with `--release` and the flat timing passes, but the top
-carries 2,414 hold cells (4.18% of its cell area) against the project's bars of 2,000 and 4% (the
-requirement is under 10%), and its coupling estimate and glitch figures are worse than 1.6's
-(runs/reset-repair-1.rst). Releases 1.0 to 1.6 are described in doc/releases.rst, each rebuilt from
-its own commit.
+![The 1.7 top with the ECO's cells and new nets marked](doc/images/cau_top_17_eco.png)
 
 ## Targets and results
 
-The main column gives the working build of the repaired top after its second hold ECO (d96e6df, views
-at 837b8b9, runs/reset-repair-1.rst); the 1.6 column gives release-8.
+The 1.7 column gives the working build of 049d9ae (runs/reset-repair-2.rst), whose layouts the
+clean-clone run of release-9 rebuilt; the 1.6 column gives release-8.
 
-| target | limit | partition | top, main | top, release 1.6 |
+| target | limit | partition | top, release 1.7 | top, release 1.6 |
 |---|---|---|---|---|
 | sign-off, release bars | SIGNOFF PASS | pass (31 checks) | pass (32 checks) | pass (32 checks) |
-| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +117.5 ps | +123.2 ps |
+| setup at SS, 5% OCV, extracted | >= 0 (top: +30 ps) | +29.6 ps | +123.2 ps | +123.2 ps |
 | hold at FF and SS, every mode | >= 0 (top: +5 ps) | +5.3 ps | +9.0 ps | +9.0 ps |
-| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps, hold +4.80 ps (shift and capture at FF) | setup +26.8 ps, hold +5.3 ps |
-| agg_data output hold at FF, flat | >= +10 ps, both references | | +36.1 and +20.2 ps | +40.0 and +42.1 ps |
-| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.16 ns (u_part3, FF) to 11.23 ns (u_part0, SS) | 1.08 to 11.80 ns |
-| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup -49.2 ps (func SS, 5 ends); hold -55.6 ps (shift FF), -30.5 ps (func FF): open | setup met; hold -33.0 ps (func FF): open |
-| glitch, clock, reset, test and TAP nets | <= 25% of VDD | pass (worst 20.7%) | 8 nets above, worst 42.7%: open | 4 nets above, worst 34.9%: open |
+| flat timing, four modes at SS and FF | setup >= +20 ps, hold >= +4.8 ps, no port-to-port path | | setup +26.8 ps, hold +5.3 ps | setup +26.8 ps, hold +5.3 ps |
+| agg_data output hold at FF, flat | >= +10 ps, both references | | +40.9 and +20.8 ps | +40.0 and +42.1 ps |
+| scan_en at the partitions' pins, capture, flat | 1.0 to 12.0 ns, SS and FF | | 1.08 ns (u_part3, FF) to 11.80 ns (u_part0, SS) | 1.08 to 11.80 ns |
+| coupling estimate, every path with a top-level net, four modes, SS and FF | setup and hold >= 0 ps | | setup met; hold -33.1 ps (func FF, 596 ends): open | setup met; hold -33.0 ps (func FF): open |
+| glitch, clock, reset, test and TAP nets | <= 25% of VDD | pass (worst 20.7%) | 4 nets above, worst 34.9%: open | 4 nets above, worst 34.9%: open |
 | routing rules as planned | no rule given up, every planned net ruled, coupling share within its class | | 19 faults: open | 19 faults: open |
 | windowed estimate | >= 0 ps | not made | not made: tool row | not made: tool row |
 | scan shift, capture, MBIST from the TAP, reset check | every chain, every bit, no unknown control | | 8 chains of 1,996 to 2,000 flops; 63,908 bits; pass; pass | the same |
 | throughput, latency | >= 409.6 Mpixel/s, <= 16 cycles | | 450.0 Mpixel/s, 14 cycles (bench) | the same |
-| core skew, shift-group skew, flat | <= 100 ps | | 49.0 ps (SS), 43.6 ps (scan_clk_top, SS) | 54.5 ps, 48.8 ps |
+| core skew, shift-group skew, flat | <= 100 ps | | 54.6 ps (SS), 48.9 ps (scan_clk_top, SS) | 54.5 ps, 48.8 ps |
 | shift-edge separation at the flops | >= 1.5 ns | | 1.83 ns (SS) | 1.83 ns |
-| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 24,291; 3,890 um2; 196.75 mW | 23,581; 3,838 um2; 196.83 mW |
-| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,522; 2,414 and 4.18%, over both bars: open | 4,448; 1,717, 3.21% |
+| top cells, cell area, power at TT (goals) | <= 27,000, <= 4,300 um2, <= 199.0 mW | 40.0 mW | 23,600; 3,840 um2; 196.83 mW | 23,581; 3,838 um2; 196.83 mW |
+| repair cells, hold cells at the top | <= 7,000; <= 2,000 and 4% of cell area | 1,470 hold, 4.03% | 4,451; 1,717, 3.21% | 4,448; 1,717, 3.21% |
+| ECO size (goals) | 19 cells added, none removed, moved or resized; <= 124 nets wired again | | 19, 0, 0, 0; 124 | |
 | spare cells, SLVT share | about 1% of the top's cells; <= 35% | 8.69% SLVT | 235 spares, none used; 0.96% SLVT | 235; 0.96% |
 | partition utilization | 53% +- 0.5 | 52.9% | | |
-| outline, pins | as release 1.2 | unchanged LEF | frozen against the 1.2 pin DEF, LEF unchanged | the same |
+| outline, pins | as release 1.2 | unchanged LEF | LEF equal to 1.6's, frozen against the 1.6 DEF | frozen against the 1.2 pin DEF |
 
 ## Using it
 
@@ -71,9 +65,10 @@ signed off.
 |---|---|
 | `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
 | `make route-part`, `make eco-scan-en-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, the release 1.2 ECO stage on the routed partition with its views and GDS, on which the top is placed, and the top's hold ECO and power recovery stages on its routed database |
-| `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 with its two hold ECOs, their hand-off in build/handoff-1.6, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-16`) |
-| `make eco-rst-part`, `make final-top-16`, `make eco-top-16`, `make eco-flat-top-16` | the partition's rst_n ECO, the 1.6 top to GDS, its hold ECO, and its second hold ECO from the flat timing's list (flow/cau_top_16/flat_ends.tsv, which `make flat-ends-16` writes again) |
-| `make rule_check`, `make picture-16` | the routing rule check on the 1.6 top, and its layout pictures |
+| `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 before the reset repairs with its hold ECO, the reset repairs' ECO on it, the top's hand-off in build/handoff-1.7, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-17`) |
+| `make eco-rst-part`, `make synth-16`, `make final-top-16`, `make eco-top-16` | the partition's rst_n ECO, the synthesis of revision 2 before the reset repairs, the 1.6 top to GDS from it, and its hold ECO |
+| `make eco-resets-top`, `make picture-17` | the reset repairs as a functional ECO on the 1.6 top from eco/resets_eco.tsv, into build/cau_top_16/eco_resets, with its netlist held against the repaired synthesis, and the 1.7 pictures |
+| `make rule_check`, `make picture-16` | the routing rule check on the signed-off top, and the 1.6 pictures |
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
 | `make eco-rev2-top` | the release 1.4 metal-only ECO on the routed 1.3 top, from eco/rev2_map.tsv, into build/cau_top/eco_rev2 |
 | `make bench-eco`, `make coverage-eco`, `make mutants-eco` | the patched testbench, its coverage and mutants on the patched RTL |
@@ -81,13 +76,17 @@ signed off.
 | `make crosstalk`, `make crosstalk_split`, `make crosstalk-windowed`, `make glitch` | the 2x/0x coupling estimate with its bar, its clock and data split, the windowed estimate and the glitch estimate |
 | `make mask-diff`, `make mask-diff-si` | the 1.3 and 1.4 GDS compared layer by layer, and 1.4 against 1.5 for the record |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
-| `make final-checks` | the project's checks on the 1.5 layouts (`make final-checks-16` for 1.6) |
+| `make final-checks` | the project's checks on the 1.5 layouts (`make final-checks-17` for 1.7) |
 | `make bench`, `make picture` | the testbench on the RTL at both levels, and the layout pictures |
 
 The 1.3 to 1.5 targets above (`make final-top`, `make eco-top`, `make power-recovery-top`,
 `make eco-rev2-top`, `make eco-si-top`, `make mask-diff`, `make mask-diff-si`, `make final-checks`)
 stay for the record and run at dc4e979 (release 1.5, runs/release-7.rst). Since revision 2's sources
 hold the reset repairs, the metal-only ECO of release 1.4 no longer matches them at later commits.
+The 1.6 top's own sign-off (`make signoff-top-16`, `make final-checks-16`) runs at cac3016 (release
+1.6, runs/release-8.rst), and the top laid out again on the repaired synthesis, with its second hold
+ECO from the flat timing (`make eco-flat-top-16`, `make flat-ends-16`), runs at adaebd9
+(runs/reset-repair-1.rst); it was not released.
 
 `build/` holds every result and is not committed. Each stage is keyed to the content of its inputs
 (runs/stamps-1.rst), so a new checkout over a kept build folder reruns only what changed. doc/ holds
@@ -99,18 +98,17 @@ against 1.2 and its cell counts.
 
 The detail of each is in doc/open_items.rst.
 
-* The repaired top (main) carries 2,414 hold cells, 4.18% of its cell area, against the project's
-  bars of 2,000 and 4%; 339 of them come from the second hold ECO that closes the flat timing, whose
-  worst hold is now exactly at its +4.8 ps bar. Release 1.6 has 1,717 (3.21%).
-* Hold under the coupling estimate fails in both layouts (1.6: -33.0 ps flat at FF; main: -55.6 ps),
-  and main also misses setup under it (-49.2 ps on 5 ends).
-* Glitch: 4 scan_en nets above 25% of VDD in 1.6 (worst 34.9%), 8 nets in main (worst 42.7%, two
-  of them clock nets).
-* The routing rule check fails with 19 faults in both layouts.
+* Hold under the coupling estimate fails in 1.7 as in 1.6 (-33.1 ps flat at FF on 596 ends); setup
+  under it is met.
+* Glitch: four scan_en nets above 25% of VDD (worst 34.9%), as in 1.6. The ECO's reset leg through
+  the channel between u_part0 and u_part1 read 27.7% on M5 and is held to M6 and M7.
+* The routing rule check fails with the 19 faults of 1.6; the ECO's ruled nets pass.
 * The buses carry a driver floor without a rule, since the band over the SRAM row has one layer along
   it, and the estimates move by 10 to 20 ps or more between layouts.
 * The windowed estimate cannot be made: the router's crosstalk terms do not read the extraction's
-  couplings (tool row).
+  couplings (tool row, tried again on 1.7).
 * The sign-off holds nets under a rule to the LEF's spacing only, so the rule check and the
   extraction are what judge the rules.
+* The flat timing's agg_data output hold under its unit reference moved from +42.1 to +20.8 ps
+  with the register that it takes as reference, though no agg_data path changed.
 * No locked limit was found to misstate the requirements.
