@@ -12,8 +12,8 @@ release 1.3. Rows R25 to R29 are the review of that layout's work order
 signal-integrity ECO's work order (its items S1 to S5), and R41 to R46 come
 from that ECO's runs. Rows R47 to R51 are the review of the work order of
 release 1.6 (its items T1 to T5), and R52 to R57 come from its runs.
-Rows R58 to R60 come from the reset repairs, and R61 from the runs of
-release 1.7.
+Rows R58 to R60 come from the reset repairs, R61 from the runs of
+release 1.7, and R62 from a reading of the interface against revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +587,12 @@ release 1.7.
      - The plan holds that leg to M6 and M7, within its class's layers,
        and it falls under 19.1%.
      - reset-repair-2
+   * - R62
+     - The interface said that revision 1 differs from revision 2 only in
+       the CTRL write and STATUS, so its reset and TAP rules held for
+       revision 1, which keeps both faults of R58 and R59 (rtl/ as
+       committed). Releases 1.4 to 1.6 of revision 2 keep them too.
+     - high
+     - Only release 1.7 is delivered. The interface specifies revision 2
+       alone and says so in its section Revisions.
+     - the interface

@@ -608,8 +608,8 @@ place and its cell, and no longer its ties.
 Revision 2
 ----------
 
-Release 1.4 is revision 2 of the block (the interface's section
-Revisions). It was made as a metal-only ECO on the release 1.3 layout.
+Release 1.4 made revision 2 of the block as a metal-only ECO on the
+release 1.3 layout.
 Every cell and all fill stand where 1.3 placed them, the LEF is unchanged,
 and only M1 to M4 and the vias V1 to V3 differ. Only these masks change
 (``make mask-diff``, shapes in one GDS and not the other):
@@ -738,11 +738,7 @@ Known limits
 Release 1.7
 -----------
 
-A 1.7 part reads the same ID (0x43415502) and IDCODE (0x1CA00001) as 1.5
-and 1.6: it is revision 2 with the two reset repairs that the interface
-describes (the fabric side stops taking STARTs and affinity beats at the
-first clk_fabric edge that samples rst_core_n low, and Test-Logic-Reset
-entered by TMS stops a running BIST and clears MBIST_CTRL). It is the 1.6
+Release 1.7 is revision 2 as the interface specifies it. It is the 1.6
 layout with a functional ECO of 19 cells, so its outline, pins, pin order
 and LEF are 1.6's, and the partition's views are 1.6's. Its views are
 committed in ``views/1.7/cau_top`` and ``views/1.7/cau_part`` and built in
@@ -750,7 +746,7 @@ committed in ``views/1.7/cau_top`` and ``views/1.7/cau_part`` and built in
 ``HANDOFF_DIR=build/handoff-1.7 VIEWS_DIR=views/1.7``, as ``make signoff``
 runs them). The top's timing views add setup and hold arcs of rst_core_n
 against clk_fabric beside those against clk_core, since the fabric side
-now takes the pin at its next edge. The routing notes and the estimates'
+takes the pin at its next edge. The routing notes and the estimates'
 figures below hold for 1.7, whose new reset legs carry QUIET_S3.
 
 Release 1.6

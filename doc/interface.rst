@@ -4,8 +4,8 @@ Cost-aggregation unit interface
 This is what the SoC sees of the cost-aggregation unit at its ports and
 registers. It is complete enough to verify the unit from. The function,
 the clocks and the resets are described in the specification. This
-document describes revision 2 of the unit, and Revisions at its end
-lists how revision 1 differs.
+document specifies revision 2 of the unit alone, as release 1.7 delivers
+it. Revision 1 is no longer delivered (Revisions).
 
 Ports
 -----
@@ -270,25 +270,8 @@ start. clk_core must run for the stop to take effect, which takes at most
 Revisions
 ---------
 
-The ID register and the TAP's IDCODE tell the revisions apart.
-
-========= =============== =========== ===========
-revision  releases        ID          IDCODE
-========= =============== =========== ===========
-1         1.0 to 1.3      0x43415501  0x0CA00001
-2         1.4 and later   0x43415502  0x1CA00001
-========= =============== =========== ===========
-
-Revision 2 is a metal-only ECO of the release 1.3 layout. Revision 1
-differs from it in the CTRL write and in STATUS:
-
-* A write of CTRL in any state where a START would be refused gets the
-  two-cycle ERROR response and has no other effect, whatever its data. A
-  write of CTRL with bit 0 = 0 therefore gets OKAY only where a START
-  would be accepted.
-* STATUS has no REFUSED flag, and bit 5 reads 0.
-
-Within revision 1, release 1.0 also gated aff_ready with rst_fabric_n
-itself, so aff_ready fell in the same cycle as the reset pin and the unit
-had one path from an input port to an output port. Releases 1.1 to 1.3
-have none.
+Release 1.7 is the one release delivered. It is revision 2 of the unit,
+and this document specifies revision 2 alone. Revision 1 (releases 1.0 to
+1.3, ID 0x43415501, IDCODE 0x0CA00001) is no longer delivered, and
+neither are releases 1.4 to 1.6, which read the ID and IDCODE of
+revision 2.

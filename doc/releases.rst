@@ -31,8 +31,8 @@ release commit    revision change                                         record
 
 The record column names the run record of each release's clean-clone
 run. The revision is the one that the ID register and the TAP's IDCODE
-report, and the "Cost-aggregation unit interface" lists how the revisions
-differ under Revisions.
+report. Which release is delivered is stated in the "Cost-aggregation
+unit interface", section Revisions.
 
 Release 1.7
 -----------
@@ -48,22 +48,11 @@ release commit builds the 1.6 top from the synthesis of revision 2 before
 the repairs (``make synth-16``), byte-equal to release 1.6's, and the ECO
 stage on it.
 
-The commits d96e6df to adaebd9 carried the same repairs by laying the top
-out again on the repaired synthesis. That placement needed 2,414 hold cells
-(4.18% of cell area) against the project's bars of 2,000 and 4%, with a
-second hold ECO from the flat timing (``make eco-flat-top-16``, which runs
-at adaebd9), and its coupling and glitch figures were worse than 1.6's, so
-it was not released.
-
-A 1.6 part differs from the interface specification in two ways, which 1.7
-repairs:
-
-* The fabric side stops accepting only when the core side's crossing
-  reset has crossed back, two to three clk_fabric cycles after the core
-  side is in reset. A START or an affinity beat in that window is taken
-  and lost, and the START reads back OKAY with REFUSED 0.
-* Test-Logic-Reset entered by TMS resets only the IR. A running BIST goes
-  on, holding the affinity SRAMs, and MBIST_CTRL keeps its value.
+The two repairs: the fabric side stops taking STARTs and affinity beats
+at the first clk_fabric edge that samples rst_core_n low, where 1.6 took
+them until the core side's crossing reset had crossed back; and
+Test-Logic-Reset entered by TMS stops a running BIST and clears
+MBIST_CTRL, where 1.6 reset only the IR.
 
 1.7 has its own committed views (views/1.7) and hand-off folder
 (build/handoff-1.7). The top's LEF and the partition's views equal 1.6's;

@@ -11,16 +11,17 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 
 ![The 1.7 top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_17_layout.png)
 
-**Status: release 1.7 (049d9ae) is the latest release**, made from a clean clone with SIGNOFF PASS
-under the release bars at both levels (runs/release-9.rst). It repairs two reset faults of revision
-2 in the top and carries the repairs into the routed 1.6 top as a functional ECO of 19 cells
-(eco/resets_eco.tsv, runs/reset-repair-2.rst): the fabric side now stops taking STARTs and affinity
-beats at the first clk_fabric edge that samples rst_core_n low, before the core side's crossing
-logic enters reset, and Test-Logic-Reset entered by TMS stops a running BIST and clears MBIST_CTRL
-as trst_n does. Every 1.6 cell keeps its place, so the top keeps 1.6's margins and hold cells. It
+**Status: release 1.7 (049d9ae) is the release delivered**, made from a clean clone with SIGNOFF
+PASS under the release bars at both levels (runs/release-9.rst). It is revision 2 of the unit, which
+doc/interface.rst specifies, made as a functional ECO of 19 cells on the routed 1.6 top
+(eco/resets_eco.tsv, runs/reset-repair-2.rst) that brings the top's reset behaviour to the
+interface's rules. Every 1.6 cell keeps its place, so the top keeps 1.6's margins and hold cells. It
 misses the same four of the project's own bars as 1.6, which stand in signoff/pending: hold under
 the coupling estimate, four glitch nets, the routing rule check and the windowed estimate's tool
-row. Releases 1.0 to 1.7 are described in doc/releases.rst, each rebuilt from its own commit.
+row. The top's RTL of revision 2 is rtl/ with the patches in eco/ applied (`make eco-src`, into
+build/eco/src); rtl/ as committed holds the partition and revision 1 of the top, which built
+releases 1.0 to 1.3. Releases 1.0 to 1.7 are described in doc/releases.rst, each rebuilt from its
+own commit.
 
 ![The 1.7 top with the ECO's cells and new nets marked](doc/images/cau_top_17_eco.png)
 
@@ -63,7 +64,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench on the RTL at both levels, coverage, mutants, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
+| `make ci` | the test command: model tests, the testbench with its coverage and mutants on rtl/ at both levels and on revision 2's patched RTL, the partition through global placement with its checks and equivalence, the early constraint checks and the project's own checks on their bad cases |
 | `make route-part`, `make eco-scan-en-part`, `make final-top`, `make eco-top`, `make power-recovery-top` | each level to GDS, the release 1.2 ECO stage on the routed partition with its views and GDS, on which the top is placed, and the top's hold ECO and power recovery stages on its routed database |
 | `make signoff` | both levels from a clean checkout to GDS: the partition's two ECO stages, the 1.6 top stage on the synthesis of revision 2 before the reset repairs with its hold ECO, the reset repairs' ECO on it, the top's hand-off in build/handoff-1.7, the whole sign-off at each (`SIGNOFF_ARGS=--release` for the release bars) and the project's checks (`make final-checks-17`) |
 | `make eco-rst-part`, `make synth-16`, `make final-top-16`, `make eco-top-16` | the partition's rst_n ECO, the synthesis of revision 2 before the reset repairs, the 1.6 top to GDS from it, and its hold ECO |
@@ -71,13 +72,13 @@ signed off.
 | `make rule_check`, `make picture-16` | the routing rule check on the signed-off top, and the 1.6 pictures |
 | `make eco-src`, `make synth-eco` | the patches in eco/ applied to a copy of rtl/ and tb/ in build/eco/src, and the synthesis of that copy's top |
 | `make eco-rev2-top` | the release 1.4 metal-only ECO on the routed 1.3 top, from eco/rev2_map.tsv, into build/cau_top/eco_rev2 |
-| `make bench-eco`, `make coverage-eco`, `make mutants-eco` | the patched testbench, its coverage and mutants on the patched RTL |
+| `make bench-eco`, `make coverage-eco`, `make mutants-eco` | the patched testbench, its coverage and mutants on revision 2's patched RTL |
 | `make eco-si-top`, `make eco-si-sizes` | the release 1.5 signal-integrity ECO on the 1.4 top from eco/si_fixes.tsv, into build/cau_top/eco_si, and the driver sizes that the coupling estimate asks for |
 | `make crosstalk`, `make crosstalk_split`, `make crosstalk-windowed`, `make glitch` | the 2x/0x coupling estimate with its bar, its clock and data split, the windowed estimate and the glitch estimate |
 | `make mask-diff`, `make mask-diff-si` | the 1.3 and 1.4 GDS compared layer by layer, and 1.4 against 1.5 for the record |
 | `make handoff`, `make views` | the hand-off views into build/handoff, and their LEF and Liberty into views/ |
 | `make final-checks` | the project's checks on the 1.5 layouts (`make final-checks-17` for 1.7) |
-| `make bench`, `make picture` | the testbench on the RTL at both levels, and the layout pictures |
+| `make bench`, `make picture` | the testbench on rtl/ at both levels (the partition, and revision 1 of the top), and the layout pictures |
 
 The 1.3 to 1.5 targets above (`make final-top`, `make eco-top`, `make power-recovery-top`,
 `make eco-rev2-top`, `make eco-si-top`, `make mask-diff`, `make mask-diff-si`, `make final-checks`)
