@@ -43,6 +43,11 @@ Release 1.7
 * The top laid out again on the repaired synthesis (commits d96e6df to
   adaebd9) stays in the tree unreleased: it needed 2,414 hold cells
   against the bars of 2,000 and 4% (runs/reset-repair-1.rst).
+* An ID or IDCODE read does not tell a 1.7 part from one of releases 1.4
+  to 1.6, which are not delivered.
+* ``make bench`` runs the top's bench on rtl/ as committed, which is
+  revision 1 of the top and is not delivered; revision 2 has its own
+  bench, coverage and mutants (``make bench-eco``).
 
 Release 1.6, and 1.7 with it
 ----------------------------
