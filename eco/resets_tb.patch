@@ -308,7 +308,7 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
      logic out;
      note("IDCODE after reset, BYPASS");
      tap_idle(2);
-@@ -2615,6 +2850,59 @@
+@@ -2615,6 +2850,90 @@
  
      note("a pass after BIST");
      random_pass(16, 16, 0);
@@ -365,6 +365,37 @@ diff -ru a/tb/cau_tb.sv b/tb/cau_tb.sv
 +    if (control !== 8'h00) begin
 +      fail($sformatf("MBIST_CTRL captured %02h after Test-Logic-Reset by TMS, expected 00", control));
 +    end
++
++    // Test-Logic-Reset selects IDCODE whichever instruction the IR held and
++    // whichever state TMS left: Run-Test/Idle, mid-Shift-DR, and Exit1-IR,
++    // where Update-IR loads MBIST_CTRL on the way.
++    note("IDCODE after Test-Logic-Reset by TMS from Run-Test/Idle, Shift-DR and Exit1-IR");
++    tap_shift_ir(IR_BYPASS);
++    tap_reset_by_tms();
++    tap_idle(1);
++    check_idcode("after Test-Logic-Reset by TMS from Run-Test/Idle with BYPASS");
++    tap_shift_ir(IR_MBIST_STATUS);
++    // Select-DR, Capture-DR, then four bits in Shift-DR
++    tap_cycle(1'b1, 1'b0, out);
++    tap_cycle(1'b0, 1'b0, out);
++    repeat (5) begin
++      tap_cycle(1'b0, 1'b0, out);
++    end
++    tap_reset_by_tms();
++    tap_idle(1);
++    check_idcode("after Test-Logic-Reset by TMS from Shift-DR with MBIST_STATUS");
++    // Select-DR, Select-IR, Capture-IR, then MBIST_CTRL into the IR, the last
++    // bit with TMS high into Exit1-IR
++    tap_cycle(1'b1, 1'b0, out);
++    tap_cycle(1'b1, 1'b0, out);
++    tap_cycle(1'b0, 1'b0, out);
++    tap_cycle(1'b0, 1'b0, out);
++    for (int i = 0; i < 4; i++) begin
++      tap_cycle(i == 3, IR_MBIST_CTRL[i], out);
++    end
++    tap_reset_by_tms();
++    tap_idle(1);
++    check_idcode("after Test-Logic-Reset by TMS from Exit1-IR through Update-IR of MBIST_CTRL");
    endtask
  
    // main
