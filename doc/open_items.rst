@@ -48,6 +48,9 @@ Release 1.7
 * ``make bench`` runs the top's bench on rtl/ as committed, which is
   revision 1 of the top and is not delivered; revision 2 has its own
   bench, coverage and mutants (``make bench-eco``).
+* Only revision 2's bench reads IDCODE straight after a TMS reset. The
+  top's bench on rtl/ (the locked bench) passes with the instruction
+  register's Test-Logic-Reset branch emptied (runs/bench-tap-1.rst).
 
 Release 1.6, and 1.7 with it
 ----------------------------
