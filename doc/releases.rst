@@ -25,7 +25,7 @@ release commit    revision change                                         record
                            on its crosstalk and glitch bars
 1.6     cac3016   2        the top laid out again for coupling, and the   release-8
                            partition's rst_n by layout ECO
-1.7     049d9ae   2        the two reset repairs of revision 2, as a      release-9
+1.7     049d9ae   2        the two reset repairs of revision 2, as a      release-9, release-10
                            functional ECO on the 1.6 top
 ======= ========= ======== ============================================== ============
 

@@ -12,8 +12,9 @@ controller and an IEEE 1149.1 TAP. Scan shift and capture use five staggered clo
 ![The 1.7 top: four partitions around the band of top logic and SRAMs](doc/images/cau_top_17_layout.png)
 
 **Status: release 1.7 (049d9ae) is the release delivered**, made from a clean clone with SIGNOFF
-PASS under the release bars at both levels (runs/release-9.rst). It is revision 2 of the unit, which
-doc/interface.rst specifies, made as a functional ECO of 19 cells on the routed 1.6 top
+PASS under the release bars at both levels (runs/release-9.rst), and again from a clean clone of
+02e6c62 with the bench as it is now, every layout equal (runs/release-10.rst). It is revision 2 of
+the unit, which doc/interface.rst specifies, made as a functional ECO of 19 cells on the routed 1.6 top
 (eco/resets_eco.tsv, runs/reset-repair-2.rst) that brings the top's reset behaviour to the
 interface's rules. Every 1.6 cell keeps its place, so the top keeps 1.6's margins and hold cells. It
 misses the same four of the project's own bars as 1.6, which stand in signoff/pending: hold under
@@ -28,7 +29,7 @@ own commit.
 ## Targets and results
 
 The 1.7 column gives the working build of 049d9ae (runs/reset-repair-2.rst), whose layouts the
-clean-clone run of release-9 rebuilt; the 1.6 column gives release-8.
+clean-clone runs of release-9 and release-10 rebuilt; the 1.6 column gives release-8.
 
 | target | limit | partition | top, release 1.7 | top, release 1.6 |
 |---|---|---|---|---|
