@@ -1,5 +1,5 @@
 release-10: release 1.7 from a clean clone, with the TMS-reset IDCODE test
-=========================================================================
+==========================================================================
 
 A clean clone of 02e6c62 with an empty build folder, and the locked
 limits and bench beside it, ran ``make signoff SIGNOFF_ARGS=--release``
