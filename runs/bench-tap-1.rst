@@ -15,15 +15,12 @@ register was emptied (line 95, ``ir <= IR_IDCODE;`` made ``;``), in a
 scratch clone of 676ae99. The IR then keeps its last instruction through
 a TMS reset, and only trst_n selects IDCODE. Both benches passed:
 
-========================================== ====================================
-run                                        result with the fault
-========================================== ====================================
-top bench on rtl/ (signoff/cau_top.toml,   22 of 22 items pass
-``--only design,bench``)
-revision 2's bench on its patched RTL      22 of 22 items pass
-(signoff/cau_top_eco.toml, ``--only
-design,bench``)
-========================================== ====================================
+======================================================== =====================
+run (``--only design,bench``)                            result with the fault
+======================================================== =====================
+top bench on rtl/ (signoff/cau_top.toml)                 22 of 22 items pass
+revision 2's bench on its patched RTL (cau_top_eco.toml) 22 of 22 items pass
+======================================================== =====================
 
 The test
 --------
